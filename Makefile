@@ -1,0 +1,37 @@
+# Honeyeater-PKA build
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/pka.toml
+
+.PHONY: all test model vectors-check front early signoff clean
+
+all: place
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eqcheck.mk
+
+# reference model self-test
+model:
+	$(PYTHON) model/test_model.py
+
+# check the committed vectors against their generator
+vectors-check:
+	$(PYTHON) model/gen_vectors.py --out build/vectors
+	diff -q tests/cases/modexp.hex build/vectors/modexp.hex
+	diff -q tests/cases/modexp_cases.txt build/vectors/modexp_cases.txt
+
+# lock, design, bench and mutants on the RTL
+front:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/front
+
+# constraints and placement rules on the placed layout
+early: build/layout/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
+
+# the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence
+test: model vectors-check front place check-layout check-layout-selftest early eqcheck
+
+clean:
+	rm -rf build/synth build/layout build/signoff build/vectors build/eqcheck

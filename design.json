@@ -1,0 +1,41 @@
+{
+  "top": "pka",
+  "files": [
+    "rtl/pka_sync.sv",
+    "rtl/pka_reset_sync.sv",
+    "rtl/pka_clock_gate.sv",
+    "rtl/pka_sram.sv",
+    "rtl/pka_lane.sv",
+    "rtl/pka_quotient.sv",
+    "rtl/pka_datapath.sv",
+    "rtl/pka_bank.sv",
+    "rtl/pka_mask.sv",
+    "rtl/pka_sequencer.sv",
+    "rtl/pka_regs.sv",
+    "rtl/pka_port.sv",
+    "rtl/pka.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.30, "target_ns": 7.30},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pka_tb",
+    "files": ["tb/pka_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=smoke"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pka_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pka_func.sdc"]},
+  "goal": {"figure": "bench_bit_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
