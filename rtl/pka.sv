@@ -138,8 +138,8 @@ module pka #(
     logic [63:0] x_stream_data;
 
     // Lanes
-    logic [15:0] a_digit;
-    logic [15:0] q_digit;
+    logic [LANES-1:0][15:0] a_digit;
+    logic [LANES-1:0][15:0] q_digit;
     logic [16*LANES-1:0] b_word;
     logic [16*LANES-1:0] t_word;
     logic [16*LANES-1:0] m_word;
@@ -517,7 +517,7 @@ module pka #(
     );
 
     // Quotient
-    pka_quotient u_quotient (
+    pka_quotient #(.COPIES(LANES)) u_quotient (
         .clk       (engine_clk),
         .load      (q_load),
         .low_sum   (low_sum[0]),
@@ -529,8 +529,8 @@ module pka #(
     for (genvar k = 0; k < LANES; k++) begin : g_lane
         pka_lane #(.FIRST(k == 0)) u_lane (
             .clk             (engine_clk),
-            .a_digit         (a_digit),
-            .q_digit         (q_digit),
+            .a_digit         (a_digit[k]),
+            .q_digit         (q_digit[k]),
             .b_digit         (b_word[16*k +: 16]),
             .t_digit         (t_word[16*k +: 16]),
             .m_digit         (m_word[16*k +: 16]),

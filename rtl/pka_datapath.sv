@@ -33,7 +33,7 @@ module pka_datapath #(
     input  logic [63:0] p0_data,
     input  logic [63:0] p1_data,
     input  logic [63:0] x_data,
-    output logic [15:0] a_digit,
+    output logic [LANES-1:0][15:0] a_digit,
     output logic [16*LANES-1:0] b_word,
     output logic [16*LANES-1:0] t_word,
     output logic [16*LANES-1:0] m_word,
@@ -91,6 +91,7 @@ module pka_datapath #(
     logic [63:0]                  a_word;
     logic [15:0]                  a_selected;
     logic [15:0]                  a_staged;
+    logic [64:0]                  resolved_64;
     logic [WIDTH:0]               resolved;
     logic                         resolve_carry;
     logic [WIDTH-1:0]             s_word;
@@ -107,6 +108,26 @@ module pka_datapath #(
     logic                         sub_carry;
     logic [63:0]                  z_result;
     logic [63:0]                  d_result;
+
+    // Add two words and a carry, a byte at a time
+    // Each byte is added both without and with a carry in, and the carries then only select. No adder is then longer
+    // than a byte, and a carry loop around the sum passes eight selects, however the adders are built.
+    function automatic logic [64:0] select_add(input logic [63:0] x, input logic [63:0] y, input logic carry);
+        logic [8:0]  plain;
+        logic [8:0]  plus_one;
+        logic [64:0] sum;
+        logic        byte_carry;
+
+        byte_carry = carry;
+        for (int k = 0; k < 8; k++) begin
+            plain         = {1'b0, x[8*k +: 8]} + {1'b0, y[8*k +: 8]};
+            plus_one      = {1'b0, x[8*k +: 8]} + {1'b0, y[8*k +: 8]} + 9'd1;
+            sum[8*k +: 8] = byte_carry ? plus_one[7:0] : plain[7:0];
+            byte_carry    = byte_carry ? plus_one[8] : plain[8];
+        end
+        sum[64] = byte_carry;
+        return sum;
+    endfunction
 
     // Delay the tokens to their stages
     always_ff @(posedge clk or negedge rst_n) begin
@@ -180,12 +201,15 @@ module pka_datapath #(
     end
 
     // Stage the A digit, then broadcast it
+    // Each lane takes its own copy of the digit, so that no register drives the partial products of all lanes.
     always_ff @(posedge clk) begin
         if (a_load_pipe[3]) begin
             a_staged <= (a_source == A_MPRIME) ? mprime : a_selected;
         end
         if (a_load_pipe[4]) begin
-            a_digit <= a_staged;
+            for (int k = 0; k < LANES; k++) begin
+                a_digit[k] <= a_staged;
+            end
         end
     end
 
@@ -194,8 +218,9 @@ module pka_datapath #(
     assign lane_first = first_pipe[7];
 
     // Resolve the lane pairs
-    assign carry_in = resolve_carry & ~first_pipe[8];
-    assign resolved = {1'b0, digit_sum} + {1'b0, digit_carry} + (WIDTH + 1)'(carry_in);
+    assign carry_in    = resolve_carry & ~first_pipe[8];
+    assign resolved_64 = select_add(64'(digit_sum), 64'(digit_carry), carry_in);
+    assign resolved    = resolved_64[WIDTH:0];
 
     always_ff @(posedge clk) begin
         s_word        <= resolved[WIDTH-1:0];
@@ -207,6 +232,9 @@ module pka_datapath #(
             logic [5:1]  half_pipe;
             logic [31:0] previous_half;
             logic [15:0] older_digit;
+            logic [31:0] unused_resolved;
+
+            assign unused_resolved = resolved_64[64:33];
 
             // Delay the half select
             always_ff @(posedge clk or negedge rst_n) begin
@@ -277,7 +305,7 @@ module pka_datapath #(
     end
 
     // Subtract M from Z
-    assign difference = {1'b0, z_operand} + {1'b0, ~m_operand} + 65'(sub_first_pipe[4] | sub_carry);
+    assign difference = select_add(z_operand, ~m_operand, sub_first_pipe[4] | sub_carry);
 
     always_ff @(posedge clk) begin
         if (sub_valid_pipe[4]) begin

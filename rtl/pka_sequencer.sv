@@ -128,15 +128,18 @@ module pka_sequencer #(
     logic [8:0]  counter;
     logic [3:0]  tail;
     logic [5:0]  words;
-    logic [7:0]  words_plus;
     logic [7:0]  digits_last;
     logic [6:0]  cycle_last;
+    logic [6:0]  cycle_last_next;
     logic [6:0]  slot_last;
+    logic [6:0]  slot_last_next;
     logic [5:0]  drain_last;
+    logic [5:0]  drain_last_next;
     logic [8:0]  pass_last;
     logic [8:0]  pass_first_last;
     logic [8:0]  subtract_last;
     logic [11:0] bit_index;
+    logic [11:0] bit_index_less;
     logic        ladder_bit;
     logic        next_bit;
     logic        mask_bit;
@@ -170,11 +173,13 @@ module pka_sequencer #(
     logic [7:0]  write_word;
     logic        pass_read;
     logic        pass_write;
-    logic [7:0]  k_words;
+    logic [1:0]  k_regions;
+    logic [7:0]  pass_read_address;
+    logic [7:0]  pass_write_address;
+    logic        pass_read_done;
+    logic        pass_write_done;
     logic        k_pass_read;
     logic        k_pass_write;
-    logic [7:0]  k_read_pass_address;
-    logic [7:0]  k_write_pass_address;
     logic        l_pass_read;
     logic        l_pass_write;
     logic        x_pass_read;
@@ -278,39 +283,46 @@ module pka_sequencer #(
     assign write_word    = counter[8:1] - 8'd1;
     assign pass_read     = pass_active & ~counter[0];
     assign pass_write    = pass_active & counter[0] & (counter >= 9'd3);
-    assign k_words       = (step == BASE) ? words_plus + words_plus + words_plus : words_plus + words_plus;
-    assign l_pass_read   = pass_read & (read_word < words_plus);
-    assign l_pass_write  = pass_write & (write_word < words_plus);
-    assign k_pass_read   = pass_read & (read_word < k_words);
-    assign k_pass_write  = pass_write & (write_word < k_words);
+    assign k_regions     = (step == BASE) ? 2'd3 : 2'd2;
+    assign l_pass_read   = pass_read & (pass_read_address[7:6] == 2'd0);
+    assign l_pass_write  = pass_write & (pass_write_address[7:6] == 2'd0);
+    assign k_pass_read   = pass_read & ~pass_read_done;
+    assign k_pass_write  = pass_write & ~pass_write_done;
     assign x_pass_read   = pass_read & (read_word <= EXPONENT_LAST);
     assign x_pass_write  = pass_write & (write_word <= EXPONENT_LAST);
     assign target_l1     = (step == BASE) | ((step == CROSS) & ~ladder_bit) | ((step == SQUARE) & ladder_bit);
     assign copy_bank     = write_word[0];
 
     // Walk M, M~ and R^2 in the constant bank
-    always_comb begin
-        if (read_word < words_plus) begin
-            k_read_pass_address = read_word;
-        end else if (read_word < words_plus + words_plus) begin
-            k_read_pass_address = 8'h40 + read_word - words_plus;
-        end else begin
-            k_read_pass_address = 8'h80 + read_word - words_plus - words_plus;
-        end
-    end
+    // The read and write addresses are stepped one request ahead, so that the bank address pins see a register.
+    // Words 0 to w of each region are walked, and the walk stops at the end of the last region.
+    assign pass_read_done  = pass_read_address[7:6] == k_regions;
+    assign pass_write_done = pass_write_address[7:6] == k_regions;
 
-    always_comb begin
-        if (write_word < words_plus) begin
-            k_write_pass_address = write_word;
-        end else if (write_word < words_plus + words_plus) begin
-            k_write_pass_address = 8'h40 + write_word - words_plus;
+    always_ff @(posedge clk) begin
+        if (!pass_active) begin
+            pass_read_address  <= 8'h00;
+            pass_write_address <= 8'h00;
         end else begin
-            k_write_pass_address = 8'h80 + write_word - words_plus - words_plus;
+            if (pass_read && !pass_read_done) begin
+                if (pass_read_address[5:0] == words) begin
+                    pass_read_address <= {pass_read_address[7:6] + 2'd1, 6'd0};
+                end else begin
+                    pass_read_address <= pass_read_address + 8'd1;
+                end
+            end
+            if (pass_write && !pass_write_done) begin
+                if (pass_write_address[5:0] == words) begin
+                    pass_write_address <= {pass_write_address[7:6] + 2'd1, 6'd0};
+                end else begin
+                    pass_write_address <= pass_write_address + 8'd1;
+                end
+            end
         end
     end
 
     // Pick the exponent bit of the next ladder step
-    assign capture_index = ((step == BASE) | (step == ONE)) ? bit_index : bit_index - 12'd1;
+    assign capture_index = ((step == BASE) | (step == ONE)) ? bit_index : bit_index_less;
     assign bit_select    = capture_index[5:0];
     assign capture       = pass_active & (step != BASE) & (counter == {2'b00, capture_index[11:6], 1'b1} + 9'd2);
 
@@ -351,7 +363,7 @@ module pka_sequencer #(
         end else if (a_read) begin
             k_read_address = {2'b10, a_index[7:2]};
         end else if (pass_active) begin
-            k_read_address = k_read_pass_address;
+            k_read_address = pass_read_address;
         end else if (state == SUBTRACT) begin
             k_read_address = read_word;
         end else begin
@@ -363,7 +375,7 @@ module pka_sequencer #(
         if (erasing) begin
             k_write_address = counter[7:0];
         end else if (pass_active) begin
-            k_write_address = k_write_pass_address;
+            k_write_address = pass_write_address;
         end else begin
             k_write_address = window_address;
         end
@@ -446,44 +458,48 @@ module pka_sequencer #(
     assign bank_clock_enable   = engine_clock_enable | win_req | window_read_1 | window_read_2 | window_write_done;
 
     // Size the run from the settings
+    // The sizes are registered at the start, so that no path from the word count passes an adder.
     generate
         if (LANES == 2) begin : g_two_lane_sizes
-            assign cycle_last = {words, 1'b0} + 7'd3;
-            assign slot_last  = {words, 1'b1};
-            assign drain_last = 6'd7;
+            assign cycle_last_next = {cfg_words, 1'b0} + 7'd3;
+            assign slot_last_next  = {cfg_words, 1'b1};
+            assign drain_last_next = 6'd7;
         end else begin : g_four_lane_sizes
-            assign cycle_last = (words >= 6'd7) ? {1'b0, words} + 7'd3 : 7'd10;
-            assign slot_last  = {1'b0, words};
-            assign drain_last = (words >= 6'd7) ? (words[0] ? 6'd6 : 6'd7) : words - 6'd1;
+            assign cycle_last_next = (cfg_words >= 6'd7) ? {1'b0, cfg_words} + 7'd3 : 7'd10;
+            assign slot_last_next  = {1'b0, cfg_words};
+            assign drain_last_next = (cfg_words >= 6'd7) ? (cfg_words[0] ? 6'd6 : 6'd7) : cfg_words - 6'd1;
         end
     endgenerate
 
-    assign n_odd           = ~cycle_last[0];
-    assign words_plus      = {2'b00, words} + 8'd1;
-    assign digits_last     = {words, 2'b01};
-    assign pass_last       = (words >= 6'd16) ? {1'b0, words, 2'b00} + 9'd6 : 9'd68;
-    assign pass_first_last = (words >= 6'd10) ? {1'b0, words, 2'b00} + {2'b00, words, 1'b0} + 9'd8 : 9'd68;
-    assign subtract_last   = {2'b00, words, 1'b0} + 9'd6;
-
     always_ff @(posedge clk) begin
         if (start_run) begin
-            words <= cfg_words;
+            words           <= cfg_words;
+            cycle_last      <= cycle_last_next;
+            slot_last       <= slot_last_next;
+            drain_last      <= drain_last_next;
+            pass_last       <= (cfg_words >= 6'd16) ? {1'b0, cfg_words, 2'b00} + 9'd6 : 9'd68;
+            pass_first_last <= (cfg_words >= 6'd10) ? {1'b0, cfg_words, 2'b00} + {2'b00, cfg_words, 1'b0} + 9'd8 : 9'd68;
+            subtract_last   <= {2'b00, cfg_words, 1'b0} + 9'd6;
         end
     end
+
+    assign n_odd       = ~cycle_last[0];
+    assign digits_last = {words, 2'b01};
 
     // Step through the run
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state     <= FLUSH;
-            step      <= BASE;
-            prologue  <= 1'b0;
-            iteration <= 8'd0;
-            cycle     <= 7'd0;
-            counter   <= 9'd0;
-            eng_busy  <= 1'b0;
-            eng_ready <= 1'b0;
-            eng_done  <= 1'b0;
-            bit_index <= 12'd0;
+            state          <= FLUSH;
+            step           <= BASE;
+            prologue       <= 1'b0;
+            iteration      <= 8'd0;
+            cycle          <= 7'd0;
+            counter        <= 9'd0;
+            eng_busy       <= 1'b0;
+            eng_ready      <= 1'b0;
+            eng_done       <= 1'b0;
+            bit_index      <= 12'd0;
+            bit_index_less <= 12'hfff;
         end else begin
             eng_done <= 1'b0;
             if (eng_abort) begin
@@ -515,13 +531,14 @@ module pka_sequencer #(
                     end
                     IDLE: begin
                         if (eng_start) begin
-                            state     <= MULTIPLY;
-                            step      <= BASE;
-                            prologue  <= 1'b1;
-                            iteration <= 8'd0;
-                            cycle     <= 7'd0;
-                            eng_busy  <= 1'b1;
-                            bit_index <= cfg_explen - 12'd1;
+                            state          <= MULTIPLY;
+                            step           <= BASE;
+                            prologue       <= 1'b1;
+                            iteration      <= 8'd0;
+                            cycle          <= 7'd0;
+                            eng_busy       <= 1'b1;
+                            bit_index      <= cfg_explen - 12'd1;
+                            bit_index_less <= cfg_explen - 12'd2;
                         end
                     end
                     MULTIPLY: begin
@@ -578,8 +595,9 @@ module pka_sequencer #(
                                     if (bit_index == 12'd0) begin
                                         step <= LEAVE;
                                     end else begin
-                                        step      <= CROSS;
-                                        bit_index <= bit_index - 12'd1;
+                                        step           <= CROSS;
+                                        bit_index      <= bit_index_less;
+                                        bit_index_less <= bit_index_less - 12'd1;
                                     end
                                 end
                             endcase
