@@ -1,0 +1,204 @@
+Honeyeater-PKA design review
+============================
+
+The plan was reviewed twice by working concrete cases through it: ordinary
+operation, limits, errors and mode changes, and the area, timing and power
+budgets. Each fault below was shown with a failing case, and the plan was
+fixed as the table gives. Rows R1 to R17 come from the first review and S1
+to S4 from the second. A test marked as planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At w = 4, s = 18 and an iteration of ⌈s/L⌉ + 3 = 8 cycles, word 0 of
+       the next T is written 10 to 13 cycles after the iteration starts but
+       read at cycle 8, so the old word is used. This is a data dependency
+       and hits w = 4 to 6 at least.
+     - serious
+     - N = max(⌈s/L⌉ + 3, N\ :sub:`min`), with N\ :sub:`min` = 11 derived
+       from the pipeline and used by the reference model.
+     - Testbench runs ``smoke`` and ``sizes``, vector cases 0 to 10
+       (w = 4, 5, 6 and 8 among them) against the model, with the bank
+       assertions on.
+   * - R2
+     - The read-to-write distance of T is 10 or more, so iteration i writes
+       T words 29 to 32 while iteration i+1 streams the same P bank.
+       Word-parity interleave collides at every boundary for odd w (w = 31,
+       words 28 to 31 against 0 to 3) and in every cycle for an even
+       distance. One stall cycle an iteration costs 260 cycles a bit.
+     - serious
+     - Word j of iteration i lives in P bank (j + i·N) mod 2, and one register
+       stage switched by the parity of N makes the distance odd against N.
+     - Testbench run ``sweep``, every w from 4 to 32 (vector cases 11 to
+       39), with each bank asserting that it never gets two requests in one
+       cycle.
+   * - R3
+     - The pass after R\ :sub:`1` = Mont(R\ :sup:`2`, x) re-encodes only M
+       and M~, so R\ :sub:`0` = Mont(R\ :sup:`2`, 1) unmasks R\ :sup:`2` with
+       the new mask and every MODEXP is wrong with ``ERROR`` clear.
+       Re-encoding R\ :sup:`2` in every pass would make a bit 9,792 cycles.
+     - serious
+     - The pass after the first step-1 product also re-encodes
+       R\ :sup:`2`, once a run. A start consumes R\ :sup:`2` and x, and a
+       start without both rewritten is refused with ``STALE``.
+     - Testbench run ``refuse``, a second start refused until R\ :sup:`2`
+       and x are both rewritten, then a correct run.
+   * - R4
+     - At L = 3, 48-bit lane groups straddle 64-bit words and, with the bit
+       mask tied to ones, T\ :sub:`out` needs a read-modify-write on a busy
+       bank, which makes a bit 12,520 cycles. At L = 2, bits 32 to 63 of
+       each word had no lane.
+     - serious
+     - The RTL takes L = 4 or L = 2 (two cycles a word), and L = 3 is not
+       planned. L stays 4 unless the first synthesis puts L = 2 nearer
+       30,000 cells, and the throughput limit follows L.
+     - The first synthesis (``make synth``) gives 25,833 standard cells at
+       L = 4. L = 2 has fewer cells and so cannot come nearer 30,000, and L
+       stays 4.
+   * - R5
+     - ``rst_n`` falls at 21 ns during a ``STATUS`` read after the first
+       ``pclk`` acknowledge stage took a 1 at 20 ns, and ``reg_ack`` still
+       rises at 40 ns with data from a cleared register. ``prst_n`` falls at
+       5 ns during a write with ``START``, the second ``clk`` request stage
+       still rises at 10.3 ns, and the engine executes a write that the port
+       withdrew.
+     - serious
+     - Each reset is synchronized into both clocks. The copy of ``prst_n``
+       on ``clk`` clears the request synchronizer and the sampling, and the
+       copy of ``rst_n`` on ``pclk`` clears the acknowledge synchronizer and
+       holds ``reg_ack`` low. The port drops its request on the synchronized
+       acknowledge.
+     - Testbench runs ``reset_engine``, ``reset_port`` and ``reset_both``,
+       which cut a read and a write in every cycle at the minimum reset
+       length and make an access in the first cycle after release.
+   * - R6
+     - ``rng_valid`` stays low after the first multiplication. ``BUSY``
+       stays 1, the window refuses writes and ``prst_n`` does not reach the
+       engine, so only ``rst_n`` recovers.
+     - serious
+     - ``ABORT`` in ``CTRL`` ends the run, erases every operand, clears
+       ``BUSY`` and sets ``ERROR``. ``RNG_WAIT`` in ``STATUS`` shows the
+       wait.
+     - Testbench run ``rng``, with ``rng_valid`` held low in mid-run, a
+       ``STATUS`` read, an abort, then a correct run.
+   * - R7
+     - Fetching an exponent word every 64 bits gives bit 64k an extra access
+       to X, so the access sequence differs by bit position.
+     - minor
+     - X is read whole in every pass, and the sequencer takes the current
+       exponent word there.
+     - Testbench run ``workload``, equal cycle counts and random-word timing
+       of vector cases 7 and 40 at the ports. Planned: a simulation that
+       records and compares every bank's enable, write and address sequence
+       for the two exponents, which the testbench cannot see.
+   * - R8
+     - A central mask unit sending each band-A bank its masks puts about 512
+       more wires through the 210 um channel, about 91 % of its tracks.
+     - minor
+     - The masks sit in ``pka_bank``, and the mask unit broadcasts 32-bit
+       random words.
+     - Planned: global-route congestion of the channel in the layout run.
+   * - R9
+     - Window reads, and writes of w, exponent length and m', during a run
+       meet a streaming bank or change the schedule in mid-run.
+     - minor
+     - Refused with ``BUSY`` while a run is busy. ``STATUS`` is always
+       readable.
+     - Testbench run ``refuse``, every guarded access while busy.
+   * - R10
+     - Masks that reset to a constant leave operands loaded before the first
+       refresh readable after a second reset.
+     - minor
+     - The window is closed after a reset until the masks are drawn. S2 and
+       S4 replace the holding with an erase and an immediate refusal.
+     - Testbench runs ``reset_engine``, ``reset_port`` and ``reset_both``.
+   * - R11
+     - The quotient register feeds L multipliers (q·m~), not 2L, which is 64
+       loads a bit at L = 4.
+     - minor
+     - Text fixed. The RTL holds one quotient register per lane, so each bit
+       of a copy drives 16 loads, buffered as a balanced tree of fanout 8 at
+       most.
+     - Sign-off fanout and slew checks on the routed design.
+   * - R12
+     - Iteration 0 reads T\ :sub:`in` from a P bank that still holds the
+       last product under a refreshed mask.
+     - minor
+     - Text fixed. Iteration 0 takes T\ :sub:`in` as zero.
+     - Every MODEXP of the testbench runs ``smoke``, ``sizes``, ``sweep``,
+       ``maxexp`` and ``workload``.
+   * - R13
+     - About 450 hold delay cells on the SRAM inputs and 150 tie cells were
+       not counted.
+     - minor
+     - Estimate updated.
+     - Planned: cell count of the layout run, which adds the hold and tie
+       cells.
+   * - R14
+     - Band B is near 60 % density after the clock tree and repair.
+     - minor
+     - Band B is now about 200 um tall and band A about 530 um.
+     - Planned: placement density per band in the layout run.
+   * - R15
+     - The block's 3 % IR drop and the chip grid's drop add.
+     - minor
+     - No change. The 3 % is the block's own, measured from its TopMetal1
+       pins at the chip grid's crossings, and the integration notes state
+       the grid that is assumed.
+     - Sign-off static IR drop check.
+   * - R16
+     - Step 3 gives Y ≤ M~+1, not Y ≤ M~.
+     - minor
+     - Text fixed. Z < 2M still holds.
+     - The reference model asserts both bounds in every run, and its
+       self-test drives step 3 with the largest ladder value.
+   * - R17
+     - Any wait for random words counts in the per-bit cycle figure.
+     - minor
+     - The measuring runs hold ``rng_valid`` high.
+     - Testbench run ``workload``, which holds ``rng_valid`` high.
+   * - S1
+     - A reset copy asserted asynchronously into the other domain, which is
+       still running, can release or strike between the stages of a transfer
+       and corrupt that domain in mid-transfer.
+     - serious
+     - Each reset's copy in the other clock domain is synchronized on
+       assertion and on release and used there as a synchronous clear.
+     - Testbench runs ``reset_engine``, ``reset_port`` and ``reset_both``,
+       and the sign-off clock-domain crossing check.
+   * - S2
+     - A reset did not erase the SRAMs. After it, every word of a bank reads
+       back XORed with m1 ⊕ m2 (the old and the new mask), the zero words of
+       the exponent read as m1 ⊕ m2 itself, and that value gives the whole
+       exponent.
+     - serious
+     - After ``rst_n`` and after an abort every word of all six SRAMs is
+       erased before ``READY`` rises.
+     - Testbench run ``reset_engine``, which loads operand words before the
+       reset and checks that none of them can be read after ``READY``.
+   * - S3
+     - After an abort the window accepted operands before new masks
+       existed.
+     - serious
+     - ``READY`` is required after an abort too, and an abort loses every
+       operand.
+     - Testbench runs ``rng`` and ``refuse``, in which window accesses are
+       refused with ``NOT_READY`` until ``READY`` rises after an abort and a
+       start is then refused with ``STALE``.
+   * - S4
+     - A window access held until the masks are filled blocks the only
+       register port if the random-number source never delivers, so neither
+       ``STATUS`` nor ``ABORT`` can be reached.
+     - serious
+     - A window access or start while ``READY`` is 0 is refused at once with
+       ``NOT_READY``.
+     - Testbench run ``rng``, in which window accesses and a start are
+       refused at once while the random port is starved and ``STATUS`` stays
+       readable.
