@@ -17,25 +17,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.30, "target_ns": 7.30},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "prst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pka_tb",
-    "files": ["tb/pka_tb.sv"],
+    "files": [
+      "tb/pka_port_monitor.sv",
+      "tb/pka_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=smoke"],
+    "plusargs": [
+      "+test=smoke",
+      "+test=sizes",
+      "+test=sweep",
+      "+test=stalls +seed=4",
+      "+test=maxexp",
+      "+test=workload",
+      "+test=port",
+      "+test=refuse",
+      "+test=rng",
+      "+test=reset_engine +seed=1",
+      "+test=reset_port +seed=2",
+      "+test=reset_both +seed=3"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pka_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pka_func.sdc"]},
-  "goal": {"figure": "bench_bit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pka_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
