@@ -5,7 +5,8 @@ The plan was reviewed twice by working concrete cases through it: ordinary
 operation, limits, errors and mode changes, and the area, timing and power
 budgets. Each fault below was shown with a failing case, and the plan was
 fixed as the table gives. Rows R1 to R17 come from the first review and S1
-to S4 from the second. A test marked as planned does not exist yet.
+to S4 from the second. Rows W1 onward are weaknesses that are known and still
+open. A test marked as planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +122,13 @@ to S4 from the second. A test marked as planned does not exist yet.
      - Testbench runs ``reset_engine``, ``reset_port`` and ``reset_both``.
    * - R11
      - The quotient register feeds L multipliers (q·m~), not 2L, which is 64
-       loads a bit at L = 4.
+       loads a bit at L = 4 if one register drives them all.
      - minor
-     - Text fixed. The RTL holds one quotient register per lane, so each bit
-       of a copy drives 16 loads, buffered as a balanced tree of fanout 8 at
-       most.
+     - Text fixed. ``pka_quotient`` holds one equal copy per lane
+       (``COPIES`` = ``LANES``), and each copy drives only its own lane's
+       q·m~ multiplier, so every bit has 16 loads, buffered as a balanced
+       tree of fanout 8 at most. The A digit is copied per lane in the same
+       way.
      - Sign-off fanout and slew checks on the routed design.
    * - R12
      - Iteration 0 reads T\ :sub:`in` from a P bank that still holds the
@@ -150,8 +153,8 @@ to S4 from the second. A test marked as planned does not exist yet.
      - The block's 3 % IR drop and the chip grid's drop add.
      - minor
      - No change. The 3 % is the block's own, measured from its TopMetal1
-       pins at the chip grid's crossings, and the integration notes state
-       the grid that is assumed.
+       pins at the chip grid's crossings, and the Honeyeater-PKA integration
+       notes, section Power, state the grid that is assumed.
      - Sign-off static IR drop check.
    * - R16
      - Step 3 gives Y ≤ M~+1, not Y ≤ M~.
@@ -202,3 +205,13 @@ to S4 from the second. A test marked as planned does not exist yet.
      - Testbench run ``rng``, in which window accesses and a start are
        refused at once while the random port is starved and ``STATUS`` stays
        readable.
+   * - W1
+     - After a reset or an abort the erase writes zero into every SRAM word,
+       with no mask. A window read of a word that has not been written since
+       then returns 0 XOR the bank's current mask, which is the mask itself.
+       The masks change in the pass after every multiplication, but the
+       operands loaded before the first multiplication of a run are stored
+       under that known mask until then.
+     - minor
+     - Open. No fix is made.
+     - Not tested.

@@ -116,38 +116,10 @@ visible at the ports.
      - shift
      - Scan chain outputs
 
-In functional use you tie ``scan_en`` and ``scan_mode`` to 0. The scan chains
-are stitched in the netlist, so ``scan_in`` is unconnected and ``scan_out`` is
-tied low in the RTL.
-
-The block is timed with the following budgets outside it. An input delay is
-the time after the clock edge at which the input is stable, and an output
-delay is the time that the receiver needs before the next edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 14 22 22 22
-
-   * - Ports
-     - Clock
-     - Input and output delay
-     - Driver
-     - Load
-   * - ``reg_*``
-     - ``pclk``
-     - 9.0 ns
-     - ``sg13g2_buf_2``
-     - 50 fF
-   * - ``rng_*``
-     - ``clk``
-     - 2.9 ns
-     - ``sg13g2_buf_2``
-     - 20 fF
-   * - scan ports, and every port in shift mode
-     - both clocks at 25 MHz
-     - 8.0 ns
-     - ``sg13g2_buf_2``
-     - 20 fF
+The scan chains are stitched in the netlist, so ``scan_in`` is unconnected and
+``scan_out`` is tied low in the RTL. How you connect the scan ports, and the
+timing budgets of every port, are given in the Honeyeater-PKA integration
+notes.
 
 Register port
 -------------
@@ -165,8 +137,8 @@ Every access is a four-phase handshake on ``pclk``:
 Every request is acknowledged, a refused one too. The request crosses into
 ``clk`` and the acknowledge crosses back, so the latency is a few cycles of
 each clock and is not fixed. Your host must wait for ``reg_ack`` rather than
-count cycles. The cycle costs are given in the section Clocks and resets of
-the specification.
+count cycles. The cycle costs are given in the section Register access of the
+specification.
 
 Registers
 ---------
@@ -240,7 +212,8 @@ writes to them are ignored. An address outside the map is acknowledged, reads
      - Write 1 to stop a run and erase every operand. Reads 0.
    * - 2
      - ``IRQ_EN``
-     - Interrupt enable, read and write
+     - Interrupt enable. Every accepted ``CTRL`` write loads it from this
+       bit, one with ``ABORT`` set included.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -336,8 +309,9 @@ the low ``EXPLEN`` bits of the exponent are used, from the highest of them
 down to bit 0. The engine never reads words of M, M~, R\ :sup:`2` or x above
 index 2w+1. The result is below M, so its words 2w and 2w+1 read 0, and words
 above 2w+1 are undefined. A word that has not been written since the last
-reset or abort reads an undefined value that holds no data from before that
-reset or abort.
+reset or abort holds no data from before that reset or abort. Note that the
+erase stores zero without a mask, so such a read returns the bank's current
+mask, as row W1 of the Honeyeater-PKA design review lists.
 
 Reset and abort clear the staging register. A write to ``WSEL`` does not, so
 an odd write that follows a ``WSEL`` write without its even partner stores the
@@ -378,8 +352,8 @@ until the next reset or abort.
 
 A run takes a fixed number of ``clk`` cycles that depends only on w,
 ``EXPLEN`` and ``LANES``, never on the values of the operands, provided that
-``rng_valid`` stays high. The count is given in the section Pipeline and bank
-schedule of the specification.
+``rng_valid`` stays high. The count is given in the section Run length of the
+specification.
 
 Random-number port
 ------------------
@@ -445,9 +419,10 @@ When a request meets more than one rule, ``BUSY`` is given before
 meet each other.
 
 ``STATUS`` is never refused, and neither is a ``CTRL`` read or a ``CTRL``
-write without ``START``. Such a write updates ``IRQ_EN`` at any time, during a
-run too. A ``CTRL`` write with ``START`` set and ``ABORT`` clear is refused
-whole when a rule above applies, so its ``IRQ_EN`` bit is not taken either.
+write without ``START`` or with ``ABORT``. Such a write updates ``IRQ_EN`` at
+any time, during a run too. A ``CTRL`` write with ``START`` set and ``ABORT``
+clear is refused whole when a rule above applies, so its ``IRQ_EN`` bit is not
+taken either.
 The range rules judge the whole 32-bit value written, so a value with a bit
 set above the register's field is out of range. ``WSEL`` accepts the values 6
 and 7, and the refusal comes with the first ``WDATA`` access.
@@ -457,10 +432,14 @@ Reset and abort
 
 After ``rst_n`` is released, and after every accepted ``ABORT``, the engine
 overwrites every word of all six SRAMs and draws every bank's mask anew. The
-erase takes about 256 ``clk`` cycles. ``BUSY`` is 0 throughout and ``READY``
-is 0 until both steps have finished. Every operand counts as consumed, so you
-must load all five again. An abort changes no register but ``STATUS``, while
-``rst_n`` returns every register to its reset value.
+length of the erase is given in the section Erase after reset and abort of the
+specification. ``BUSY`` is 0 throughout and ``READY`` is 0 until both steps
+have finished. Every operand counts as consumed, so you must load all five
+again. ``rst_n`` returns every register to its reset value. An abort leaves
+``WORDS``, ``EXPLEN``, ``MPRIME``, ``WSEL`` and ``WINDEX`` as they are, and
+changes ``STATUS`` as described below. It also loads ``IRQ_EN`` from bit 2 of
+the ``CTRL`` write that carries it, so you set that bit with ``ABORT`` if the
+interrupt is to stay enabled.
 
 An ``ABORT`` written during a run stops it at once. ``DONE`` stays 0, and
 ``ERROR`` is set with ``ERR_CODE`` 4. An ``ABORT`` written while no run is busy
@@ -474,7 +453,7 @@ the registers, the operands or a run, which continues. After its release
 ``reg_irq`` follows ``DONE`` and ``IRQ_EN`` again. ``rst_n`` alone resets the
 registers and the engine and loses every operand. What a reset does to a
 transfer in progress, and the minimum length of each reset, are given in the
-section Clocks and resets of the specification.
+sections Transfers cut by a reset and Minimum lengths of the specification.
 
 Requests that meet
 ------------------
@@ -517,7 +496,7 @@ a second effect on one register.
    * - A reset during a transfer
      - The transfer is either completed whole or not executed at all, and
        nothing is acknowledged while the logic behind the port is in reset.
-       See the section Clocks and resets of the specification.
+       See the section Transfers cut by a reset of the specification.
    * - Random words and a run
      - The engine alone decides when it raises ``rng_ready``. The order in
        which the words reach the banks is free and does not change a result

@@ -88,10 +88,11 @@ Lanes
 
 The multiplier has L lanes, set by the parameter ``LANES``. A lane contains
 two pipelined 16x16 multipliers, one for a\ :sub:`i`·b\ :sub:`j` and one for
-q\ :sub:`i`·m~\ :sub:`j`, and a carry-save accumulator. L is 4, so lane k
-takes bits 16k+15 to 16k of every 64-bit word, and a word passes the lanes in
-one cycle. L must divide the four digits of a word, which leaves L = 2 as the
-only alternative, in which a word passes the lanes in two cycles.
+q\ :sub:`i`·m~\ :sub:`j`, and a carry-save accumulator. L is 4 by default,
+so lane k takes bits 16k+15 to 16k of every 64-bit word, and a word passes the
+lanes in one cycle. L must divide the four digits of a word, and the only
+other value that the RTL builds is L = 2, in which a word passes the lanes in
+two cycles.
 
 The high product halves and carries of lane k go to lane k+1 in the same
 cycle through the carry-save array, and never through a carry-propagate
@@ -99,23 +100,8 @@ chain. Those of lane L−1 go through a register to lane 0 of the next word.
 Each resolved output word is realigned by one digit before it is written, so
 word j of T\ :sub:`out` holds digits 4j+1 to 4j+4 of the sum.
 
-The clock period is set by the one-cycle loops of the design:
-
-* the accumulator loop, made of each lane's accumulator and the register from
-  lane L−1 back to lane 0,
-* the quotient loop, in which the quotient unit resolves lane 0's low
-  carry-save pair with a 16-bit adder into the quotient registers, and these
-  drive the partial products of every lane's q·m~ multiplier in the next
-  cycle,
-* the word carry of the resolution of each output word, which the next word
-  takes in the following cycle.
-
-The quotient digit is held in one equal register per lane, so that no
-register drives the partial products of more than one lane, and every adder
-in these loops is built of 8-bit carry-select blocks.
-
-Everything else is pipelined. One outer iteration broadcasts a\ :sub:`i` and
-q\ :sub:`i` to all lanes and streams ⌈s/L⌉ words of B, M~ and T\ :sub:`in`
+One outer iteration gives a\ :sub:`i` and q\ :sub:`i` to every lane and
+streams ⌈s/L⌉ words of B, M~ and T\ :sub:`in`
 while it writes T\ :sub:`out`. Iteration 0 takes T\ :sub:`in` as zero and
 reads no partial-sum bank, because that bank still holds the previous product
 under a mask that has since changed.
@@ -163,8 +149,9 @@ under a mask that has since changed.
      -
 
 The total is about 25,000 cells before scan, the clock tree and repair, plus
-about 450 hold delay cells on the SRAM inputs and 150 tie cells. L stays 4
-unless the first synthesis puts L = 2 nearer 30,000 cells.
+about 450 hold delay cells on the SRAM inputs and 150 tie cells. ``LANES``
+is 4 by default, and the RTL builds L = 2 as well, as the section Two lanes
+describes.
 
 Memories
 --------
@@ -205,13 +192,10 @@ cycle.
      - E at 0x00, x at 0x40, Z at 0x80, D at 0xC0
      - B stream of step 1 only
 
-Operands take w+1 words from their base address and the exponent 33. Word j
-of T in iteration i lives in bank (j + i·N) mod 2, which is the parity of the
-cycle in which it is read. One register stage, switched by the parity of N,
-makes the distance from read to write odd against N, so every cycle has one
-read on one P bank and one write on the other, across iteration boundaries
-too. Each bank wrapper asserts in simulation that it never receives two
-requests in one cycle.
+Operands take w+1 words from their base address and the exponent 33. The
+P banks alternate by the parity of the word and the iteration, so that one
+read and one write can meet in a cycle, as the section Partial-sum banks
+derives.
 
 Masking and re-encoding
 -----------------------
@@ -240,10 +224,6 @@ first product of step 1 re-encodes R\ :sup:`2` as well, which makes it the
 one longer pass of a run. A start consumes R\ :sup:`2` and x, and the
 firmware must write both again before the next start.
 
-If the next masks are not complete when a multiplication ends, the engine
-waits at the boundary. The wait costs time but does not depend on the
-exponent.
-
 Erase after reset and abort
 ---------------------------
 
@@ -256,6 +236,13 @@ refused at once with an error, never held, so the register port stays free for
 ``STATUS`` and ``ABORT`` even if the random-number source has failed. A reset
 or an abort thus loses every operand, and the window staging register is
 cleared as well.
+
+After the engine reset is released, and in the cycle after an accepted abort, the sequencer spends 16 cycles letting
+the pipeline empty and then 256 cycles writing zero to every address of all six banks in parallel. At the same time the
+mask unit draws 12 new random words. When both are done, the masks are committed and ``eng_ready`` rises at the end
+of the 273rd cycle, if the random words came in time. An abort clears ``eng_busy`` at the next edge, and the sequencer
+presents no request of the run after that edge. Writes still in the datapath reach only the P banks and X during the
+16 cycles, and the erase then overwrites them.
 
 Ladder regularity
 -----------------
@@ -273,55 +260,442 @@ computed.
 Pipeline and bank schedule
 --------------------------
 
-The pipeline stage by stage, with N\ :sub:`min` derived from it, and the
-access of every bank in every cycle of an iteration and of a pass follow in
-this section.
+The engine is a fixed schedule. The sequencer presents one request to each bank in a cycle at most, and every other unit
+follows from tokens that travel with the data. Read every cycle number in this section as the cycle in which the
+sequencer presents a request. The bank registers the request at the macro pins one cycle later. Symbols are as above,
+with E for ``EXPLEN``, and L is 4 except in the section Two lanes.
+
+Word pipeline
+~~~~~~~~~~~~~
+
+One 64-bit word of B, T\ :sub:`in` and M~ enters the lanes in every cycle of an outer iteration. The table follows
+word j of iteration i, whose B and T reads are presented in cycle r. The M~ read of the same word is presented in
+cycle r + 2, so that its digits reach the lanes together with q\ :sub:`i`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Cycle
+     - Unit
+     - Work
+   * - r
+     - ``pka_sequencer``
+     - Presents the reads of B and T word j and sends the word's token into the datapath.
+   * - r + 1
+     - ``pka_bank``
+     - Address and enables at the macro pins.
+   * - r + 2
+     - SRAM
+     - Read access (about 5.15 ns at the slow corner).
+   * - r + 3
+     - ``pka_bank``, ``pka_datapath``
+     - Lane input register holds the unmasked word. The datapath selects the B source and T (zero in
+       iteration 0).
+   * - r + 4
+     - ``pka_lane``
+     - Operand registers. Each lane reduces a\ :sub:`i` times its B digit to a carry-save pair.
+   * - r + 5
+     - ``pka_lane``, ``pka_quotient``
+     - The a·b pair and t are compressed into one carry-save pair. For word 0, the quotient unit adds lane 0's low
+       pair into the quotient registers.
+   * - r + 6
+     - ``pka_lane``
+     - q\ :sub:`i` is valid. Each lane reduces q\ :sub:`i` times its M~ digit to a carry-save pair while the a·b
+       pair waits one stage.
+   * - r + 7
+     - ``pka_lane``
+     - Each lane adds its pair, its q·m~ pair and the pair from the lane below. Lane 0 takes lane 3's pair of word
+       j − 1 from a register. The low 16 bits of the result go to the digit registers.
+   * - r + 8
+     - ``pka_datapath``
+     - The four digit pairs are resolved into word j of S with the carry of word j − 1.
+   * - r + 9
+     - ``pka_datapath``
+     - S word j is registered.
+   * - r + 10
+     - ``pka_datapath``
+     - T\ :sub:`out` word j is digits 4j + 1 to 4j + 4 of S, taken from S words j and j + 1. The write request
+       goes to a P bank when N is odd.
+   * - r + 11
+     - ``pka_datapath``
+     - One more register stage when N is even, then the write request.
+
+The A word of iteration i + 1 is read in the last cycle of iteration i (and, for iteration 0, in one cycle before the
+multiplication). Its digit is selected in the datapath and reaches the lanes' a input in cycle r + 4 of word 0.
+
+The read-to-write distance D of a T word is therefore 10 cycles when N is odd and 11 when N is even, which makes D + N
+odd in both cases.
+
+Timing
+~~~~~~
+
+The clock period is set by three one-cycle loops. Everything else has a register stage of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Loop
+     - Cycle
+     - Path
+   * - Quotient
+     - r + 5, r + 6
+     - The quotient unit resolves lane 0's low carry-save pair with a 16-bit adder into the quotient registers, and
+       these drive the partial products of the lanes' q·m~ multipliers in the next cycle.
+   * - Lane accumulator
+     - r + 7
+     - Each lane's accumulator, with the register that carries lane L − 1's pair to lane 0 of the next word.
+   * - Word carry
+     - r + 8
+     - The carry of the resolution of S word j, which word j + 1 takes in the following cycle.
+
+The stages are built as follows to keep each of them within one 7.30 ns cycle at the slow corner. None of this changes
+a cycle count.
+
+- The 16x16 products a·b and q·m~ are never resolved. A tree of 3:2 compressors reduces the 16 partial products to
+  a sum row and a carry row, and both rows are registered, because the next stage adds carry-save rows anyway.
+- ``pka_quotient`` holds one equal copy of the quotient register per lane (its parameter ``COPIES`` is set to
+  ``LANES``), and each copy drives the q·m~ multiplier of one lane only. Every bit of a copy therefore has 16 loads,
+  the partial products of its lane, and it is buffered as a balanced tree with a fanout of 8 at most, which is IHP's
+  limit, so one level of two buffers serves it. The datapath copies the A digit to every lane in the same way.
+- Every adder (the quotient digit, the resolution of S and the subtraction Z − M) is built of 8-bit blocks. Each
+  block is added both without and with a carry in, and the block carries only select. A word carry loop therefore
+  passes at most eight selects, and no adder is longer than a byte.
+- The sizes of a run (N − 1, the drain length, the pass lengths and the subtraction length) are registered when the
+  run starts. In a pass, the constant bank's read and write addresses come from two registers that are stepped one
+  request ahead, so the bank address pins are driven from registers through a few selects.
+
+The SRAM read path (macro access, unmask XOR and lane input register) holds no logic that the RTL could shorten.
+
+Iteration length
+~~~~~~~~~~~~~~~~
+
+An outer iteration lasts N = max(w + 4, 11) cycles. The first term is ⌈s/L⌉ + 3 = w + 1 + 3. The second is
+N\ :sub:`min`, set by the round trip of T word 0. Iteration i writes word 0 of T\ :sub:`i+1` in cycle r + D, and
+iteration i + 1 reads it in cycle r + N, so N must be at least D + 1. For odd N this gives 11. For even N it gives 12,
+and N is never 12 or more and even unless w is at least 8, where w + 4 already exceeds it. Hence N\ :sub:`min` = 11,
+and N equals w + 4 from w = 7 upward. The bound matters at small moduli. At w = 4 the first term is 8, and word 0 of
+the next T would be read before it is written.
+
+.. list-table:: Sizes for some values of w
+   :header-rows: 1
+   :widths: 10 10 10 10 12 12 12 24
+
+   * - w
+     - s
+     - N
+     - D
+     - Drain K
+     - Pass P
+     - Pass P\ :sub:`1`
+     - Cycles per bit
+   * - 4
+     - 18
+     - 11
+     - 10
+     - 4
+     - 69
+     - 69
+     - 544
+   * - 8
+     - 34
+     - 12
+     - 11
+     - 8
+     - 69
+     - 69
+     - 972
+   * - 16
+     - 66
+     - 20
+     - 11
+     - 8
+     - 71
+     - 105
+     - 2,800
+   * - 32
+     - 130
+     - 36
+     - 11
+     - 8
+     - 135
+     - 201
+     - 9,648
+
+Bank schedule of an outer iteration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every request of iteration i, by cycle c of the iteration (0 to N − 1), for the ladder. The other
+steps differ only in their sources, listed below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Cycle c
+     - Bank
+     - Request
+   * - 0 to w
+     - L0 and L1
+     - Read word c at the same address in both (B stream).
+   * - 0 to w
+     - P0 or P1
+     - Read T word c from bank (c + i·N) mod 2, for i ≥ 1.
+   * - 2 to w + 2
+     - K
+     - Read M~ word c − 2 (address 0x40 + c − 2).
+   * - N − 1
+     - L0 and L1
+     - Read A word ⌊(i + 1)/4⌋ in both, unless i is the last iteration.
+   * - j + D
+     - P0 or P1
+     - Write word j of T\ :sub:`i+1` into bank (j + (i + 1)·N) mod 2. Writes with j + D ≥ N fall in the first
+       cycles of iteration i + 1.
+
+The table below lists where each step takes its operands. A constant is made in the datapath and needs no read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Step
+     - A, read in cycle N − 1
+     - B, read in cycles 0 to w
+   * - 1, R\ :sub:`1` = Mont(R\ :sup:`2`, x)
+     - K at 0x80 + ⌊(i + 1)/4⌋
+     - X at 0x40 + c
+   * - 1, R\ :sub:`0` = Mont(R\ :sup:`2`, 1)
+     - K at 0x80 + ⌊(i + 1)/4⌋
+     - Constant one
+   * - 2, first product
+     - R\ :sub:`1−b` (L0 and L1 at ⌊(i + 1)/4⌋)
+     - R\ :sub:`b` (L0 and L1 at c)
+   * - 2, second product
+     - R\ :sub:`b`
+     - R\ :sub:`b`
+   * - 3, Y = Mont(R\ :sub:`0`, 2\ :sup:`16`)
+     - R\ :sub:`0`
+     - Constant 2\ :sup:`16`
+   * - 4, first iteration
+     - m', no read
+     - Y from P0 or P1
+   * - 4, second iteration
+     - Not used
+     - Zero
+
+Because N ≥ w + 4, the A read in cycle N − 1 meets neither the M~ stream, which ends in cycle w + 2, nor the B
+stream, which ends in cycle w.
+
+Partial-sum banks
+~~~~~~~~~~~~~~~~~
+
+Word j of T\ :sub:`i` lives in P bank (j + i·N) mod 2 at address j, which is the parity of the cycle in which it is
+read. A read in cycle c uses the bank of parity c, counted from the multiplication's first iteration. The write that
+meets it in the same cycle belongs to a word read D cycles earlier and goes to the bank that this word will be read
+from N cycles after its last read. Because D + N is odd, that bank has the other parity. Every cycle therefore has at
+most one read on one P bank and one write on the other, across iteration boundaries too, and no stall is needed.
+Each bank wrapper asserts in simulation that it never receives two requests in one cycle.
+
+Since s is even, a product ends with word j in P(j mod 2), where the pass reads it.
+
+Multiplication, drain and wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A multiplication takes 1 + s·N cycles. The first cycle reads the A word of iteration 0. The last T\ :sub:`out` write
+of the last iteration is presented D + w − N + 1 cycles after its final cycle, so the sequencer waits for a drain of
+K = D + 1 + w − N cycles (7 for odd w ≥ 7, 8 for even w ≥ 8, and w for w ≤ 6) before it touches a P bank again.
+
+If the next masks are not all present when the drain ends, the sequencer waits at the boundary and ``eng_rng_wait``
+is asserted. The wait costs time but does not depend on the exponent. If you hold ``rng_valid`` high, the masks are
+complete about 14 cycles after the previous pass and no wait occurs.
+
+Pass
+~~~~
+
+After each multiplication of steps 1 and 2, the pass copies the product into its ladder bank and re-encodes every live
+word of every bank under the new masks. All banks start together. Counted from the first request of the pass, word k
+of a bank is read in cycle 2k and written back in cycle 2k + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bank
+     - Words k
+     - Requests
+   * - L0 and L1
+     - 0 to w
+     - Read in cycle 2k with the unmask XOR replaced by current ⊕ next, written in cycle 2k + 3. The target bank
+       takes the product word instead, masked with its next mask.
+   * - P0 or P1
+     - 0 to w
+     - Product word k read from P(k mod 2) in cycle 2k with the current mask.
+   * - K
+     - 0 to 2w + 1
+     - M (0x00 + k), then M~ (0x40 + k − w − 1), re-encoded like L0. After R\ :sub:`1` = Mont(R\ :sup:`2`, x),
+       words 2w + 2 to 3w + 2 add R\ :sup:`2` (0x80 + k − 2w − 2).
+   * - X
+     - 0 to 32
+     - The exponent, re-encoded like L0, whatever w is.
+
+The target bank is L1 after R\ :sub:`1` and L0 after R\ :sub:`0`. In the ladder it is L(1 − b) after the first product
+of a bit and L(b) after the second.
+
+A re-encoded word passes the lane input register as stored ⊕ current ⊕ next, so the plain value is not held there,
+and goes back to the macro unchanged. The sequencer takes the exponent bit of the next ladder step from that register
+when it holds the exponent word of the bit, and removes the next mask from that one bit alone, with a copy of the mask
+bit taken while the mask was drawn. The pass after R\ :sub:`1` takes no bit, because the bit position is set after its
+mask was drawn. The pass after R\ :sub:`0` takes the top bit, E − 1.
+
+With n = max(2w + 2, 33), the last write is presented in cycle 2n + 1, and the next masks become current at the end
+of cycle 2n + 2. A pass therefore lasts P = 2n + 3 cycles, or P\ :sub:`1` = 2n\ :sub:`1` + 3 with
+n\ :sub:`1` = max(3w + 3, 33) after R\ :sub:`1`.
+
+Reduction and final subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step 3 leaves Y in the P banks and no pass follows it. Step 4 runs two outer iterations of the normal schedule, with
+N cycles each and one start cycle. In the first, a is m' and B is Y read from the P banks, so the quotient unit forms
+q = (m'·Y\ :sub:`0`) mod 2\ :sup:`16`. Its T\ :sub:`out` is not written. In the second, T\ :sub:`in` is Y, B is zero,
+the K stream reads M from 0x00 instead of M~, and the quotient register keeps its value, so the iteration writes
+Z = (Y + q·M)/2\ :sup:`16` into the P banks (word j in P((j + N) mod 2)). A drain of K cycles follows.
+
+Step 5 reads Z word j and M word j together in cycle 2j, for j = 0 to w. The datapath computes D = Z − M with a
+borrow chain and writes Z word j to X at 0x80 + j in cycle 2j + 5 and D word j to 0xC0 + j in cycle 2j + 6. The
+final borrow selects the result. Operand 5 of the window reads D when Z − M does not borrow and Z when it does. Step 5
+takes 2w + 7 cycles, and ``eng_busy`` falls at the end of its last cycle.
+
+Run length
+~~~~~~~~~~
+
+Edge 0 is the clk edge at which the register block accepts the START write and raises ``eng_start``. ``BUSY`` rises
+at edge 1 and falls at edge 1 + C, with
+
+.. math::
+
+   C = (1 + sN + K + P_1) + (1 + sN + K + P) + 2E\,(1 + sN + K + P) + (1 + sN + K) + (1 + 2N + K) + (2w + 7)
+
+The terms are, in order, the two products of step 1 with their passes, the ladder, step 3, step 4 and step 5. A bit of
+the exponent costs 2(1 + sN + K + P) cycles whatever its value. Any wait for random words adds its own cycles before
+a pass.
+
+.. list-table:: Run lengths from edge 0 to the fall of ``BUSY`` (RTL simulation of the vector cases)
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Case
+     - w
+     - E
+     - Cycles
+   * - 0
+     - 4
+     - 1
+     - 1,334
+   * - 3
+     - 5
+     - 1
+     - 1,562
+   * - 7
+     - 32
+     - 2
+     - 33,852
+   * - 41
+     - 32
+     - 6
+     - 72,444
+   * - 42
+     - 4
+     - 2112
+     - 1,149,718
+
+Cases 7 and 41 differ by four bits and by 38,592 cycles, four times the figure of the sizes table at w = 32.
+
+Window accesses
+~~~~~~~~~~~~~~~
+
+The window is served only while the engine is ready and idle. When the register block passes on a 64-bit window
+write, the engine presents it to K or X in the cycle of ``win_req``, masked with the bank's current mask, and raises
+``win_ack`` one cycle later. A read is presented in the cycle of ``win_req``, and ``win_ack`` comes three cycles later
+with the unmasked word on ``win_rdata``. M, M~ and R\ :sup:`2` are in K at 0x00, 0x40 and 0x80, and E, x and the
+result are in X at 0x00, 0x40, and 0x80 or 0xC0.
+
+Clock gating
+~~~~~~~~~~~~
+
+Two clock gates follow the sequencer. The lanes, the quotient unit and the datapath run from the engine gate, which is
+open in every state but idle and for 15 cycles after, so that the token pipelines empty before the clock stops. The
+banks' pin and lane input registers run from the bank gate, which is also open for the three cycles of a window access.
+The mask registers and the sequencer run on ``clk``. The gates are ``sg13g2_slgcp_1`` cells behind
+``pka_clock_gate``, and ``scan_en`` drives their test enable, so every gated flop shifts.
+
+Two lanes
+~~~~~~~~~
+
+If you build the engine with ``LANES`` = 2, the lanes take half a word (two digits) per cycle, so an outer iteration
+has 2w + 2 slots. Slot u carries half u mod 2 of word ⌊u/2⌋, and the banks are read only in even slots. The lane input
+registers hold each word for both of its slots. Everything else is as above, with these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Quantity
+     - L = 4
+     - L = 2
+   * - Slots per iteration
+     - w + 1
+     - 2w + 2
+   * - N
+     - max(w + 4, 11)
+     - 2w + 4
+   * - B, T read of word j
+     - cycle j
+     - cycle 2j
+   * - M~ read of word j
+     - cycle j + 2
+     - cycle 2j + 2
+   * - T\ :sub:`out` word j complete
+     - r + 10
+     - r + 11 of its even slot
+   * - D
+     - 10 (N odd) or 11 (N even)
+     - 11 (N is always even)
+   * - Drain K
+     - D + 1 + w − N
+     - 8
+   * - Cycles per bit at w = 32
+     - 9,648
+     - 17,968
+
+T\ :sub:`out` word j is assembled from the resolved halves 2j, 2j + 1 and 2j + 2, which is why it is complete one stage
+later. The A read in cycle N − 1 = 2w + 3 replaces K's input register while the upper half of M~ word w would still be
+taken from it, so the datapath forces that half to zero. Digits 4w + 2 and 4w + 3 of M~ and of M are zero in every
+case, so the result does not change. At L = 2 a P bank is never read and written in the same cycle, since reads fall in
+even cycles and writes in odd ones. The run-length formula holds with the N and K of this table.
 
 Throughput
 ----------
 
-An outer iteration lasts N = max(⌈s/L⌉ + 3, N\ :sub:`min`) cycles, where
-N\ :sub:`min` = 11 is the round trip of a T word from its bank through the
-pipeline and back. The bound matters at small moduli. At w = 4, s = 18 and
-⌈s/L⌉ + 3 = 8, so word 0 of the next T would be read before it is written,
-and N\ :sub:`min` sets the iteration instead.
+The specification's limit is 9,700 cycles per exponent bit at 2,048 bits and
+L = 4. The sizes table in the section Iteration length gives 9,648 cycles,
+which are two multiplications of 4,689 cycles and two passes. The reference
+model's cycle model reproduces the run lengths above.
 
-A multiplication takes s·N cycles, one cycle to start and the drain of the
-pipeline, and each multiplication of steps 1 and 2 is followed by a pass. Per
-exponent bit there are two multiplications and two passes. At 2,048 bits with
-L = 4 this gives:
+The testbench's workload run measures the per-bit figure at the ports, as the
+difference between two 2,048-bit runs whose exponent lengths differ, divided
+by that difference, with ``rng_valid`` held high so that no wait for random
+words is counted. The sign-off bench run on the RTL measured 9,649 cycles per
+bit, which includes the jitter of the clock crossing at the two runs' ends.
+A 2,112-bit exponent at 2,048 bits takes 20,391,132 cycles by the model, or
+149 ms at 137 MHz.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+The limit applies to L = 4. A build with L = 2 takes nearly twice the cycles
+per bit, as the table in the section Two lanes gives, and would need a limit
+of its own.
 
-   * - Quantity
-     - Cycles
-   * - s
-     - 130 digits
-   * - N = max(⌈130/4⌉ + 3, 11)
-     - 36
-   * - One multiplication, 1 + s·N + a drain of 8
-     - 4,689
-   * - One pass, 2·2(w+1) + 3
-     - 135
-   * - One exponent bit, two of each
-     - 9,648
-   * - The specification's limit per bit
-     - 9,700
-
-The pipeline figures are derived in the section Pipeline and bank schedule,
-and the cycle model of the reference model reproduces them. The testbench's
-workload run measures the per-bit figure at the ports, as the difference
-between two 2,048-bit runs whose exponent lengths differ, divided by that
-difference, with ``rng_valid`` held high so that no wait for random words is
-counted. The sign-off bench run on the RTL measured 9,649 cycles per bit,
-which includes the jitter of the clock crossing at the two runs' ends. A 2,112-bit exponent at 2,048 bits takes 20,391,132 cycles by the
-model, or 149 ms at 137 MHz. The limit holds for L = 4. At L = 2, N is 68 at
-2,048 bits and a bit takes 17,968 cycles, so the limit would follow L.
-
-Clocks and modes
-----------------
+Clocks and resets
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -335,37 +709,394 @@ Clocks and modes
      - Lanes, banks, sequencer, masks, random-number port, registers
    * - ``pclk``
      - 20.0 ns (50 MHz)
-     - Register port only, asynchronous to ``clk``
+     - Register port only
 
 The period of ``clk`` is the shortest that the chip's jittered clock
 generator produces. Timing closes at the slow corner (1.08 V, 125 °C) with
 5 % OCV, and hold closes at the fast corner as well. The uncertainty is
 0.22 ns for setup and 50 ps for hold.
 
-There are two modes. In ``func`` both clocks run at their own periods. In
-``shift`` both clock pins are driven at 25 MHz (40 ns). Every flop is a scan
-flop, and the eight scan chains keep to one clock each, seven on ``clk`` and
-one on ``pclk``. The clock gates are ``sg13g2_slgcp_1`` cells behind
-``pka_clock_gate``, and ``scan_en`` drives their test enable, so every gated
-flop shifts. ``scan_mode`` routes the reset pins around the reset
-synchronizers.
+The two clocks have no phase relation. Three levels cross between them (the
+request, its acknowledge and the interrupt), each through a two-flop
+synchronizer (``pka_sync``). The address, data and read data that go with
+them are held in registers until the synchronized level allows them to be
+taken. Each reset pin is released through a reset synchronizer
+(``pka_reset_sync``) in its own domain, and a synchronized copy of it is used
+in the other domain as a synchronous clear.
 
-Each reset is asserted asynchronously and released through
-``pka_reset_sync`` in its own domain. Its copy in the other domain is
-synchronized on assertion and on release alike and is used there as a
-synchronous clear. The copy of ``prst_n`` on ``clk`` clears the request
-synchronizer and the sampling of the register port, and the copy of
-``rst_n`` on ``pclk`` clears the acknowledge synchronizer and holds
-``reg_ack`` low. An asynchronous clear from the other domain could release in
-the middle of a transfer and corrupt the running domain, which is why neither
-copy is used that way.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
 
-Clocks and resets
------------------
+   * - Module
+     - Clock
+     - Contents
+   * - ``pka_port``
+     - ``pclk``
+     - Handshake with your host, holding registers for address and data,
+       read data register, ``reg_irq`` register, acknowledge and interrupt
+       synchronizers, copy of ``rst_n``
+   * - ``pka_regs``
+     - ``clk``
+     - Request synchronizer, sampling of the held request, register map,
+       refusal rules, operand window, copy of ``prst_n``
+   * - ``pka_reset_sync``
+     - one each
+     - ``u_rst_clk`` on ``clk`` from ``rst_n``, ``u_rst_pclk`` on ``pclk``
+       from ``prst_n``
 
-The two clocks, the handshake of the register port with its cycle costs, what
-each reset alone does, each reset's minimum length and the outcome of a
-transfer that a reset cuts follow in this section.
+Register access
+~~~~~~~~~~~~~~~
+
+An access passes through the steps below. The cycle counts are derived from
+the RTL. A synchronizer takes two edges of its clock, or three when its first
+stage resolves late, and the worst case allows for this at every
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 72
+
+   * - Step
+     - Clock
+     - Edges
+     - What happens
+   * - 1
+     - ``pclk``
+     - 1
+     - ``pka_port`` takes ``reg_req`` on the first edge at which it is idle,
+       copies ``reg_addr``, ``reg_write`` and ``reg_wdata`` into its holding
+       registers and raises its request level ``port_request``.
+   * - 2
+     - ``clk``
+     - 2 to 3
+     - The request synchronizer in ``pka_regs`` passes ``port_request``.
+   * - 3
+     - ``clk``
+     - 1
+     - ``pka_regs`` samples the holding registers.
+   * - 4
+     - ``clk``
+     - 1
+     - ``pka_regs`` executes the access or refuses it, loads its read data
+       register and raises its acknowledge level ``regs_ack``. A ``WDATA``
+       access that needs the SRAM sends ``win_req`` instead and raises
+       ``regs_ack`` on the edge after ``win_ack``, which adds 2 edges for a
+       write of an odd index and 4 for a read.
+   * - 5
+     - ``pclk``
+     - 2 to 3
+     - The acknowledge synchronizer in ``pka_port`` passes ``regs_ack``.
+   * - 6
+     - ``pclk``
+     - 1
+     - ``pka_port`` loads ``reg_rdata`` from the read data of ``pka_regs``,
+       raises ``reg_ack`` and drops ``port_request``.
+   * - 7
+     - ``pclk``
+     - 1
+     - After you drop ``reg_req``, ``reg_ack`` falls on the next edge.
+   * - 8
+     - ``clk``
+     - 3 to 4
+     - The fall of ``port_request`` is synchronized, and ``regs_ack`` falls
+       one edge later.
+   * - 9
+     - ``pclk``
+     - 2 to 3
+     - The fall of ``regs_ack`` is synchronized, and ``pka_port`` is idle
+       again.
+
+The read data register of ``pka_regs`` does not change while ``regs_ack`` is
+high, so ``reg_rdata`` is loaded from a stable value. The holding registers of
+``pka_port`` change only when a request is taken, which is at least two
+``clk`` edges before they are sampled.
+
+.. list-table:: Cost of one access
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Access
+     - ``clk`` edges from ``port_request`` to ``regs_ack``
+     - ``pclk`` edges from step 1 to ``reg_ack``
+     - ``pclk`` cycles per access, back to back
+   * - Register, or ``WDATA`` write at an even index
+     - 4 to 5
+     - 4 to 5
+     - 8 to 10
+   * - ``WDATA`` write at an odd index
+     - 6 to 7
+     - 4 to 6
+     - 8 to 10
+   * - ``WDATA`` read
+     - 8 to 9
+     - 5 to 7
+     - 9 to 11
+
+The last column assumes a host that reacts on the next ``pclk`` edge to each
+change of ``reg_ack``. Steps 8 and 9 overlap with your host's own steps, so a
+register access takes 8 ``pclk`` cycles (160 ns) in the best case. Your host
+must still wait for ``reg_ack`` rather than count cycles.
+
+A request that you raise while ``pka_port`` is still finishing step 9 is not
+lost. It is taken on the first edge at which the port is idle again.
+
+Resets
+~~~~~~
+
+``rst_n`` is the engine reset and ``prst_n`` the port reset. Each is asserted
+asynchronously in its own domain and released on the second edge of that
+domain's clock. Its copy in the other domain passes a two-flop synchronizer
+on assertion and release alike and acts there as a synchronous clear. The
+copy is itself reset by the reset of the domain that it lives in, and it
+reads as asserted during that reset. An asynchronous clear from the other
+domain could release in the middle of a transfer and corrupt the running
+domain, which is why neither copy is used that way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Own domain
+     - Other domain, through the copy
+   * - ``rst_n``
+     - Every ``clk`` flop is reset at once, the registers, the window, the
+       engine and ``regs_ack`` included. After release the engine erases every
+       SRAM and draws the masks, and ``READY`` stays 0 until that is done.
+     - ``pka_port`` clears its acknowledge synchronizer, holds ``reg_ack``
+       low and takes no new request. It keeps a request that it has already
+       taken and has not yet completed.
+   * - ``prst_n``
+     - Every ``pclk`` flop with a reset is reset at once, ``reg_ack``,
+       ``port_request`` and ``reg_irq`` included. The holding registers have
+       no reset and keep their value.
+     - ``pka_regs`` clears its request synchronizer and drops a sampled
+       request that it has not yet executed. The registers, the operands and
+       a run are not touched.
+
+While ``prst_n`` is low your host must hold ``reg_req`` low, since it is
+normally reset with the port. A request that ``pka_port`` took before the
+port reset and that is still high afterwards is not taken again, and
+``pka_port`` waits until it has seen ``reg_req`` low.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Reset
+     - ``pclk`` cycles
+     - ``clk`` cycles
+     - Time
+   * - ``rst_n``
+     - 4
+     - 11
+     - 80.3 ns
+   * - ``prst_n``
+     - 2
+     - 6
+     - 43.8 ns
+   * - Both together
+     - 4
+     - 11
+     - 80.3 ns
+
+A reset must be held low for at least the number of cycles of both clocks in
+its row.
+
+The length of ``rst_n`` is set by the port side. The copy of ``rst_n``
+reaches ``pka_port`` at most 3 ``pclk`` edges after ``rst_n`` falls (one to
+capture it, one that a late first stage can cost, and one for the second
+stage). On the last of these edges ``pka_port`` may still complete a
+transfer whose acknowledge was already in its synchronizer, and so drop
+``port_request``. One more ``pclk`` cycle lets that change settle before the
+request synchronizer on ``clk`` leaves reset and samples it, which gives
+4 ``pclk`` cycles, or 80 ns. At 7.30 ns this is 11 ``clk`` cycles. The ``clk``
+domain itself is cleared at once and needs no more.
+
+The length of ``prst_n`` is set by the engine side. The copy of ``prst_n``
+reaches ``pka_regs`` at most 3 ``clk`` edges after ``prst_n`` falls, the
+request synchronizer is cleared on the fourth and ``regs_ack`` of a cut
+transfer falls on the fifth. One more cycle of margin gives 6 ``clk`` cycles
+(43.8 ns), so the engine side has finished with the cut transfer before the
+port leaves reset. This is also more than the 2 ``pclk`` cycles that put the
+reset across two edges of every ``pclk`` flop.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - First request taken
+   * - ``rst_n``
+     - On the third ``pclk`` edge after ``rst_n`` rises (the fourth if the
+       first stage resolves late)
+   * - ``prst_n``
+     - On the fifth ``pclk`` edge after ``prst_n`` rises, since the copy of
+       ``rst_n`` in ``pka_port`` was cleared by the port reset and passes its
+       synchronizer again (one edge later if that synchronizer resolves
+       late)
+
+A request that you raise earlier, in the first cycle after the release for
+example, is held by the handshake and completes in the normal way. After
+``rst_n`` a ``WDATA`` access or a ``START`` is refused with ``NOT_READY``
+until ``READY`` rises, and every other register access is executed.
+
+Transfers cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer that a reset cuts is either executed whole or not executed at all.
+Where ``rst_n`` makes ``pka_regs`` execute an access again after the release,
+the reset has already cleared the effect of the first execution. The tables
+give the outcome for each phase of the handshake that the transfer has
+reached when the reset is asserted.
+
+.. list-table:: ``rst_n`` alone
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Phase
+     - Outcome
+   * - Request taken, in the request synchronizer
+     - Not executed before the reset. ``port_request`` stays high, and the
+       access is executed once after ``rst_n`` is released and acknowledged.
+   * - Sampled, executing, or waiting for ``win_ack``
+     - The partial access is lost with everything else in the ``clk``
+       domain. The access is executed once after the release and
+       acknowledged.
+   * - ``regs_ack`` high, in the acknowledge synchronizer
+     - Either the acknowledge reaches ``reg_ack`` before the copy of
+       ``rst_n`` arrives, with the read data of the access made before the
+       reset, or the copy clears it and the access is executed once more
+       after the release and acknowledged then.
+   * - ``reg_ack`` high
+     - The transfer is complete. ``reg_ack`` is forced low at most
+       4 ``pclk`` edges after ``rst_n`` falls (3 when no synchronizer
+       resolves late), even if ``reg_req`` is still high.
+   * - ``reg_req`` low, ``regs_ack`` still high
+     - The transfer is complete. The port becomes idle and takes the next
+       request after the copy of ``rst_n`` has risen again.
+
+You can tell the two outcomes apart from the time of ``reg_ack``. An
+acknowledge that rises before ``rst_n`` rises belongs to an access made
+before the reset, whose effect the reset then clears. An acknowledge that
+rises after ``rst_n`` rises belongs to an access made once after the reset.
+With ``rst_n`` held for at least its minimum length, every transfer that your
+host keeps requesting is acknowledged once.
+
+.. list-table:: ``prst_n`` alone
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Phase
+     - Outcome
+   * - Request taken, in the request synchronizer, or sampled
+     - Executed whole if ``pka_regs`` reaches its execute edge before the
+       copy of ``prst_n`` arrives, else not executed. Not acknowledged.
+   * - Executing, or waiting for ``win_ack``
+     - Executed whole, since a window request always completes on the
+       engine side. Not acknowledged.
+   * - ``regs_ack`` high, ``reg_ack`` high, or the return phase
+     - Already executed. ``reg_ack`` falls at once and ``pka_regs`` ends the
+       transfer as if ``reg_req`` had fallen.
+
+After a port reset you read the register, or ``WINDEX`` for a window access,
+to learn whether a cut write was executed. When both resets are asserted
+together the outcome is that of ``prst_n`` alone, and ``rst_n`` then clears
+whatever the cut access changed.
+
+Test modes
+~~~~~~~~~~
+
+There are two timing modes. In ``func`` both clocks run at their own periods.
+In ``shift`` both clock pins are driven at 25 MHz (40 ns). Every flop is a
+scan flop, and the eight scan chains keep to one clock each, seven on ``clk``
+and one on ``pclk``.
+
+When ``scan_mode`` is 1, each ``pka_reset_sync`` passes its reset pin straight
+through, so that the tester asserts and releases the resets of both domains
+directly. The copies still pass their synchronizers. The minimum lengths and
+outcomes above hold for ``scan_mode`` at 0 only.
+
+Crossings
+~~~~~~~~~
+
+Every signal that passes between the two domains is listed below. The
+instance names are those of the top ``pka``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 14 36
+
+   * - From
+     - To
+     - Scheme
+     - Reason
+   * - ``u_port.port_request``
+     - ``u_regs.u_request_sync``
+     - synchronizer
+     - Request level, held until its acknowledge. Cleared by the copy of
+       ``prst_n``.
+   * - ``u_port.port_write``, ``u_port.port_address``,
+       ``u_port.port_wdata``
+     - ``u_regs.sampled_write``, ``u_regs.sampled_address``,
+       ``u_regs.sampled_wdata``
+     - qualified
+     - Held from the taking of the request until after its acknowledge, and
+       sampled only under the output of ``u_regs.u_request_sync``.
+   * - ``u_regs.regs_ack``
+     - ``u_port.u_ack_sync``
+     - synchronizer
+     - Acknowledge level, held until the request falls. Cleared by the copy
+       of ``rst_n``.
+   * - ``u_regs.regs_rdata``
+     - ``u_port.reg_rdata``
+     - qualified
+     - Held while ``regs_ack`` is high, and loaded only under the output of
+       ``u_port.u_ack_sync``. It has no reset, so that ``rst_n`` does not
+       change it under a capture.
+   * - ``u_regs.regs_irq``
+     - ``u_port.u_irq_sync``
+     - synchronizer
+     - Interrupt level, registered on ``clk`` from ``DONE`` and ``IRQ_EN``.
+   * - ``rst_n`` (pin)
+     - ``u_port.u_engine_reset_sync``
+     - synchronizer
+     - Copy of the engine reset on ``pclk``, used as a synchronous clear.
+   * - ``prst_n`` (pin)
+     - ``u_regs.u_port_reset_sync``
+     - synchronizer
+     - Copy of the port reset on ``clk``, used as a synchronous clear.
+   * - ``rst_n`` (pin)
+     - ``u_rst_clk``
+     - reset
+     - Engine reset, asserted asynchronously and released on ``clk``.
+   * - ``prst_n`` (pin)
+     - ``u_rst_pclk``
+     - reset
+     - Port reset, asserted asynchronously and released on ``pclk``.
+   * - ``scan_mode`` (pin)
+     - ``u_rst_clk``, ``u_rst_pclk``
+     - static
+     - Test mode select of the reset bypass, constant in functional use.
+
+The first stage of every synchronizer is fed by exactly one signal of the
+other domain, and its stages feed nothing but the next stage. The
+synchronous clears are the outputs of ``u_regs.u_port_reset_sync`` (on
+``u_regs.u_request_sync``) and ``u_port.u_engine_reset_sync`` (on
+``u_port.u_ack_sync``).
+
+The paths of the table are not cut in the timing constraints. Each is given
+a maximum delay of one period of the receiving clock, which is 7.30 ns into
+``clk`` and 20 ns into ``pclk``. The held data are stable for at least two
+periods of the receiving clock before they are taken, so this bound leaves a
+full period of margin.
 
 Floorplan
 ---------
@@ -445,18 +1176,12 @@ helps the read path, and it helps the hold times of the SRAM inputs, which
 the PDK's Liberty gives as up to about 0.6 ns at the fast corner and over
 1 ns at the slow corner, depending on slew.
 
-Each bit of a quotient register drives the 16 partial products of its own
-lane's q·m~ multiplier, which is 64 loads a bit across the four copies. Each
-bit is buffered as a balanced tree with a fanout of 8 at most, which is IHP's
-limit, so one level of two buffers serves the 16 loads of a copy.
-
 Power grid
 ----------
 
-Metal1 carries the rails of the standard-cell rows. Metal5 straps run
-horizontally and cross each SRAM's Metal4 supply pins, and TopMetal1 straps
-run vertically over the whole block and are its supply pins. Signals route on
-Metal1 to Metal5, and nothing is drawn on TopMetal2, which belongs to the
-chip grid. The static IR drop limit is 3 % per rail. It is the block's own
-share, measured from its TopMetal1 pins at the crossings with the chip's
-TopMetal2 grid, and the integration notes state the grid that is assumed.
+The block's supply pins are vertical TopMetal1 straps, and nothing is drawn
+on TopMetal2, which belongs to the chip grid. The static IR drop limit is 3 %
+per rail. It is the block's own share, measured from its TopMetal1 straps at
+the crossings with the chip's TopMetal2 grid. The layers of the block's grid
+and the chip grid that is assumed are given in the Honeyeater-PKA integration
+notes, section Power.
