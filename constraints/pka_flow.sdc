@@ -1,0 +1,15 @@
+# Layout constraints
+
+# Start from the functional mode
+source [file join [file dirname [info script]] pka_func.sdc]
+
+# Test controls
+# Free the scan enable and test mode for layout only. Their paths then get a buffer tree and hold repair, which
+# sign-off checks in the shift mode, where case analysis would hide them from the layout tools.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Scan ports
+# These ports change only while the chains shift, so they get one shift period (40 ns) in place of an engine period.
+# The bound counts from the port budget, as the shift mode does. Hold stays on the clock edge.
+set_max_delay 40.0 -from [get_ports {scan_en scan_mode scan_in*}]
+set_max_delay 40.0 -to [get_ports scan_out*]
