@@ -1,0 +1,113 @@
+# Layout settings
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set layout_dir [file join $root build layout]
+if {[info exists ::env(LAYOUT_DIR)]} {
+    set layout_dir [file normalize $::env(LAYOUT_DIR)]
+}
+file mkdir $layout_dir
+
+# Inputs
+set netlist [file join $root build synth pka.v]
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+    set netlist [file normalize $::env(LAYOUT_NETLIST)]
+}
+set flow_sdc [file join $root constraints pka_flow.sdc]
+if {[info exists ::env(LAYOUT_SDC)]} {
+    set flow_sdc [file normalize $::env(LAYOUT_SDC)]
+}
+set func_sdc [file join $root constraints pka_func.sdc]
+if {[info exists ::env(LAYOUT_FUNC_SDC)]} {
+    set func_sdc [file normalize $::env(LAYOUT_FUNC_SDC)]
+}
+set top pka
+
+# Kit
+# Take the kit's views from the open flow's IHP platform, because sign-off reads those and the kit's
+# own technology LEF names a via rule that they lack.
+set kit_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set tech_lef [file join $kit_dir lef sg13g2_tech.lef]
+set cell_lef [file join $kit_dir lef sg13g2_stdcell.lef]
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_lef [file join $kit_dir lef $sram_master.lef]
+set slow_libs [list \
+    [file join $kit_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
+    [file join $kit_dir lib ${sram_master}_slow_1p08V_125C.lib]]
+set wire_rc_file [file join $kit_dir setRC.tcl]
+set site CoreSite
+
+# Outline
+# Synthesis gives 439,552 um2 of cells with 4,260 flops. Scan adds 61,849 um2 (14.52 um2 a flop,
+# 21.77 for the double-strength ones), and the tree and repairs about 15%, so 576,612 um2 of cells
+# are expected. The six SRAMs take 6 x 784.48 x 118.78 = 559,083 um2. At 56% the core needs
+# 2,028,026 um2, which is 3,763 sites by 297 rows (1806.24 x 1122.66 um). Margins of 7.20 um and
+# 7.56 um make the die 1820.64 x 1137.78 um, 1.600:1.
+set expected_cell_area 576612
+set target_utilization 0.56
+set core_sites 3763
+set core_rows 297
+set core_margin_x 7.20
+set core_margin_y 7.56
+set core_width [expr {$core_sites * 0.48}]
+set core_height [expr {$core_rows * 3.78}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+# Tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Macros
+# Band B holds the low-rate logic between the K/X and P rows. Band A takes the rest of the height.
+set band_b_height 200.34
+set macro_halo 10.0
+set channel_density 0.3
+set macro_rows {
+    u_bank_l0 west top    R0
+    u_bank_l1 east top    R0
+    u_bank_p0 west middle MX
+    u_bank_p1 east middle MX
+    u_bank_k  west bottom MX
+    u_bank_x  east bottom MX
+}
+
+# Pins
+# The register port faces band B from the west, the random-number and scan ports from the east,
+# and the clocks and resets sit between them.
+set pin_layers {Metal2 Metal4}
+set pin_pitch 0.96
+set pin_size {0.2 0.72}
+set pin_groups {
+    {reg_req reg_write reg_addr* reg_wdata*}
+    {reg_ack reg_rdata* reg_irq}
+    {clk rst_n}
+    {pclk prst_n}
+    {rng_*}
+    {scan_en scan_mode scan_in*}
+    {scan_out*}
+}
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 20.0
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# Scan
+set scan_chains_clk 7
+set scan_chains_pclk 1
+set scan_row_band 15.12
+set scan_gate_cell sg13g2_and2_1
+
+# Placement
+set place_density 0.62
+set threads 4
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set threads $::env(LAYOUT_THREADS)
+}

@@ -1,0 +1,32 @@
+# Stage procedures
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# Open the previous stage
+proc open_stage {database {sdc ""}} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+    read_db [file join $::layout_dir $database]
+    if {$sdc eq ""} {
+        set sdc $::flow_sdc
+    }
+    read_sdc $sdc
+    source $::wire_rc_file
+}
+
+# Save this stage
+proc save_stage {database} {
+    write_db [file join $::layout_dir $database]
+}
+
+# Stop on unconstrained endpoints
+proc require_constrained {stage} {
+    set report [file join $::layout_dir $stage.setup.txt]
+    check_setup -verbose -unconstrained_endpoints -no_clock > $report
+    if {[file size $report] > 0} {
+        error "$stage: unconstrained endpoints or unclocked registers, listed in $report"
+    }
+    puts "$stage: every endpoint is constrained"
+}
