@@ -1,0 +1,13 @@
+# Tool presence and versions
+
+.PHONY: tools-check
+
+# Print each tool's version, and stop if one is missing
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool >/dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
+	done
+	@echo "tools: gatesyn $$(gatesyn --version 2>&1 | head -n 1)"
+	@echo "tools: laypnr $$(laypnr -version 2>&1 | head -n 1)"
+	@echo "tools: poppy $$(poppy --version 2>&1 | head -n 1)"
+	@echo "tools: eqcheck $$(eqcheck --version 2>&1 | head -n 1)"
