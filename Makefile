@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/pka.toml
 
 all: place
 
+include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eqcheck.mk
