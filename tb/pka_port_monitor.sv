@@ -1,6 +1,7 @@
 // Register port protocol monitor
 
 module pka_port_monitor (
+    input  logic        checking,
     input  logic        pclk,
     input  logic        rst_n,
     input  logic        prst_n,
@@ -57,7 +58,7 @@ module pka_port_monitor (
 
     // Check the outputs never go unknown once the port is out of reset
     always @(negedge pclk) begin
-        if (prst_n && quiet_edges > 3) begin
+        if (checking && prst_n && quiet_edges > 3) begin
             if ($isunknown(reg_ack)) begin
                 report("reg_ack unknown");
             end
@@ -70,9 +71,12 @@ module pka_port_monitor (
         end
     end
 
-    // Check acknowledges against requests and resets
+    // Check acknowledges against requests and resets, once the first reset is over
     always @(negedge pclk) begin
-        if (!prst_n && reg_ack) begin
+        if (!checking) begin
+            ack_seen = reg_ack;
+            req_seen = reg_req;
+        end else if (!prst_n && reg_ack) begin
             report("reg_ack high while prst_n is asserted");
         end
         if (engine_reset_edges >= 4 && reg_ack) begin

@@ -83,24 +83,24 @@ module pka_tb;
     real         pclk_phase;
     logic        settings_ready;
 
-    // Pins
-    logic        clk;
-    logic        pclk;
-    logic        rst_n;
-    logic        prst_n;
-    logic        reg_req;
-    logic        reg_write;
-    logic [7:0]  reg_addr;
-    logic [31:0] reg_wdata;
+    // Pins, with their first values given here so that no edge appears at time zero
+    logic        clk = 1'b0;
+    logic        pclk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        prst_n = 1'b1;
+    logic        reg_req = 1'b0;
+    logic        reg_write = 1'b0;
+    logic [7:0]  reg_addr = 8'd0;
+    logic [31:0] reg_wdata = 32'd0;
     logic        reg_ack;
     logic [31:0] reg_rdata;
     logic        reg_irq;
-    logic        rng_valid;
-    logic [31:0] rng_data;
+    logic        rng_valid = 1'b0;
+    logic [31:0] rng_data = 32'd0;
     logic        rng_ready;
-    logic        scan_en;
-    logic        scan_mode;
-    logic [7:0]  scan_in;
+    logic        scan_en = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic [7:0]  scan_in = 8'd0;
     logic [7:0]  scan_out;
 
     pka dut (
@@ -124,10 +124,12 @@ module pka_tb;
         .scan_out  (scan_out)
     );
 
-    int port_violations;
-    int port_acknowledges;
+    int   port_violations;
+    int   port_acknowledges;
+    logic port_checking = 1'b0;
 
     pka_port_monitor u_monitor (
+        .checking     (port_checking),
         .pclk         (pclk),
         .rst_n        (rst_n),
         .prst_n       (prst_n),
@@ -358,6 +360,13 @@ module pka_tb;
             return "write";
         end
         return "read";
+    endfunction
+
+    function automatic string transfer_name(input int window, input int write);
+        if (window != 0) begin
+            return {"window ", direction(write)};
+        end
+        return direction(write);
     endfunction
 
     function automatic string clock_name(input int pclk_aligned);
@@ -951,7 +960,7 @@ module pka_tb;
     task automatic test_workload();
         longint cycles_equal [2];
         longint stamps [2][0:4095];
-        int words [2];
+        int taken [2];
         longint cycles_long;
         longint difference;
         longint jitter;
@@ -963,13 +972,13 @@ module pka_tb;
         // Run two exponents of equal length
         run_case(7, 0);
         cycles_equal[0] = run_cycles;
-        words[0] = rng_recorded;
+        taken[0] = rng_recorded;
         for (int k = 0; k < rng_recorded; k++) begin
             stamps[0][k] = rng_stamps[k] - rng_stamps[0];
         end
         run_case(40, 0);
         cycles_equal[1] = run_cycles;
-        words[1] = rng_recorded;
+        taken[1] = rng_recorded;
         for (int k = 0; k < rng_recorded; k++) begin
             stamps[1][k] = rng_stamps[k] - rng_stamps[0];
         end
@@ -985,16 +994,16 @@ module pka_tb;
         end else begin
             $display("cases 7 and 40: %0d and %0d cycles, within the crossing jitter of %0d", cycles_equal[0], cycles_equal[1], jitter);
         end
-        if (words[0] == 0 || words[0] != words[1]) begin
-            miss($sformatf("cases 7 and 40: %0d and %0d random words taken", words[0], words[1]));
+        if (taken[0] == 0 || taken[0] != taken[1]) begin
+            miss($sformatf("cases 7 and 40: %0d and %0d random words taken", taken[0], taken[1]));
         end else begin
-            for (int k = 0; k < words[0]; k++) begin
+            for (int k = 0; k < taken[0]; k++) begin
                 if (stamps[0][k] != stamps[1][k]) begin
                     miss($sformatf("cases 7 and 40: random word %0d taken %0d and %0d cycles after the first", k, stamps[0][k], stamps[1][k]));
                     break;
                 end
             end
-            $display("cases 7 and 40: %0d random words at equal offsets", words[0]);
+            $display("cases 7 and 40: %0d random words at equal offsets", taken[0]);
         end
 
         // Measure the cycles of one exponent bit
@@ -1571,18 +1580,27 @@ module pka_tb;
     endtask
 
     // Cut one transfer with a reset and check what follows
-    task automatic reset_point(input int kind, input logic write, input logic pclk_aligned, input int step, input real length, input logic plant, input string what);
+    //
+    // The cut transfer goes to WORDS, or with window set to the window of x in the loaded case, where a write is the
+    // odd half of a pair whose even half is already staged.
+    task automatic reset_point(input int kind, input logic write, input logic window, input logic pclk_aligned, input int step, input real length, input logic plant, input string what);
         logic [31:0] old_words;
         logic [31:0] new_words;
         logic [31:0] data;
         logic [31:0] status;
         logic [31:0] after_status;
+        logic [31:0] even_word;
+        logic [31:0] odd_word;
+        logic [31:0] even_read;
+        logic [31:0] odd_read;
         logic        acked;
         logic        first_acked;
         logic [31:0] read_value;
+        logic [31:0] expected_value;
         real         fraction;
         real         ack_time;
         int          acks;
+        int          index;
         logic        before_release;
 
         read_reg(WORDS, old_words);
@@ -1595,10 +1613,29 @@ module pka_tb;
             new_words = (new_words == 32) ? 5 : new_words + 1;
         end
         fraction = real'(traffic_random() % 1000) / 1000.0;
-        reset_released = 1'b0;
-        acks = port_acknowledges;
+
+        // Stage the even half or point at the word to read
+        index = 2 * int'(traffic_random() % (case_words(1) + 1));
+        even_word = ~case_word(1, OP_X, index);
+        odd_word = ~case_word(1, OP_X, index + 1);
+        if (window) begin
+            if (!write) begin
+                index += step % 2;
+            end
+            write_reg(WSEL, OP_X);
+            write_reg(WINDEX, index);
+            if (write) begin
+                write_reg(WDATA, even_word);
+                index++;
+            end
+            expected_value = case_word(1, OP_X, index);
+        end else begin
+            expected_value = old_words;
+        end
 
         // Arm the reset for the chosen cycle of the transfer
+        reset_released = 1'b0;
+        acks = port_acknowledges;
         resetter_kind = kind;
         resetter_pclk = pclk_aligned;
         resetter_step = step;
@@ -1607,7 +1644,7 @@ module pka_tb;
         resetter_armed = 1'b1;
 
         // Run the cut transfer, then the access in the first cycle after release
-        access(write, WORDS, new_words);
+        access(write, window ? WDATA : WORDS, window ? odd_word : new_words);
         acked = host_acked;
         read_value = host_rdata;
         ack_time = host_ack_time;
@@ -1629,8 +1666,8 @@ module pka_tb;
             miss($sformatf("%s: reg_ack rose %0.1f ns into the engine reset", what, ack_time - asserted_at));
         end
         if (acked && !write) begin
-            if (before_release && read_value !== old_words) begin
-                miss($sformatf("%s: read of WORDS acknowledged before release returned %08x, WORDS was %0d", what, read_value, old_words));
+            if (before_release && read_value !== expected_value) begin
+                miss($sformatf("%s: read acknowledged before release returned %08x, expected %08x", what, read_value, expected_value));
             end
             if (!before_release && read_value !== 32'd4) begin
                 miss($sformatf("%s: read of WORDS acknowledged after release returned %08x, expected the reset value", what, read_value));
@@ -1643,7 +1680,31 @@ module pka_tb;
             miss($sformatf("%s: %0d acknowledges for %0d transfers", what, port_acknowledges - acks, int'(acked) + int'(first_acked)));
         end
 
-        if (kind == RESET_PORT) begin
+        if (kind == RESET_PORT && window) begin
+            // Check the cut window access ran whole or not at all
+            if (after_status[4] !== 1'b1 || after_status[0] !== 1'b0) begin
+                miss($sformatf("%s: STATUS %08x after prst_n, expected READY", what, after_status));
+            end
+            read_reg(WINDEX, data);
+            if (data != index && data != index + 1) begin
+                miss($sformatf("%s: WINDEX %0d after prst_n, the cut access was at %0d", what, data, index));
+            end else if (acked && data != index + 1) begin
+                miss($sformatf("%s: WINDEX %0d after an acknowledged access at %0d", what, data, index));
+            end else if (write) begin
+                write_reg(WINDEX, index - 1);
+                read_reg(WDATA, even_read);
+                read_reg(WDATA, odd_read);
+                if (data == index + 1 && (even_read !== even_word || odd_read !== odd_word)) begin
+                    miss($sformatf("%s: executed pair write reads %08x %08x, written %08x %08x", what, even_read, odd_read, even_word, odd_word));
+                end else if (data == index && (even_read !== case_word(1, OP_X, index - 1) || odd_read !== case_word(1, OP_X, index))) begin
+                    miss($sformatf("%s: dropped pair write left %08x %08x, expected the old words", what, even_read, odd_read));
+                end
+                write_reg(WINDEX, index - 1);
+                write_reg(WDATA, case_word(1, OP_X, index - 1));
+                write_reg(WDATA, case_word(1, OP_X, index));
+            end
+            expect_no_error(what);
+        end else if (kind == RESET_PORT) begin
             // Check engine state survives a port reset
             if (after_status[4] !== 1'b1 || after_status[0] !== 1'b0) begin
                 miss($sformatf("%s: STATUS %08x after prst_n, expected READY", what, after_status));
@@ -1660,11 +1721,7 @@ module pka_tb;
             if (data !== planted[OP_X][step % 4]) begin
                 miss($sformatf("%s: x word %0d reads %08x after prst_n, written %08x", what, step % 4, data, planted[OP_X][step % 4]));
             end
-            read_status(status);
-            if (status[2]) begin
-                miss($sformatf("%s: STATUS %08x after prst_n", what, status));
-                write_reg(STATUS, ERROR);
-            end
+            expect_no_error(what);
         end else begin
             // Check every operand is lost after an engine reset
             if (after_status[4] !== 1'b0 || after_status[0] !== 1'b0) begin
@@ -1851,21 +1908,21 @@ module pka_tb;
         end
 
         points = 0;
-        for (int write = 0; write < 2; write++) begin
-            for (int aligned = 1; aligned >= 0; aligned--) begin
-                for (int step = 0; step < (aligned ? pclk_steps : clk_steps); step++) begin
-                    string what;
-                    start_misses = misses;
-                    what = $sformatf("%s at %s cycle %0d of a %s", reset_name(kind), clock_name(aligned), step, direction(write));
-                    if (kind == RESET_PORT) begin
-                        for (int j = 0; j < 4; j++) begin
-                            planted[OP_X][j] = case_word(1, OP_X, j);
+        for (int j = 0; j < 4; j++) begin
+            planted[OP_X][j] = case_word(1, OP_X, j);
+        end
+        for (int window = 0; window < ((kind == RESET_PORT) ? 2 : 1); window++) begin
+            for (int write = 0; write < 2; write++) begin
+                for (int aligned = 1; aligned >= 0; aligned--) begin
+                    for (int step = 0; step < (aligned ? pclk_steps + window : clk_steps + 3 * window); step++) begin
+                        string what;
+                        start_misses = misses;
+                        what = $sformatf("%s at %s cycle %0d of a %s", reset_name(kind), clock_name(aligned), step, transfer_name(window, write));
+                        reset_point(kind, write[0], window[0], aligned[0], step, reset_length(kind), kind != RESET_PORT && step % 8 == 0, what);
+                        points++;
+                        if (misses == start_misses) begin
+                            $display("%s ok", what);
                         end
-                    end
-                    reset_point(kind, write[0], aligned[0], step, reset_length(kind), kind != RESET_PORT && step % 8 == 0, what);
-                    points++;
-                    if (misses == start_misses) begin
-                        $display("%s ok", what);
                     end
                 end
             end
@@ -1876,7 +1933,7 @@ module pka_tb;
             string what;
             start_misses = misses;
             what = $sformatf("%s of 40 pclk cycles at pclk cycle 1 of a %s", reset_name(kind), direction(write));
-            reset_point(kind, write[0], 1'b1, 1, 40.0 * pclk_period, kind != RESET_PORT, what);
+            reset_point(kind, write[0], 1'b0, 1'b1, 1, 40.0 * pclk_period, kind != RESET_PORT, what);
             if (misses == start_misses) begin
                 $display("%s ok", what);
             end
@@ -1912,6 +1969,7 @@ module pka_tb;
             rng_mode = RNG_HIGH;
         end
         initial_reset();
+        port_checking = 1'b1;
 
         case (test_name)
             "smoke": test_smoke();
