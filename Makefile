@@ -25,7 +25,7 @@ vectors-check:
 
 # lock, design, bench and mutants on the RTL
 front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/front
 
 # constraints and placement rules on the placed layout
 early: build/layout/placed.def
