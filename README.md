@@ -29,7 +29,9 @@ still open.
 | Outline | 1.6:1, fixed at RTL freeze | 1,820.64 x 1,137.78 um die (1.600:1), not yet frozen | `flow/settings.tcl` |
 | Pins | all on the south edge | 132 of 132 | `make check-layout` |
 | Scan | full scan, eight chains (seven on clk, one on pclk) | 4,260 flops on 7 x 596-597 + 85 | `make check-layout` |
-| Mutants, coverage, gate simulation | sign-off bars | mutants in CI; coverage and gate simulation not run yet | |
+| Coverage | 90% of lines and branches | 99.7% of lines and branches | sign-off `coverage` |
+| Mutants | 26 of 30 caught, 14 of 20 in control | passes, 3 survivors with no effect seen at the ports | sign-off `mutants` |
+| Gate-level simulation | every run on both netlists | not run yet | |
 | Static IR drop | 3% per rail | not measured (no routed grid yet) | |
 | Routing, DRC, LVS, antennas | clean | not run | |
 
@@ -41,7 +43,7 @@ testbench (`tb/`, twelve runs, all passing), the func and shift constraints (`co
 layout flow through floorplan, SRAM and pin placement, power grid, scan insertion, placement and scan
 stitching (`flow/`).
 
-Open: clock trees, hold repair, routing, extraction, the hand-off views, a whole sign-off run, coverage,
+Open: clock trees, hold repair, routing, extraction, the hand-off views, a whole sign-off run,
 gate-level and scan simulation, IR drop, DRC and LVS, and RTL freeze with the outline. `signoff/pending`
 lists each open sign-off item with its reason. Known weaknesses are listed in the review table
 (`doc/design_review.rst`), among them that an erased SRAM word reads back as its bank's current mask.
@@ -59,7 +61,7 @@ named in `tools/README.rst`, together with Verilator, OpenROAD and Python 3. Not
     make early       # sign-off's constraint and placement rules on the placed layout
 
 `make test` runs the model's self-test and the vector check, `signoff run signoff/pka.toml --only
-lock,design,bench,mutants`, the flow through placement, the floorplan and scan check with its failing
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check with its failing
 case, `signoff run --early` on the placed layout, and the equivalence proof of the placed netlist.
 `build/` is a scratch folder and is never committed. The tool-specific files live in `tools/`.
 
