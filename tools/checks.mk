@@ -1,0 +1,179 @@
+# Own checks
+
+CHECKS_DIR := build/checks
+CHECKS_NETLISTS ?= build/layout/placed.v $(wildcard build/layout/final.v)
+CHECKS_TIMEOUT ?= 600
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim -nospecify
+CHECKS_LAYOUT := timeout $(CHECKS_TIMEOUT) laypnr --no-guess -exit
+
+OWN_CHECKS := scan-check reset-check trace-check clock-report tm2-check
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+# Run every check and fail if any fails
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: pass"
+
+own-checks-selftest:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check-selftest || failed="$$failed $$check-selftest"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks selftest: pass"
+
+# Trace the chains of a netlist and shift a pattern through each
+define scan_shift
+	@mkdir -p $(CHECKS_DIR)/scan
+	@test -s $(1) || { echo "scan-check: FAIL, $(1) is missing"; exit 1; }
+	python3 scripts/scan_chains.py $(1) --plusargs $(CHECKS_DIR)/scan/$(basename $(notdir $(1))).f
+	set -o pipefail; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+		-f $(CHECKS_DIR)/scan/$(basename $(notdir $(1))).f 2>&1 | tee $(CHECKS_DIR)/scan/$(basename $(notdir $(1))).log
+
+endef
+
+scan-check:
+	$(foreach netlist,$(CHECKS_NETLISTS),$(call scan_shift,$(netlist)))
+
+# A flop whose scan enable is tied low must break chain 3 alone
+scan-check-selftest:
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_chains.py $(firstword $(CHECKS_NETLISTS)) --plant-fault 3 $(CHECKS_DIR)/scan/fault.v
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check \
+		CHECKS_NETLISTS=$(CHECKS_DIR)/scan/fault.v > $(CHECKS_DIR)/scan/selftest.log 2>&1 || status=$$?; \
+	grep "^scan: chain .* after\|^scan chains: chain" $(CHECKS_DIR)/scan/selftest.log; \
+	if [ $$status -ne 0 ] && grep -q "^scan: chain 3 FAIL" $(CHECKS_DIR)/scan/selftest.log \
+		&& [ $$(grep -c "^scan: chain [0-9] pass" $(CHECKS_DIR)/scan/selftest.log) -eq 7 ]; then \
+		echo "scan-check-selftest: the planted fault broke chain 3 alone"; \
+	else \
+		echo "scan-check-selftest: FAIL, expected chain 3 alone to fail (exit $$status)"; exit 1; \
+	fi
+
+# No control output may be unknown after a reset, on the RTL and on each netlist
+define reset_run
+	@echo "reset-check: $(1)"
+	set -o pipefail; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(2) tests/common/check_host.sv \
+		tests/reset/reset_x_tb.sv --top reset_x_tb 2>&1 | tee $(CHECKS_DIR)/reset/$(1).log
+
+endef
+
+reset-check:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@for netlist in $(CHECKS_NETLISTS); do \
+		test -s $$netlist || { echo "reset-check: FAIL, $$netlist is missing"; exit 1; }; \
+	done
+	$(call reset_run,rtl,$(SYNTH_RTL))
+	$(foreach netlist,$(CHECKS_NETLISTS),$(call reset_run,$(basename $(notdir $(netlist))),$(netlist)))
+
+# An unknown forced on reg_irq must be reported
+reset-check-selftest:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@status=0; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(SYNTH_RTL) tests/common/check_host.sv \
+		tests/reset/reset_x_tb.sv --top reset_x_tb +plant_x > $(CHECKS_DIR)/reset/selftest.log 2>&1 || status=$$?; \
+	grep "^reset:" $(CHECKS_DIR)/reset/selftest.log | head -n 12; \
+	if [ $$status -eq 1 ] && grep -q "^reset: reg_irq unknown" $(CHECKS_DIR)/reset/selftest.log; then \
+		echo "reset-check-selftest: the planted unknown was found"; \
+	else \
+		echo "reset-check-selftest: FAIL, expected exit 1 on reg_irq and got $$status"; exit 1; \
+	fi
+
+# Record the bank accesses of two runs of equal exponent length and compare them
+# The vector pair has two exponent bits only, so a pair of 200-bit exponents on case 42's operands
+# also crosses the exponent word boundaries at bits 64, 128 and 192. Each of those runs must repeat
+# one access pattern from bit to bit, which shows a fault that depends on the bit's position.
+CHECKS_TRACE_PAIR := 7 40
+CHECKS_TRACE_LONG := 42 200
+
+$(CHECKS_DIR)/trace/case_%.txt: $(SYNTH_RTL) tests/common/check_host.sv tests/trace/bank_trace_tb.sv tests/cases/modexp.hex
+	@mkdir -p $(CHECKS_DIR)/trace
+	@set -- $(subst _, ,$*); extra=""; \
+	if [ -n "$$2" ]; then extra="+exponent_seed=$$2 +explen=$(word 2,$(CHECKS_TRACE_LONG))"; fi; \
+	$(CHECKS_SIM) --threads 1 $(CHECKS_MODELS) $(SYNTH_RTL) tests/common/check_host.sv tests/trace/bank_trace_tb.sv \
+		--top bank_trace_tb +case=$$1 $$extra +trace=$@.new > $(CHECKS_DIR)/trace/case_$*.log 2>&1 \
+		|| { tail -n 20 $(CHECKS_DIR)/trace/case_$*.log; echo "trace-check: case $* FAIL"; exit 1; }
+	@grep -v "cycles$$" $(CHECKS_DIR)/trace/case_$*.log
+	@mv $@.new $@
+
+CHECKS_TRACE_SHORT := $(foreach case,$(CHECKS_TRACE_PAIR),$(CHECKS_DIR)/trace/case_$(case).txt)
+CHECKS_TRACE_STEADY := $(CHECKS_DIR)/trace/case_$(firstword $(CHECKS_TRACE_LONG))_1.txt \
+	$(CHECKS_DIR)/trace/case_$(firstword $(CHECKS_TRACE_LONG))_2.txt
+
+trace-check: $(CHECKS_TRACE_SHORT) $(CHECKS_TRACE_STEADY)
+	python3 scripts/compare_traces.py $(CHECKS_TRACE_SHORT)
+	python3 scripts/compare_traces.py --steady $(CHECKS_TRACE_STEADY)
+
+# One address changed in one trace must break the pair, and changed at the same cycle in both
+# long traces it must break their steady sections.
+define change_address
+	awk 'NR == $(2) { $$19 = ($$19 == "00" ? "01" : "00") } { print }' $(1) > $(3)
+endef
+
+trace-check-selftest: $(CHECKS_TRACE_SHORT) $(CHECKS_TRACE_STEADY)
+	@$(call change_address,$(lastword $(CHECKS_TRACE_SHORT)),1000,$(CHECKS_DIR)/trace/fault.txt)
+	@$(call change_address,$(word 1,$(CHECKS_TRACE_STEADY)),40002,$(CHECKS_DIR)/trace/fault_steady_1.txt)
+	@$(call change_address,$(word 2,$(CHECKS_TRACE_STEADY)),40002,$(CHECKS_DIR)/trace/fault_steady_2.txt)
+	@status=0; python3 scripts/compare_traces.py $(firstword $(CHECKS_TRACE_SHORT)) $(CHECKS_DIR)/trace/fault.txt \
+		> $(CHECKS_DIR)/trace/selftest.log || status=$$?; \
+	cat $(CHECKS_DIR)/trace/selftest.log; \
+	if [ $$status -eq 1 ] && grep -q "^trace compare: FAIL, 1 of [0-9]* cycles differ" $(CHECKS_DIR)/trace/selftest.log; then \
+		echo "trace-check-selftest: the changed address was found"; \
+	else echo "trace-check-selftest: FAIL, expected exit 1 on the changed address and got $$status"; exit 1; fi
+	@status=0; python3 scripts/compare_traces.py --steady $(CHECKS_DIR)/trace/fault_steady_1.txt \
+		$(CHECKS_DIR)/trace/fault_steady_2.txt > $(CHECKS_DIR)/trace/selftest_steady.log || status=$$?; \
+	cat $(CHECKS_DIR)/trace/selftest_steady.log; \
+	if [ $$status -eq 1 ] && grep -q "^trace compare: pass" $(CHECKS_DIR)/trace/selftest_steady.log \
+		&& [ $$(grep -c "^trace steady: FAIL" $(CHECKS_DIR)/trace/selftest_steady.log) -eq 2 ]; then \
+		echo "trace-check-selftest: the change at one bit position was found"; \
+	else echo "trace-check-selftest: FAIL, expected both steady sections to break (exit $$status)"; exit 1; fi
+
+CHECKS_TREE_DB ?= $(firstword $(wildcard build/layout/final.odb build/layout/*_cts.odb build/layout/cts.odb))
+
+# Report the clock tree of the latest database and hold the SRAM early clock
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock
+	set -o pipefail; CLOCK_REPORT_FILE=$(CURDIR)/$(CHECKS_DIR)/clock/clock_report.rpt \
+		$(CHECKS_LAYOUT) flow/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock/clock_report.log
+
+# An SRAM clock pin moved to the clock port must break the early clock plan
+clock-report-selftest:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@test -n "$(CHECKS_TREE_DB)" || { echo "clock-report-selftest: FAIL, no database with a clock tree"; exit 1; }
+	CLOCK_FAULT_SOURCE=$(CURDIR)/$(CHECKS_TREE_DB) CLOCK_FAULT_DB=$(CURDIR)/$(CHECKS_DIR)/clock/fault.odb \
+		$(CHECKS_LAYOUT) flow/clock_fault.tcl > $(CHECKS_DIR)/clock/fault.log 2>&1
+	@status=0; CLOCK_REPORT_DB=$(CURDIR)/$(CHECKS_DIR)/clock/fault.odb CLOCK_REPORT_FILE=$(CURDIR)/$(CHECKS_DIR)/clock/fault.rpt \
+		$(CHECKS_LAYOUT) flow/clock_report.tcl > $(CHECKS_DIR)/clock/selftest.log 2>&1 || status=$$?; \
+	grep "u_sram\|^Result" $(CHECKS_DIR)/clock/fault.rpt; \
+	if [ $$status -ne 0 ] && grep -q "^Result: FAIL, u_bank_x/u_sram/u_macro is" $(CHECKS_DIR)/clock/fault.rpt; then \
+		echo "clock-report-selftest: the moved SRAM clock was found"; \
+	else \
+		echo "clock-report-selftest: FAIL, expected a failure on u_bank_x (exit $$status)"; exit 1; \
+	fi
+
+CHECKS_GDS ?= build/layout/final.gds
+CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_TM2_CASE := tests/cases/tm2_spacing_bad.json
+
+# Measure TM2.bR on the layout
+tm2-check:
+	$(CHECKS_KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CHECKS_GDS)
+
+# The committed bad case must show its violations
+tm2-check-selftest:
+	@mkdir -p $(CHECKS_DIR)/tm2
+	$(CHECKS_KLAYOUT_PYTHON) scripts/make_case_gds.py $(CHECKS_TM2_CASE) $(CHECKS_DIR)/tm2/bad.gds
+	@expected=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["expected_violations"])' $(CHECKS_TM2_CASE)); \
+	status=0; $(CHECKS_KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CHECKS_DIR)/tm2/bad.gds > $(CHECKS_DIR)/tm2/selftest.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/tm2/selftest.log; \
+	if [ $$status -eq 1 ] && grep -q "^tm2 spacing: $$expected violations" $(CHECKS_DIR)/tm2/selftest.log; then \
+		echo "tm2-check-selftest: the $$expected planted violations were found"; \
+	else \
+		echo "tm2-check-selftest: FAIL, expected exit 1 with $$expected violations and got $$status"; exit 1; \
+	fi
