@@ -111,3 +111,39 @@ set threads 4
 if {[info exists ::env(LAYOUT_THREADS)]} {
     set threads $::env(LAYOUT_THREADS)
 }
+
+# Corners
+# The SRAM has no fast view at -40 C, so its -55 C view stands in at the fast corner.
+set fast_libs [list \
+    [file join $kit_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
+    [file join $kit_dir lib ${sram_master}_fast_1p32V_m55C.lib]]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh*
+    sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+
+# Port buffers
+set port_buffer sg13g2_buf_4
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, so no cluster holds more sinks.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.20
+set sram_clock_lead 0.30
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.10
+
+# Routing
+set route_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set route_threads $::env(ROUTE_THREADS)
+}
+set extraction_rules [file join $kit_dir IHP_rcx_patterns.rules]

@@ -30,3 +30,24 @@ proc require_constrained {stage} {
     }
     puts "$stage: every endpoint is constrained"
 }
+
+# Open a stage at the slow and the fast corner
+proc open_corners {database {sdc ""}} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db [file join $::layout_dir $database]
+    if {$sdc eq ""} {
+        set sdc $::flow_sdc
+    }
+    read_sdc $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $::wire_rc_file
+    set_dont_use $::dont_use_cells
+}
