@@ -5,11 +5,13 @@ LAYOUT_NETLIST ?= build/synth/pka.v
 LAYOUT_SDC ?= constraints/pka_flow.sdc
 LAYOUT_FUNC_SDC ?= constraints/pka_func.sdc
 LAYOUT_PYTHON ?= python3
+LAYOUT_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_SETTINGS := flow/settings.tcl flow/stage.tcl tools/pnr_stage.tcl
 LAYOUT_CASE := tests/cases/layout_turned_macro.json
 
 export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_FUNC_SDC
 export LAYOUT_THREADS := 4
+export ROUTE_THREADS := 8
 
 # Run one stage under laypnr, with its log beside its database
 define layout_stage
@@ -23,7 +25,20 @@ define layout_stage
 	fi
 endef
 
-.PHONY: floorplan place picture check-layout check-layout-selftest
+# Time one stage's database at both corners
+define layout_timing
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: $(1) timing started"
+	@start=$$(date +%s); \
+	if LAYOUT_STAGE=timing LAYOUT_TIMED=$(1) laypnr --no-guess -exit tools/pnr_stage.tcl > $(LAYOUT_DIR)/$(1)_timing.log 2>&1; then \
+		grep "^$(1): " $(LAYOUT_DIR)/$(1)_timing.log; \
+		echo "layout: $(1) timing done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 20 $(LAYOUT_DIR)/$(1)_timing.log; echo "layout: $(1) timing FAILED, see $(LAYOUT_DIR)/$(1)_timing.log"; exit 1; \
+	fi
+endef
+
+.PHONY: floorplan place picture check-layout check-layout-selftest cts global-route route gds
 
 floorplan: $(LAYOUT_DIR)/5_pdn.odb
 
@@ -64,6 +79,45 @@ $(LAYOUT_DIR)/placed_timing.rpt: $(LAYOUT_DIR)/placed.odb flow/placed_timing.tcl
 
 $(LAYOUT_DIR)/layout_report.json: $(LAYOUT_DIR)/placed.odb flow/layout_report.tcl flow/netlist_trace.tcl
 	$(call layout_stage,layout_report)
+
+# Clock trees, routing and the stream
+
+cts: $(LAYOUT_DIR)/8_cts.odb $(LAYOUT_DIR)/cts_timing.rpt
+
+global-route: $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_DIR)/global_route_timing.rpt
+
+route: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/route_timing.rpt
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/placed.odb flow/cts.tcl
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/cts_timing.rpt: $(LAYOUT_DIR)/8_cts.odb flow/timing.tcl
+	$(call layout_timing,cts)
+
+$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb flow/global_route.tcl
+	$(call layout_stage,global_route)
+
+$(LAYOUT_DIR)/global_route_timing.rpt: $(LAYOUT_DIR)/9_global_route.odb flow/timing.tcl
+	$(call layout_timing,global_route)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_global_route.odb flow/route.tcl
+	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/route_timing.rpt: $(LAYOUT_DIR)/final.odb flow/timing.tcl
+	$(call layout_timing,route)
+
+# The DEF and the netlist come with the routed database
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+	@test -s $@ || { echo "layout: $@ missing after routing"; exit 1; }
+
+# Stream the routed DEF with the cell and SRAM layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	@echo "layout: gds started"
+	@$(LAYOUT_GDS_PYTHON) flow/gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/gds.log; echo "layout: gds FAILED, see $(LAYOUT_DIR)/gds.log"; exit 1; }
+	@tail -n 3 $(LAYOUT_DIR)/gds.log
 
 # Draw the placed layout from its DEF
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl

@@ -11,8 +11,22 @@ switch $stage {
     pdn {
         check_run {clocked power_grid}
     }
+    cts {
+        # The tree hook removes the SRAM clock latency once it is built (CTS-9357).
+        # From the tree on, two corners share a session, and the closing checks name none of them (STA-1556).
+        check_run -allow {CTS-9357 STA-1556} {clocked power_grid placement}
+    }
+    global_route - timing {
+        check_run -allow STA-1556 {clocked power_grid placement}
+    }
+    route {
+        # The router holds none of the LEF's density, current or preferred-enclosure rules (DRT-9890).
+        # The decks and the drop check judge those.
+        check_run -allow {STA-1556 DRT-9890} {clocked power_grid placement routed route_violations antennas}
+    }
     default {
         check_run {clocked power_grid placement}
     }
 }
+source [file join [file dirname [info script]] pnr_hooks.tcl]
 source [file join [file dirname [info script]] .. flow $stage.tcl]
