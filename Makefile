@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eqcheck.mk
+include tools/checks.mk
 
 # reference model self-test
 model:
@@ -31,8 +32,12 @@ front:
 early: build/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
 
-# the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence
-test: model vectors-check front place check-layout check-layout-selftest early eqcheck
+# the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence, own checks
+test: model vectors-check front place check-layout check-layout-selftest early eqcheck gds own-checks own-checks-selftest
 
 clean:
 	rm -rf build/synth build/layout build/signoff build/vectors build/eqcheck
+
+# routed layout, its stream, the own checks and the whole sign-off
+signoff: gds own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
