@@ -37,15 +37,14 @@ set wire_rc_file [file join $kit_dir setRC.tcl]
 set site CoreSite
 
 # Outline
-# Synthesis gives 439,552 um2 of cells with 4,260 flops. Scan adds 61,849 um2 (14.52 um2 a flop,
-# 21.77 for the double-strength ones), and the tree and repairs about 15%, so 576,612 um2 of cells
-# are expected. The six SRAMs take 6 x 784.48 x 118.78 = 559,083 um2. At 56% the core needs
-# 2,028,026 um2, which is 3,763 sites by 297 rows (1806.24 x 1122.66 um). Margins of 7.20 um and
-# 7.56 um make the die 1820.64 x 1137.78 um, 1.600:1.
-set expected_cell_area 576612
+# Frozen at RTL freeze from the routed layout of run 04: 556,420 um2 of cells after scan, the trees,
+# repair and port buffers, and 6 x 784.48 x 118.78 = 559,083 um2 of SRAMs. At 56% the core needs
+# 1,991,970 um2. 3,725 sites by 294 rows give 1788.00 x 1111.32 um (56.1%), and margins of 7.20 um
+# and 7.56 um make the die 1802.40 x 1126.44 um, 1.600:1. The outline never grows after this.
+set expected_cell_area 556420
 set target_utilization 0.56
-set core_sites 3763
-set core_rows 297
+set core_sites 3725
+set core_rows 294
 set core_margin_x 7.20
 set core_margin_y 7.56
 set core_width [expr {$core_sites * 0.48}]
