@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
-.PHONY: all test model vectors-check front early signoff clean
+.PHONY: all test model vectors-check front early signoff clean power-sources-check
 
 all: place
 
@@ -39,5 +39,10 @@ clean:
 	rm -rf build/synth build/layout build/signoff build/vectors build/eqcheck
 
 # routed layout, its stream, the own checks and the whole sign-off
-signoff: gds own-checks
+signoff: gds own-checks power-sources-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+
+# check the committed chip-grid feed points against the routed layout
+power-sources-check: build/layout/final.def
+	$(PYTHON) scripts/power_sources.py build/layout/final.def build/power_sources.toml
+	diff -q signoff/power_sources.toml build/power_sources.toml

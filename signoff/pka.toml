@@ -1,5 +1,5 @@
 # Honeyeater-PKA sign-off configuration
-include = "signoff/pka.limits.toml"
+include = ["signoff/pka.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -33,3 +33,20 @@ reason = "asynchronous resets, released through a reset synchronizer in each clo
 
 [power]
 mode = "func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.port_request", "u_regs.regs_ack", "u_regs.regs_irq"]
+reason = "request, acknowledge and interrupt levels of the four-phase register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.port_write", "u_port.port_wdata", "u_port.port_address"]
+to = ["u_regs.sampled_write", "u_regs.sampled_wdata", "u_regs.sampled_address"]
+reason = "held in the port from the request until the acknowledge, and sampled on clk only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.regs_rdata"]
+to = ["u_port.reg_rdata"]
+reason = "held by the register block while its acknowledge level is high, and captured on pclk only under the synchronized acknowledge"
