@@ -53,7 +53,7 @@ def reaches_port(net, port, cells, drivers, assigns):
             return False
         name, _pin = drivers[net]
         master, connections = cells[name]
-        if not master.startswith("sg13g2_buf"):
+        if not master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
             return False
         net = connections["A"]
     return False
@@ -79,7 +79,8 @@ def trace(index, cells, drivers, assigns):
                 raise ValueError(f"chain {index}: loop at {name}")
             flops.append(name)
             net = connections["SCD"]
-        elif master.startswith("sg13g2_buf"):
+        elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            # Hold repair puts delay cells on the scan links, which pass the data unchanged
             net = connections["A"]
         elif master.startswith("sg13g2_inv"):
             inverted = not inverted
