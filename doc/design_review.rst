@@ -96,16 +96,21 @@ open. A test marked as planned does not exist yet.
      - X is read whole in every pass, and the sequencer takes the current
        exponent word there.
      - Testbench run ``workload``, equal cycle counts and random-word timing
-       of vector cases 7 and 40 at the ports. Planned: a simulation that
-       records and compares every bank's enable, write and address sequence
-       for the two exponents, which the testbench cannot see.
+       of vector cases 7 and 40 at the ports, and the own check
+       ``make trace-check``, which records every bank's enable, write and
+       address in every cycle for cases 7 and 40 and compares them, and
+       holds a run with two 200-bit exponents to one repeating access
+       pattern.
    * - R8
      - A central mask unit sending each band-A bank its masks puts about 512
        more wires through the 210 um channel, about 91 % of its tracks.
      - minor
      - The masks sit in ``pka_bank``, and the mask unit broadcasts 32-bit
        random words.
-     - Planned: global-route congestion of the channel in the layout run.
+     - Global routing of runs 04 and 05 used 27% of the tracks. Its tightest
+       gcells, in the channel at the height of band B, reached 103% to 106%
+       of the reduced capacity that the router plans with, and detailed
+       routing finished with no violation.
    * - R9
      - Window reads, and writes of w, exponent length and m', during a run
        meet a streaming bank or change the schedule in mid-run.
@@ -142,20 +147,22 @@ open. A test marked as planned does not exist yet.
        not counted.
      - minor
      - Estimate updated.
-     - Planned: cell count of the layout run, which adds the hold and tie
-       cells.
+     - The routed netlist of run 04 holds 707 hold delay cells and 1,238
+       tie cells.
    * - R14
      - Band B is near 60 % density after the clock tree and repair.
      - minor
      - Band B is now about 200 um tall and band A about 530 um.
-     - Planned: placement density per band in the layout run.
+     - Not measured per band. The whole core is at 56.1% after the outline
+       was frozen (run 05), and the routed layout has no router violation.
    * - R15
      - The block's 3 % IR drop and the chip grid's drop add.
      - minor
      - No change. The 3 % is the block's own, measured from its TopMetal1
        pins at the chip grid's crossings, and the Honeyeater-PKA integration
        notes, section Power, state the grid that is assumed.
-     - Sign-off static IR drop check.
+     - Sign-off static IR drop check, fed at the assumed grid's crossings
+       (run 05).
    * - R16
      - Step 3 gives Y ≤ M~+1, not Y ≤ M~.
      - minor

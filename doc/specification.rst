@@ -1156,11 +1156,35 @@ The sizes follow from the macros and the bands:
    * - 132 pins at 0.96 um, alternating on Metal2 and Metal4
      - about 127 um of the channel's foot
 
-The first layout run on the synthesized netlist derived a smaller outline from
-the placed area, 1,778.40 x 1,111.32 um with a core of 1,759.20 x 1,096.20 um,
-which leaves a channel of 190.24 um, band A 539.5 um tall and band B
-200.34 um. The figures in the table are the starting point, and the layout
-flow's settings hold the outline in use.
+The figures in the table are the plan's starting point. The outline was
+frozen at RTL freeze from the routed layout of run 04, whose cells took
+556,420 um\ :sup:`2` after scan, the clock trees, repair and port buffers.
+With the SRAMs that needs a core of 1,991,970 um\ :sup:`2` at 56 %, and the
+frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Frozen value
+   * - Die
+     - 1,802.40 x 1,126.44 um (1.600:1), 2.03 mm\ :sup:`2`
+   * - Core
+     - 1,788.00 x 1,111.32 um, 3,725 sites by 294 rows
+   * - Margin from core to die
+     - 7.20 um at the sides, 7.56 um at the top and bottom
+   * - Central channel, 1,788.00 − 2 x 784.48
+     - 219.04 um
+   * - Band B
+     - 200.34 um
+   * - Band A, the rest of the core height
+     - 554.64 um
+   * - Utilization of the routed cells and SRAMs
+     - 56.1 % (run 05)
+
+The outline never grows after RTL freeze. The layout flow's settings hold
+these figures.
 
 The SRAM access time is 5.15 ns at the slow corner by the PDK's Liberty,
 which leaves about 1.9 ns of the 7.08 ns budget after uncertainty. Each
@@ -1185,3 +1209,10 @@ per rail. It is the block's own share, measured from its TopMetal1 straps at
 the crossings with the chip's TopMetal2 grid. The layers of the block's grid
 and the chip grid that is assumed are given in the Honeyeater-PKA integration
 notes, section Power.
+
+RTL freeze
+----------
+
+The RTL is frozen with its content of commit 758f3f7, and the outline with it
+(section Floorplan). A later change to the RTL needs a reason from a report, a
+review or a failing test, and is recorded in the project's runs.

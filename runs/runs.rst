@@ -41,6 +41,27 @@ Runs
      - not run
      - 53.6% utilization
 
+   * - 04 first full pass
+     - 4d8d7ae
+     - GDS, whole sign-off (FAIL: crossings, record)
+     - +0.452
+     - 0
+     - +0.063
+     - global route: 57 to 66 gcell edges over the reduced capacity, all with free tracks
+     - 0
+     - 556,420 um2 cells, 55.0%
+   * - 05 frozen outline
+     - 4048dbb
+     - GDS, whole sign-off (PASS)
+     - +0.581
+     - 0
+     - +0.073
+     - global route: 111 tracks on 92 gcell edges over the reduced capacity, all with free tracks
+     - 0
+     - 558,008 um2 cells, 56.2%
+
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints.
+constraints. Figures of runs 04 and 05 are sign-off's, worst over every mode
+and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
+of run 05 that sign-off compares on later runs.
