@@ -14,50 +14,140 @@ the engine, its clocks and its resets in the Honeyeater-PKA specification.
 Views
 -----
 
-The flow is complete up to placement. Synthesis and placement run, and the
-layout is not yet routed, so the views that need a routed layout do not exist
-yet.
+You build the views of the block with ``make views``, which writes them
+from the routed layout into ``build/views``. The run works on its own copy
+of the routed database, so a later layout run cannot change views that are
+being written, and it takes about 10 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 24 30 46
 
    * - View
-     - Where it is made
-     - State
-   * - Gate netlist
-     - ``make synth`` writes ``build/synth/pka.v``, and ``make place`` writes
-       the placed netlist with its scan chains to ``build/layout/placed.v``.
-     - Built. The placed netlist has no clock tree and no hold repair yet.
-   * - Placed layout (DEF)
-     - ``make place`` writes ``build/layout/placed.def``.
-     - Built, for floorplan checks only
-   * - SDC, ``func`` and ``shift`` modes
-     - ``constraints/pka_func.sdc`` and ``constraints/pka_shift.sdc`` in the
-       repository
-     - Complete
+     - File
+     - How it is made
    * - LEF abstract
-     - No make target yet
-     - Not built
+     - ``pka.lef``
+     - Written from the routed database. The 132 signal pins are on the
+       south edge and ``VDD`` and ``VSS`` are the TopMetal1 straps. Every
+       layer that the block uses, Metal1 to TopMetal1, is blocked over the
+       whole block.
    * - Liberty, slow and fast corners
-     - No make target yet
-     - Not built
+     - ``pka_slow.lib``, ``pka_fast.lib``
+     - Timing models of the ``func`` mode, each written in a run of its own
+       (see below)
+   * - SPEF, slow and fast corners
+     - ``pka_slow.spef``, ``pka_fast.spef``
+     - Extracted from the routed database in the run of its corner
+   * - Gate netlist
+     - ``pka.v``
+     - Copy of the routed netlist ``build/layout/final.v``, without filler
+       cells
    * - GDS
-     - No make target yet
-     - Not built
-   * - SPEF
-     - No make target yet
-     - Not built
+     - ``pka.gds``
+     - Copy of ``build/layout/final.gds``, which ``make gds`` streams with
+       the cell and SRAM layouts merged in
+   * - SDC, ``func`` and ``shift`` modes
+     - ``pka_func.sdc``, ``pka_shift.sdc``
+     - Copies of ``constraints/pka_func.sdc`` and
+       ``constraints/pka_shift.sdc``
 
 The third constraint file, ``constraints/pka_flow.sdc``, is read only inside
-the layout flow and is not meant for your chip timing. Until the Liberty
-views exist, you can time the block's ports against the budgets below.
+the layout flow and is not meant for your chip timing.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner is written in a session that loads that corner alone, so that
+no delay of the other corner can reach its model. The slow corner is
+1.08 V and 125 C, and the fast corner is 1.32 V and -40 C, where the SRAM's
+-55 C view stands in because it has no view at -40 C. The wires are
+extracted with the kit's rules, and, as in sign-off, the capacitance is
+taken 12% above the extracted value at the slow corner (max RC) and 12%
+below at the fast corner (min RC), while the resistance is kept. The factor
+is written only in the unit line of each SPEF (``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF``), so your reader must apply the unit.
+
+The models are written from ``build/views/pka_func_model.sdc``, which
+``flow/model_sdc.py`` makes from the ``func`` constraints by dropping
+``set_driving_cell``. With a driving cell, the model would count the
+driver of the clock port into every arc. Because ``scan_en`` and
+``scan_mode`` are held at 0 in this mode, the 18 scan pins have no arcs.
+The model also leaves out the exceptions that end at a clock (the
+crossing bounds inside the block and the bounds on ``rst_n`` and
+``prst_n``), so the reset pins keep a plain setup check against each clock.
+Each arc from a clock pin includes the block's own clock tree, and its
+insertion delay is given as the clock tree path of ``clk`` and ``pclk``.
+
+Checks
+~~~~~~
+
+After the views are written, ``make views`` checks them in a new session
+and fails if any of the following does not hold:
+
+* ``pka.lef`` is read with the kit's technology, cell and SRAM LEFs. It must
+  be 1,802.40 x 1,126.44 um and hold exactly 132 signal pins, each on Metal2
+  or Metal4 at the south edge, and the supply pins ``VDD`` and ``VSS`` on
+  TopMetal1 alone.
+* Each Liberty file is read by the timer. Its pins must be the abstract's
+  132 signal pins, it must have arcs on ``clk`` and on ``pclk``, and
+  ``reg_ack`` and ``rng_ready`` must each have a clock-to-output arc. Only
+  scan pins may have no arc.
+* The block is linked from its models in a top of its own and timed with
+  the ``func`` constraints and propagated clocks. The clock-to-output of
+  ``reg_ack`` and ``rng_ready`` must match the routed layout at the same
+  corner within 5 ps, and it must be smaller at the fast corner than at
+  the slow one.
+* Each SPEF must name the design and carry its corner's capacitance unit.
+
+``make views-selftest`` shows that the check fails on a fast model that
+holds the slow figures, on an abstract without ``reg_ack``, and that an SDC
+without ``set_driving_cell`` is refused as a source for the models.
+
+The clock-to-output of the two handshake outputs, from ``make views`` on
+the layout of run 05, is as follows (ns, model and layout agree to 1 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 17 17 17 17
+
+   * - Port
+     - Clock
+     - Slow, late
+     - Fast, late
+     - Slow, early
+     - Fast, early
+   * - ``reg_ack``
+     - ``pclk``
+     - 1.094
+     - 0.453
+     - 0.963
+     - 0.399
+   * - ``rng_ready``
+     - ``clk``
+     - 2.344
+     - 0.934
+     - 2.093
+     - 0.834
+
+The figures are taken at the load of the ``func`` constraints and with no
+slew at the clock pin. In the same runs, the routed layout has a worst
+setup slack of +0.602 ns at the slow corner and a worst hold slack of
++0.052 ns at the fast corner. Sign-off, which extracts the wires with its
+own tools, gives +0.581 ns and +0.076 ns for the same layout in run 05.
+
+The following is not checked. The abstract is not compared with the GDS,
+and no chip-level layout has yet been routed to it or joined its supply
+pins from TopMetal2. The models are compared with the layout only at the
+two handshake outputs, and not at the input checks. The SPEF files are not
+read back by another tool, and there is no model of the ``shift`` mode or
+of the typical corner.
 
 Outline and pins
 ----------------
 
-The layout settings give a die of 1,820.64 x 1,137.78 um with a core of
-1,806.24 x 1,122.66 um (3,763 sites by 297 rows). The margin from core to die
+The outline is frozen at a die of 1,802.40 x 1,126.44 um with a core of
+1,788.00 x 1,111.32 um (3,725 sites by 294 rows). The margin from core to die
 is 7.20 um at the west and east edges and 7.56 um at the north and south
 edges.
 
@@ -110,21 +200,24 @@ Signals use Metal2 to Metal5, and nothing is drawn on TopMetal2.
 
 The specification's limit for the static IR drop is 3 % per rail. It is the
 block's own share, measured from the block's TopMetal1 straps at the points
-where your grid feeds them. The block's figure will be computed with the
+where your grid feeds them. The block's figure is computed with the
 following chip grid, which is an assumption of these notes and not a fact of
 your chip:
 
 * straps on TopMetal2 run horizontally across the whole block,
 * each strap is 10 um wide, and there is one ``VDD`` and one ``VSS`` strap
-  in every 100 um of height,
+  in every 100 um of height, centred 25 um (``VDD``) and 75 um (``VSS``)
+  above each multiple of 100 um from the south edge,
 * every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net
   has a full via array and feeds the block there at the nominal supply.
 
 The drop of your own grid, from the pads to these crossings, adds to the
 block's 3 %, and you must budget it yourself. If your grid is coarser than
 the one assumed, the block's figure must be computed again with your grid.
-Note that the static IR drop has not been computed yet, because it needs the
-routed layout.
+With this grid the block's static drop in the workload run is at most 0.05 %
+(0.62 mV), fed at 253 ``VDD`` and 264 ``VSS`` crossings (run 05
+of the project's runs). The feed points are written from the routed layout
+by ``scripts/power_sources.py`` into ``signoff/power_sources.toml``.
 
 Clocks and port budgets
 -----------------------
