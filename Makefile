@@ -11,6 +11,7 @@ all: place
 include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/views.mk
 include tools/eqcheck.mk
 include tools/checks.mk
 
@@ -33,13 +34,13 @@ early: build/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
 
 # the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence, own checks
-test: model vectors-check front place check-layout check-layout-selftest early eqcheck gds own-checks own-checks-selftest
+test: model vectors-check front place check-layout check-layout-selftest early eqcheck gds own-checks own-checks-selftest views views-selftest
 
 clean:
-	rm -rf build/synth build/layout build/signoff build/vectors build/eqcheck
+	rm -rf build/synth build/layout build/signoff build/vectors build/eqcheck build/views build/checks
 
 # routed layout, its stream, the own checks and the whole sign-off
-signoff: gds own-checks power-sources-check
+signoff: gds views own-checks power-sources-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 
 # check the committed chip-grid feed points against the routed layout
