@@ -41,7 +41,9 @@ layout. Figures are from that run unless the row says otherwise.
 
 Closed: the specification, interface guide, integration notes and review table (`doc/`), the reference
 model and its vectors, the RTL (frozen), the testbench, the constraints, the layout flow from synthesis to
-GDS, the own checks, and a whole sign-off run that passes.
+GDS, the hand-off views, the own checks, and a whole sign-off run that passes. The block is one flat
+level, so sign-off's timing is its flat timing and no separate flat-timing check applies. The constraints
+set no clock-path slew limit, so the clock slew is judged by sign-off's own bar alone.
 
 Open and known weaknesses: the DRC density rules were not checked (sign-off notes it), the SRAM macros are
 checked as the kit's black boxes, the IR-drop figure rests on the chip grid assumed in the integration
