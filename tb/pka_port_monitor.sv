@@ -73,47 +73,44 @@ module pka_port_monitor (
 
     // Check acknowledges against requests and resets, once the first reset is over
     always @(negedge pclk) begin
-        if (!checking) begin
-            ack_seen = reg_ack;
-            req_seen = reg_req;
-        end else if (!prst_n && reg_ack) begin
-            report("reg_ack high while prst_n is asserted");
-        end
-        if (engine_reset_edges >= 4 && reg_ack) begin
-            report($sformatf("reg_ack high %0d pclk edges into an engine reset", engine_reset_edges));
-        end
-
-        if (reg_ack && !ack_seen) begin
-            acknowledges++;
-            if (!reg_req) begin
-                report("reg_ack rose without reg_req");
+        if (checking) begin
+            if (!prst_n && reg_ack) begin
+                report("reg_ack high while prst_n is asserted");
             end
-            if (!req_seen) begin
-                report("reg_ack rose in the same cycle as reg_req");
+            if (engine_reset_edges >= 4 && reg_ack) begin
+                report($sformatf("reg_ack high %0d pclk edges into an engine reset", engine_reset_edges));
             end
-            held_rdata = reg_rdata;
-            held_write = reg_write;
-            held_addr = reg_addr;
-            held_wdata = reg_wdata;
-        end
 
-        if (reg_ack && ack_seen && !held_write && reg_rdata !== held_rdata) begin
-            report($sformatf("reg_rdata changed from %08x to %08x while reg_ack is high", held_rdata, reg_rdata));
-        end
-
-        // A reset may take reg_ack away early, so only check the fall in quiet periods
-        if (!reg_ack && ack_seen && reg_req && quiet_edges > 3 && engine_reset_edges == 0) begin
-            report("reg_ack fell while reg_req is still high");
-        end
-
-        // Check the host keeps its request stable
-        if (reg_req && req_seen && !reg_ack && !ack_seen) begin
-            if (reg_write !== held_write || reg_addr !== held_addr || (reg_write && reg_wdata !== held_wdata)) begin
-                report("request changed before its acknowledge");
+            if (reg_ack && !ack_seen) begin
+                acknowledges++;
+                if (!reg_req) begin
+                    report("reg_ack rose without reg_req");
+                end
+                if (!req_seen) begin
+                    report("reg_ack rose in the same cycle as reg_req");
+                end
+                held_rdata = reg_rdata;
+                held_write = reg_write;
+                held_addr = reg_addr;
+                held_wdata = reg_wdata;
             end
-        end
-        if (reg_req && !req_seen) begin
-            if (reg_ack) begin
+
+            if (reg_ack && ack_seen && !held_write && reg_rdata !== held_rdata) begin
+                report($sformatf("reg_rdata changed from %08x to %08x while reg_ack is high", held_rdata, reg_rdata));
+            end
+
+            // A reset may take reg_ack away early, so only check the fall in quiet periods
+            if (!reg_ack && ack_seen && reg_req && quiet_edges > 3 && engine_reset_edges == 0) begin
+                report("reg_ack fell while reg_req is still high");
+            end
+
+            // Check the host keeps its request stable
+            if (reg_req && req_seen && !reg_ack && !ack_seen) begin
+                if (reg_write !== held_write || reg_addr !== held_addr || (reg_write && reg_wdata !== held_wdata)) begin
+                    report("request changed before its acknowledge");
+                end
+            end
+            if (reg_req && !req_seen && reg_ack) begin
                 report("new request while reg_ack is still high");
             end
         end

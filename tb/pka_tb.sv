@@ -27,11 +27,11 @@ module pka_tb;
     localparam logic [31:0] STATUS_USED = 32'h0000_0F1F;
 
     // Error codes
-    localparam int ERR_BUSY = 1;
-    localparam int ERR_NOT_READY = 2;
-    localparam int ERR_STALE = 3;
-    localparam int ERR_ABORTED = 4;
-    localparam int ERR_RANGE = 5;
+    localparam logic [3:0] ERR_BUSY = 4'd1;
+    localparam logic [3:0] ERR_NOT_READY = 4'd2;
+    localparam logic [3:0] ERR_STALE = 4'd3;
+    localparam logic [3:0] ERR_ABORTED = 4'd4;
+    localparam logic [3:0] ERR_RANGE = 4'd5;
 
     // Window operands
     localparam int OP_M = 0;
@@ -148,7 +148,7 @@ module pka_tb;
     logic [31:0] vectors [0:CASES*RECORD-1];
     int          misses = 0;
     longint      run_cycles;
-    longint      run_rng_words;
+    int          run_rng_words;
 
     // Random numbers for traffic and for the random port
     logic [63:0] traffic_state;
@@ -242,8 +242,6 @@ module pka_tb;
         rng_gap = 0;
         rng_recording = 1'b0;
         rng_recorded = 0;
-        rng_valid = 1'b0;
-        rng_data = 32'd0;
         rng_steady = 1'b0;
     end
 
@@ -348,6 +346,10 @@ module pka_tb;
         return (address < 8'd8) ? register_names[address[2:0]] : "an unused address";
     endfunction
 
+    function automatic logic [31:0] error_field(input logic [3:0] code);
+        return {20'd0, code, 8'd0};
+    endfunction
+
     function automatic string verdict(input int wrong);
         if (wrong == 0) begin
             return "ok";
@@ -355,8 +357,8 @@ module pka_tb;
         return "FAILED";
     endfunction
 
-    function automatic string direction(input int write);
-        if (write != 0) begin
+    function automatic string direction(input logic write);
+        if (write) begin
             return "write";
         end
         return "read";
@@ -364,9 +366,9 @@ module pka_tb;
 
     function automatic string transfer_name(input int window, input int write);
         if (window != 0) begin
-            return {"window ", direction(write)};
+            return {"window ", direction(write != 0)};
         end
-        return direction(write);
+        return direction(write != 0);
     endfunction
 
     function automatic string clock_name(input int pclk_aligned);
@@ -509,7 +511,7 @@ module pka_tb;
                 DO_WAIT_READY: begin
                     first = clk_cycles;
                     status_transfer();
-                    while (!host_rdata[4] && clk_cycles - first <= READY_LIMIT) begin
+                    while (!host_rdata[4] && clk_cycles - first <= longint'(READY_LIMIT)) begin
                         repeat (4) @(posedge pclk);
                         status_transfer();
                     end
@@ -562,8 +564,8 @@ module pka_tb;
     endtask
 
     // Check the last refusal and clear it
-    task automatic expect_error(input int code, input string what);
-        host(DO_EXPECT_ERROR, STATUS, code, what);
+    task automatic expect_error(input logic [3:0] code, input string what);
+        host(DO_EXPECT_ERROR, STATUS, {28'd0, code}, what);
     endtask
 
     task automatic expect_no_error(input string what);
@@ -893,7 +895,7 @@ module pka_tb;
             miss("reg_irq did not return after the test-mode port reset");
         end
         expect_reg(WORDS, 32'd8, "WORDS kept through the test-mode port reset");
-        expect_status(DONE | ERROR | READY | (ERR_RANGE << 8), "STATUS kept through the test-mode port reset");
+        expect_status(DONE | ERROR | READY | error_field(ERR_RANGE), "STATUS kept through the test-mode port reset");
         scan_mode = 1'b1;
         @(posedge clk);
         #(DRIVE_DELAY_NS);
@@ -961,6 +963,8 @@ module pka_tb;
         longint cycles_equal [2];
         longint stamps [2][0:4095];
         int taken [2];
+        int offset_misses;
+        longint bits;
         longint cycles_long;
         longint difference;
         longint jitter;
@@ -997,19 +1001,23 @@ module pka_tb;
         if (taken[0] == 0 || taken[0] != taken[1]) begin
             miss($sformatf("cases 7 and 40: %0d and %0d random words taken", taken[0], taken[1]));
         end else begin
+            offset_misses = 0;
             for (int k = 0; k < taken[0]; k++) begin
-                if (stamps[0][k] != stamps[1][k]) begin
+                if (stamps[0][k] != stamps[1][k] && offset_misses == 0) begin
                     miss($sformatf("cases 7 and 40: random word %0d taken %0d and %0d cycles after the first", k, stamps[0][k], stamps[1][k]));
-                    break;
+                    offset_misses++;
                 end
             end
-            $display("cases 7 and 40: %0d random words at equal offsets", taken[0]);
+            if (offset_misses == 0) begin
+                $display("cases 7 and 40: %0d random words at equal offsets", taken[0]);
+            end
         end
 
         // Measure the cycles of one exponent bit
         run_case(41, 0);
         cycles_long = run_cycles;
-        bit_cycles = int'((cycles_long - cycles_equal[0] + (case_explen(41) - case_explen(7)) / 2) / (case_explen(41) - case_explen(7)));
+        bits = longint'(case_explen(41)) - longint'(case_explen(7));
+        bit_cycles = int'((cycles_long - cycles_equal[0] + bits / 2) / bits);
         $display("FIGURE bit_cycles %0d", bit_cycles);
         if (bit_cycles <= 0 || bit_cycles > BIT_CYCLES_LIMIT) begin
             miss($sformatf("bit_cycles %0d outside 1 to %0d", bit_cycles, BIT_CYCLES_LIMIT));
@@ -1120,11 +1128,11 @@ module pka_tb;
         write_reg(WORDS, 32'd40);
         write_reg(CTRL, START);
         read_status(status);
-        if (status !== (READY | ERROR | (ERR_STALE << 8))) begin
+        if (status !== (READY | ERROR | error_field(ERR_STALE))) begin
             miss($sformatf("RANGE then STALE: STATUS %08x", status));
         end
         write_reg(STATUS, 32'hFFFF_F0F9);
-        expect_status(READY | ERROR | (ERR_STALE << 8), "W1C without the ERROR bit");
+        expect_status(READY | ERROR | error_field(ERR_STALE), "W1C without the ERROR bit");
         write_reg(STATUS, ERROR);
         expect_status(READY, "W1C of ERROR");
 
@@ -1304,7 +1312,7 @@ module pka_tb;
         start_run("DONE kept by ABORT");
         wait_done(run_limit(4, case_explen(index)), "DONE kept by ABORT", done);
         write_reg(CTRL, ABORT | IRQ_EN);
-        expect_status(DONE | ERROR | (ERR_ABORTED << 8), "ABORT after a run");
+        expect_status(DONE | ERROR | error_field(ERR_ABORTED), "ABORT after a run");
         write_reg(STATUS, DONE | ERROR);
         wait_ready("after ABORT");
         load_case(index);
@@ -1574,15 +1582,15 @@ module pka_tb;
                 0: read_reg(STATUS, data);
                 1: write_reg(EXPLEN, 1 + traffic_random() % EXPLEN_MAX);
                 2: read_reg(WINDEX, data);
-                default: write_reg(CTRL, (traffic_random() % 2) ? IRQ_EN : 32'd0);
+                default: write_reg(CTRL, ((traffic_random() % 2) != 0) ? IRQ_EN : 32'd0);
             endcase
         end
     endtask
 
     // Cut one transfer with a reset and check what follows
     //
-    // The cut transfer goes to WORDS, or with window set to the window of x in the loaded case, where a write is the
-    // odd half of a pair whose even half is already staged.
+    // The cut transfer goes to WORDS, or with window set to the window of x, where a write is the odd half of a pair
+    // whose even half is already staged. After an engine reset a window access runs again and is refused.
     task automatic reset_point(input int kind, input logic write, input logic window, input logic pclk_aligned, input int step, input real length, input logic plant, input string what);
         logic [31:0] old_words;
         logic [31:0] new_words;
@@ -1619,6 +1627,12 @@ module pka_tb;
         even_word = ~case_word(1, OP_X, index);
         odd_word = ~case_word(1, OP_X, index + 1);
         if (window) begin
+            if (kind != RESET_PORT) begin
+                write_reg(WSEL, OP_X);
+                write_reg(WINDEX, index);
+                write_reg(WDATA, case_word(1, OP_X, index));
+                write_reg(WDATA, case_word(1, OP_X, index + 1));
+            end
             if (!write) begin
                 index += step % 2;
             end
@@ -1669,8 +1683,8 @@ module pka_tb;
             if (before_release && read_value !== expected_value) begin
                 miss($sformatf("%s: read acknowledged before release returned %08x, expected %08x", what, read_value, expected_value));
             end
-            if (!before_release && read_value !== 32'd4) begin
-                miss($sformatf("%s: read of WORDS acknowledged after release returned %08x, expected the reset value", what, read_value));
+            if (!before_release && read_value !== (window ? 32'd0 : 32'd4)) begin
+                miss($sformatf("%s: read acknowledged after release returned %08x, expected %0d", what, read_value, window ? 0 : 4));
             end
         end
         if (!first_acked) begin
@@ -1747,9 +1761,9 @@ module pka_tb;
             write_reg(STATUS, ERROR);
             wait_ready(what);
             read_reg(WORDS, data);
-            if (kind == RESET_ENGINE && write && !before_release && data !== new_words) begin
+            if (!window && kind == RESET_ENGINE && write && !before_release && data !== new_words) begin
                 miss($sformatf("%s: WORDS %0d after a write acknowledged after release, written %0d", what, data, new_words));
-            end else if ((kind == RESET_BOTH || before_release || !write) && data !== 32'd4) begin
+            end else if ((window || kind == RESET_BOTH || before_release || !write) && data !== 32'd4) begin
                 miss($sformatf("%s: WORDS %0d after the reset, expected the reset value", what, data));
             end
             write_reg(CTRL, START | IRQ_EN);
@@ -1911,10 +1925,10 @@ module pka_tb;
         for (int j = 0; j < 4; j++) begin
             planted[OP_X][j] = case_word(1, OP_X, j);
         end
-        for (int window = 0; window < ((kind == RESET_PORT) ? 2 : 1); window++) begin
+        for (int window = 0; window < 2; window++) begin
             for (int write = 0; write < 2; write++) begin
                 for (int aligned = 1; aligned >= 0; aligned--) begin
-                    for (int step = 0; step < (aligned ? pclk_steps + window : clk_steps + 3 * window); step++) begin
+                    for (int step = 0; step < ((aligned != 0) ? pclk_steps + window : clk_steps + 3 * window); step++) begin
                         string what;
                         start_misses = misses;
                         what = $sformatf("%s at %s cycle %0d of a %s", reset_name(kind), clock_name(aligned), step, transfer_name(window, write));
@@ -1932,7 +1946,7 @@ module pka_tb;
         for (int write = 0; write < 2; write++) begin
             string what;
             start_misses = misses;
-            what = $sformatf("%s of 40 pclk cycles at pclk cycle 1 of a %s", reset_name(kind), direction(write));
+            what = $sformatf("%s of 40 pclk cycles at pclk cycle 1 of a %s", reset_name(kind), direction(write != 0));
             reset_point(kind, write[0], 1'b0, 1'b1, 1, 40.0 * pclk_period, kind != RESET_PORT, what);
             if (misses == start_misses) begin
                 $display("%s ok", what);
