@@ -70,3 +70,8 @@ Not checked by this run: the DRC density rules (sign-off notes that density
 was not checked), the inside of the SRAM macros (the kit's black boxes), and
 glitch power. The IR drop rests on the chip grid that the integration notes
 assume.
+
+A second ``make signoff`` from a clean checkout of commit 871e1e8, which
+rebuilt synthesis, the layout and the GDS from nothing, gave the same
+figures and ``SIGNOFF PASS pka: 30 passed``, with the record check now
+comparing them against ``runs/signoff.csv``.
