@@ -1,5 +1,12 @@
 # Tool presence and versions
 
+# Rules of each tool, in the order their variables are used
+include tools/synth.mk
+include tools/pnr.mk
+include tools/views.mk
+include tools/eqcheck.mk
+include tools/checks.mk
+
 .PHONY: tools-check
 
 # Print each tool's version, and stop if one is missing
