@@ -9,11 +9,6 @@ SIGNOFF_CONFIG := signoff/pka.toml
 all: place
 
 include tools/tools.mk
-include tools/synth.mk
-include tools/pnr.mk
-include tools/views.mk
-include tools/eqcheck.mk
-include tools/checks.mk
 
 # reference model self-test
 model:
@@ -34,10 +29,10 @@ early: build/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
 
 # the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence, own checks
-test: model vectors-check front place check-layout check-layout-selftest early eqcheck gds own-checks own-checks-selftest views views-selftest
+test: model vectors-check front place check-layout check-layout-selftest early equivalence gds own-checks own-checks-selftest views views-selftest
 
 clean:
-	rm -rf build/synth build/layout build/signoff build/vectors build/eqcheck build/views build/checks
+	rm -rf build/*
 
 # routed layout, its stream, the own checks and the whole sign-off
 signoff: gds views own-checks power-sources-check

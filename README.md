@@ -61,7 +61,7 @@ named in `tools/README.rst`, together with Verilator, OpenROAD and Python 3. Not
     make place       # floorplan to detailed placement, build/layout/placed.def
     make picture     # doc/layout.png
     make gds         # clock trees, routing and the GDS, build/layout/final.gds
-    make eqcheck     # placed netlist against the RTL
+    make equivalence # placed netlist against the RTL
     make early       # sign-off's constraint and placement rules on the placed layout
     make own-checks  # scan shift, reset unknowns, bank traces, clock report, TopMetal2 spacing
     make signoff     # everything above, then the whole sign-off run
