@@ -64,3 +64,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_bit_cycles"
 max = 9700
+
+# frozen outline at RTL freeze, 1,802.40 x 1,126.44 um (1.6:1, 56% utilization); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 2030296
