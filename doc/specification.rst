@@ -229,20 +229,24 @@ Erase after reset and abort
 
 A word written under a mask that a reset has lost would read back XORed with
 the old and the new mask, and the zero words of the exponent would give that
-value away. After ``rst_n`` and after every abort, the engine therefore
-overwrites every word of all six SRAMs and draws every bank's mask anew. Only
-then is ``READY`` set, and until then every window access and every start is
-refused at once with an error, never held, so the register port stays free for
-``STATUS`` and ``ABORT`` even if the random-number source has failed. A reset
-or an abort thus loses every operand, and the window staging register is
-cleared as well.
+value away. After ``rst_n`` and after every abort, the engine therefore draws
+every bank's mask anew and then overwrites every word of all six SRAMs with
+zero stored under the new mask, so that the erase, like every other write,
+puts no unmasked word into an SRAM. A word that has not been written since the
+erase reads back as zero. Only then is ``READY`` set, and until then every
+window access and every start is refused at once with an error, never held, so
+the register port stays free for ``STATUS`` and ``ABORT`` even if the
+random-number source has failed. A reset or an abort thus loses every operand,
+and the window staging register is cleared as well.
 
 After the engine reset is released, and in the cycle after an accepted abort, the sequencer spends 16 cycles letting
-the pipeline empty and then 256 cycles writing zero to every address of all six banks in parallel. At the same time the
-mask unit draws 12 new random words. When both are done, the masks are committed and ``eng_ready`` rises at the end
-of the 273rd cycle, if the random words came in time. An abort clears ``eng_busy`` at the next edge, and the sequencer
-presents no request of the run after that edge. Writes still in the datapath reach only the P banks and X during the
-16 cycles, and the erase then overwrites them.
+the pipeline empty while the mask unit draws 12 new random words. It then waits until all 12 have come, commits them as
+every bank's current mask in that cycle, and spends the next 256 cycles writing the bank's current mask, which is zero
+under that mask, to every address of all six banks in parallel. ``eng_ready`` rises at the end of the 273rd cycle if the
+random words came in time. A late random word delays the commit, the erase and ``READY`` alike.
+An abort clears ``eng_busy`` at the next edge, and the sequencer presents no request of the run after that edge. Writes
+still in the datapath reach only the P banks and X during the 16 cycles, and the erase then overwrites them. The commit
+restarts the mask draw, so the masks of the first pass are drawn during the erase.
 
 Ladder regularity
 -----------------

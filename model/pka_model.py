@@ -183,6 +183,40 @@ def modexp(op, self_check=True):
     return run
 
 
+# Masked SRAM bank
+
+BANK_WORDS = 256
+WORD_MASK = (1 << 64) - 1
+
+
+class MaskedBank:
+    """Holds every word XORed with the bank's current mask, as the SRAM does."""
+
+    def __init__(self, mask=0):
+        self.mask = mask & WORD_MASK
+        self.stored = [0] * BANK_WORDS
+
+    def write(self, address, value):
+        self.stored[address] = (value ^ self.mask) & WORD_MASK
+
+    def read(self, address):
+        return self.stored[address] ^ self.mask
+
+    def erase(self, new_mask):
+        # Commit the new mask first, so that the erase stores zero under it
+        self.mask = new_mask & WORD_MASK
+        for address in range(BANK_WORDS):
+            self.write(address, 0)
+
+
+def erase_cycles():
+    """Cycles from the release of the engine reset, or an accepted abort, to READY, with the random words in time."""
+    flush = 16
+    commit = 1
+    erase = BANK_WORDS
+    return flush + commit + erase
+
+
 # Cycle model
 
 def timing_constants(lanes=LANES):

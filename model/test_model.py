@@ -111,6 +111,18 @@ def test_cycle_model():
     print(f"  two lanes, w = 32: N = 68, {model.bit_cycles(32, lanes=2)} cycles per bit")
 
 
+def test_erase():
+    bank = model.MaskedBank(mask=0x0123_4567_89AB_CDEF)
+    for address in range(model.BANK_WORDS):
+        bank.write(address, address * 0x1_0000_0001)
+    new_mask = 0xFEDC_BA98_7654_3210
+    bank.erase(new_mask)
+    assert all(bank.read(address) == 0 for address in range(model.BANK_WORDS)), "an erased word reads nonzero"
+    assert all(word == new_mask for word in bank.stored), "the erase stored a word that is not under the new mask"
+    assert model.erase_cycles() == 273
+    print(f"  erase: {model.BANK_WORDS} words read 0, READY after {model.erase_cycles()} cycles")
+
+
 def read_vectors(path):
     words = []
     for line in path.read_text().splitlines():
@@ -161,7 +173,7 @@ def main():
     VECTORS = parser.parse_args().vectors or VECTORS
 
     tests = [test_random_moduli, test_short_modulus_padded, test_bounds, test_rejects_bad_inputs,
-             test_cycle_model, test_vector_file]
+             test_cycle_model, test_erase, test_vector_file]
     failures = 0
     for test in tests:
         print(f"{test.__name__}")

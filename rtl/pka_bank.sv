@@ -27,6 +27,7 @@ module pka_bank #(
     localparam logic [1:0] SOURCE_CURRENT = 2'd0;
     localparam logic [1:0] SOURCE_NEXT    = 2'd1;
     localparam logic [1:0] SOURCE_OWN     = 2'd2;
+    localparam logic [1:0] SOURCE_ZERO    = 2'd3;
 
     logic [63:0] current_mask;
     logic [63:0] next_mask;
@@ -56,6 +57,7 @@ module pka_bank #(
     end
 
     // Mask the write data
+    // The erase stores zero under the current mask, so that no SRAM word is ever written unmasked.
     always_comb begin
         if (stream_write) begin
             request_data = stream_data ^ current_mask;
@@ -64,7 +66,7 @@ module pka_bank #(
                 SOURCE_CURRENT: request_data = write_data ^ current_mask;
                 SOURCE_NEXT:    request_data = write_data ^ next_mask;
                 SOURCE_OWN:     request_data = read_data;
-                default:        request_data = 64'd0;
+                SOURCE_ZERO:    request_data = current_mask;
             endcase
         end
     end

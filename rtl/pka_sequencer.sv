@@ -512,6 +512,12 @@ module pka_sequencer #(
                     FLUSH: begin
                         counter <= counter + 9'd1;
                         if (counter == 9'd15) begin
+                            state   <= SETTLE;
+                            counter <= 9'd0;
+                        end
+                    end
+                    SETTLE: begin
+                        if (masks_full) begin
                             state   <= ERASE;
                             counter <= 9'd0;
                         end
@@ -519,13 +525,8 @@ module pka_sequencer #(
                     ERASE: begin
                         counter <= counter + 9'd1;
                         if (counter == 9'd255) begin
-                            state   <= SETTLE;
-                            counter <= 9'd0;
-                        end
-                    end
-                    SETTLE: begin
-                        if (masks_full) begin
                             state     <= IDLE;
+                            counter   <= 9'd0;
                             eng_ready <= 1'b1;
                         end
                     end
