@@ -309,9 +309,7 @@ the low ``EXPLEN`` bits of the exponent are used, from the highest of them
 down to bit 0. The engine never reads words of M, M~, R\ :sup:`2` or x above
 index 2w+1. The result is below M, so its words 2w and 2w+1 read 0, and words
 above 2w+1 are undefined. A word that has not been written since the last
-reset or abort holds no data from before that reset or abort. Note that the
-erase stores zero without a mask, so such a read returns the bank's current
-mask, as row W1 of the Honeyeater-PKA design review lists.
+reset or abort reads 0.
 
 Reset and abort clear the staging register. A write to ``WSEL`` does not, so
 an odd write that follows a ``WSEL`` write without its even partner stores the
@@ -431,10 +429,15 @@ Reset and abort
 ---------------
 
 After ``rst_n`` is released, and after every accepted ``ABORT``, the engine
-overwrites every word of all six SRAMs and draws every bank's mask anew. The
-length of the erase is given in the section Erase after reset and abort of the
-specification. ``BUSY`` is 0 throughout and ``READY`` is 0 until both steps
-have finished. Every operand counts as consumed, so you must load all five
+draws every bank's mask anew and then overwrites every word of all six SRAMs
+with zero under the new mask, so every operand word reads 0 until you write
+it. The engine takes 16 cycles of ``clk`` to empty its pipeline, waits for
+the 12 random words of the masks, and then erases for 256 cycles, so
+``READY`` rises about 273 cycles of ``clk`` after the engine leaves reset or
+takes the ``ABORT`` when the random words come at once, and later by as many
+cycles as the last of them is late. The section Erase after reset and abort of
+the specification gives the schedule to the cycle. ``BUSY`` is 0 throughout
+and ``READY`` is 0 until both steps have finished. Every operand counts as consumed, so you must load all five
 again. ``rst_n`` returns every register to its reset value. An abort leaves
 ``WORDS``, ``EXPLEN``, ``MPRIME``, ``WSEL`` and ``WINDEX`` as they are, and
 changes ``STATUS`` as described below. It also loads ``IRQ_EN`` from bit 2 of
