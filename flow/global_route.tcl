@@ -25,7 +25,9 @@ report_corners global_route_first
 set sram_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$sram_hold_margin + 0.05}] $sram_clocks
 global_route -start_incremental
-repair_design
+# Extraction after routing can give a net more load than the global routes do, so the repair keeps 10% of
+# every capacitance limit in hand.
+repair_design -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -30,9 +30,14 @@ set tech_lef [file join $kit_dir lef sg13g2_tech.lef]
 set cell_lef [file join $kit_dir lef sg13g2_stdcell.lef]
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lef [file join $kit_dir lef $sram_master.lef]
+
+# Read the SRAM's timing from the kit itself
+# The platform's copy gives the data outputs' 64 fF load limit in farads as a quoted string, which the layout
+# tool takes as zero, so its repair gave up on every SRAM output and left three of them over 64 fF once routed.
+set sram_lib_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib]
 set slow_libs [list \
     [file join $kit_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
-    [file join $kit_dir lib ${sram_master}_slow_1p08V_125C.lib]]
+    [file join $sram_lib_dir ${sram_master}_slow_1p08V_125C.lib]]
 set wire_rc_file [file join $kit_dir setRC.tcl]
 set site CoreSite
 
@@ -115,7 +120,7 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
 # The SRAM has no fast view at -40 C, so its -55 C view stands in at the fast corner.
 set fast_libs [list \
     [file join $kit_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
-    [file join $kit_dir lib ${sram_master}_fast_1p32V_m55C.lib]]
+    [file join $sram_lib_dir ${sram_master}_fast_1p32V_m55C.lib]]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh*
     sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 
