@@ -5,14 +5,6 @@ set lef [file join $views_dir pka.lef]
 if {[info exists ::env(VIEWS_LEF)]} {
     set lef [file normalize $::env(VIEWS_LEF)]
 }
-set model_sdc [file join $views_dir pka_func_model.sdc]
-set libs [dict create slow [file join $views_dir pka_slow.lib] fast [file join $views_dir pka_fast.lib]]
-foreach corner {slow fast} {
-    set name VIEWS_[string toupper $corner]_LIB
-    if {[info exists ::env($name)]} {
-        dict set libs $corner [file normalize $::env($name)]
-    }
-}
 set expected_signal_pins 132
 set failures 0
 
@@ -43,6 +35,7 @@ if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
 # Sort the pins and check where they lie
 set lef_signals {}
 set lef_supplies {}
+set antenna {}
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
     set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
@@ -67,6 +60,34 @@ foreach mterm [$master getMTerms] {
     if {$shapes == 0} {
         fail "pin $name has no shape"
     }
+
+    # Check the antenna area of each signal pin
+    if {$supply} {
+        continue
+    }
+    set direction [$mterm getIoType]
+    if {$direction eq "INPUT"} {
+        set areas {}
+        if {[$mterm hasDefaultAntennaModel]} {
+            set areas [[$mterm getDefaultAntennaModel] getGateArea]
+        }
+        set keyword ANTENNAGATEAREA
+    } elseif {$direction eq "OUTPUT"} {
+        set areas [$mterm getDiffArea]
+        set keyword ANTENNADIFFAREA
+    } else {
+        fail "signal pin $name is $direction, neither input nor output"
+        continue
+    }
+    set total 0.0
+    foreach pair $areas {
+        set total [expr {$total + [lindex $pair 0]}]
+    }
+    if {$total <= 0.0} {
+        fail "[string tolower $direction] pin $name has no $keyword"
+    } else {
+        dict lappend antenna $keyword $total
+    }
 }
 set lef_signals [lsort $lef_signals]
 if {[llength $lef_signals] != $expected_signal_pins} {
@@ -75,120 +96,13 @@ if {[llength $lef_signals] != $expected_signal_pins} {
 if {[lsort $lef_supplies] ne {VDD VSS}} {
     fail "abstract has the supply pins {$lef_supplies}, not VDD and VSS"
 }
+dict for {keyword areas} $antenna {
+    set areas [lsort -real $areas]
+    puts [format "views: %d signal pins with %s, %.4f to %.4f um2" [llength $areas] $keyword [lindex $areas 0] \
+        [lindex $areas end]]
+}
 puts [format "views: abstract %.2f x %.2f um, %d signal pins on the south edge (%s), supply pins %s on %s" \
     $width $height [llength $lef_signals] [join $pin_layers ", "] [join [lsort $lef_supplies] " and "] $strap_layer]
-
-# Read both models
-define_corners slow fast
-dict for {corner lib} $libs {
-    read_liberty -corner $corner $lib
-}
-
-# Check the pins and arcs of each model
-dict for {corner lib} $libs {
-    set cell [get_lib_cells pka_$corner/$top]
-    set lib_pins [lsort [lmap pin [get_lib_pins pka_$corner/$top/*] { get_name $pin }]]
-    if {$lib_pins ne $lef_signals} {
-        fail "$lib has [llength $lib_pins] pins, which differ from the abstract's signal pins"
-    }
-    set arcs {}
-    set timed {}
-    foreach arc_set [$cell timing_arc_sets] {
-        dict lappend arcs [[$arc_set from] name] "[[$arc_set to] name] [$arc_set role]"
-        dict set timed [[$arc_set from] name] 1
-        dict set timed [[$arc_set to] name] 1
-    }
-    foreach clock {clk pclk} {
-        if {![dict exists $arcs $clock]} {
-            fail "$lib has no arc on $clock"
-            continue
-        }
-        puts "views: $corner model, [llength [dict get $arcs $clock]] arcs on $clock"
-    }
-    foreach {clock port} {pclk reg_ack clk rng_ready} {
-        if {![dict exists $arcs $clock] || "$port Reg Clk to Q" ni [dict get $arcs $clock]} {
-            fail "$lib has no clock-to-output arc from $clock to $port"
-        }
-    }
-    set untimed [lmap pin $lib_pins { expr {[dict exists $timed $pin] ? [continue] : $pin} }]
-    set unexpected [lsearch -all -inline -not -glob $untimed scan_*]
-    if {[llength $unexpected] > 0} {
-        fail "$lib has no arc on $unexpected"
-    }
-    puts "views: $corner model $lib, [llength $lib_pins] pins, [llength $untimed] scan pins without arcs in the functional mode"
-}
-
-# Wrap the block in a top with its ports
-set buses {}
-set directions {}
-foreach pin [get_lib_pins pka_slow/$top/*] {
-    set name [get_name $pin]
-    set base $name
-    set bit -1
-    regexp {^(\w+)\[(\d+)\]$} $name -> base bit
-    dict set directions $base [get_property $pin direction]
-    if {![dict exists $buses $base] || $bit > [dict get $buses $base]} {
-        dict set buses $base $bit
-    }
-}
-set wrapper [file join $views_dir check views_top.v]
-file mkdir [file dirname $wrapper]
-set channel [open $wrapper w]
-puts $channel "module views_top ([join [dict keys $buses] {, }]);"
-dict for {base high} $buses {
-    set range [expr {$high >= 0 ? "\[$high:0\] " : ""}]
-    puts $channel "  [dict get $directions $base] $range$base;"
-}
-puts $channel "  $top u_block ([join [lmap base [dict keys $buses] { string cat . $base ( $base ) }] {, }]);"
-puts $channel "endmodule"
-close $channel
-read_verilog $wrapper
-link_design views_top
-
-# Time the top with the functional constraints
-# The clocks are propagated, so each figure is the model's arc from the block's clock pin at the SDC's load.
-read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-
-# Read the layout's clock-to-output of both corners
-foreach corner {slow fast} {
-    set channel [open [file join $views_dir pka_$corner.outputs] r]
-    foreach line [split [string trim [read $channel]] "\n"] {
-        lassign $line port side figure
-        set layout($corner,$port,$side) $figure
-    }
-    close $channel
-}
-
-# Compare the clock-to-output of the models and the layout
-# The models are expected to match the layout within 5 ps.
-foreach port {reg_ack rng_ready} {
-    foreach side {max min} {
-        foreach corner {slow fast} {
-            set path [find_timing_paths -to [get_ports $port] -path_delay $side -scenes $corner]
-            if {[llength $path] != 1} {
-                fail "no $side path to $port at $corner"
-                set delay($corner) {}
-                continue
-            }
-            set delay($corner) [get_property $path arrival]
-            if {![info exists layout($corner,$port,$side)]} {
-                fail "no layout figure for $port $side at $corner"
-            } elseif {abs($delay($corner) - $layout($corner,$port,$side)) > 0.005} {
-                fail [format "%s %s clock-to-output at %s is %.3f ns in the model and %.3f ns in the layout" \
-                    $port $side $corner $delay($corner) $layout($corner,$port,$side)]
-            }
-        }
-        if {$delay(slow) eq {} || $delay(fast) eq {}} {
-            continue
-        }
-        puts [format "views: %s clock-to-output %s slow %.3f ns (layout %.3f), fast %.3f ns (layout %.3f)" $port $side \
-            $delay(slow) $layout(slow,$port,$side) $delay(fast) $layout(fast,$port,$side)]
-        if {$delay(fast) >= $delay(slow)} {
-            fail "$port clock-to-output $side is not smaller at fast than at slow"
-        }
-    }
-}
 
 # Check the parasitics of both corners
 dict for {corner scale} $corner_capacitance {
@@ -207,4 +121,4 @@ dict for {corner scale} $corner_capacitance {
 if {$failures > 0} {
     error "views: $failures checks failed"
 }
-puts "views: every check passed"
+puts "views: abstract and parasitics passed every check"

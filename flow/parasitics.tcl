@@ -1,0 +1,36 @@
+# Parasitics of both corners
+
+source [file join [file dirname [info script]] views_settings.tcl]
+set_thread_count $threads
+read_db [file join $views_dir final.odb]
+
+# Extract the wires once
+set raw [file join $views_dir pka.raw.spef]
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $raw
+
+# Scale the capacitance to each corner
+# Only the unit line carries the factor, as in sign-off's own files, so the values stay as extracted.
+dict for {corner scale} $corner_capacitance {
+    set spef [file join $views_dir pka_$corner.spef]
+    set source [open $raw r]
+    set target [open $spef w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            puts $target "*C_UNIT $scale PF"
+            set scaled 1
+            break
+        }
+        puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} {
+        file delete $spef
+        error "parasitics: no *C_UNIT 1 PF line in the extracted SPEF"
+    }
+    puts "parasitics: $spef, capacitance times $scale"
+}
+file delete $raw
