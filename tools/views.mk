@@ -1,9 +1,18 @@
 # Hand-off views
 
 VIEWS_DIR := build/views
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow fast
 VIEWS_SETTINGS := flow/settings.tcl flow/views_settings.tcl tools/views_stage.tcl
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,pka.lef pka_slow.lib pka_fast.lib pka_slow.spef pka_fast.spef \
-	pka.v pka.gds pka_func.sdc pka_shift.sdc)
+VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pka_$(mode)_$(corner).lib))
+VIEWS_FIGURES := $(VIEWS_MODELS:.lib=.figures)
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pka_$(corner).spef)
+VIEWS_FILES := $(VIEWS_DIR)/pka.lef $(VIEWS_MODELS) $(VIEWS_SPEFS) $(addprefix $(VIEWS_DIR)/,pka.v pka.gds \
+	$(foreach mode,$(VIEWS_MODES),pka_$(mode).sdc))
+
+# The Tcl side takes the views folder from here
+export VIEWS_DIR
 
 # Run one view stage under laypnr, with its log beside the views
 # Arguments: stage, log name, environment, files that a failed run leaves behind
@@ -15,6 +24,32 @@ define views_stage
 		echo "views: $(2) done in $$(( $$(date +%s) - start )) s"; \
 	else \
 		tail -n 20 $(VIEWS_DIR)/$(2).log; rm -f $(4); echo "views: $(2) FAILED, see $(VIEWS_DIR)/$(2).log"; exit 1; \
+	fi
+endef
+
+# Run one check and print its findings
+# Arguments: log name, command
+define views_check
+	@start=$$(date +%s); \
+	if $(2) > $(VIEWS_DIR)/$(1).log 2>&1; then \
+		grep -E "^(views|abstract): " $(VIEWS_DIR)/$(1).log; \
+		echo "views: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		grep -E "^(views|abstract): " $(VIEWS_DIR)/$(1).log; tail -n 5 $(VIEWS_DIR)/$(1).log; \
+		echo "views: $(1) FAILED, see $(VIEWS_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+# Run a check on a planted fault, which must fail with the given message
+# Arguments: fault, command, log, message
+define views_must_fail
+	@echo "views-selftest: $(1) must fail"
+	@status=0; $(2) > $(3) 2>&1 || status=$$?; \
+	grep -E ": FAIL" $(3) | head -n 5; \
+	if [ $$status -ne 0 ] && grep -qF -- '$(4)' $(3); then \
+		echo "views-selftest: $(1) was found"; \
+	else \
+		echo "views-selftest: FAIL, the check passed $(1) (exit $$status)"; exit 1; \
 	fi
 endef
 
@@ -41,65 +76,91 @@ $(VIEWS_DIR)/pka_%.sdc: constraints/pka_%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Copy the functional constraints without the input driver
-$(VIEWS_DIR)/pka_func_model.sdc: constraints/pka_func.sdc flow/model_sdc.py
+# Derive the model constraints of each mode
+$(VIEWS_DIR)/pka_%_model.sdc: constraints/pka_%.sdc flow/model_sdc.py
 	@mkdir -p $(VIEWS_DIR)
 	$(LAYOUT_PYTHON) flow/model_sdc.py $< $@
 
 # Write the abstract
 $(VIEWS_DIR)/pka.lef: $(VIEWS_DIR)/final.odb flow/abstract.tcl $(VIEWS_SETTINGS)
-	$(call views_stage,abstract,abstract,,$@)
+	$(call views_stage,abstract,abstract,,$@ $(VIEWS_DIR)/pka.draft.lef)
 
-# Model each corner in a run of its own
-# The run also keeps the layout's clock-to-output, which the check compares with the model.
-VIEWS_CORNER_FILES = $(addprefix $(VIEWS_DIR)/pka_$(1).,lib spef outputs)
+# Extract the wires once for both corners
+$(VIEWS_SPEFS) &: $(VIEWS_DIR)/final.odb flow/parasitics.tcl $(VIEWS_SETTINGS)
+	$(call views_stage,parasitics,parasitics,,$(VIEWS_SPEFS))
 
-$(call VIEWS_CORNER_FILES,%): $(VIEWS_DIR)/final.odb $(VIEWS_DIR)/pka_func_model.sdc flow/timing_model.tcl \
+# Model each mode at each corner in a run of its own
+# The run also keeps the layout's figures at every port, which the check compares with the model.
+define views_model_rule
+$(VIEWS_DIR)/pka_$(1)_$(2).lib $(VIEWS_DIR)/pka_$(1)_$(2).figures &: $(VIEWS_DIR)/final.odb \
+		$(VIEWS_DIR)/pka_$(1)_model.sdc $(VIEWS_DIR)/pka_$(2).spef flow/timing_model.tcl flow/port_figures.tcl \
 		$(VIEWS_SETTINGS)
-	$(call views_stage,timing_model,model_$*,VIEWS_CORNER=$*,$(call VIEWS_CORNER_FILES,$*))
-	@grep "clock-to-output" $(VIEWS_DIR)/model_$*.log
+	$$(call views_stage,timing_model,model_$(1)_$(2),VIEWS_MODE=$(1) VIEWS_CORNER=$(2),$(VIEWS_DIR)/pka_$(1)_$(2).*)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(mode),$(corner)))))
 
-# Check the views in a new session
-$(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(VIEWS_DIR)/pka_slow.outputs $(VIEWS_DIR)/pka_fast.outputs \
-		$(VIEWS_DIR)/pka_func_model.sdc flow/check_views.tcl
+# Check the views in new sessions
+# check.log is written only when every check has passed.
+$(VIEWS_DIR)/check.log: $(VIEWS_FILES) $(VIEWS_FIGURES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pka_$(mode)_model.sdc) \
+		flow/check_views.tcl flow/check_models.tcl flow/port_figures.tcl scripts/check_abstract.py
 	@echo "views: check started"
-	@if VIEWS_STAGE=check_views laypnr --no-guess -exit tools/views_stage.tcl > $@ 2>&1; then \
-		grep "^views: " $@; \
-	else \
-		grep "^views: " $@; tail -n 5 $@; mv $@ $(VIEWS_DIR)/check.failed.log; \
-		echo "views: check FAILED, see $(VIEWS_DIR)/check.failed.log"; exit 1; \
-	fi
+	@rm -f $@
+	$(call views_check,check_views,VIEWS_STAGE=check_views laypnr --no-guess -exit tools/views_stage.tcl)
+	$(call views_check,check_models_func,VIEWS_MODE=func VIEWS_STAGE=check_models laypnr --no-guess -exit tools/views_stage.tcl)
+	$(call views_check,check_models_shift,VIEWS_MODE=shift VIEWS_STAGE=check_models laypnr --no-guess -exit tools/views_stage.tcl)
+	$(call views_check,check_abstract,$(VIEWS_PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/pka.lef $(VIEWS_DIR)/pka.gds)
+	@grep -hE "^(views|abstract): " $(addprefix $(VIEWS_DIR)/,check_views.log check_models_func.log \
+		check_models_shift.log check_abstract.log) > $@.new
+	@mv $@.new $@
 
-# A fast model with the slow figures, an abstract without a pin and an SDC without a driving cell must fail
+# Planted faults in copies of the views must each fail the check that covers them
+VIEWS_SELFTEST := $(VIEWS_DIR)/selftest
+VIEWS_CHECK_MODELS = VIEWS_STAGE=check_models laypnr --no-guess -exit tools/views_stage.tcl
+VIEWS_CHECK_VIEWS = VIEWS_STAGE=check_views laypnr --no-guess -exit tools/views_stage.tcl
+VIEWS_FAULT_FAST = VIEWS_FUNC_FAST_LIB=$(VIEWS_SELFTEST)/pka_func_fast.lib VIEWS_MODE=func $(VIEWS_CHECK_MODELS)
+VIEWS_FAULT_MODE = VIEWS_SHIFT_SLOW_LIB=$(VIEWS_SELFTEST)/pka_shift_slow.lib VIEWS_MODE=shift $(VIEWS_CHECK_MODELS)
+VIEWS_FAULT_6PS = VIEWS_FUNC_SLOW_FIGURES=$(VIEWS_SELFTEST)/pka_func_slow_6ps.figures VIEWS_MODE=func $(VIEWS_CHECK_MODELS)
+VIEWS_NEAR_4PS = VIEWS_FUNC_SLOW_FIGURES=$(VIEWS_SELFTEST)/pka_func_slow_4ps.figures VIEWS_MODE=func $(VIEWS_CHECK_MODELS)
+VIEWS_FAULT_PIN = VIEWS_LEF=$(VIEWS_SELFTEST)/no_pin.lef $(VIEWS_CHECK_VIEWS)
+VIEWS_FAULT_ANTENNA = VIEWS_LEF=$(VIEWS_SELFTEST)/no_antenna.lef $(VIEWS_CHECK_VIEWS)
+VIEWS_FAULT_MOVED = $(VIEWS_PYTHON) scripts/check_abstract.py $(VIEWS_SELFTEST)/moved_pin.lef $(VIEWS_DIR)/pka.gds
+VIEWS_FAULT_SDC = $(LAYOUT_PYTHON) flow/model_sdc.py constraints/pka_flow.sdc $(VIEWS_SELFTEST)/flow_model.sdc
+
 views-selftest: $(VIEWS_DIR)/check.log
-	@mkdir -p $(VIEWS_DIR)/selftest
-	@echo "views-selftest: the slow model renamed as the fast one must fail"
-	@sed 's/^library (pka_slow)/library (pka_fast)/' $(VIEWS_DIR)/pka_slow.lib > $(VIEWS_DIR)/selftest/pka_fast.lib
-	@status=0; VIEWS_FAST_LIB=$(VIEWS_DIR)/selftest/pka_fast.lib VIEWS_STAGE=check_views \
-		laypnr --no-guess -exit tools/views_stage.tcl > $(VIEWS_DIR)/selftest/check.log 2>&1 || status=$$?; \
-	grep "^views: FAIL" $(VIEWS_DIR)/selftest/check.log; \
-	if [ $$status -ne 0 ] && grep -q "^views: FAIL reg_ack clock-to-output max is not smaller" $(VIEWS_DIR)/selftest/check.log; then \
-		echo "views-selftest: the slow figures in the fast model were found"; \
-	else \
-		echo "views-selftest: FAIL, the check passed the slow model as the fast one (exit $$status)"; exit 1; \
-	fi
-	@echo "views-selftest: an abstract without reg_ack must fail"
+	@mkdir -p $(VIEWS_SELFTEST)
+	@rm -f $(VIEWS_SELFTEST)/*
+
+	@sed 's/^library (pka_func_slow)/library (pka_func_fast)/' $(VIEWS_DIR)/pka_func_slow.lib \
+		> $(VIEWS_SELFTEST)/pka_func_fast.lib
+	$(call views_must_fail,the slow model in place of the fast one,$(VIEWS_FAULT_FAST),$(VIEWS_SELFTEST)/check_fast.log,views: FAIL reg_ack late on pclk at func fast is)
+
+	@sed 's/^library (pka_func_slow)/library (pka_shift_slow)/' $(VIEWS_DIR)/pka_func_slow.lib \
+		> $(VIEWS_SELFTEST)/pka_shift_slow.lib
+	$(call views_must_fail,the functional model in place of the shift one,$(VIEWS_FAULT_MODE),$(VIEWS_SELFTEST)/check_shift.log,views: FAIL shift slow model has no setup arc of scan_in[0] on clk)
+
+	@awk '$$1 == "rng_valid" && $$2 == "clk" && $$3 == "hold" { $$4 = sprintf("%.4f", $$4 + 0.006) } { print }' \
+		$(VIEWS_DIR)/pka_func_slow.figures > $(VIEWS_SELFTEST)/pka_func_slow_6ps.figures
+	$(call views_must_fail,a layout figure 6 ps from the model,$(VIEWS_FAULT_6PS),$(VIEWS_SELFTEST)/check_6ps.log,views: FAIL rng_valid hold on clk at func slow is)
+
+	@echo "views-selftest: a layout figure 4 ps from the model must pass"
+	@awk '$$1 == "rng_valid" && $$2 == "clk" && $$3 == "hold" { $$4 = sprintf("%.4f", $$4 + 0.004) } { print }' \
+		$(VIEWS_DIR)/pka_func_slow.figures > $(VIEWS_SELFTEST)/pka_func_slow_4ps.figures
+	@$(VIEWS_NEAR_4PS) > $(VIEWS_SELFTEST)/check_4ps.log 2>&1 \
+		|| { grep "^views: FAIL" $(VIEWS_SELFTEST)/check_4ps.log; echo "views-selftest: FAIL, 4 ps were refused"; exit 1; }
+	@grep "^views: func slow" $(VIEWS_SELFTEST)/check_4ps.log
+
 	@awk '/^  PIN reg_ack$$/ { skip = 1 } !skip { print } /^  END reg_ack$$/ { skip = 0 }' $(VIEWS_DIR)/pka.lef \
-		> $(VIEWS_DIR)/selftest/pka.lef
-	@status=0; VIEWS_LEF=$(VIEWS_DIR)/selftest/pka.lef VIEWS_STAGE=check_views \
-		laypnr --no-guess -exit tools/views_stage.tcl > $(VIEWS_DIR)/selftest/check_lef.log 2>&1 || status=$$?; \
-	grep "^views: FAIL" $(VIEWS_DIR)/selftest/check_lef.log; \
-	if [ $$status -ne 0 ] && grep -q "^views: FAIL abstract has 131 signal pins" $(VIEWS_DIR)/selftest/check_lef.log; then \
-		echo "views-selftest: the missing pin was found"; \
-	else \
-		echo "views-selftest: FAIL, the check passed an abstract without reg_ack (exit $$status)"; exit 1; \
-	fi
-	@echo "views-selftest: the layout SDC, which has no driving cell, must fail"
-	@status=0; $(LAYOUT_PYTHON) flow/model_sdc.py constraints/pka_flow.sdc $(VIEWS_DIR)/selftest/flow_model.sdc \
-		> $(VIEWS_DIR)/selftest/model_sdc.log 2>&1 || status=$$?; \
-	cat $(VIEWS_DIR)/selftest/model_sdc.log; \
-	if [ $$status -ne 0 ] && [ ! -e $(VIEWS_DIR)/selftest/flow_model.sdc ]; then \
-		echo "views-selftest: the SDC without a driving cell was refused"; \
-	else \
-		echo "views-selftest: FAIL, the SDC without a driving cell was taken (exit $$status)"; exit 1; \
-	fi
+		> $(VIEWS_SELFTEST)/no_pin.lef
+	$(call views_must_fail,an abstract without reg_ack,$(VIEWS_FAULT_PIN),$(VIEWS_SELFTEST)/check_no_pin.log,views: FAIL abstract has 131 signal pins)
+
+	@awk '/^  PIN rng_valid$$/ { pin = 1 } !(pin && $$1 == "ANTENNAGATEAREA") { print } /^  END rng_valid$$/ { pin = 0 }' \
+		$(VIEWS_DIR)/pka.lef > $(VIEWS_SELFTEST)/no_antenna.lef
+	$(call views_must_fail,an abstract without the gate area of rng_valid,$(VIEWS_FAULT_ANTENNA),$(VIEWS_SELFTEST)/check_no_antenna.log,views: FAIL input pin rng_valid has no ANTENNAGATEAREA)
+
+	@awk '/^  PIN reg_ack$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0 } { print } \
+		/^  END reg_ack$$/ { pin = 0 }' $(VIEWS_DIR)/pka.lef > $(VIEWS_SELFTEST)/moved_pin.lef
+	$(call views_must_fail,an abstract with reg_ack moved by 0.48 um,$(VIEWS_FAULT_MOVED),$(VIEWS_SELFTEST)/check_moved_pin.log,abstract: FAIL pin reg_ack at)
+
+	$(call views_must_fail,the layout SDC as a model source,$(VIEWS_FAULT_SDC),$(VIEWS_SELFTEST)/model_sdc.log,model sdc: FAIL)
+	@test ! -e $(VIEWS_SELFTEST)/flow_model.sdc || { echo "views-selftest: FAIL, a model SDC was written"; exit 1; }
+	@echo "views-selftest: every planted fault was found"
