@@ -119,8 +119,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 		|| { tail -n 20 $(LAYOUT_DIR)/gds.log; echo "layout: gds FAILED, see $(LAYOUT_DIR)/gds.log"; exit 1; }
 	@tail -n 3 $(LAYOUT_DIR)/gds.log
 
-# Draw the placed layout from its DEF
-$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl
+# Draw the routed layout from its DEF
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
 	@echo "layout: picture started"
 	@QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/picture.log; echo "layout: picture FAILED"; exit 1; }

@@ -6,6 +6,7 @@ include tools/pnr.mk
 include tools/views.mk
 include tools/eqcheck.mk
 include tools/checks.mk
+include tools/reports.mk
 
 .PHONY: tools-check
 
