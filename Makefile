@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
-.PHONY: all test model vectors-check front early signoff clean power-sources-check
+.PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density
 
 all: place
 
@@ -38,7 +38,19 @@ clean:
 signoff: gds views own-checks power-sources-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 
-# check the committed chip-grid feed points against the routed layout
+# check the committed feed points of both chip grids against the routed layout
 power-sources-check: build/layout/final.def
 	$(PYTHON) scripts/power_sources.py build/layout/final.def build/power_sources.toml
 	diff -q signoff/power_sources.toml build/power_sources.toml
+	$(PYTHON) scripts/power_sources.py --pitch 200 build/layout/final.def build/power_sources_half.toml
+	diff -q signoff/power_sources_half.toml build/power_sources_half.toml
+
+# block IR drop under a chip grid of half the assumed density
+ir-half-grid: power-sources-check
+	signoff run $(SIGNOFF_CONFIG) --only ir -D grid=power_sources_half -j $(THREADS) --out build/signoff/half-grid
+
+# metal density per layer over the block, in the kit's window and a finer one
+metal-density: build/layout/final.gds
+	@mkdir -p build/density
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/metal_density.py build/layout/final.gds --csv build/density/window_800.csv
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/metal_density.py build/layout/final.gds --window 200 --csv build/density/window_200.csv

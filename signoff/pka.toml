@@ -1,6 +1,10 @@
 # Honeyeater-PKA sign-off configuration
-include = ["signoff/pka.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pka.limits.toml", "signoff/$grid.toml"]
 design = "design.json"
+
+# The chip grid's feed points: -D grid=power_sources_half takes TopMetal2 straps at half the assumed density.
+[vars]
+grid = "power_sources"
 
 [files]
 synth = "build/synth/pka.v"
@@ -50,3 +54,8 @@ scheme = "qualified"
 from = ["u_regs.regs_rdata"]
 to = ["u_port.reg_rdata"]
 reason = "held by the register block while its acknowledge level is high, and captured on pclk only under the synchronized acknowledge"
+
+# The block's share of the specification's 3% static IR drop; the chip grid above keeps the other 2%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
