@@ -56,14 +56,14 @@
       "+test=sizes",
       "+test=sweep",
       "+test=stalls +seed=4",
-      "+test=maxexp",
       "+test=workload",
       "+test=port",
       "+test=refuse",
       "+test=rng",
       "+test=reset_engine +seed=1",
       "+test=reset_port +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=erase"
     ],
     "timescale": "1ns/1ps"
   },

@@ -311,7 +311,7 @@ module pka_tb;
         wait (settings_ready);
         case (test_name)
             "maxexp": limit_us = 40000.0;
-            "sizes": limit_us = 8000.0;
+            "sizes": limit_us = 48000.0;
             "sweep": limit_us = 8000.0;
             "workload": limit_us = 6000.0;
             default: limit_us = 4000.0;
@@ -918,12 +918,16 @@ module pka_tb;
         wait_ready("after the test-mode engine reset");
     endtask
 
+    // Every size list entry, then the longest exponent
+    // The longest exponent shares this run because the bench is limited to twelve runs.
     task automatic test_sizes();
         int list [14] = '{3, 4, 5, 6, 7, 8, 9, 10, 43, 44, 45, 46, 47, 0};
         wait_ready("after reset");
         for (int i = 0; i < 13; i++) begin
             run_case(list[i], 0);
         end
+        progress("running the longest exponent");
+        run_case(42, 0);
     endtask
 
     // Runs with gaps in the random words
@@ -1476,6 +1480,126 @@ module pka_tb;
         run_case(index, 0);
     endtask
 
+    // Erase after reset and abort
+
+    logic [31:0] filled [5][0:WINDEX_MAX];
+
+    // Fill every window word of the five operands with a nonzero pattern
+    task automatic fill_window(input string what);
+        logic [31:0] data;
+        for (int operand = OP_M; operand <= OP_X; operand++) begin
+            write_reg(WSEL, operand);
+            for (int j = 0; j <= WINDEX_MAX; j++) begin
+                filled[operand][j] = traffic_random() | 32'h0000_0001;
+                write_reg(WDATA, filled[operand][j]);
+            end
+        end
+
+        // Check the pattern reads back, so that a zero read later comes from the erase
+        for (int operand = OP_M; operand <= OP_X; operand++) begin
+            write_reg(WSEL, operand);
+            write_reg(WINDEX, WINDEX_MAX - 1);
+            for (int j = WINDEX_MAX - 1; j <= WINDEX_MAX; j++) begin
+                read_reg(WDATA, data);
+                if (data !== filled[operand][j]) begin
+                    miss($sformatf("%s: operand %0d word %0d reads %08x, written %08x", what, operand, j, data, filled[operand][j]));
+                end
+            end
+        end
+        expect_no_error(what);
+    endtask
+
+    // Read every window word of the six operands and expect zero
+    // A refused read also returns zero, so WINDEX and ERROR show that every read was taken.
+    task automatic expect_erased(input string what);
+        logic [31:0] data;
+        int nonzero;
+        int total;
+        total = 0;
+        for (int operand = OP_M; operand <= OP_RESULT; operand++) begin
+            write_reg(WSEL, operand);
+            nonzero = 0;
+            for (int j = 0; j <= WINDEX_MAX; j++) begin
+                read_reg(WDATA, data);
+                if (data !== 32'd0) begin
+                    if (nonzero == 0) begin
+                        miss($sformatf("%s: operand %0d word %0d reads %08x, expected 0", what, operand, j, data));
+                    end
+                    nonzero++;
+                end
+            end
+            if (nonzero > 1) begin
+                $display("%s: operand %0d reads nonzero in %0d of %0d words", what, operand, nonzero, WINDEX_MAX + 1);
+            end
+            expect_reg(WINDEX, WINDEX_MAX + 1, $sformatf("%s: WINDEX after reading operand %0d", what, operand));
+            total += nonzero;
+        end
+        expect_no_error(what);
+        if (total == 0) begin
+            progress($sformatf("%s: all %0d window words of the six operands read 0", what, 6 * (WINDEX_MAX + 1)));
+        end
+    endtask
+
+    // Read operands that were never rewritten after rst_n, an abort in a run and an abort while idle
+    task automatic test_erase();
+        logic [31:0] status;
+        int wrong;
+        wait_ready("after reset");
+
+        // Leave a result and stale words everywhere, then pulse rst_n
+        progress("rst_n at its minimum length");
+        run_case(2, 0);
+        fill_window("before rst_n");
+        pulse_reset(RESET_ENGINE, reset_length(RESET_ENGINE));
+        read_status(status);
+        if (status[4] || status[0]) begin
+            miss($sformatf("after rst_n: STATUS %08x, expected READY and BUSY low", status));
+        end
+        wait_ready("after rst_n");
+        expect_reg(WORDS, 32'd4, "WORDS after rst_n");
+        expect_erased("window after rst_n");
+
+        // Leave a result, fill the window and abort a run of the longest exponent
+        progress("ABORT during a run");
+        run_case(2, 0);
+        fill_window("before ABORT in a run");
+        load_case(42);
+        start_run("run to abort");
+        repeat (3000) @(posedge clk);
+        read_status(status);
+        if (status[0] !== 1'b1) begin
+            miss($sformatf("run to abort: STATUS %08x, expected BUSY", status));
+        end
+        write_reg(CTRL, ABORT | IRQ_EN);
+        read_status(status);
+        if (status[0] || status[1] || status[4] || !status[2] || status[11:8] != ERR_ABORTED) begin
+            miss($sformatf("after ABORT in a run: STATUS %08x, expected ERROR code 4 with BUSY, DONE and READY low", status));
+        end
+        write_reg(STATUS, ERROR);
+        wait_ready("after ABORT in a run");
+        expect_erased("window after ABORT in a run");
+
+        // Check a WORDS write while idle leaves the result where it is
+        progress("WORDS written between a run and its result read");
+        run_case(1, 0);
+        write_reg(WORDS, 32'd8);
+        check_result(1, "result read after WORDS changed to 8", wrong);
+        write_reg(WORDS, 32'd5);
+        check_result(1, "result read after WORDS changed to 5", wrong);
+
+        // Abort while idle over a filled window
+        progress("ABORT while idle");
+        fill_window("before ABORT while idle");
+        write_reg(CTRL, ABORT | IRQ_EN);
+        expect_error(ERR_ABORTED, "ABORT while idle");
+        wait_ready("after ABORT while idle");
+        expect_reg(WORDS, 32'd5, "WORDS after ABORT while idle");
+        expect_erased("window after ABORT while idle");
+
+        // Check the engine still runs after the erases
+        run_case(2, 0);
+    endtask
+
     // Reset sweeps
 
     logic        reset_released;
@@ -1567,6 +1691,8 @@ module pka_tb;
                 read_reg(WDATA, data);
                 if (data === planted[operand][j]) begin
                     miss($sformatf("%s: operand %0d word %0d still reads %08x from before the reset", what, operand, j, data));
+                end else if (data !== 32'd0) begin
+                    miss($sformatf("%s: operand %0d word %0d reads %08x after the erase, expected 0", what, operand, j, data));
                 end
             end
         end
@@ -1813,6 +1939,8 @@ module pka_tb;
                 read_reg(WDATA, data);
                 if (data !== 32'd0 && data === case_word(index, OP_E, j)) begin
                     miss($sformatf("%s: E word %0d still reads %08x", what, j, data));
+                end else if (data !== 32'd0) begin
+                    miss($sformatf("%s: E word %0d reads %08x after the erase, expected 0", what, j, data));
                 end
             end
             repeat (20) @(posedge pclk);
@@ -1998,6 +2126,7 @@ module pka_tb;
             "reset_engine": test_reset(RESET_ENGINE);
             "reset_port": test_reset(RESET_PORT);
             "reset_both": test_reset(RESET_BOTH);
+            "erase": test_erase();
             default: miss($sformatf("unknown test %s", test_name));
         endcase
 
