@@ -11,7 +11,7 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim -nospecify
 CHECKS_LAYOUT := timeout $(CHECKS_TIMEOUT) laypnr --no-guess -exit
 
-OWN_CHECKS := scan-check reset-check trace-check clock-report tm2-check
+OWN_CHECKS := scan-check reset-check trace-check clock-report tm2-check erase-check
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -176,4 +176,31 @@ tm2-check-selftest:
 		echo "tm2-check-selftest: the $$expected planted violations were found"; \
 	else \
 		echo "tm2-check-selftest: FAIL, expected exit 1 with $$expected violations and got $$status"; exit 1; \
+	fi
+
+CHECKS_ERASE_RTL ?= $(SYNTH_RTL)
+CHECKS_ERASE_FAULT := $(CHECKS_DIR)/erase/fault/pka_bank.sv
+
+# Every erase write must store the bank's current mask, the encoded zero
+erase-check:
+	@mkdir -p $(CHECKS_DIR)/erase
+	set -o pipefail; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(CHECKS_ERASE_RTL) tests/common/check_host.sv \
+		tests/erase/erase_tb.sv --top erase_tb 2>&1 | tee $(CHECKS_DIR)/erase/erase.log
+
+# A raw zero planted in the erase data must be found in every bank at every erase
+erase-check-selftest:
+	@mkdir -p $(CHECKS_DIR)/erase/fault
+	sed "s/SOURCE_ZERO: *request_data = current_mask;/SOURCE_ZERO:    request_data = 64'd0;/" rtl/pka_bank.sv \
+		> $(CHECKS_ERASE_FAULT)
+	@if cmp -s rtl/pka_bank.sv $(CHECKS_ERASE_FAULT); then \
+		echo "erase-check-selftest: FAIL, the raw erase could not be planted in a copy of rtl/pka_bank.sv"; exit 1; fi
+	@status=0; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(patsubst rtl/pka_bank.sv,$(CHECKS_ERASE_FAULT),$(SYNTH_RTL)) \
+		tests/common/check_host.sv tests/erase/erase_tb.sv --top erase_tb > $(CHECKS_DIR)/erase/selftest.log 2>&1 \
+		|| status=$$?; \
+	grep "^erase: bank [a-z0-9]* has\|^erase: [0-9]* erases\|FAIL" $(CHECKS_DIR)/erase/selftest.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c "^erase: bank [a-z0-9]* has 256 writes not under the current mask" \
+		$(CHECKS_DIR)/erase/selftest.log) -eq 24 ]; then \
+		echo "erase-check-selftest: the raw erase was found in all six banks at all four erases"; \
+	else \
+		echo "erase-check-selftest: FAIL, expected exit 1 with 24 banks and erases found (exit $$status)"; exit 1; \
 	fi
