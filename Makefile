@@ -4,7 +4,8 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
-.PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density
+.PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density \
+	mutant-proofs mutant-proofs-selftest
 
 all: place
 
@@ -29,13 +30,14 @@ early: build/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
 
 # the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence, own checks
-test: model vectors-check front place check-layout check-layout-selftest early equivalence gds own-checks own-checks-selftest views views-selftest
+test: model vectors-check front place check-layout check-layout-selftest early equivalence gds own-checks own-checks-selftest \
+	views views-selftest mutant-proofs mutant-proofs-selftest
 
 clean:
 	rm -rf build/*
 
 # routed layout, its stream, the own checks and the whole sign-off
-signoff: gds views own-checks power-sources-check
+signoff: gds views own-checks power-sources-check mutant-proofs
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 
 # check the committed feed points of both chip grids against the routed layout
@@ -54,3 +56,13 @@ metal-density: build/layout/final.gds
 	@mkdir -p build/density
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/metal_density.py build/layout/final.gds --csv build/density/window_800.csv
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/metal_density.py build/layout/final.gds --window 200 --csv build/density/window_200.csv
+
+# prove that the surviving mutants 17 and 96 cannot reach a port
+mutant-proofs:
+	bash tests/formal/mutate.sh build/formal/mutants
+	bash tests/formal/run.sh proofs
+
+# the same miters must give a counterexample on planted mutants that reach an output
+mutant-proofs-selftest:
+	bash tests/formal/mutate.sh build/formal/mutants
+	bash tests/formal/run.sh selftest

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Mutated RTL copies
+set -euo pipefail
+
+out=${1:?usage: mutate.sh OUTDIR}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# Apply one sed script and fail unless it changed exactly the expected number of lines
+mutate() {
+    local name=$1 source=$2 module=$3 lines=$4 script=$5
+    local target=$out/$name/${module}_mutant.sv
+    mkdir -p "$out/$name"
+    sed -e "s/^module $module /module ${module}_mutant /" -e "$script" "$root/rtl/$source" > "$target"
+    local changed
+    changed=$(diff "$root/rtl/$source" "$target" | grep -c '^>' || true)
+    if [ "$changed" -ne "$lines" ]; then
+        echo "mutate: FAIL, $name changed $changed lines of $source, expected $lines"
+        exit 1
+    fi
+    echo "mutate: $name written to $target"
+}
+
+# Mutant 17: step[2] stuck at 0 where pass_limit tests for BASE
+mutate m17 pka_sequencer.sv pka_sequencer 2 \
+    's/^\(    assign pass_limit    = \)(step == BASE)/\1({1'"'"'b0, step[1:0]} == BASE)/'
+
+# Planted fault: step[2] stuck at 1 where the exponent bit index tests for BASE, which bit_select shows after reset
+mutate s17 pka_sequencer.sv pka_sequencer 2 \
+    's/^\(    assign capture_index = ((step == BASE)\)/    assign capture_index = (({1'"'"'b1, step[1:0]} == BASE)/'
+
+# Mutant 13: the run sizes load in every cycle
+mutate m13 pka_sequencer.sv pka_sequencer 2 \
+    's/^        if (start_run) begin$/        if (1'"'"'b1) begin/'
+
+# Mutant 96: read_pending loses its reset and becomes a plain flop
+mutate m96 pka_bank.sv pka_bank 3 \
+    '/^            read_pending     <= 1'"'"'b0;$/d; /^            read_pending     <= sram_read;$/d; s/^    assign read_mask = /    always_ff @(posedge gated_clk) read_pending <= sram_read;\n\n&/'
+
+# Planted fault: sram_enable resets high, which the SRAM pins show at once
+mutate s96 pka_bank.sv pka_bank 2 \
+    's/^            sram_enable  <= 1'"'"'b0;$/            sram_enable  <= 1'"'"'b1;/'
