@@ -4,9 +4,10 @@ Honeyeater-PKA design review
 The plan was reviewed twice by working concrete cases through it: ordinary
 operation, limits, errors and mode changes, and the area, timing and power
 budgets. Each fault below was shown with a failing case, and the plan was
-fixed as the table gives. Rows R1 to R17 come from the first review and S1
-to S4 from the second. Rows W1 onward are weaknesses that are known and still
-open. A test marked as planned does not exist yet.
+fixed as the table gives. Rows R1 to R17 come from the first review, S1
+to S4 from the second and T1 to T6 from the third, which read the signed-off
+design, its records and its hand-off. The weakness that the second review
+left open as W1 turned out to be a fault and is row T1.
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +213,75 @@ open. A test marked as planned does not exist yet.
      - Testbench run ``rng``, in which window accesses and a start are
        refused at once while the random port is starved and ``STATUS`` stays
        readable.
-   * - W1
-     - After a reset or an abort the erase writes zero into every SRAM word,
-       with no mask. A window read of a word that has not been written since
-       then returns 0 XOR the bank's current mask, which is the mask itself.
-       The masks change in the pass after every multiplication, but the
-       operands loaded before the first multiplication of a run are stored
-       under that known mask until then.
+   * - T1
+     - After a reset or an abort the erase wrote zero into every SRAM word
+       without a mask, which the masking rule forbids. A window read of a
+       word not written since returned 0 XOR the bank's current mask, the
+       mask itself, and that mask then protected the operands loaded before
+       the first multiplication of the run.
+     - serious
+     - The masks are drawn and committed before the erase, which then
+       writes each bank's current mask, zero under that mask. An erased
+       word reads 0, and ``READY`` still rises in the 273rd cycle when the
+       random words come in time. The specification, the interface guide
+       and the reference model carry the rule.
+     - Testbench run ``erase``, which reads all 396 operand words after
+       ``rst_n`` and after two aborts without writing them and expects 0,
+       and ``make erase-check``, which requires every erase write to carry
+       the bank's current mask. On the RTL before the fix the run failed
+       with 18 misses and the check with 6,144 unmasked writes. Run 07.
+   * - T2
+     - Three mutants survived sign-off's mutants check with only the
+       argument that no effect was seen at the ports: 13
+       (``u_sequencer.start_run`` stuck at 1 for ``cycle_last``), 17
+       (``u_sequencer.step[2]`` stuck at 0 in ``pass_limit``) and 96 (the
+       lost reset of ``u_bank_l0.read_pending``).
      - minor
-     - Open. No fix is made.
-     - Not tested.
+     - None for the design, which is never changed to remove a mutant.
+       Mutants 17 and 96 are proved unable to reach a port: SBY miters of
+       the RTL against a mutated copy, from reset under free inputs, on
+       smtbmc with z3, keep every output of the sequencer (17) and every
+       SRAM pin and every used read word of the L0 bank (96) equal by
+       k-induction. Mutant 13 changes the sequencer's outputs ``n_odd``,
+       ``stream_bank`` and ``sub_bank`` when ``WORDS`` is written outside a
+       run. Those reach only the P-bank writes and the subtraction of a run,
+       during which ``WORDS`` cannot be written, and the P-bank writes that
+       drain after an abort, which the erase overwrites before any read. No
+       test kills it and no proof covers it, so it stays open.
+     - ``make mutant-proofs`` (tasks m17 and m96, about 30 s) and its
+       self-test, in which planted mutants that reach an output give
+       counterexamples. Mutant 13: not covered.
+   * - T3
+     - No run record gave a path of the routed design, so what limits the
+       clock and hold could not be seen.
+     - minor
+     - ``make record-report`` writes the five worst setup paths with their
+       SRAM, cell and wire shares, the worst hold path of each mode, the
+       clock trees of each corner, the power split and the global-route
+       congestion from the sign-off run and the routed layout.
+     - Run 07, whose record quotes them.
+   * - T4
+     - The README showed the placement density of an older commit.
+     - minor
+     - ``make picture`` draws the routed layout: SRAMs, cells, Metal3
+       routing and the TopMetal1 straps.
+     - The picture of run 07 in the README.
+   * - T5
+     - The integration notes let the chip grid's drop add to the block's
+       3 %, while the specification's 3 % is per rail and shared between
+       the levels.
+     - moderate
+     - The notes give the block 1 % and the chip grid 2 %, and sign-off
+       judges the block's share through a goal. The block's drop is given
+       for the assumed grid and for one of half the density.
+     - Run 07 (sign-off's ir check and goal) and ``make ir-half-grid``.
+   * - T6
+     - The layout flow read the SRAM's timing from the open flow's platform
+       copy, which gives the data outputs' 64 fF load limit as a quoted value
+       in farads. The layout tool read it as zero, so its repair gave up on
+       every SRAM output, and in run 06 three outputs came out over 64 fF
+       (67.9 fF at slow).
+     - serious
+     - The flow reads the SRAM's Liberty from the kit, and the repair after
+       global routing keeps 10 % of each capacitance limit in hand.
+     - Sign-off's electrical check in run 07.

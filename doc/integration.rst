@@ -17,7 +17,7 @@ Views
 You build the views of the block with ``make views``, which writes them
 from the routed layout into ``build/views``. The run works on its own copy
 of the routed database, so a later layout run cannot change views that are
-being written, and it takes about 10 s.
+being written, and it takes about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +31,17 @@ being written, and it takes about 10 s.
      - Written from the routed database. The 132 signal pins are on the
        south edge and ``VDD`` and ``VSS`` are the TopMetal1 straps. Every
        layer that the block uses, Metal1 to TopMetal1, is blocked over the
-       whole block.
-   * - Liberty, slow and fast corners
-     - ``pka_slow.lib``, ``pka_fast.lib``
-     - Timing models of the ``func`` mode, each written in a run of its own
-       (see below)
+       whole block. Each input pin carries ``ANTENNAGATEAREA`` and each
+       output pin ``ANTENNADIFFAREA``, under ``ANTENNAMODEL OXIDE1``.
+   * - Liberty, ``func`` mode
+     - ``pka_func_slow.lib``, ``pka_func_fast.lib``
+     - Timing models, each written in a session of its own (see below)
+   * - Liberty, ``shift`` mode
+     - ``pka_shift_slow.lib``, ``pka_shift_fast.lib``
+     - As for ``func``, with the ``shift`` constraints
    * - SPEF, slow and fast corners
      - ``pka_slow.spef``, ``pka_fast.spef``
-     - Extracted from the routed database in the run of its corner
+     - Extracted from the routed database
    * - Gate netlist
      - ``pka.v``
      - Copy of the routed netlist ``build/layout/final.v``, without filler
@@ -55,11 +58,23 @@ being written, and it takes about 10 s.
 The third constraint file, ``constraints/pka_flow.sdc``, is read only inside
 the layout flow and is not meant for your chip timing.
 
+Antenna data
+~~~~~~~~~~~~
+
+Your router checks the antenna rule on a net that meets a pin of the block
+with the figures of the abstract. The gate area of an input pin is the sum of
+the gate areas of the cell inputs that the pin's net reaches inside the block,
+and the diffusion area of an output pin is that of the cell output that drives
+it. ``make views`` looks both up in the routed database for every signal pin
+and stops if the abstract gives another value. The clock pins reach the gates
+of an ``sg13g2_buf_16``, so ``clk`` and ``pclk`` carry the largest gate area
+(1.45 um²).
+
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner is written in a session that loads that corner alone, so that
-no delay of the other corner can reach its model. The slow corner is
+Each mode and corner is written in a session that loads that corner alone,
+so that no delay of the other corner can reach its model. The slow corner is
 1.08 V and 125 C, and the fast corner is 1.32 V and -40 C, where the SRAM's
 -55 C view stands in because it has no view at -40 C. The wires are
 extracted with the kit's rules, and, as in sign-off, the capacitance is
@@ -68,44 +83,54 @@ below at the fast corner (min RC), while the resistance is kept. The factor
 is written only in the unit line of each SPEF (``*C_UNIT 1.12 PF`` and
 ``*C_UNIT 0.88 PF``), so your reader must apply the unit.
 
-The models are written from ``build/views/pka_func_model.sdc``, which
-``flow/model_sdc.py`` makes from the ``func`` constraints by dropping
-``set_driving_cell``. With a driving cell, the model would count the
-driver of the clock port into every arc. Because ``scan_en`` and
-``scan_mode`` are held at 0 in this mode, the 18 scan pins have no arcs.
-The model also leaves out the exceptions that end at a clock (the
-crossing bounds inside the block and the bounds on ``rst_n`` and
-``prst_n``), so the reset pins keep a plain setup check against each clock.
-Each arc from a clock pin includes the block's own clock tree, and its
-insertion delay is given as the clock tree path of ``clk`` and ``pclk``.
+The models are written from copies of the mode's constraints that
+``flow/model_sdc.py`` makes by dropping ``set_driving_cell`` and every
+exception that ends at a clock. With a driving cell, the model would count
+the driver of the clock port into every arc. The exceptions that end at a
+clock are the crossing bounds inside the block and the bounds on ``rst_n``
+and ``prst_n``, which a model cannot hold, so the reset pins keep a plain
+check against each clock. In the ``func`` mode ``scan_en`` and ``scan_mode``
+are held at 0, so the 18 scan pins have no arcs. In the ``shift`` mode the
+resets, ``scan_en`` and ``scan_mode`` are held by case analysis and have no
+arcs. Each arc from a clock pin includes the block's own clock tree.
 
 Checks
 ~~~~~~
 
-After the views are written, ``make views`` checks them in a new session
-and fails if any of the following does not hold:
+After the views are written, ``make views`` checks them in new sessions and
+fails if any of the following does not hold:
 
 * ``pka.lef`` is read with the kit's technology, cell and SRAM LEFs. It must
   be 1,802.40 x 1,126.44 um and hold exactly 132 signal pins, each on Metal2
-  or Metal4 at the south edge, and the supply pins ``VDD`` and ``VSS`` on
-  TopMetal1 alone.
-* Each Liberty file is read by the timer. Its pins must be the abstract's
-  132 signal pins, it must have arcs on ``clk`` and on ``pclk``, and
-  ``reg_ack`` and ``rng_ready`` must each have a clock-to-output arc. Only
-  scan pins may have no arc.
-* The block is linked from its models in a top of its own and timed with
-  the ``func`` constraints and propagated clocks. The clock-to-output of
-  ``reg_ack`` and ``rng_ready`` must match the routed layout at the same
-  corner within 5 ps, and it must be smaller at the fast corner than at
-  the slow one.
+  or Metal4 at the south edge with its antenna area, and the supply pins
+  ``VDD`` and ``VSS`` on TopMetal1 alone.
+* ``pka.lef`` matches ``pka.gds``. The outline equals the die box and the
+  extent of the top cell, every pin rectangle is a pin shape on the same
+  layer with a label of its name, the GDS has no pin that the abstract lacks,
+  and the 47 TopMetal1 supply straps are drawn in full.
+* Each of the four models is read by the timer and linked in a top of its
+  own, timed with its mode's constraints. At every port that has an arc, the
+  setup and hold of each input and the early and late clock-to-output of
+  each output must match the routed layout at the same corner within 5 ps.
+  No arc may be missing where the layout has a figure, and no arc may appear
+  where it has none. Every clock-to-output must be smaller at the fast
+  corner than at the slow one.
 * Each SPEF must name the design and carry its corner's capacitance unit.
 
-``make views-selftest`` shows that the check fails on a fast model that
-holds the slow figures, on an abstract without ``reg_ack``, and that an SDC
-without ``set_driving_cell`` is refused as a source for the models.
+The 5 ps tolerance covers the interpolation in the models' slew tables,
+which leaves at most 2.2 ps on the layout of run 07, at the setup of
+``reg_req``. It is a tenth of the hold uncertainty of the constraints, while a
+model of the wrong corner misses by 59 ps or more at every port.
+
+``make views-selftest`` shows that the checks find each of these faults: a
+fast model that holds the slow figures, a ``shift`` model that holds the
+``func`` figures, one layout figure moved by 6 ps (while a move of 4 ps
+passes), an abstract without ``reg_ack``, an abstract without the gate area
+of ``rng_valid``, an abstract with ``reg_ack`` moved by 0.48 um, and an SDC
+without ``set_driving_cell`` offered as the source of a model.
 
 The clock-to-output of the two handshake outputs, from ``make views`` on
-the layout of run 05, is as follows (ns, model and layout agree to 1 ps):
+the layout of run 07, is as follows (ns):
 
 .. list-table::
    :header-rows: 1
@@ -119,29 +144,26 @@ the layout of run 05, is as follows (ns, model and layout agree to 1 ps):
      - Fast, early
    * - ``reg_ack``
      - ``pclk``
-     - 1.094
-     - 0.453
-     - 0.963
-     - 0.399
+     - 1.156
+     - 0.477
+     - 1.006
+     - 0.415
    * - ``rng_ready``
      - ``clk``
-     - 2.344
-     - 0.934
-     - 2.093
-     - 0.834
+     - 2.436
+     - 0.962
+     - 2.142
+     - 0.847
 
-The figures are taken at the load of the ``func`` constraints and with no
-slew at the clock pin. In the same runs, the routed layout has a worst
-setup slack of +0.602 ns at the slow corner and a worst hold slack of
-+0.052 ns at the fast corner. Sign-off, which extracts the wires with its
-own tools, gives +0.581 ns and +0.076 ns for the same layout in run 05.
+The figures are taken at the load of the constraints and with no slew at
+the clock pin.
 
-The following is not checked. The abstract is not compared with the GDS,
-and no chip-level layout has yet been routed to it or joined its supply
-pins from TopMetal2. The models are compared with the layout only at the
-two handshake outputs, and not at the input checks. The SPEF files are not
-read back by another tool, and there is no model of the ``shift`` mode or
-of the typical corner.
+The following is not checked. No chip-level layout has yet been routed to
+the abstract or joined its supply pins from TopMetal2. The models are
+compared with the layout at the constraints' loads and zero input slew only.
+The SPEF files are checked only in their headers, and there is no model or
+SPEF of the typical corner. The GDS labels one TopMetal1 strap of each
+supply, so the net of every other strap is taken from the abstract.
 
 Outline and pins
 ----------------
@@ -198,11 +220,77 @@ follows.
 
 Signals use Metal2 to Metal5, and nothing is drawn on TopMetal2.
 
-The specification's limit for the static IR drop is 3 % per rail. It is the
-block's own share, measured from the block's TopMetal1 straps at the points
-where your grid feeds them. The block's figure is computed with the
-following chip grid, which is an assumption of these notes and not a fact of
-your chip:
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's power is taken from the testbench's workload run, two 2,048-bit
+exponentiations with ``rng_valid`` held high (1.23 ms), simulated on the
+routed netlist with ``clk`` at 7.30 ns and ``pclk`` at 20 ns. It is computed
+at the typical corner (1.20 V, 25 C) with extracted parasitics. The figures
+come from the sign-off run of run 07 (``power_mw`` and its parts in the
+run's ``report.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Power (mW)
+     - Share
+   * - Registers (sequential)
+     - 26.18
+     - 42 %
+   * - SRAM macros
+     - 17.26
+     - 27 %
+   * - Clock trees and clock gates
+     - 11.14
+     - 18 %
+   * - Combinational logic
+     - 8.24
+     - 13 %
+   * - Total
+     - 62.81
+     - 100 %
+
+Of the total, 49.74 mW is internal power of the cells, 13.07 mW is switching
+power of the nets and 0.008 mW is leakage. The total draws about 52 mA from
+each rail at 1.20 V. The activity comes from a simulation without cell
+delays, so glitch power is not counted.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The specification's limit for the static IR drop is 3 % per rail (36 mV at
+1.20 V). It covers the whole path from your pads to the cells, and the drops
+of the chip grid and of the block add. The limit is therefore shared as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Share
+     - Measured from
+   * - Chip grid, pads to the TopMetal2 crossings over the block
+     - 2 % (24 mV)
+     - The pads
+   * - Block, crossings to the cells
+     - 1 % (12 mV)
+     - The crossings of your TopMetal2 straps with the block's TopMetal1
+       straps
+
+The chip grid takes the larger share because it carries the current of the
+whole chip over long TopMetal2 runs and through the pads, where most of a
+chip's drop arises. Sign-off judges the block against the specification's
+3 % and, through a goal of the project's configuration, against its 1 %
+share. The block's measured drop is about a twentieth of that share, which
+leaves room for a later layout, another workload and a grid coarser than the
+ones below.
+
+The block's figure is computed with the following chip grid, which is an
+assumption of these notes and not a fact of your chip:
 
 * straps on TopMetal2 run horizontally across the whole block,
 * each strap is 10 um wide, and there is one ``VDD`` and one ``VSS`` strap
@@ -211,13 +299,148 @@ your chip:
 * every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net
   has a full via array and feeds the block there at the nominal supply.
 
-The drop of your own grid, from the pads to these crossings, adds to the
-block's 3 %, and you must budget it yourself. If your grid is coarser than
-the one assumed, the block's figure must be computed again with your grid.
-With this grid the block's static drop in the workload run is at most 0.05 %
-(0.62 mV), fed at 253 ``VDD`` and 264 ``VSS`` crossings (run 05
-of the project's runs). The feed points are written from the routed layout
-by ``scripts/power_sources.py`` into ``signoff/power_sources.toml``.
+To show how the block depends on your grid, the drop was also computed with
+half the density, one ``VDD`` and one ``VSS`` strap in every 200 um, centred
+50 um and 150 um above each multiple of 200 um. Both grids keep TM2.bR (see
+the section TopMetal2 over the block), because their straps are 40 um and
+90 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Chip grid
+     - Feed points, ``VDD`` and ``VSS``
+     - ``VDD``, worst drop
+     - ``VSS``, worst drop
+   * - Straps every 100 um (assumed)
+     - 253, 264
+     - 0.580 mV (0.048 %)
+     - 0.578 mV (0.048 %)
+   * - Straps every 200 um
+     - 138, 120
+     - 0.647 mV (0.054 %)
+     - 0.649 mV (0.054 %)
+
+Both rows are for the layout of run 07 at its workload power (62.8 mW).
+The first row comes from the sign-off run of run 07, and the second from
+sign-off's ir check alone with the feed points of the coarser grid, which
+``make ir-half-grid`` runs:
+
+.. code-block:: sh
+
+   signoff run signoff/pka.toml --only ir -D grid=power_sources_half --out build/signoff/half-grid
+
+``make power-sources-check`` writes the feed points of both grids again from
+the routed layout and compares them with ``signoff/power_sources.toml`` and
+``signoff/power_sources_half.toml``. Halving the grid adds less than 0.1 mV
+to either rail, so nearly all of the block's drop arises between its
+TopMetal1 straps and the cells. If your grid is coarser than half the
+assumed density, the block's figure must be computed again with your grid,
+and ``scripts/power_sources.py --pitch`` takes any pitch that keeps TM2.bR.
+
+TopMetal2 over the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block draws nothing on TopMetal2, and its GDS holds no shape on that
+layer. Your TopMetal2 straps can therefore run anywhere over the block, and
+they reach it only through TopVia2 onto the 4.0 um ``VDD`` and ``VSS``
+straps on TopMetal1. Your TopMetal2 must keep the kit's rule TM2.bR: lines
+that run side by side for more than 50 um, where one of them is wider than
+5 um, must be at least 5 um apart. This holds for power straps and rings as
+well as for signals. You can measure the rule on your merged GDS with
+``scripts/tm2_spacing.py``, which lists the violations and fails if it finds
+one.
+
+Metal density and fill
+----------------------
+
+The block carries no metal fill, and sign-off does not judge density. The
+fill over the block is therefore part of your chip fill. The density of each
+layer over the block, measured from the GDS of the layout of run 07, is as
+follows. The windows are 800 x 800 um, the kit's density window, stepped by
+400 um from the south-west corner of the block, with one more row and column
+flush with the north and east edges (8 windows). Windows of 200 um stepped by
+100 um (198 windows) show how the density varies inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Layer
+     - Block
+     - 800 um windows
+     - 200 um windows
+     - Kit's rule
+   * - Metal1
+     - 26.96 %
+     - 26.85 to 29.98 %
+     - 11.24 to 34.11 %
+     - 35 to 60 % over the chip (M1.j, M1.k), 25 to 75 % in any 800 um
+       window (MFil.h, MFil.k)
+   * - Metal2
+     - 14.73 %
+     - 14.47 to 15.37 %
+     - 0.37 to 25.85 %
+     - as Metal1 (Mn.j, Mn.k, MFil.h, MFil.k)
+   * - Metal3
+     - 18.59 %
+     - 18.54 to 21.32 %
+     - 0.26 to 33.51 %
+     - as Metal1
+   * - Metal4
+     - 17.90 %
+     - 16.74 to 19.65 %
+     - 0.37 to 31.79 %
+     - as Metal1
+   * - Metal5
+     - 15.40 %
+     - 15.08 to 19.07 %
+     - 0.81 to 26.53 %
+     - as Metal1
+   * - TopMetal1
+     - 10.29 %
+     - 10.40 to 10.78 %
+     - 9.63 to 12.00 %
+     - 25 to 70 % over the chip (TM1.c, TM1.d)
+   * - TopMetal2
+     - 0 %
+     - 0 %
+     - 0 %
+     - 25 to 70 % over the chip (TM2.c, TM2.d)
+
+The figures are given by the following commands, which read the drawing,
+filler and slit layers as the kit's density deck does and take the outline
+from the extent of the top cell:
+
+.. code-block:: sh
+
+   make metal-density
+
+The script only reports figures and judges no limit. On the GDS of run 05,
+the kit's density deck (``run_drc.py --density_only``) gave the same figures
+as the script for the whole block to the 0.01 % shown, and an Activ density
+of 32.43 % against the kit's minimum of 35 % over the chip (AFil.g). The deck
+was not run on the GDS of run 07. The lowest 200 um windows
+lie along the west and east edges between the SRAMs, where the rows hold
+filler cells only.
+
+Your fill must do the following over the block:
+
+* Work from the merged GDS, where it sees the block's drawn shapes. The LEF
+  abstract blocks every layer from Metal1 to TopMetal1 over the whole block,
+  so a fill step that reads the abstract leaves the block empty.
+* Raise Metal2 to Metal5 to at least 25 % in every 800 um window that
+  overlaps the block. The block alone gives 14.5 to 21.3 % in its own
+  windows.
+* Add Metal1, TopMetal1 and TopMetal2 over the block as your chip needs to
+  reach the kit's minimum over the whole chip.
+
+Fill adds capacitance to the block's wires that neither the delivered SPEF
+nor the Liberty models contain. No run with fill has been made, so the
+effect on the block's timing is not known. The margins that fill can use
+are the sign-off slacks of run 07, +0.965 ns of setup at the slow corner and
++0.102 ns of hold at the fast corner.
 
 Clocks and port budgets
 -----------------------
@@ -272,29 +495,78 @@ clocks that the section Minimum lengths of the specification gives, which is
 80.3 ns for ``rst_n`` and 43.8 ns for ``prst_n`` at the nominal periods. While
 ``prst_n`` is low, ``reg_req`` must be held low.
 
-After ``rst_n`` the engine erases its SRAMs and draws new masks from the
-random-number port, and it accepts no operand until that is done. ``READY``
+After ``rst_n`` the engine draws new masks from the random-number port and
+then erases its SRAMs under them, and it accepts no operand until that is
+done. ``READY``
 therefore rises only after your random source has delivered its first words.
 
 Scan
 ----
 
 Every flop is a scan flop, and the layout flow stitches the chains after
-placement. There are eight chains, and each one keeps to one clock.
+placement by the flops' locations. There are eight chains, and
+each one keeps to one clock. Chain *n* enters at ``scan_in[n]`` and leaves at
+``scan_out[n]``, and no chain inverts the data. The lengths and the registers at
+either end, traced from the routed netlist of run 07, are as follows. In the
+netlist, each instance name carries a suffix for its register type.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 8 10 10 36 36
 
    * - Chain
      - Clock
-     - Contents
-   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - Flops
+     - First flop, after ``scan_in``
+     - Last flop, before ``scan_out``
+   * - 0
      - ``clk``
-     - Engine, register file and memory banks
-   * - ``scan_in[7]``, ``scan_out[7]``
+     - 596
+     - ``u_bank_k/read_data[9]``
+     - ``u_bank_k/current_mask[26]``
+   * - 1
+     - ``clk``
+     - 597
+     - ``u_bank_k/current_mask[40]``
+     - ``u_bank_k/sram_write_data[32]``
+   * - 2
+     - ``clk``
+     - 597
+     - ``u_bank_k/sram_write_data[52]``
+     - ``u_regs/request_dropped``
+   * - 3
+     - ``clk``
+     - 596
+     - ``u_regs/sampled_wdata[20]``
+     - ``u_regs/regs_rdata[9]``
+   * - 4
+     - ``clk``
+     - 597
+     - ``u_rst_clk/stage[1]``
+     - ``u_bank_x/sram_write_data[2]``
+   * - 5
+     - ``clk``
+     - 597
+     - ``u_bank_x/read_data[11]``
+     - ``u_bank_x/read_data[23]``
+   * - 6
+     - ``clk``
+     - 597
+     - ``u_bank_x/read_data[41]``
+     - ``u_bank_x/read_data[32]``
+   * - 7
      - ``pclk``
-     - Register port
+     - 85
+     - ``u_port/reg_ack``
+     - ``u_port/reg_rdata[6]``
+
+The seven ``clk`` chains hold the engine, the register file and the memory
+banks, and chain 7 holds the register port. The longest chain sets a full
+load of the 4,262 flops at 597 shift cycles, 23.9 us at 25 MHz. Because the chains follow the
+placement, their lengths and end flops change with every layout. You get
+them for the current layout with
+``python3 scripts/scan_chains.py build/layout/final.v``, which the scan
+check also runs before it shifts a pattern through every chain.
 
 In functional use you must tie ``scan_en`` and ``scan_mode`` to 0. To shift,
 you drive both clock pins at 25 MHz, hold ``rst_n`` and ``prst_n`` high and
@@ -324,3 +596,23 @@ cycles after that write, so it can still be high when the write is
 acknowledged. If you connect it to a level-sensitive interrupt input, the
 handler can be entered once more after ``DONE`` is cleared, and the firmware
 must read ``STATUS`` there and ignore an interrupt with ``DONE`` at 0.
+
+What is not delivered
+---------------------
+
+The following is not part of the hand-off, and you must plan for it:
+
+* There is no timing model or SPEF of the typical corner. Sign-off timed
+  that corner (1.20 V, 25 C) in run 07, with a setup slack of +2.477 ns and
+  a hold slack of +0.204 ns in the ``func`` mode, but no view is written
+  for it.
+* The SRAM ``RM_IHPSG13_1P_256x64_c2_bm_bist`` is the kit's macro. Sign-off's
+  DRC and LVS take it as a black box and check it only at its edge, so the
+  SRAM's own DRC and LVS rest on the kit.
+* The kit's SRAM timing views are for 1.08 V and 125 C, 1.20 V and 25 C, and
+  1.32 V and -55 C only. The block's fast corner is 1.32 V and -40 C, where
+  the -55 C view stands in, as the section Timing models says.
+* The block has no metal fill (see the section Metal density and fill), and
+  its timing with fill has not been computed.
+* The power figure leaves out glitch power, and the IR drop rests on the
+  assumed chip grid.

@@ -1209,14 +1209,17 @@ Power grid
 
 The block's supply pins are vertical TopMetal1 straps, and nothing is drawn
 on TopMetal2, which belongs to the chip grid. The static IR drop limit is 3 %
-per rail. It is the block's own share, measured from its TopMetal1 straps at
-the crossings with the chip's TopMetal2 grid. The layers of the block's grid
-and the chip grid that is assumed are given in the Honeyeater-PKA integration
-notes, section Power.
+per rail from the pads to the cells, and the drops of the chip grid and of the
+block add. The block takes 1 % of it, measured from its TopMetal1 straps at
+the crossings with the chip's TopMetal2 grid, and the chip grid keeps 2 %. The
+layers of the block's grid, the chip grid that is assumed and the reason for
+the split are given in the Honeyeater-PKA integration notes, section Power.
 
 RTL freeze
 ----------
 
 The RTL is frozen with its content of commit 758f3f7, and the outline with it
 (section Floorplan). A later change to the RTL needs a reason from a report, a
-review or a failing test, and is recorded in the project's runs.
+review or a failing test, and is recorded in the project's runs. The one change
+since is the erase under the new masks (section Erase after reset and abort,
+review row T1, run 07), made in commit cc4bf4c.

@@ -59,9 +59,27 @@ Runs
      - global route: 111 tracks on 92 gcell edges over the reduced capacity, all with free tracks
      - 0
      - 558,008 um2 cells, 56.2%
+   * - 06 erase under the masks
+     - cc4bf4c
+     - GDS, whole sign-off (FAIL: electrical, record)
+     - +0.459
+     - 0
+     - +0.052
+     - not recorded
+     - 0
+     - 560,660 um2 cells
+   * - 07 SRAM load limit read
+     - a7cd551
+     - GDS, whole sign-off (PASS)
+     - +0.965
+     - 0
+     - +0.102
+     - global route: 61 tracks on 44 gcell edges over the reduced capacity, all with free tracks
+     - 0
+     - 556,580 um2 cells, 56.1%
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 and 05 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 07 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
-of run 05 that sign-off compares on later runs.
+of run 07 that sign-off compares on later runs.

@@ -219,8 +219,7 @@ def hold_section(signoff, figures, out):
                    f"{capture:8.3f} {path['required']['library']:7.3f}  {path['start']} -> {path['end']}")
         print(f"record: hold, {len(hold)} paths read from {report}")
     out.append("")
-    out.append("Both match sign-off's hold_slack_MODE_CORNER_ns figures. An input port's launch is its reference "
-               "pin's arrival, and its data includes the input external delay.")
+    out.append("An input port's launch is its reference pin's arrival, and its data includes the input external delay.")
     out.append("")
 
 

@@ -7,71 +7,90 @@ it keeps every SRAM word masked with a random value that changes between multipl
 as one flat macro `pka` in IHP SG13G2: four multiplier lanes, six 256x64 single-port SRAMs and about
 30,000 standard cells, with the engine on `clk` at 137 MHz and the register port on `pclk` at 50 MHz.
 
-![Placement density with the six SRAMs and the south-edge pins](doc/layout.png)
+![Routed layout with the six SRAMs, Metal3 routing and the TopMetal1 straps](doc/layout.png)
 
-The picture is the placed layout of commit 4048dbb (`make picture`): SRAMs in two columns of three, the
-lanes in band A between the ladder and partial-sum banks, and the pins at the foot of the central channel.
+The picture is the routed layout of commit a7cd551 (run 07, `make picture`): the SRAMs in two columns of
+three, the standard cells and their Metal3 routing between them, and the vertical TopMetal1 supply straps.
 
 ## Targets and measured results
 
-The design is **signed off**: the whole sign-off run of commit 4048dbb on the frozen outline ends with
-`SIGNOFF PASS pka` (`runs/05-signoff-frozen-outline.rst`), and the project's own checks pass on the same
-layout. Figures are from that run unless the row says otherwise.
+The design is **signed off**: the whole sign-off run of commit a7cd551 on the frozen outline ends with
+`SIGNOFF PASS pka` (`runs/07-signoff-erase-under-masks.rst`), and the project's own checks pass on the
+same layout. Figures are from that run unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine clock, setup, every mode and corner | 7.30 ns, slack >= 0 | +0.581 ns (slow, func) | sign-off `slack` |
-| Hold, every mode and corner | slack >= 0 | +0.073 ns (fast, shift) | sign-off `slack` |
+| Engine clock, setup, every mode and corner | 7.30 ns, slack >= 0 | +0.965 ns (slow, func) | sign-off `slack` |
+| Hold, every mode and corner | slack >= 0 | +0.102 ns (fast) | sign-off `slack` |
 | Throughput at 2,048 bits | <= 9,700 cycles per exponent bit | 9,649 at the ports (model: 9,648) | sign-off `bench`, run `+test=workload` |
 | Result | bit-exact against the model | 48 of 48 vector cases, every w from 4 to 32 | sign-off `bench`, `gatesim` |
-| Standard cells | about 30,000 (limit 60,000) | 28,534 after synthesis, plus six SRAMs | sign-off `size` |
-| Utilization | 56% | 56.2% | sign-off `placement` |
-| Outline | 1.6:1, fixed at RTL freeze | 1,802.40 x 1,126.44 um (1.600:1), frozen | `flow/settings.tcl` |
+| Erased operands | read zero, no unmasked SRAM write | 396 of 396 words read 0 after `rst_n` and `ABORT`; 6,144 erase writes masked | run `+test=erase`, `make erase-check` |
+| Standard cells | about 30,000 (limit 60,000) | 28,738 after synthesis, plus six SRAMs | sign-off `size` |
+| Utilization | 56% | 56.1% | sign-off `placement` |
+| Outline | 1.6:1, fixed at RTL freeze | 1,802.40 x 1,126.44 um (1.600:1), frozen | sign-off `goals` |
 | Pins | all on the south edge | 132 of 132 | `make check-layout` |
 | Scan | full scan, eight chains | 4,262 flops on 7 chains of 596-597 (clk) and 1 of 85 (pclk); 128 bits shift through each | `make scan-check` |
-| Clock tree | fanout 8, typical clock slew <= 150 ps | skew 0.144 ns, slew 63 ps, SRAM clocks 0.3 ns early at slow | sign-off `clocks`, `make clock-report` |
-| Static IR drop | 3% per rail | 0.05% (0.62 mV) at the assumed chip grid's crossings | sign-off `ir` |
-| Power, 2,048-bit workload | recorded | 63.3 mW | sign-off `power` |
+| Clock tree | fanout 8, typical clock slew <= 150 ps | skew 0.098 ns, slew 63 ps, SRAM clocks 0.31-0.34 ns early at slow | sign-off `clocks`, `make record-report` |
+| Static IR drop | 3% per rail, 1% of it for the block | 0.048% (0.58 mV) at the assumed chip grid's crossings, 0.054% at half its density | sign-off `ir`, `make ir-half-grid` |
+| Power, 2,048-bit workload | recorded | 62.8 mW | sign-off `power` |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage` |
-| Mutants | 85% of all, 70% in control | 93.3% and 95.0%, three survivors listed in the run record | sign-off `mutants` |
+| Mutants | 85% of all, 70% in control | 93.3% and 95.0%; of the three survivors, 17 and 96 are proved unable to reach a port | sign-off `mutants`, `make mutant-proofs` |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make tm2-check` |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | LEF with antenna data, Liberty of both modes at both corners, each within 5 ps of the layout at every port | `make views` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface guide, integration notes and review table (`doc/`), the reference
-model and its vectors, the RTL (frozen), the testbench, the constraints, the layout flow from synthesis to
-GDS, the hand-off views, the own checks, and a whole sign-off run that passes. The block is one flat
-level, so sign-off's timing is its flat timing and no separate flat-timing check applies. The constraints
-set no clock-path slew limit, so the clock slew is judged by sign-off's own bar alone.
+model and its vectors, the RTL (frozen, with the erase fix of review row T1), the testbench, the
+constraints, the layout flow from synthesis to GDS, the hand-off views and their checks, the own checks,
+and a whole sign-off run that passes. The block is one flat level, so sign-off's timing is its flat
+timing and no separate flat-timing check applies. The constraints set no clock-path slew limit, so the
+clock slew is judged by sign-off's own bar alone.
 
-Open and known weaknesses: the DRC density rules were not checked (sign-off notes it), the SRAM macros are
-checked as the kit's black boxes, the IR-drop figure rests on the chip grid assumed in the integration
-notes, three mutants survive with no effect seen at the ports, and an erased SRAM word reads back as its
-bank's current mask (review row W1). The review table (`doc/design_review.rst`) lists each finding with
-the test or run that covers it.
+Open and known weaknesses: mutant 13 of sign-off's draw (`u_sequencer.start_run` stuck at 1 for
+`cycle_last`) survives with neither a test that kills it nor a proof; it changes the sequencer's outputs
+only outside a run, and the argument that it cannot reach a port is in review row T2. The DRC density rules were not checked (sign-off notes it), and
+the block carries no metal fill, so its density figures in the integration notes are left to the chip's
+fill. The SRAM macros are checked as the kit's black boxes, the IR-drop figure rests on the chip grid
+assumed in the integration notes, and glitch power is not counted. The erase check runs on the RTL only,
+because it follows internal signals that the flat netlist does not keep. There is no model of the typical
+corner. The review table (`doc/design_review.rst`) lists each finding with the test or run that covers it.
 
 ## Building and testing
 
 You need the installed `signoff` command, which is the project's sign-off, and the four design tools
-named in `tools/README.rst`, together with Verilator, OpenROAD and Python 3. Nothing else is fetched.
+named in `tools/README.rst`, together with Verilator, OpenROAD, KLayout's Python module, SBY with Yosys
+and Z3, ImageMagick (for the picture only) and Python 3. Nothing else is fetched.
 
-    make test        # the landing test that CI runs
-    make synth       # gate netlist, build/synth/pka.v
-    make place       # floorplan to detailed placement, build/layout/placed.def
-    make picture     # doc/layout.png
-    make gds         # clock trees, routing and the GDS, build/layout/final.gds
-    make equivalence # placed netlist against the RTL
-    make early       # sign-off's constraint and placement rules on the placed layout
-    make own-checks  # scan shift, reset unknowns, bank traces, clock report, TopMetal2 spacing
-    make signoff     # everything above, then the whole sign-off run
+    make test          # the landing test that CI runs
+    make synth         # gate netlist, build/synth/pka.v
+    make place         # floorplan to detailed placement, build/layout/placed.def
+    make gds           # clock trees, routing and the GDS, build/layout/final.gds
+    make views         # hand-off views and their checks, build/views
+    make equivalence   # placed netlist against the RTL
+    make early         # sign-off's constraint and placement rules on the placed layout
+    make own-checks    # scan shift, reset unknowns, bank traces, clock report, TopMetal2 spacing, erase writes
+    make mutant-proofs # proofs that surviving mutants 17 and 96 cannot reach a port
+    make signoff       # everything above, then the whole sign-off run
+    make record-report # path, clock tree, power and congestion excerpts of the last sign-off run
+    make picture       # doc/layout.png from the routed layout
 
 `make test` runs the model's self-test and the vector check, `signoff run signoff/pka.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan check and its
 failing case, `signoff run --early` on the placed layout, the equivalence proof of the placed netlist, the
-routed layout and GDS, and the own checks with their self-tests. `make signoff` rebuilds everything from a
-clean checkout, runs the own checks and the whole sign-off run, and takes about 25 minutes.
-`build/` is a scratch folder and is never committed. The tool-specific files live in `tools/`.
+routed layout and GDS, the own checks, the views and the mutant proofs, each with its self-test. `make
+signoff` rebuilds everything from a clean checkout, runs the own checks and the whole sign-off run, and
+takes about 30 minutes. `build/` is a scratch folder and is never committed. The tool-specific files live
+in `tools/`.
+
+## Hand-off views
+
+`make views` writes into `build/views`: `pka.gds`, `pka.lef`, the netlist `pka.v`, `pka_slow.spef` and
+`pka_fast.spef`, Liberty of the `func` and `shift` modes at the slow and fast corners
+(`pka_func_slow.lib`, `pka_func_fast.lib`, `pka_shift_slow.lib`, `pka_shift_fast.lib`), and the SDC of
+both modes. The integration notes (`doc/integration.rst`) describe them, their checks, the IR-drop
+budget, the metal density, the scan chains and what is not delivered.
 
 ## Repository
 
@@ -81,8 +100,8 @@ clean checkout, runs the own checks and the whole sign-off run, and takes about 
 | `rtl/` | one module per file; `pka.sv` is the top |
 | `tb/` | top-level testbench |
 | `model/` | reference model, vector generator and self-test |
-| `tests/` | vectors written by the model and failing cases (`tests/cases/`), benches of the own checks |
-| `scripts/` | scan chain tracer, trace comparison, TopMetal2 rule, chip-grid feed points |
+| `tests/` | vectors written by the model and failing cases (`tests/cases/`), benches of the own checks, mutant proofs (`tests/formal/`) |
+| `scripts/` | scan chain tracer, trace comparison, TopMetal2 rule, chip-grid feed points, abstract against GDS, metal density, run record excerpts |
 | `constraints/` | SDC for the func and shift modes and for the layout flow |
 | `flow/` | layout stages, settings and the floorplan check |
 | `tools/` | the tool layer: synthesis script, make includes, equivalence job |
