@@ -39,3 +39,7 @@ mutate m96 pka_bank.sv pka_bank 3 \
 # Planted fault: sram_enable resets high, which the SRAM pins show at once
 mutate s96 pka_bank.sv pka_bank 2 \
     's/^            sram_enable  <= 1'"'"'b0;$/            sram_enable  <= 1'"'"'b1;/'
+
+# Planted fault for the run size proof: WORDS is written while the engine is busy, so mutant 13 reloads in a run
+mutate s13 pka_regs.sv pka_regs 2 \
+    's/^        if (eng_busy && (guarded || start_write)) begin$/        if (eng_busy \&\& ((guarded \&\& !is_words) || start_write)) begin/'

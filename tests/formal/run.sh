@@ -49,12 +49,13 @@ case $set_name in
         check sequencer.sby m17 PASS
         check bank.sby m96 PASS
         check bank.sby c96 COVER data_diverge
-        # Mutant 13 changes n_odd at the sequencer outputs, so this cut cannot clear it.
-        check sequencer.sby m13 FAIL outputs_equal
+        # Mutant 13 changes n_odd at the sequencer outputs, so it needs the register block and both datapaths
+        check m13.sby m13 PASS
         ;;
     selftest)
         check sequencer.sby s17 FAIL outputs_equal
         check bank.sby s96 FAIL pins_equal
+        check m13.sby s13 FAIL p_stream_equal
         ;;
     *)
         echo "run.sh: unknown set $set_name"
