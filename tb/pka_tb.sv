@@ -1540,6 +1540,33 @@ module pka_tb;
         end
     endtask
 
+    // Abort a run of an even size, write an odd WORDS before READY, then run a case of the odd size
+    // The abort point is counted in clk cycles from the START acknowledge. The ABORT reaches the engine about
+    // 9 cycles after that point, because the write has to cross into clk first.
+    task automatic abort_and_resize(input int index, input longint abort_at, input int next_index, input string what);
+        logic [31:0] status;
+        load_case(index);
+        start_run(what);
+
+        // Abort at the chosen point of the run
+        wait (clk_cycles >= start_cycle + abort_at);
+        write_reg(CTRL, ABORT | IRQ_EN);
+        write_reg(WORDS, case_words(next_index));
+
+        // Check WORDS went in while the engine still erased
+        read_status(status);
+        if (status[0] || status[1] || status[4] || !status[2] || status[11:8] != ERR_ABORTED) begin
+            miss($sformatf("%s: STATUS %08x after the WORDS write, expected ERROR code 4 with BUSY, DONE and READY low", what, status));
+        end
+        write_reg(STATUS, ERROR);
+        wait_ready(what);
+        expect_reg(WORDS, case_words(next_index), $sformatf("%s: WORDS after the erase", what));
+        expect_no_error(what);
+
+        // Run the odd size and compare with the model
+        run_case(next_index, 0);
+    endtask
+
     // Read operands that were never rewritten after rst_n, an abort in a run and an abort while idle
     task automatic test_erase();
         logic [31:0] status;
@@ -1595,6 +1622,14 @@ module pka_tb;
         wait_ready("after ABORT while idle");
         expect_reg(WORDS, 32'd5, "WORDS after ABORT while idle");
         expect_erased("window after ABORT while idle");
+
+        // Abort w=8 runs in REDUCE iteration 0 and in the first SQUARE, then run w=9
+        // Counted from the START acknowledge, REDUCE iteration 0 of case 15 spans cycles 3329 to 3340 and its
+        // first SQUARE 1453 to 1861, so both aborts land near the middle of their step.
+        progress("ABORT in REDUCE, then WORDS 8 to 9 before READY");
+        abort_and_resize(15, case_model_cycles(15) - 65, 16, "ABORT of case 15 in REDUCE");
+        progress("ABORT in SQUARE, then WORDS 8 to 9 before READY");
+        abort_and_resize(15, 1650, 16, "ABORT of case 15 in SQUARE");
 
         // Check the engine still runs after the erases
         run_case(2, 0);
