@@ -57,7 +57,7 @@ metal-density: build/layout/final.gds
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/metal_density.py build/layout/final.gds --csv build/density/window_800.csv
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/metal_density.py build/layout/final.gds --window 200 --csv build/density/window_200.csv
 
-# prove that the surviving mutants 17 and 96 cannot reach a port
+# prove what the surviving mutants 17, 96 and 13 can change
 mutant-proofs:
 	bash tests/formal/mutate.sh build/formal/mutants
 	bash tests/formal/run.sh proofs

@@ -244,13 +244,20 @@ left open as W1 turned out to be a fault and is row T1.
        SRAM pin and every used read word of the L0 bank (96) equal by
        k-induction. Mutant 13 changes the sequencer's outputs ``n_odd``,
        ``stream_bank`` and ``sub_bank`` when ``WORDS`` is written outside a
-       run. Those reach only the P-bank writes and the subtraction of a run,
-       during which ``WORDS`` cannot be written, and the P-bank writes that
-       drain after an abort, which the erase overwrites before any read. No
-       test kills it and no proof covers it, so it stays open.
-     - ``make mutant-proofs`` (tasks m17 and m96, about 30 s) and its
-       self-test, in which planted mutants that reach an output give
-       counterexamples. Mutant 13: not covered.
+       run. A miter of the register block with two copies of the sequencer
+       and the datapath proves that every request to the banks, the mask
+       unit and the register block stays equal, that the P-bank writes differ
+       only while the engine flushes and are erased before any P read, and
+       that the lane inputs agree from the fourth cycle of a run. The lanes
+       and the quotient unit are cut out of that miter, so it does not show
+       that their state left from an abort is gone before it reaches a P
+       write of the next run. Mutant 13 therefore stays open.
+     - ``make mutant-proofs`` (tasks m17, m96 and m13, about 40 s) and its
+       self-test, in which planted faults that reach an output give
+       counterexamples. The testbench run ``erase`` aborts runs in REDUCE
+       and in SQUARE, writes an odd ``WORDS`` before ``READY`` and checks the
+       next run against its vector. It passes on the RTL and does not kill
+       mutant 13, which is evidence but no proof.
    * - T3
      - No run record gave a path of the routed design, so what limits the
        clock and hold could not be seen.

@@ -147,9 +147,12 @@ proves by k-induction on smtbmc with z3 that 17 and 96 change no output of
 the sequencer and of the L0 bank's SRAM pins and used read data, from reset
 under free inputs, so they cannot reach a port. Mutant 13 changes the
 sequencer's outputs ``n_odd``, ``stream_bank`` and ``sub_bank`` when
-``WORDS`` is written outside a run, so the sequencer miter finds a
-difference at once. No test kills it and no proof covers it, and it stays a
-survivor (review row T2).
+``WORDS`` is written outside a run. A larger miter, with the register block
+and two copies of the sequencer and the datapath, proves every bank request
+equal and every P-bank write equal outside the flush that the erase then
+covers, but it cuts out the lanes and the quotient unit, so mutant 13 stays a
+survivor (review row T2). A testbench case aimed at that gap, added after
+this run, does not kill it.
 
 The testbench has a new run ``erase``, and the former run ``maxexp`` now
 ends the run ``sizes``, because sign-off runs at most twelve.

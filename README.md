@@ -35,7 +35,7 @@ same layout. Figures are from that run unless the row says otherwise.
 | Power, 2,048-bit workload | recorded | 62.8 mW | sign-off `power` |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off `coverage` |
-| Mutants | 85% of all, 70% in control | 93.3% and 95.0%; of the three survivors, 17 and 96 are proved unable to reach a port | sign-off `mutants`, `make mutant-proofs` |
+| Mutants | 85% of all, 70% in control | 93.3% and 95.0%; of the three survivors, 17 and 96 are proved unable to reach a port, 13 is open | sign-off `mutants`, `make mutant-proofs` |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make tm2-check` |
 | Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | LEF with antenna data, Liberty of both modes at both corners, each within 5 ps of the layout at every port | `make views` |
 
@@ -49,8 +49,8 @@ timing and no separate flat-timing check applies. The constraints set no clock-p
 clock slew is judged by sign-off's own bar alone.
 
 Open and known weaknesses: mutant 13 of sign-off's draw (`u_sequencer.start_run` stuck at 1 for
-`cycle_last`) survives with neither a test that kills it nor a proof; it changes the sequencer's outputs
-only outside a run, and the argument that it cannot reach a port is in review row T2. The DRC density rules were not checked (sign-off notes it), and
+`cycle_last`) survives. A proof covers every boundary of the sequencer and the datapath but not the lanes'
+state after an abort, and no testbench run kills it (review row T2). The DRC density rules were not checked (sign-off notes it), and
 the block carries no metal fill, so its density figures in the integration notes are left to the chip's
 fill. The SRAM macros are checked as the kit's black boxes, the IR-drop figure rests on the chip grid
 assumed in the integration notes, and glitch power is not counted. The erase check runs on the RTL only,
@@ -71,7 +71,7 @@ and Z3, ImageMagick (for the picture only) and Python 3. Nothing else is fetched
     make equivalence   # placed netlist against the RTL
     make early         # sign-off's constraint and placement rules on the placed layout
     make own-checks    # scan shift, reset unknowns, bank traces, clock report, TopMetal2 spacing, erase writes
-    make mutant-proofs # proofs that surviving mutants 17 and 96 cannot reach a port
+    make mutant-proofs # proofs on the surviving mutants 17, 96 and 13
     make signoff       # everything above, then the whole sign-off run
     make record-report # path, clock tree, power and congestion excerpts of the last sign-off run
     make picture       # doc/layout.png from the routed layout
