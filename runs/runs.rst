@@ -77,9 +77,18 @@ Runs
      - global route: 61 tracks on 44 gcell edges over the reduced capacity, all with free tracks
      - 0
      - 556,580 um2 cells, 56.1%
+   * - 08 release 1.0
+     - e84c2f8
+     - clean checkout, GDS, whole sign-off and release run (PASS)
+     - +0.965
+     - 0
+     - +0.102
+     - as run 07
+     - 0
+     - 556,580 um2 cells, 56.1%
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 07 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 08 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
 of run 07 that sign-off compares on later runs.

@@ -1,5 +1,9 @@
 # Honeyeater-PKA
 
+**Release 1.0 is commit e84c2f8.** From a clean checkout of it, `make signoff` and `signoff run
+signoff/pka.toml --release` both end with `SIGNOFF PASS pka`, and the own checks, the mutant proofs and
+the views with their checks pass (`runs/08-release-1.0.rst`).
+
 Honeyeater-PKA is the RSA modular exponentiation engine of a secure element for payment and identity
 cards. It computes x^e mod M for moduli of 256 to 2,048 bits and blinded exponents of up to 2,112 bits
 with a Montgomery ladder whose every exponent bit costs the same cycles and the same SRAM accesses, and
@@ -9,14 +13,15 @@ as one flat macro `pka` in IHP SG13G2: four multiplier lanes, six 256x64 single-
 
 ![Routed layout with the six SRAMs, Metal3 routing and the TopMetal1 straps](doc/layout.png)
 
-The picture is the routed layout of commit a7cd551 (run 07, `make picture`): the SRAMs in two columns of
-three, the standard cells and their Metal3 routing between them, and the vertical TopMetal1 supply straps.
+The picture is the routed layout of release 1.0 (`make picture`, the same pixels in runs 07 and 08): the
+SRAMs in two columns of three, the standard cells and their Metal3 routing between them, and the vertical
+TopMetal1 supply straps.
 
 ## Targets and measured results
 
-The design is **signed off**: the whole sign-off run of commit a7cd551 on the frozen outline ends with
-`SIGNOFF PASS pka` (`runs/07-signoff-erase-under-masks.rst`), and the project's own checks pass on the
-same layout. Figures are from that run unless the row says otherwise.
+The figures are from the release run of commit e84c2f8 on the frozen outline (run 08), which equal
+those of run 07 (`runs/07-signoff-erase-under-masks.rst`, where the paths, clock trees and power split are
+given), unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,15 +49,15 @@ same layout. Figures are from that run unless the row says otherwise.
 Closed: the specification, interface guide, integration notes and review table (`doc/`), the reference
 model and its vectors, the RTL (frozen, with the erase fix of review row T1), the testbench, the
 constraints, the layout flow from synthesis to GDS, the hand-off views and their checks, the own checks,
-and a whole sign-off run that passes. The block is one flat level, so sign-off's timing is its flat
+and the whole sign-off and release runs, which pass. The block is one flat level, so sign-off's timing is its flat
 timing and no separate flat-timing check applies. The constraints set no clock-path slew limit, so the
 clock slew is judged by sign-off's own bar alone.
 
 Open and known weaknesses: mutant 13 of sign-off's draw (`u_sequencer.start_run` stuck at 1 for
 `cycle_last`) survives. A proof covers every boundary of the sequencer and the datapath but not the lanes'
-state after an abort, and no testbench run kills it (review row T2). The DRC density rules were not checked (sign-off notes it), and
-the block carries no metal fill, so its density figures in the integration notes are left to the chip's
-fill. The SRAM macros are checked as the kit's black boxes, the IR-drop figure rests on the chip grid
+state after an abort, and no testbench run kills it (review row T2). The DRC density rules were not
+checked (sign-off notes it), and the block carries no metal fill, so its density figures in the
+integration notes are left to the chip's fill. The SRAM macros are checked as the kit's black boxes, the IR-drop figure rests on the chip grid
 assumed in the integration notes, and glitch power is not counted. The erase check runs on the RTL only,
 because it follows internal signals that the flat netlist does not keep. There is no model of the typical
 corner. The review table (`doc/design_review.rst`) lists each finding with the test or run that covers it.
@@ -81,8 +86,9 @@ lock,design,bench,coverage,mutants`, the flow through placement with the floorpl
 failing case, `signoff run --early` on the placed layout, the equivalence proof of the placed netlist, the
 routed layout and GDS, the own checks, the views and the mutant proofs, each with its self-test. `make
 signoff` rebuilds everything from a clean checkout, runs the own checks and the whole sign-off run, and
-takes about 30 minutes. `build/` is a scratch folder and is never committed. The tool-specific files live
-in `tools/`.
+takes about 25 minutes on 8 threads. `build/` is a scratch folder and is never committed. The
+tool-specific files live in `tools/`, the layout scripts in `flow/`, the constraints in `constraints/`,
+and the runs table and records in `runs/`.
 
 ## Hand-off views
 
@@ -91,19 +97,3 @@ in `tools/`.
 (`pka_func_slow.lib`, `pka_func_fast.lib`, `pka_shift_slow.lib`, `pka_shift_fast.lib`), and the SDC of
 both modes. The integration notes (`doc/integration.rst`) describe them, their checks, the IR-drop
 budget, the metal density, the scan chains and what is not delivered.
-
-## Repository
-
-| Folder | Contents |
-|---|---|
-| `doc/` | specification, interface guide, integration notes, review table, layout picture |
-| `rtl/` | one module per file; `pka.sv` is the top |
-| `tb/` | top-level testbench |
-| `model/` | reference model, vector generator and self-test |
-| `tests/` | vectors written by the model and failing cases (`tests/cases/`), benches of the own checks, mutant proofs (`tests/formal/`) |
-| `scripts/` | scan chain tracer, trace comparison, TopMetal2 rule, chip-grid feed points, abstract against GDS, metal density, run record excerpts |
-| `constraints/` | SDC for the func and shift modes and for the layout flow |
-| `flow/` | layout stages, settings and the floorplan check |
-| `tools/` | the tool layer: synthesis script, make includes, equivalence job |
-| `signoff/` | sign-off configuration, locked limits, chip-grid feed points |
-| `runs/` | the runs table and a record of each run that decided something |
