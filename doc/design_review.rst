@@ -7,7 +7,9 @@ budgets. Each fault below was shown with a failing case, and the plan was
 fixed as the table gives. Rows R1 to R17 come from the first review, S1
 to S4 from the second and T1 to T6 from the third, which read the signed-off
 design, its records and its hand-off. The weakness that the second review
-left open as W1 turned out to be a fault and is row T1.
+left open as W1 turned out to be a fault and is row T1. The fixes of rows T1
+to T6 are in release 1.0, commit e84c2f8, whose clean-checkout sign-off and
+release runs (run 08) pass. Mutant 13 of row T2 is still open.
 
 .. list-table::
    :header-rows: 1
