@@ -11,7 +11,7 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim -nospecify
 CHECKS_LAYOUT := timeout $(CHECKS_TIMEOUT) laypnr --no-guess -exit
 
-OWN_CHECKS := scan-check reset-check trace-check clock-report tm2-check erase-check
+OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check erase-check
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -133,6 +133,60 @@ trace-check-selftest: $(CHECKS_TRACE_SHORT) $(CHECKS_TRACE_STEADY)
 		&& [ $$(grep -c "^trace steady: FAIL" $(CHECKS_DIR)/trace/selftest_steady.log) -eq 2 ]; then \
 		echo "trace-check-selftest: the change at one bit position was found"; \
 	else echo "trace-check-selftest: FAIL, expected both steady sections to break (exit $$status)"; exit 1; fi
+
+# Record every clock gate's enable in two runs of equal exponent length and compare them
+# The gates are listed from the RTL at each run, so that a gate added anywhere is traced without an edit here.
+# Cases 4 and 12 have different operands and the exponents 3 and 2.
+CHECKS_GATE_DIR := $(CHECKS_DIR)/gate-trace
+CHECKS_GATE_PAIR := 4 12
+CHECKS_GATE_LIBS := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+define gate_trace_runs
+	@mkdir -p $(1)
+	@rm -f $(1)/clock_gates.svh $(1)/clock_gates.txt $(1)/case_*.txt $(1)/bank_*.txt
+	python3 scripts/clock_gates.py --root bank_trace_tb.dut --work $(1) $(addprefix --lib ,$(CHECKS_GATE_LIBS)) \
+		--include $(1)/clock_gates.svh --list $(1)/clock_gates.txt $(2)
+	@for case in $(CHECKS_GATE_PAIR); do \
+		echo "gate-trace-check: case $$case"; \
+		$(CHECKS_SIM) --threads 1 $(CHECKS_MODELS) $(2) tests/common/check_host.sv tests/trace/bank_trace_tb.sv \
+			tests/trace/gate_trace.sv +incdir+$(1) --top bank_trace_tb --top gate_trace +case=$$case \
+			+trace=$(1)/bank_$$case.txt +gate_trace=$(1)/case_$$case.txt > $(1)/case_$$case.log 2>&1 \
+			|| { tail -n 20 $(1)/case_$$case.log; echo "gate-trace-check: FAIL, case $$case did not run"; exit 1; }; \
+		grep "^trace: case\|^gate trace:" $(1)/case_$$case.log; \
+	done
+endef
+
+CHECKS_GATE_TRACES = $(foreach case,$(CHECKS_GATE_PAIR),$(1)/case_$(case).txt)
+
+gate-trace-check:
+	$(call gate_trace_runs,$(CHECKS_GATE_DIR),$(SYNTH_RTL))
+	@python3 scripts/compare_gate_traces.py --gates $(CHECKS_GATE_DIR)/clock_gates.txt \
+		$(call CHECKS_GATE_TRACES,$(CHECKS_GATE_DIR)) || { echo "gate-trace-check: FAIL"; exit 1; }
+	@echo "gate-trace-check: pass"
+
+# An engine gate closed at each pass end while the ladder bit is 1 must break the pair at u_gate_engine
+CHECKS_GATE_SELFTEST := $(CHECKS_GATE_DIR)/selftest
+CHECKS_GATE_FAULT := $(CHECKS_GATE_SELFTEST)/rtl/pka_sequencer.sv
+CHECKS_GATE_FAULT_RTL := $(patsubst rtl/pka_sequencer.sv,$(CHECKS_GATE_FAULT),$(SYNTH_RTL))
+
+gate-trace-check-selftest:
+	@mkdir -p $(dir $(CHECKS_GATE_FAULT))
+	sed 's/^\( *assign engine_clock_enable = \)\(.*\);$$/\1(\2) \& ~(ladder_bit \& pass_end);/' \
+		rtl/pka_sequencer.sv > $(CHECKS_GATE_FAULT)
+	@if cmp -s rtl/pka_sequencer.sv $(CHECKS_GATE_FAULT) || [ -z "$(filter $(CHECKS_GATE_FAULT),$(CHECKS_GATE_FAULT_RTL))" ]; then \
+		echo "gate-trace-check-selftest: FAIL, the plant could not be made in a copy of rtl/pka_sequencer.sv"; exit 1; fi
+	@grep "assign engine_clock_enable" $(CHECKS_GATE_FAULT)
+	$(call gate_trace_runs,$(CHECKS_GATE_SELFTEST),$(CHECKS_GATE_FAULT_RTL))
+	@status=0; python3 scripts/compare_gate_traces.py --gates $(CHECKS_GATE_SELFTEST)/clock_gates.txt \
+		$(call CHECKS_GATE_TRACES,$(CHECKS_GATE_SELFTEST)) > $(CHECKS_GATE_SELFTEST)/selftest.log || status=$$?; \
+	cat $(CHECKS_GATE_SELFTEST)/selftest.log; \
+	if [ $$status -eq 1 ] && grep -q "^gate trace compare: cycle [0-9]*, gate u_gate_engine enable" $(CHECKS_GATE_SELFTEST)/selftest.log \
+		&& grep -q "^gate trace compare: FAIL, [0-9]* enables differ" $(CHECKS_GATE_SELFTEST)/selftest.log; then \
+		echo "gate-trace-check-selftest: pass, the planted enable was found at u_gate_engine"; \
+	else \
+		echo "gate-trace-check-selftest: FAIL, expected exit 1 with u_gate_engine named and got $$status"; exit 1; \
+	fi
 
 CHECKS_TREE_DB ?= $(firstword $(wildcard build/layout/final.odb build/layout/*_cts.odb build/layout/cts.odb))
 
