@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density \
-	mutant-proofs mutant-proofs-selftest
+	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
 
@@ -66,3 +66,26 @@ mutant-proofs:
 mutant-proofs-selftest:
 	bash tests/formal/mutate.sh build/formal/mutants
 	bash tests/formal/run.sh selftest
+
+# A register outside every group, and a flop whose power no group holds, must each stop the grouping
+POWER_GROUPS_FAULT := $(POWER_GROUPS_OUT)/selftest
+
+power-groups-selftest:
+	@mkdir -p $(POWER_GROUPS_FAULT)
+	sed 's#^u_mask/slot\[0\]\t#u_spare/slot[0]\t#' $(POWER_GROUPS_BUILD)/synth/registers.tsv \
+		> $(POWER_GROUPS_FAULT)/registers.tsv
+	@status=0; $(PYTHON) scripts/power_groups.py prepare --build $(POWER_GROUPS_BUILD) --out $(POWER_GROUPS_FAULT) \
+		--registers $(POWER_GROUPS_FAULT)/registers.tsv > $(POWER_GROUPS_FAULT)/unmatched.log 2>&1 || status=$$?; \
+	grep "FAIL" $(POWER_GROUPS_FAULT)/unmatched.log; \
+	if [ $$status -eq 1 ] && grep -q "^power groups: FAIL, u_spare/slot matches 0 group patterns" \
+		$(POWER_GROUPS_FAULT)/unmatched.log; then \
+		echo "power-groups-selftest: the register outside every group was found"; \
+	else echo "power-groups-selftest: FAIL, expected exit 1 on u_spare/slot and got $$status"; exit 1; fi
+	cp $(POWER_GROUPS_BUILD)/signoff/full/power/instances.tsv $(POWER_GROUPS_FAULT)/instances.tsv
+	printf 'u_spare/extra$$_DFF_P_\tsg13g2_sdfrbpq_1\t0.0\t0.0\t0.0\t0.0001\n' >> $(POWER_GROUPS_FAULT)/instances.tsv
+	@status=0; $(PYTHON) scripts/power_groups.py prepare --build $(POWER_GROUPS_BUILD) --out $(POWER_GROUPS_FAULT) \
+		--instances $(POWER_GROUPS_FAULT)/instances.tsv > $(POWER_GROUPS_FAULT)/sums.log 2>&1 || status=$$?; \
+	grep "registers:\|FAIL" $(POWER_GROUPS_FAULT)/sums.log; \
+	if [ $$status -eq 1 ] && grep -q "^power groups: registers: .* FAIL" $(POWER_GROUPS_FAULT)/sums.log; then \
+		echo "power-groups-selftest: the flop outside the groups broke the register sum"; \
+	else echo "power-groups-selftest: FAIL, expected exit 1 on the register sum and got $$status"; exit 1; fi
