@@ -34,3 +34,26 @@ record-report:
 	$(RECORD_PYTHON) scripts/record_report.py --layout $(RECORD_LAYOUT) --signoff $(RECORD_SIGNOFF) \
 		--clocks $(RECORD_CLOCKS) --output $(RECORD_DIR)/record.txt
 	@cat $(RECORD_DIR)/record.txt
+
+# Register and clock power by group
+
+POWER_GROUPS_BUILD ?= build
+POWER_GROUPS_OUT ?= build/power-groups
+POWER_GROUPS_SOURCE ?=
+POWER_GROUPS_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_GROUPS_RUN := +test=workload +period_ns=7.3
+
+.PHONY: power-groups
+
+# Group the flops and clock tree power of a build, then count each group's loads on the RTL workload run
+power-groups:
+	@mkdir -p $(POWER_GROUPS_OUT)
+	@rm -f $(POWER_GROUPS_OUT)/counts.tsv $(POWER_GROUPS_OUT)/power_groups.rst
+	$(PYTHON) scripts/power_groups.py prepare --build $(POWER_GROUPS_BUILD) --out $(POWER_GROUPS_OUT)
+	set -o pipefail; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(SYNTH_RTL) $(POWER_GROUPS_BENCH) \
+		$(POWER_GROUPS_OUT)/monitor.sv --top power_groups_monitor $(POWER_GROUPS_RUN) \
+		+counts=$(POWER_GROUPS_OUT)/counts.tsv 2>&1 | tee $(POWER_GROUPS_OUT)/workload.log
+	@grep -q "^BENCH PASS" $(POWER_GROUPS_OUT)/workload.log \
+		|| { echo "power groups: FAIL, the workload run did not pass"; exit 1; }
+	$(PYTHON) scripts/power_groups.py table --out $(POWER_GROUPS_OUT) --counts $(POWER_GROUPS_OUT)/counts.tsv \
+		$(if $(POWER_GROUPS_SOURCE),--source $(POWER_GROUPS_SOURCE))
