@@ -23,6 +23,8 @@ def main():
     parser.add_argument("rtl", nargs="+", help="RTL files of the design")
     parser.add_argument("--top", default="pka")
     parser.add_argument("--lib", action="append", default=[], help="Liberty file of the kit cells and macros")
+    parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE",
+                        help="parameter of the top, as the testbench sets it")
     parser.add_argument("--root", required=True, help="hierarchical path of the design in the testbench")
     parser.add_argument("--work", required=True, help="folder for the elaborated design and its log")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
@@ -37,10 +39,13 @@ def main():
     netlist = work / "elaborated.json"
     netlist.unlink(missing_ok=True)
     commands = [f"read_liberty -lib {lib}" for lib in arguments.lib]
-    commands.append(f"read_slang --top {arguments.top} --blackboxed-module {WRAPPER} {' '.join(arguments.rtl)}")
+    parameters = "".join(f" -G {parameter}" for parameter in arguments.parameter)
+    commands.append(f"read_slang --top {arguments.top}{parameters} --blackboxed-module {WRAPPER} "
+                    f"{' '.join(arguments.rtl)}")
     commands.append(f"hierarchy -top {arguments.top}")
     commands.append(f"write_json {netlist}")
-    print(f"clock gates: elaborating {len(arguments.rtl)} RTL files with {WRAPPER} kept")
+    print(f"clock gates: elaborating {len(arguments.rtl)} RTL files with {WRAPPER} kept"
+          + "".join(f", {parameter}" for parameter in arguments.parameter))
     log = work / "elaborate.log"
     with open(log, "w") as handle:
         result = subprocess.run(["yosys", "-p", "; ".join(commands)], stdout=handle, stderr=subprocess.STDOUT)

@@ -13,10 +13,20 @@ def read_gates(path):
         return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
 
 
+HEADERS = {
+    "lanes": r"# lanes (\d+)$",
+    "stall seed": r"# stall seed (\d+)$",
+    "exponent length": r"# exponent length (\d+)$",
+    "start": r"# start at clk cycle (\d+)$",
+    "final borrow": r"# final borrow ([01])$",
+    "waits": r"# random word waits (\d+)$",
+}
+
+
 def read_trace(path):
     names = []
     rows = []
-    length = None
+    headers = {}
     ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -26,9 +36,9 @@ def read_trace(path):
                     raise ValueError(f"{path}:{number}: gate {gate.group(1)} out of order")
                 names.append(gate.group(2))
                 continue
-            exponent = re.match(r"# exponent length (\d+)$", line)
-            if exponent:
-                length = int(exponent.group(1))
+            header = [key for key, pattern in HEADERS.items() if re.match(pattern, line)]
+            if header:
+                headers[header[0]] = int(re.match(HEADERS[header[0]], line).group(1))
                 continue
             if re.match(r"# end after \d+ cycles$", line):
                 ended = True
@@ -41,11 +51,12 @@ def read_trace(path):
             if len(fields[1]) != len(names) or not re.fullmatch(r"[01xz]+", fields[1]):
                 raise ValueError(f"{path}:{number}: expected {len(names)} enables, found '{fields[1]}'")
             rows.append(fields[1])
-    if length is None:
-        raise ValueError(f"{path}: the trace gives no exponent length")
     if not ended:
         raise ValueError(f"{path}: the trace has no end line, so the run stopped early")
-    return names, length, rows
+    missing = [key for key in HEADERS if key not in headers]
+    if missing:
+        raise ValueError(f"{path}: the trace gives no {', '.join(missing)}")
+    return names, headers, rows
 
 
 def main():
@@ -53,22 +64,38 @@ def main():
     parser.add_argument("first")
     parser.add_argument("second")
     parser.add_argument("--gates", required=True, help="gate list generated from the RTL")
+    parser.add_argument("--both-borrows", action="store_true", help="the final borrow must differ between the runs")
+    parser.add_argument("--stalls", action="store_true", help="both runs must wait for random words")
     arguments = parser.parse_args()
 
     # Read the gate list and both traces
     try:
         gates = read_gates(arguments.gates)
-        first_names, first_length, first = read_trace(arguments.first)
-        second_names, second_length, second = read_trace(arguments.second)
+        first_names, first_headers, first = read_trace(arguments.first)
+        second_names, second_headers, second = read_trace(arguments.second)
     except (OSError, ValueError) as error:
         print(f"gate trace compare: FAIL, {error}")
         return 1
     print(f"gate trace compare: {len(gates)} gates in the RTL, {arguments.first} has {len(first)} cycles, "
           f"{arguments.second} has {len(second)}")
 
-    # Only runs of equal exponent length must match
-    if first_length != second_length:
-        print(f"gate trace compare: FAIL, the exponent lengths {first_length} and {second_length} differ")
+    # Only runs of equal setup must match
+    # The start cycle must agree too, or the random port stalls would fall at other points of the runs.
+    for key in ("exponent length", "lanes", "stall seed", "start"):
+        if first_headers[key] != second_headers[key]:
+            print(f"gate trace compare: FAIL, the {key} differs, {first_headers[key]} against {second_headers[key]}")
+            return 1
+    print(f"gate trace compare: exponent length {first_headers['exponent length']}, {first_headers['lanes']} lanes, "
+          f"stall seed {first_headers['stall seed']}, start at clk cycle {first_headers['start']}, "
+          f"final borrow {first_headers['final borrow']} and {second_headers['final borrow']}, "
+          f"random word waits {first_headers['waits']} and {second_headers['waits']}")
+
+    # Hold the pair to what it was chosen for
+    if arguments.both_borrows and first_headers["final borrow"] == second_headers["final borrow"]:
+        print("gate trace compare: FAIL, the final borrow is the same in both runs")
+        return 1
+    if arguments.stalls and (first_headers["stall seed"] == 0 or not first_headers["waits"] or not second_headers["waits"]):
+        print("gate trace compare: FAIL, a run did not wait for random words")
         return 1
 
     # Hold both traces to the gate list
