@@ -136,57 +136,85 @@ trace-check-selftest: $(CHECKS_TRACE_SHORT) $(CHECKS_TRACE_STEADY)
 
 # Record every clock gate's enable in two runs of equal exponent length and compare them
 # The gates are listed from the RTL at each run, so that a gate added anywhere is traced without an edit here.
-# Cases 4 and 12 have different operands and the exponents 3 and 2.
+# Each pair gives its name, case file, two cases, lanes, random port stall seed (0 for none) and comparison option.
+#   main: cases 4 and 12 of the vectors, exponents 3 and 2
+#   long: 16-bit exponents a1a1 and de5e, which differ in 15 bits, at w = 5
+#   borrow: 8-bit exponents aa and d5 at w = 4, whose final subtractions borrow and do not
+#   stall: the long pair under one rng_valid pattern with low stretches that make the engine wait at passes
+#   lanes2: the long pair on the engine built with two lanes
 CHECKS_GATE_DIR := $(CHECKS_DIR)/gate-trace
-CHECKS_GATE_PAIR := 4 12
 CHECKS_GATE_LIBS := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+CHECKS_GATE_PAIRS := main:modexp:4:12:4:0: long:gate_trace:0:1:4:0: borrow:gate_trace:2:3:4:0:--both-borrows \
+	stall:gate_trace:0:1:4:7:--stalls lanes2:gate_trace:0:1:2:0:
+CHECKS_GATE_LANES = $(sort $(foreach pair,$(1),$(word 5,$(subst :, ,$(pair)))))
 
-define gate_trace_runs
+# List the gates for each lane count, run both cases of each pair and compare them
+# Every pair is run and compared before the target fails, so that one report names all pairs that differ.
+define gate_trace_pairs
 	@mkdir -p $(1)
-	@rm -f $(1)/clock_gates.svh $(1)/clock_gates.txt $(1)/case_*.txt $(1)/bank_*.txt
-	python3 scripts/clock_gates.py --root bank_trace_tb.dut --work $(1) $(addprefix --lib ,$(CHECKS_GATE_LIBS)) \
-		--include $(1)/clock_gates.svh --list $(1)/clock_gates.txt $(2)
-	@for case in $(CHECKS_GATE_PAIR); do \
-		echo "gate-trace-check: case $$case"; \
-		$(CHECKS_SIM) --threads 1 $(CHECKS_MODELS) $(2) tests/common/check_host.sv tests/trace/bank_trace_tb.sv \
-			tests/trace/gate_trace.sv +incdir+$(1) --top bank_trace_tb --top gate_trace +case=$$case \
-			+trace=$(1)/bank_$$case.txt +gate_trace=$(1)/case_$$case.txt > $(1)/case_$$case.log 2>&1 \
-			|| { tail -n 20 $(1)/case_$$case.log; echo "gate-trace-check: FAIL, case $$case did not run"; exit 1; }; \
-		grep "^trace: case\|^gate trace:" $(1)/case_$$case.log; \
+	@rm -rf $(1)/lanes* $(1)/pair_* $(1)/failed_pairs.txt
+	@for lanes in $(call CHECKS_GATE_LANES,$(3)); do \
+		python3 scripts/clock_gates.py --root gate_trace_tb.dut --parameter LANES=$$lanes --work $(1)/lanes$$lanes \
+			$(addprefix --lib ,$(CHECKS_GATE_LIBS)) --include $(1)/lanes$$lanes/clock_gates.svh \
+			--list $(1)/lanes$$lanes/clock_gates.txt $(2) || exit 1; \
 	done
+	@failed=""; for pair in $(3); do \
+		IFS=: read name vectors first second lanes seed option <<< "$$pair"; \
+		mkdir -p $(1)/pair_$$name; \
+		echo "gate-trace-check: pair $$name, cases $$first and $$second of $$vectors, $$lanes lanes, stall seed $$seed"; \
+		for case in $$first $$second; do \
+			$(CHECKS_SIM) --threads 1 --build-threads 1 -G LANES=$$lanes $(CHECKS_MODELS) $(2) tests/common/check_host.sv \
+				tests/trace/gate_trace_tb.sv +incdir+$(1)/lanes$$lanes --top gate_trace_tb \
+				+vectors=tests/cases/$$vectors.hex +case=$$case +rng_stall_seed=$$seed \
+				+gate_trace=$(1)/pair_$$name/case_$$case.txt > $(1)/pair_$$name/case_$$case.log 2>&1 \
+				|| { tail -n 20 $(1)/pair_$$name/case_$$case.log; echo "gate-trace-check: case $$case failed in the simulation"; \
+					failed="$$failed $$name"; continue 2; }; \
+			grep "^gate trace: run\|^gate trace: case" $(1)/pair_$$name/case_$$case.log; \
+		done; \
+		python3 scripts/compare_gate_traces.py --gates $(1)/lanes$$lanes/clock_gates.txt $$option \
+			$(1)/pair_$$name/case_$$first.txt $(1)/pair_$$name/case_$$second.txt > $(1)/pair_$$name/compare.log \
+			|| failed="$$failed $$name"; \
+		cat $(1)/pair_$$name/compare.log; \
+	done; \
+	echo "$$failed" > $(1)/failed_pairs.txt
 endef
 
-CHECKS_GATE_TRACES = $(foreach case,$(CHECKS_GATE_PAIR),$(1)/case_$(case).txt)
-
 gate-trace-check:
-	$(call gate_trace_runs,$(CHECKS_GATE_DIR),$(SYNTH_RTL))
-	@python3 scripts/compare_gate_traces.py --gates $(CHECKS_GATE_DIR)/clock_gates.txt \
-		$(call CHECKS_GATE_TRACES,$(CHECKS_GATE_DIR)) || { echo "gate-trace-check: FAIL"; exit 1; }
-	@echo "gate-trace-check: pass"
+	python3 scripts/gate_trace_cases.py --check
+	$(call gate_trace_pairs,$(CHECKS_GATE_DIR),$(SYNTH_RTL),$(CHECKS_GATE_PAIRS))
+	@failed=$$(cat $(CHECKS_GATE_DIR)/failed_pairs.txt) || { echo "gate-trace-check: FAIL, no pair results"; exit 1; }; \
+	if [ -n "$$failed" ]; then echo "gate-trace-check: FAIL:$$failed"; exit 1; fi
+	@echo "gate-trace-check: pass, $(words $(CHECKS_GATE_PAIRS)) pairs"
 
-# An engine gate closed at each pass end while the ladder bit is 1 must break the pair at u_gate_engine
-CHECKS_GATE_SELFTEST := $(CHECKS_GATE_DIR)/selftest
-CHECKS_GATE_FAULT := $(CHECKS_GATE_SELFTEST)/rtl/pka_sequencer.sv
-CHECKS_GATE_FAULT_RTL := $(patsubst rtl/pka_sequencer.sv,$(CHECKS_GATE_FAULT),$(SYNTH_RTL))
+# An engine gate closed at each pass end while the ladder bit is 1 must break the main, long and borrow pairs
+# at u_gate_engine. An engine gate opened by window accesses after a final borrow must break the borrow pair alone.
+CHECKS_GATE_SELFTEST := $(CHECKS_GATE_DIR)-selftest
+CHECKS_GATE_SELFTEST_PAIRS := $(filter main:% long:% borrow:%,$(CHECKS_GATE_PAIRS))
+
+define gate_trace_plant
+	@mkdir -p $(CHECKS_GATE_SELFTEST)/$(1)/rtl
+	sed 's/^\( *assign engine_clock_enable = \)\(.*\);$$/\1$(2);/' rtl/pka_sequencer.sv \
+		> $(CHECKS_GATE_SELFTEST)/$(1)/rtl/pka_sequencer.sv
+	@if cmp -s rtl/pka_sequencer.sv $(CHECKS_GATE_SELFTEST)/$(1)/rtl/pka_sequencer.sv \
+		|| [ "$(filter rtl/pka_sequencer.sv,$(SYNTH_RTL))" != rtl/pka_sequencer.sv ]; then \
+		echo "gate-trace-check-selftest: FAIL, the plant could not be made in a copy of rtl/pka_sequencer.sv"; exit 1; fi
+	@grep "assign engine_clock_enable" $(CHECKS_GATE_SELFTEST)/$(1)/rtl/pka_sequencer.sv
+	$(call gate_trace_pairs,$(CHECKS_GATE_SELFTEST)/$(1),$(patsubst rtl/pka_sequencer.sv,$(CHECKS_GATE_SELFTEST)/$(1)/rtl/pka_sequencer.sv,$(SYNTH_RTL)),$(CHECKS_GATE_SELFTEST_PAIRS))
+	@failed=$$(cat $(CHECKS_GATE_SELFTEST)/$(1)/failed_pairs.txt) || { echo "gate-trace-check-selftest: FAIL, no pair results"; exit 1; }; \
+	named=""; for name in $(3); do \
+		grep -q "^gate trace compare: cycle [0-9]*, gate u_gate_engine enable" \
+			$(CHECKS_GATE_SELFTEST)/$(1)/pair_$$name/compare.log && named="$$named $$name"; \
+	done; \
+	if [ "$$failed" != " $(3)" ] || [ "$$named" != " $(3)" ]; then \
+		echo "gate-trace-check-selftest: FAIL, the $(1) plant broke the pairs:$$failed, expected $(3) at u_gate_engine"; exit 1; \
+	fi; \
+	echo "gate-trace-check-selftest: the $(1) plant broke the pairs $(3) at u_gate_engine and left the others equal"
+endef
 
 gate-trace-check-selftest:
-	@mkdir -p $(dir $(CHECKS_GATE_FAULT))
-	sed 's/^\( *assign engine_clock_enable = \)\(.*\);$$/\1(\2) \& ~(ladder_bit \& pass_end);/' \
-		rtl/pka_sequencer.sv > $(CHECKS_GATE_FAULT)
-	@if cmp -s rtl/pka_sequencer.sv $(CHECKS_GATE_FAULT) || [ -z "$(filter $(CHECKS_GATE_FAULT),$(CHECKS_GATE_FAULT_RTL))" ]; then \
-		echo "gate-trace-check-selftest: FAIL, the plant could not be made in a copy of rtl/pka_sequencer.sv"; exit 1; fi
-	@grep "assign engine_clock_enable" $(CHECKS_GATE_FAULT)
-	$(call gate_trace_runs,$(CHECKS_GATE_SELFTEST),$(CHECKS_GATE_FAULT_RTL))
-	@status=0; python3 scripts/compare_gate_traces.py --gates $(CHECKS_GATE_SELFTEST)/clock_gates.txt \
-		$(call CHECKS_GATE_TRACES,$(CHECKS_GATE_SELFTEST)) > $(CHECKS_GATE_SELFTEST)/selftest.log || status=$$?; \
-	cat $(CHECKS_GATE_SELFTEST)/selftest.log; \
-	if [ $$status -eq 1 ] && grep -q "^gate trace compare: cycle [0-9]*, gate u_gate_engine enable" $(CHECKS_GATE_SELFTEST)/selftest.log \
-		&& grep -q "^gate trace compare: FAIL, [0-9]* enables differ" $(CHECKS_GATE_SELFTEST)/selftest.log; then \
-		echo "gate-trace-check-selftest: pass, the planted enable was found at u_gate_engine"; \
-	else \
-		echo "gate-trace-check-selftest: FAIL, expected exit 1 with u_gate_engine named and got $$status"; exit 1; \
-	fi
+	$(call gate_trace_plant,ladder,(\2) \& ~(ladder_bit \& pass_end),main long borrow)
+	$(call gate_trace_plant,borrow,\2 | (final_borrow \& win_req),borrow)
 
 CHECKS_TREE_DB ?= $(firstword $(wildcard build/layout/final.odb build/layout/*_cts.odb build/layout/cts.odb))
 
