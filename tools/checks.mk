@@ -11,7 +11,8 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim -nospecify
 CHECKS_LAYOUT := timeout $(CHECKS_TIMEOUT) laypnr --no-guess -exit
 
-OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check erase-check
+OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check erase-check \
+	release-diff-check
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -285,4 +286,50 @@ erase-check-selftest:
 		echo "erase-check-selftest: the raw erase was found in all six banks at all four erases"; \
 	else \
 		echo "erase-check-selftest: FAIL, expected exit 1 with 24 banks and erases found (exit $$status)"; exit 1; \
+	fi
+
+# Compare every port of the RTL with release 1.0, cycle by cycle under random stimulus
+# The seeds run one after the other, because the simulator takes more than one core for each.
+RELEASE_DIFF_DIR := $(CHECKS_DIR)/release-diff
+RELEASE_DIFF_COMMIT := e84c2f8
+RELEASE_DIFF_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+RELEASE_DIFF_CYCLES ?= 250000
+RELEASE_DIFF_RTL ?= $(SYNTH_RTL)
+
+define release_diff_runs
+	python3 scripts/release_rtl.py --commit $(RELEASE_DIFF_COMMIT) --out $(RELEASE_DIFF_DIR)/ref
+	@rm -rf $(1) && mkdir -p $(1)
+	@for seed in $(RELEASE_DIFF_SEEDS); do \
+		$(CHECKS_SIM) --threads 1 --build-threads 1 $(CHECKS_MODELS) $(2) -f $(RELEASE_DIFF_DIR)/ref/sources.f \
+			tests/equivalence/release_diff_tb.sv --top release_diff_tb +seed=$$seed +cycles=$(RELEASE_DIFF_CYCLES) \
+			2>&1 | tee $(1)/seed_$$seed.log | grep --line-buffered "^release-diff: seed $$seed\( pass\|, [0-9]* clk cycles, pclk\)\|FAIL\|against"; \
+	done; true
+endef
+
+release-diff-check:
+	$(call release_diff_runs,$(RELEASE_DIFF_DIR)/run,$(RELEASE_DIFF_RTL))
+	@python3 scripts/release_diff_summary.py --dir $(RELEASE_DIFF_DIR)/run --seeds $(RELEASE_DIFF_SEEDS)
+
+# A staging register that keeps its word through an abort must be read back on reg_rdata
+RELEASE_DIFF_REGS ?= rtl/pka_regs.sv
+RELEASE_DIFF_FAULT := $(RELEASE_DIFF_DIR)/fault/pka_regs.sv
+RELEASE_DIFF_FAULT_RTL = $(patsubst $(RELEASE_DIFF_REGS),$(RELEASE_DIFF_FAULT),$(RELEASE_DIFF_RTL))
+
+release-diff-check-selftest:
+	@mkdir -p $(dir $(RELEASE_DIFF_FAULT))
+	sed "/Stage even words/,/^    end$$/ s/end else if (abort_accepted) begin/end else if (1'b0) begin/" \
+		$(RELEASE_DIFF_REGS) > $(RELEASE_DIFF_FAULT)
+	@if [ "$$(diff $(RELEASE_DIFF_REGS) $(RELEASE_DIFF_FAULT) | grep -c '^>')" != 1 ] \
+		|| [ -z "$(filter $(RELEASE_DIFF_FAULT),$(RELEASE_DIFF_FAULT_RTL))" ]; then \
+		echo "release-diff-check-selftest: FAIL, the plant could not be made in a copy of $(RELEASE_DIFF_REGS)"; exit 1; fi
+	@diff $(RELEASE_DIFF_REGS) $(RELEASE_DIFF_FAULT) | grep "^>"
+	$(call release_diff_runs,$(RELEASE_DIFF_DIR)/selftest,$(RELEASE_DIFF_FAULT_RTL))
+	@status=0; python3 scripts/release_diff_summary.py --dir $(RELEASE_DIFF_DIR)/selftest --seeds $(RELEASE_DIFF_SEEDS) \
+		> $(RELEASE_DIFF_DIR)/selftest/summary.log || status=$$?; \
+	cat $(RELEASE_DIFF_DIR)/selftest/summary.log; \
+	if [ $$status -eq 1 ] && grep -q "^release-diff: FAIL, [0-9]* of [0-9]* seeds differ" $(RELEASE_DIFF_DIR)/selftest/summary.log \
+		&& grep -q "current RTL against release 1.0: reg_rdata" $(RELEASE_DIFF_DIR)/selftest/summary.log; then \
+		echo "release-diff-check-selftest: pass, the kept staging word was read back on reg_rdata"; \
+	else \
+		echo "release-diff-check-selftest: FAIL, expected exit 1 with a reg_rdata difference and got $$status"; exit 1; \
 	fi
