@@ -16,7 +16,7 @@ switch $stage {
         # From the tree on, two corners share a session, and the closing checks name none of them (STA-1556).
         check_run -allow {CTS-9357 STA-1556} {clocked power_grid placement}
     }
-    global_route - timing {
+    global_route - timing - repair_report {
         check_run -allow STA-1556 {clocked power_grid placement}
     }
     route {

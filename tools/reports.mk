@@ -7,7 +7,7 @@ RECORD_THREADS ?= 2
 RECORD_PYTHON ?= python3
 RECORD_CLOCKS = $(RECORD_DIR)/clocks_slow.tsv $(RECORD_DIR)/clocks_fast.tsv
 
-.PHONY: record-report
+.PHONY: record-report repair-report
 
 # Measure the clock trees of one corner under laypnr, with sign-off's parasitics of that corner
 define record_clocks
@@ -57,3 +57,17 @@ power-groups:
 		|| { echo "power groups: FAIL, the workload run did not pass"; exit 1; }
 	$(PYTHON) scripts/power_groups.py table --out $(POWER_GROUPS_OUT) --counts $(POWER_GROUPS_OUT)/counts.tsv \
 		$(if $(POWER_GROUPS_SOURCE),--source $(POWER_GROUPS_SOURCE))
+
+# Count hold cells by class and find the worst data slew of one stage's database
+REPAIR_REPORT_DB ?= final.odb
+
+repair-report:
+	@mkdir -p $(RECORD_DIR)
+	@echo "repair: report on $(RECORD_LAYOUT)/$(REPAIR_REPORT_DB) started"
+	@if LAYOUT_THREADS=$(RECORD_THREADS) LAYOUT_DIR=$(RECORD_LAYOUT) LAYOUT_STAGE=repair_report \
+		REPAIR_REPORT_DB=$(REPAIR_REPORT_DB) REPAIR_REPORT_FILE=$(RECORD_DIR)/repair_report.txt \
+		laypnr --no-guess -exit tools/pnr_stage.tcl > $(RECORD_DIR)/repair_report.log 2>&1; then \
+		grep "^repair_report: " $(RECORD_DIR)/repair_report.log; \
+	else \
+		tail -n 20 $(RECORD_DIR)/repair_report.log; echo "repair: FAIL, see $(RECORD_DIR)/repair_report.log"; exit 1; \
+	fi
