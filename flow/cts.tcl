@@ -61,10 +61,12 @@ repair_timing -setup -setup_margin $setup_margin
 report_corners cts_setup
 
 # Repair hold at both corners
-# The SRAM inputs get 0.1 ns more than the clock's 0.05 ns hold uncertainty, because their hold times grow fast
-# with slew.
+# The SRAM inputs keep a little more than the clock's 0.05 ns hold uncertainty, since their clock arrivals still move
+# once the wires are extracted.
 set_clock_uncertainty -hold [expr {$sram_hold_margin + 0.05}] $sram_clocks
+set_dont_use $hold_unused_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_unused_cells
 report_corners cts_hold
 
 # Legalize

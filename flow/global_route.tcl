@@ -29,7 +29,9 @@ global_route -start_incremental
 # every capacitance limit in hand.
 repair_design -cap_margin 10
 repair_timing -setup -setup_margin 0
+set_dont_use $hold_unused_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_unused_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing

@@ -138,7 +138,10 @@ set sram_clock_lead 0.30
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.03
-set sram_hold_margin 0.10
+set sram_hold_margin 0.03
+# Hold repair pads with the longest delay cell only. Each path into an SRAM needs a few tenths of a nanosecond,
+# and smaller cells and buffers only raised the count.
+set hold_unused_cells {sg13g2_buf_* sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 # Routing
 set route_layers Metal2-Metal5
