@@ -27,6 +27,9 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.050 [get_ports {reg_ack reg_rdata* reg_irq}]
 set_load 0.020 [get_ports {rng_ready scan_out*}]
 set_max_fanout 8 [current_design]
+# Data slew is held to 0.5 ns (specification, section Timing). The limit is set on the clocks, so that it binds
+# their data paths and leaves the clock trees to their own rules.
+set_max_transition -data_path 0.50 [all_clocks]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -26,8 +26,8 @@ set sram_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $sra
 set_clock_uncertainty -hold [expr {$sram_hold_margin + 0.05}] $sram_clocks
 global_route -start_incremental
 # Extraction after routing can give a net more load than the global routes do, so the repair keeps 10% of
-# every capacitance limit in hand.
-repair_design -cap_margin 10
+# every capacitance and slew limit in hand.
+repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0
 set_dont_use $hold_unused_cells
 repair_timing -hold -hold_margin $hold_margin
