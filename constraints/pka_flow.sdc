@@ -13,3 +13,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # The bound counts from the port budget, as the shift mode does. Hold stays on the clock edge.
 set_max_delay 40.0 -from [get_ports {scan_en scan_mode scan_in*}]
 set_max_delay 40.0 -to [get_ports scan_out*]
+
+# Data slew
+# The layout tools hold data slew to 0.45 ns, because sign-off's extraction at the slow corner gives about 10% more
+# than theirs against the 0.5 ns limit.
+set_max_transition -data_path 0.45 [all_clocks]
