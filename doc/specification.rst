@@ -372,6 +372,39 @@ a cycle count.
 
 The SRAM read path (macro access, unmask XOR and lane input register) holds no logic that the RTL could shorten.
 
+Data slew is limited to 0.5 ns at every corner. The limit follows from the setup time of the scan flops
+(``sg13g2_sdfrbpq_1``) in the slow Liberty, which grows with the slew at D, as the table shows for a sharp clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Data slew
+     - Setup, rising D
+     - Setup, falling D
+     - Growth, share of 7.30 ns
+   * - 0.019 ns
+     - 0.318 ns
+     - 0.342 ns
+     - 0
+   * - 0.5 ns
+     - 0.483 ns
+     - 0.503 ns
+     - 0.17 ns, 2.3 %
+   * - 1.263 ns
+     - 0.611 ns
+     - 0.639 ns
+     - 0.30 ns, 4.1 %
+   * - 2.507 ns
+     - 0.739 ns
+     - 0.782 ns
+     - 0.44 ns, 6.0 %
+
+Up to 0.5 ns the setup time grows by 0.34 ns for each nanosecond of slew. At 0.5 ns the growth of 0.17 ns stays under
+the setup uncertainty of 0.22 ns, while a 1.2 ns edge costs 0.3 ns of the period. The growth is the same within
+2 ps for clock slews up to 0.5 ns. The limit is given to sign-off on the data paths of both clocks, so that a slow
+net fails the electrical check, and the layout tools hold 0.45 ns to leave room for the extracted wires.
+
 Iteration length
 ~~~~~~~~~~~~~~~~
 
