@@ -54,11 +54,9 @@ module pka #(
     logic        win_ack;
     logic [63:0] win_rdata;
 
-    // Clock gates
+    // Engine clock gate
     logic        engine_clock_enable;
-    logic        bank_clock_enable;
     logic        engine_clk;
-    logic        bank_clk;
 
     // Masks
     logic        masks_full;
@@ -179,6 +177,7 @@ module pka #(
         .pclk         (pclk),
         .rst_pclk_n   (rst_pclk_n),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
@@ -199,6 +198,7 @@ module pka #(
         .clk          (clk),
         .rst_clk_n    (rst_clk_n),
         .prst_n       (prst_n),
+        .scan_en      (scan_en),
         .port_request (port_request),
         .port_write   (port_write),
         .port_address (port_address),
@@ -224,7 +224,7 @@ module pka #(
         .win_rdata    (win_rdata)
     );
 
-    // Clock gates
+    // Engine clock gate
     pka_clock_gate u_gate_engine (
         .clk         (clk),
         .enable      (engine_clock_enable),
@@ -232,17 +232,11 @@ module pka #(
         .gated_clk   (engine_clk)
     );
 
-    pka_clock_gate u_gate_banks (
-        .clk         (clk),
-        .enable      (bank_clock_enable),
-        .test_enable (scan_en),
-        .gated_clk   (bank_clk)
-    );
-
     // Sequencer
     pka_sequencer #(.LANES(LANES)) u_sequencer (
         .clk                 (clk),
         .rst_n               (rst_clk_n),
+        .scan_en             (scan_en),
         .eng_start           (eng_start),
         .eng_abort           (eng_abort),
         .cfg_words           (cfg_words),
@@ -267,7 +261,6 @@ module pka #(
         .bit_select          (bit_select),
         .final_borrow        (final_borrow),
         .engine_clock_enable (engine_clock_enable),
-        .bank_clock_enable   (bank_clock_enable),
         .b_source            (b_source),
         .a_source            (a_source),
         .n_odd               (n_odd),
@@ -319,6 +312,7 @@ module pka #(
     pka_mask u_mask (
         .clk        (clk),
         .rst_n      (rst_clk_n),
+        .scan_en    (scan_en),
         .restart    (mask_restart | mask_commit),
         .rng_valid  (rng_valid),
         .rng_data   (rng_data),
@@ -333,8 +327,8 @@ module pka #(
     // Banks
     pka_bank #(.INDEX(3'd0)) u_bank_k (
         .clk            (clk),
-        .gated_clk      (bank_clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .read_request   (k_read),
         .read_address   (k_read_address),
         .read_reencode  (k_reencode),
@@ -355,8 +349,8 @@ module pka #(
 
     pka_bank #(.INDEX(3'd1)) u_bank_l0 (
         .clk            (clk),
-        .gated_clk      (bank_clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .read_request   (l_read),
         .read_address   (l_read_address),
         .read_reencode  (l_reencode),
@@ -377,8 +371,8 @@ module pka #(
 
     pka_bank #(.INDEX(3'd2)) u_bank_l1 (
         .clk            (clk),
-        .gated_clk      (bank_clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .read_request   (l_read),
         .read_address   (l_read_address),
         .read_reencode  (l_reencode),
@@ -399,8 +393,8 @@ module pka #(
 
     pka_bank #(.INDEX(3'd3)) u_bank_p0 (
         .clk            (clk),
-        .gated_clk      (bank_clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .read_request   (p0_read),
         .read_address   (p_read_address),
         .read_reencode  (1'b0),
@@ -421,8 +415,8 @@ module pka #(
 
     pka_bank #(.INDEX(3'd4)) u_bank_p1 (
         .clk            (clk),
-        .gated_clk      (bank_clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .read_request   (p1_read),
         .read_address   (p_read_address),
         .read_reencode  (1'b0),
@@ -443,8 +437,8 @@ module pka #(
 
     pka_bank #(.INDEX(3'd5)) u_bank_x (
         .clk            (clk),
-        .gated_clk      (bank_clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .read_request   (x_read),
         .read_address   (x_read_address),
         .read_reencode  (x_reencode),
@@ -467,6 +461,7 @@ module pka #(
     pka_datapath #(.LANES(LANES)) u_datapath (
         .clk            (engine_clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .b_source       (b_source),
         .a_source       (a_source),
         .n_odd          (n_odd),
@@ -519,6 +514,7 @@ module pka #(
     // Quotient
     pka_quotient #(.COPIES(LANES)) u_quotient (
         .clk       (engine_clk),
+        .scan_en   (scan_en),
         .load      (q_load),
         .low_sum   (low_sum[0]),
         .low_carry (low_carry[0]),

@@ -4,8 +4,8 @@ module pka_bank #(
     parameter logic [2:0] INDEX = 3'd0
 ) (
     input  logic        clk,
-    input  logic        gated_clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        read_request,
     input  logic [7:0]  read_address,
     input  logic        read_reencode,
@@ -30,6 +30,8 @@ module pka_bank #(
     localparam logic [1:0] SOURCE_ZERO    = 2'd3;
 
     logic [63:0] current_mask;
+    logic [31:0] next_mask_low;
+    logic [31:0] next_mask_high;
     logic [63:0] next_mask;
     logic        sram_enable;
     logic        sram_write;
@@ -42,18 +44,82 @@ module pka_bank #(
     logic        reencode_pending;
     logic [63:0] request_data;
     logic [63:0] read_mask;
+    logic        next_low_enable;
+    logic        next_high_enable;
+    logic        pin_enable;
+    logic        write_data_enable;
+    logic        next_low_clk;
+    logic        next_high_clk;
+    logic        current_mask_clk;
+    logic        pin_clk;
+    logic        write_data_clk;
+    logic        read_data_clk;
+
+    // Clock gates
+    // The pin gate also stays open while a pin or token is still set, so that the edge after an access returns
+    // them to idle. The address pins then hold while the bank is idle, which the SRAM ignores. The gate opens in
+    // reset too, because a simulator that starts with the reset low gives the flops no reset edge.
+    assign next_low_enable   = mask_load && mask_bank == INDEX && !mask_half;
+    assign next_high_enable  = mask_load && mask_bank == INDEX && mask_half;
+    assign pin_enable        = !rst_n | read_request | write_request | stream_write | read_reencode
+                               | sram_enable | reencode_pin | read_pending | reencode_pending;
+    assign write_data_enable = write_request | stream_write;
+
+    pka_clock_gate u_gate_next_mask_low (
+        .clk         (clk),
+        .enable      (next_low_enable),
+        .test_enable (scan_en),
+        .gated_clk   (next_low_clk)
+    );
+
+    pka_clock_gate u_gate_next_mask_high (
+        .clk         (clk),
+        .enable      (next_high_enable),
+        .test_enable (scan_en),
+        .gated_clk   (next_high_clk)
+    );
+
+    pka_clock_gate u_gate_current_mask (
+        .clk         (clk),
+        .enable      (mask_commit),
+        .test_enable (scan_en),
+        .gated_clk   (current_mask_clk)
+    );
+
+    pka_clock_gate u_gate_pins (
+        .clk         (clk),
+        .enable      (pin_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pin_clk)
+    );
+
+    pka_clock_gate u_gate_write_data (
+        .clk         (clk),
+        .enable      (write_data_enable),
+        .test_enable (scan_en),
+        .gated_clk   (write_data_clk)
+    );
+
+    pka_clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
 
     // Fill and commit the masks
-    always_ff @(posedge clk) begin
-        if (mask_load && mask_bank == INDEX && !mask_half) begin
-            next_mask[31:0] <= mask_word;
-        end
-        if (mask_load && mask_bank == INDEX && mask_half) begin
-            next_mask[63:32] <= mask_word;
-        end
-        if (mask_commit) begin
-            current_mask <= next_mask;
-        end
+    always_ff @(posedge next_low_clk) begin
+        next_mask_low <= mask_word;
+    end
+
+    always_ff @(posedge next_high_clk) begin
+        next_mask_high <= mask_word;
+    end
+
+    assign next_mask = {next_mask_high, next_mask_low};
+
+    always_ff @(posedge current_mask_clk) begin
+        current_mask <= next_mask;
     end
 
     // Mask the write data
@@ -72,7 +138,7 @@ module pka_bank #(
     end
 
     // Register the request at the macro pins
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin
             sram_enable  <= 1'b0;
             sram_write   <= 1'b0;
@@ -88,7 +154,7 @@ module pka_bank #(
         end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge write_data_clk) begin
         sram_write_data <= request_data;
     end
 
@@ -104,7 +170,7 @@ module pka_bank #(
     );
 
     // Unmask into the lane input register
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending     <= 1'b0;
             reencode_pending <= 1'b0;
@@ -116,10 +182,8 @@ module pka_bank #(
 
     assign read_mask = reencode_pending ? (current_mask ^ next_mask) : current_mask;
 
-    always_ff @(posedge gated_clk) begin
-        if (read_pending) begin
-            read_data <= sram_read_data ^ read_mask;
-        end
+    always_ff @(posedge read_data_clk) begin
+        read_data <= sram_read_data ^ read_mask;
     end
 
     // Catch two requests in one cycle

@@ -5,6 +5,7 @@ module pka_datapath #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [2:0]  b_source,
     input  logic [1:0]  a_source,
     input  logic        n_odd,
@@ -108,6 +109,9 @@ module pka_datapath #(
     logic                         sub_carry;
     logic [63:0]                  z_result;
     logic [63:0]                  d_result;
+    logic                         stage_clk;
+    logic                         operand_clk;
+    logic                         result_clk;
 
     // Add two words and a carry, a byte at a time
     // Each byte is added both without and with a carry in, and the carries then only select. No adder is then longer
@@ -202,14 +206,30 @@ module pka_datapath #(
 
     // Stage the A digit, then broadcast it
     // Each lane takes its own copy of the digit, so that no register drives the partial products of all lanes.
-    always_ff @(posedge clk) begin
-        if (a_load_pipe[3]) begin
-            a_staged <= (a_source == A_MPRIME) ? mprime : a_selected;
-        end
-        if (a_load_pipe[4]) begin
-            for (int k = 0; k < LANES; k++) begin
-                a_digit[k] <= a_staged;
-            end
+    // Each copy has its own gate beside it for the same reason.
+    pka_clock_gate u_gate_a_stage (
+        .clk         (clk),
+        .enable      (a_load_pipe[3]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+        a_staged <= (a_source == A_MPRIME) ? mprime : a_selected;
+    end
+
+    for (genvar k = 0; k < LANES; k++) begin : g_a_copy
+        logic copy_clk;
+
+        pka_clock_gate u_gate_a_digit (
+            .clk         (clk),
+            .enable      (a_load_pipe[4]),
+            .test_enable (scan_en),
+            .gated_clk   (copy_clk)
+        );
+
+        always_ff @(posedge copy_clk) begin
+            a_digit[k] <= a_staged;
         end
     end
 
@@ -297,21 +317,31 @@ module pka_datapath #(
     assign p_data      = write_delay ? out_delayed : out_word;
 
     // Take Z and M for the final subtraction
-    always_ff @(posedge clk) begin
-        if (sub_valid_pipe[3]) begin
-            z_operand <= sub_bank_pipe[3] ? p1_data : p0_data;
-            m_operand <= k_data;
-        end
+    pka_clock_gate u_gate_sub_operands (
+        .clk         (clk),
+        .enable      (sub_valid_pipe[3]),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        z_operand <= sub_bank_pipe[3] ? p1_data : p0_data;
+        m_operand <= k_data;
     end
 
     // Subtract M from Z
     assign difference = select_add(z_operand, ~m_operand, sub_first_pipe[4] | sub_carry);
 
-    always_ff @(posedge clk) begin
-        if (sub_valid_pipe[4]) begin
-            z_result <= z_operand;
-            d_result <= difference[63:0];
-        end
+    pka_clock_gate u_gate_sub_results (
+        .clk         (clk),
+        .enable      (sub_valid_pipe[4]),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        z_result <= z_operand;
+        d_result <= difference[63:0];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,7 @@
 module pka_mask (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        restart,
     input  logic        rng_valid,
     input  logic [31:0] rng_data,
@@ -20,6 +21,7 @@ module pka_mask (
     logic [3:0] slot;
     logic [3:0] slot_next;
     logic       take;
+    logic       draw_clk;
 
     // Count the slots drawn
     assign take      = rng_valid & rng_ready;
@@ -38,12 +40,17 @@ module pka_mask (
     end
 
     // Broadcast the word with its slot
-    always_ff @(posedge clk) begin
-        if (take) begin
-            mask_word <= rng_data;
-            mask_bank <= slot[3:1];
-            mask_half <= slot[0];
-        end
+    pka_clock_gate u_gate_draw (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (draw_clk)
+    );
+
+    always_ff @(posedge draw_clk) begin
+        mask_word <= rng_data;
+        mask_bank <= slot[3:1];
+        mask_half <= slot[0];
     end
 
     assign masks_full = (slot == SLOTS) & ~mask_load;

@@ -4,6 +4,7 @@ module pka_port (
     input  logic        pclk,
     input  logic        rst_pclk_n,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        reg_req,
     input  logic        reg_write,
     input  logic [7:0]  reg_addr,
@@ -26,6 +27,9 @@ module pka_port (
     logic armed;
     logic accept;
     logic complete;
+    logic complete_enable;
+    logic accept_clk;
+    logic complete_clk;
 
     // Copy the engine reset
     pka_sync u_engine_reset_sync (
@@ -69,12 +73,17 @@ module pka_port (
     assign complete = port_request && ack_synced && engine_running;
 
     // Hold address and data for the engine side
-    always_ff @(posedge pclk) begin
-        if (accept) begin
-            port_write <= reg_write;
-            port_address <= reg_addr;
-            port_wdata <= reg_wdata;
-        end
+    pka_clock_gate u_gate_request (
+        .clk         (pclk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (accept_clk)
+    );
+
+    always_ff @(posedge accept_clk) begin
+        port_write <= reg_write;
+        port_address <= reg_addr;
+        port_wdata <= reg_wdata;
     end
 
     // Raise and drop the request level
@@ -92,12 +101,28 @@ module pka_port (
     always_ff @(posedge pclk or negedge rst_pclk_n) begin
         if (!rst_pclk_n) begin
             reg_ack <= 1'b0;
-            reg_rdata <= '0;
         end else if (complete) begin
             reg_ack <= 1'b1;
-            reg_rdata <= regs_rdata;
         end else if (!reg_req || !engine_running) begin
             reg_ack <= 1'b0;
+        end
+    end
+
+    // Open the gate in reset too, because a simulator that starts with the reset low gives the flops no reset edge
+    assign complete_enable = !rst_pclk_n || complete;
+
+    pka_clock_gate u_gate_read_data (
+        .clk         (pclk),
+        .enable      (complete_enable),
+        .test_enable (scan_en),
+        .gated_clk   (complete_clk)
+    );
+
+    always_ff @(posedge complete_clk or negedge rst_pclk_n) begin
+        if (!rst_pclk_n) begin
+            reg_rdata <= '0;
+        end else begin
+            reg_rdata <= regs_rdata;
         end
     end
 

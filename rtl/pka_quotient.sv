@@ -4,6 +4,7 @@ module pka_quotient #(
     parameter int COPIES = 4
 ) (
     input  logic                    clk,
+    input  logic                    scan_en,
     input  logic                    load,
     input  logic [15:0]             low_sum,
     input  logic [15:0]             low_carry,
@@ -25,11 +26,19 @@ module pka_quotient #(
 
     // Load one copy for each lane
     // The copies hold the same value and are kept apart, so that each drives the partial products of one lane only.
-    always_ff @(posedge clk) begin
-        if (load) begin
-            for (int k = 0; k < COPIES; k++) begin
-                q_digit[k] <= q_next;
-            end
+    // Each copy has its own gate beside it for the same reason.
+    for (genvar k = 0; k < COPIES; k++) begin : g_copy
+        logic copy_clk;
+
+        pka_clock_gate u_gate_copy (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (copy_clk)
+        );
+
+        always_ff @(posedge copy_clk) begin
+            q_digit[k] <= q_next;
         end
     end
 

@@ -4,6 +4,7 @@ module pka_regs (
     input  logic        clk,
     input  logic        rst_clk_n,
     input  logic        prst_n,
+    input  logic        scan_en,
     input  logic        port_request,
     input  logic        port_write,
     input  logic [7:0]  port_address,
@@ -109,6 +110,16 @@ module pka_regs (
     logic window_done;
     logic [31:0] read_value;
     logic [31:0] window_half;
+    logic sample_enable;
+    logic config_enable;
+    logic window_enable;
+    logic issue_enable;
+    logic read_enable;
+    logic sample_clk;
+    logic config_clk;
+    logic window_clk;
+    logic issue_clk;
+    logic read_clk;
 
     // Copy the port reset
     pka_sync u_port_reset_sync (
@@ -186,12 +197,19 @@ module pka_regs (
     end
 
     // Sample the held request
-    always_ff @(posedge clk) begin
-        if (state == IDLE && request_live) begin
-            sampled_write <= port_write;
-            sampled_address <= port_address;
-            sampled_wdata <= port_wdata;
-        end
+    assign sample_enable = state == IDLE && request_live;
+
+    pka_clock_gate u_gate_request (
+        .clk         (clk),
+        .enable      (sample_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        sampled_write <= port_write;
+        sampled_address <= port_address;
+        sampled_wdata <= port_wdata;
     end
 
     // Decode the sampled request
@@ -288,7 +306,18 @@ module pka_regs (
     end
 
     // Write the run configuration
-    always_ff @(posedge clk or negedge rst_clk_n) begin
+    // This gate and those of the window open in reset too, because a simulator that starts with the reset low gives
+    // the flops no reset edge.
+    assign config_enable = !rst_clk_n || (accepted_write && (is_words || is_explen || is_mprime));
+
+    pka_clock_gate u_gate_config (
+        .clk         (clk),
+        .enable      (config_enable),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_clk_n) begin
         if (!rst_clk_n) begin
             cfg_words <= 6'd4;
             cfg_explen <= 12'd1;
@@ -306,8 +335,19 @@ module pka_regs (
         end
     end
 
+    // Gate the window state
+    assign window_enable = !rst_clk_n || (accepted_write && (is_wsel || is_windex)) || window_stage || window_done
+                           || abort_accepted || start_accepted || (window_access && sampled_write);
+
+    pka_clock_gate u_gate_window (
+        .clk         (clk),
+        .enable      (window_enable),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
     // Select the operand and move the index
-    always_ff @(posedge clk or negedge rst_clk_n) begin
+    always_ff @(posedge window_clk or negedge rst_clk_n) begin
         if (!rst_clk_n) begin
             wsel <= 3'd0;
             windex <= 7'd0;
@@ -322,7 +362,7 @@ module pka_regs (
     end
 
     // Stage even words. Reset and abort clear the stage so that no half of an operand outlives them.
-    always_ff @(posedge clk or negedge rst_clk_n) begin
+    always_ff @(posedge window_clk or negedge rst_clk_n) begin
         if (!rst_clk_n) begin
             staging <= '0;
         end else if (abort_accepted) begin
@@ -333,7 +373,7 @@ module pka_regs (
     end
 
     // Track operand freshness
-    always_ff @(posedge clk or negedge rst_clk_n) begin
+    always_ff @(posedge window_clk or negedge rst_clk_n) begin
         if (!rst_clk_n) begin
             fresh <= '0;
         end else if (abort_accepted) begin
@@ -350,20 +390,33 @@ module pka_regs (
     always_ff @(posedge clk or negedge rst_clk_n) begin
         if (!rst_clk_n) begin
             win_req <= 1'b0;
+        end else begin
+            win_req <= window_issue;
+        end
+    end
+
+    assign issue_enable = !rst_clk_n || window_issue;
+
+    pka_clock_gate u_gate_window_request (
+        .clk         (clk),
+        .enable      (issue_enable),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_clk_n) begin
+        if (!rst_clk_n) begin
             win_write <= 1'b0;
             win_operand <= 3'd0;
             win_word <= 6'd0;
         end else begin
-            win_req <= window_issue;
-            if (window_issue) begin
-                win_write <= sampled_write;
-                win_operand <= wsel;
-                win_word <= windex[6:1];
-            end
+            win_write <= sampled_write;
+            win_operand <= wsel;
+            win_word <= windex[6:1];
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge issue_clk) begin
         if (window_issue) begin
             win_wdata <= {sampled_wdata, staging};
         end
@@ -387,7 +440,16 @@ module pka_regs (
 
     // Load the read data. The register has no reset, so that an engine reset cannot change it while
     // the port captures it under an acknowledge that was already in flight.
-    always_ff @(posedge clk) begin
+    assign read_enable = (executing && !window_issue) || window_done;
+
+    pka_clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (executing && !window_issue) begin
             regs_rdata <= (refused || sampled_write) ? 32'd0 : read_value;
         end else if (window_done) begin

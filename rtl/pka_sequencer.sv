@@ -5,6 +5,7 @@ module pka_sequencer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        eng_start,
     input  logic        eng_abort,
     input  logic [5:0]  cfg_words,
@@ -29,7 +30,6 @@ module pka_sequencer #(
     output logic [5:0]  bit_select,
     input  logic        final_borrow,
     output logic        engine_clock_enable,
-    output logic        bank_clock_enable,
     output logic [2:0]  b_source,
     output logic [1:0]  a_source,
     output logic        n_odd,
@@ -198,6 +198,11 @@ module pka_sequencer #(
     logic [5:0]  slot_word;
     logic [6:0]  modulus_slot;
     logic        modulus_read_slot;
+    logic        index_enable;
+    logic        address_enable;
+    logic        sizes_clk;
+    logic        index_clk;
+    logic        address_clk;
 
     // Decode the step
     assign start_run      = (state == IDLE) & eng_start & ~eng_abort;
@@ -299,7 +304,18 @@ module pka_sequencer #(
     assign pass_read_done  = pass_read_address[7:6] == k_regions;
     assign pass_write_done = pass_write_address[7:6] == k_regions;
 
-    always_ff @(posedge clk) begin
+    // Gate the addresses
+    // The gate stays open until both addresses are back at zero, because the clear after a pass needs an edge.
+    assign address_enable = pass_active | (pass_read_address != 8'h00) | (pass_write_address != 8'h00);
+
+    pka_clock_gate u_gate_pass_addresses (
+        .clk         (clk),
+        .enable      (address_enable),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
         if (!pass_active) begin
             pass_read_address  <= 8'h00;
             pass_write_address <= 8'h00;
@@ -453,9 +469,8 @@ module pka_sequencer #(
     assign mask_restart = eng_abort;
     assign eng_rng_wait = (state == WAIT) | ((state == SETTLE) & ~masks_full);
 
-    // Keep the clocks running until the pipelines are empty
+    // Keep the engine clock running until the pipelines are empty
     assign engine_clock_enable = (state != IDLE) | (tail != 4'd0);
-    assign bank_clock_enable   = engine_clock_enable | win_req | window_read_1 | window_read_2 | window_write_done;
 
     // Size the run from the settings
     // The sizes are registered at the start, so that no path from the word count passes an adder.
@@ -471,16 +486,22 @@ module pka_sequencer #(
         end
     endgenerate
 
-    always_ff @(posedge clk) begin
-        if (start_run) begin
-            words           <= cfg_words;
-            cycle_last      <= cycle_last_next;
-            slot_last       <= slot_last_next;
-            drain_last      <= drain_last_next;
-            pass_last       <= (cfg_words >= 6'd16) ? {1'b0, cfg_words, 2'b00} + 9'd6 : 9'd68;
-            pass_first_last <= (cfg_words >= 6'd10) ? {1'b0, cfg_words, 2'b00} + {2'b00, cfg_words, 1'b0} + 9'd8 : 9'd68;
-            subtract_last   <= {2'b00, cfg_words, 1'b0} + 9'd6;
-        end
+    // Load the sizes at the start
+    pka_clock_gate u_gate_run_sizes (
+        .clk         (clk),
+        .enable      (start_run),
+        .test_enable (scan_en),
+        .gated_clk   (sizes_clk)
+    );
+
+    always_ff @(posedge sizes_clk) begin
+        words           <= cfg_words;
+        cycle_last      <= cycle_last_next;
+        slot_last       <= slot_last_next;
+        drain_last      <= drain_last_next;
+        pass_last       <= (cfg_words >= 6'd16) ? {1'b0, cfg_words, 2'b00} + 9'd6 : 9'd68;
+        pass_first_last <= (cfg_words >= 6'd10) ? {1'b0, cfg_words, 2'b00} + {2'b00, cfg_words, 1'b0} + 9'd8 : 9'd68;
+        subtract_last   <= {2'b00, cfg_words, 1'b0} + 9'd6;
     end
 
     assign n_odd       = ~cycle_last[0];
@@ -498,8 +519,6 @@ module pka_sequencer #(
             eng_busy       <= 1'b0;
             eng_ready      <= 1'b0;
             eng_done       <= 1'b0;
-            bit_index      <= 12'd0;
-            bit_index_less <= 12'hfff;
         end else begin
             eng_done <= 1'b0;
             if (eng_abort) begin
@@ -538,8 +557,6 @@ module pka_sequencer #(
                             iteration      <= 8'd0;
                             cycle          <= 7'd0;
                             eng_busy       <= 1'b1;
-                            bit_index      <= cfg_explen - 12'd1;
-                            bit_index_less <= cfg_explen - 12'd2;
                         end
                     end
                     MULTIPLY: begin
@@ -596,9 +613,7 @@ module pka_sequencer #(
                                     if (bit_index == 12'd0) begin
                                         step <= LEAVE;
                                     end else begin
-                                        step           <= CROSS;
-                                        bit_index      <= bit_index_less;
-                                        bit_index_less <= bit_index_less - 12'd1;
+                                        step <= CROSS;
                                     end
                                 end
                             endcase
@@ -617,6 +632,31 @@ module pka_sequencer #(
                     end
                 endcase
             end
+        end
+    end
+
+    // Step the bit index
+    // The gate opens in reset too, because a simulator that starts with the reset low gives the flops no reset edge.
+    assign index_enable = !rst_n | start_run | pass_end;
+
+    pka_clock_gate u_gate_bit_index (
+        .clk         (clk),
+        .enable      (index_enable),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bit_index      <= 12'd0;
+            bit_index_less <= 12'hfff;
+        end else if (start_run) begin
+            bit_index      <= cfg_explen - 12'd1;
+            bit_index_less <= cfg_explen - 12'd2;
+        end else if (pass_end && !eng_abort && step != BASE && step != ONE && step != CROSS
+                     && bit_index != 12'd0) begin
+            bit_index      <= bit_index_less;
+            bit_index_less <= bit_index_less - 12'd1;
         end
     end
 
