@@ -39,9 +39,6 @@ module bank_miter (
     localparam logic [2:0] STEP_BASE      = 3'd0;
 
     logic        first = 1'b1;
-    logic        enable_latched;
-    logic        bank_clk;
-    logic        bank_clock_enable;
     logic        mask_commit;
     logic [2:0]  b_source;
     logic [1:0]  a_source;
@@ -60,18 +57,10 @@ module bank_miter (
         first <= 1'b0;
     end
 
-    // Gate the bank clock as the kit cell does
-    always_latch begin
-        if (!clk) begin
-            enable_latched = bank_clock_enable | scan_en;
-        end
-    end
-
-    assign bank_clk = clk & enable_latched;
-
     pka_sequencer #(.LANES(4)) u_sequencer (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .eng_start           (eng_start),
         .eng_abort           (eng_abort),
         .cfg_words           (cfg_words),
@@ -96,7 +85,6 @@ module bank_miter (
         .bit_select          (),
         .final_borrow        (final_borrow),
         .engine_clock_enable (),
-        .bank_clock_enable   (bank_clock_enable),
         .b_source            (b_source),
         .a_source            (a_source),
         .n_odd               (),
@@ -146,8 +134,8 @@ module bank_miter (
 
 `define BANK_PORTS(data) \
         .clk            (clk), \
-        .gated_clk      (bank_clk), \
         .rst_n          (rst_n), \
+        .scan_en        (scan_en), \
         .read_request   (l_read), \
         .read_address   (l_read_address), \
         .read_reencode  (l_reencode), \
@@ -182,6 +170,16 @@ module bank_miter (
         end
     end
 
+    // Hold the word count through a run
+    // The register block refuses a WORDS write while the engine is busy, so in the top the count equals the one that
+    // the sequencer took at the start. The run sizes reload whenever scan_en opens their gate, and would otherwise
+    // take a free count in the middle of a pass.
+    always_comb begin
+        if (u_sequencer.eng_busy) begin
+            assume (cfg_words == u_sequencer.words);
+        end
+    end
+
     // Return the same SRAM data to both banks
     always_comb begin
         assume (reference.sram_read_data == mutant.sram_read_data);
@@ -212,9 +210,10 @@ module bank_miter (
 
     // Strengthen the induction
     // Only read_pending and read_data may differ. A lost reset leaves read_pending set in the mutant until the
-    // first bank clock edge, which comes while the sequencer flushes and loads a stale word into read_data. That
-    // word is replaced by the read of L0 word 0 at the start of the first pass, still in step BASE, and nothing
-    // takes L0 read data before then. Every line below is asserted and so proved with the rest.
+    // first edge of its pin clock, which comes while the sequencer flushes and loads a stale word into read_data.
+    // That word is replaced by the read of L0 word 0 at the start of the first pass, still in step BASE, and nothing
+    // takes L0 read data before then. The mutant's pin gate alone may open in that edge, so the reference's pins
+    // must still hold what the mutant loads. Every line below is asserted and so proved with the rest.
     always_comb begin
         assert (reference.sram_enable      == mutant.sram_enable);
         assert (reference.sram_write       == mutant.sram_write);
@@ -224,8 +223,18 @@ module bank_miter (
         assert (reference.reencode_pending == mutant.reencode_pending);
         assert (reference.current_mask     == mutant.current_mask);
         assert (reference.next_mask        == mutant.next_mask);
+        assert (!reference.sram_write || reference.sram_enable);
+        assert (!reference.sram_read || reference.sram_enable);
+        assert (u_sequencer.eng_busy == (u_sequencer.state >= STATE_MULTIPLY && u_sequencer.state <= STATE_SUBTRACT));
         if (u_sequencer.state >= STATE_MULTIPLY && u_sequencer.state <= STATE_SUBTRACT) begin
             assert (u_sequencer.pass_first_last >= 9'd68);
+            assert (u_sequencer.cycle_last == u_sequencer.cycle_last_next);
+            assert (u_sequencer.slot_last == u_sequencer.slot_last_next);
+            assert (u_sequencer.drain_last == u_sequencer.drain_last_next);
+            assert (u_sequencer.pass_last == ((cfg_words >= 6'd16) ? {1'b0, cfg_words, 2'b00} + 9'd6 : 9'd68));
+            assert (u_sequencer.pass_first_last == ((cfg_words >= 6'd10)
+                    ? {1'b0, cfg_words, 2'b00} + {2'b00, cfg_words, 1'b0} + 9'd8 : 9'd68));
+            assert (u_sequencer.subtract_last == {2'b00, cfg_words, 1'b0} + 9'd6);
         end
         if (u_sequencer.state == STATE_PASS) begin
             assert (u_sequencer.counter <= u_sequencer.pass_limit);
@@ -236,6 +245,9 @@ module bank_miter (
         if (pending_differs) begin
             assert (u_sequencer.state == STATE_FLUSH && u_sequencer.step == STEP_BASE);
             assert (!reference.read_pending && !reference.sram_read);
+            assert (u_sequencer.counter <= 9'd1);
+            assert (!reference.sram_enable && reference.sram_address == 8'd0);
+            assert (!reference.reencode_pin && !reference.reencode_pending);
         end
         if (data_differs) begin
             assert (u_sequencer.step == STEP_BASE);

@@ -92,6 +92,7 @@ module m13_miter #(
         .clk          (clk),
         .rst_clk_n    (rst_n),
         .prst_n       (prst_n),
+        .scan_en      (scan_en),
         .port_request (port_request),
         .port_write   (port_write),
         .port_address (port_address),
@@ -120,6 +121,7 @@ module m13_miter #(
 `define SEQUENCER_PORTS(path) \
         .clk                 (clk), \
         .rst_n               (rst_n), \
+        .scan_en             (scan_en), \
         .eng_start           (eng_start), \
         .eng_abort           (eng_abort), \
         .cfg_words           (cfg_words), \
@@ -136,7 +138,7 @@ module m13_miter #(
         .exponent_masked_bit (path.exponent_masked_bit), \
         .final_borrow        (path.final_borrow), \
         .eng_busy (), .eng_done (), .eng_ready (), .eng_rng_wait (), .win_ack (), .mask_commit (), \
-        .mask_restart (), .bit_select (), .engine_clock_enable (), .bank_clock_enable (), .b_source (), \
+        .mask_restart (), .bit_select (), .engine_clock_enable (), .b_source (), \
         .a_source (), .n_odd (), .stream_first (), .stream_last (), .stream_t_zero (), .stream_bank (), \
         .stream_half (), .stream_write (), .stream_q_load (), .stream_word (), .a_load (), .a_position (), \
         .sub_valid (), .sub_first (), .sub_last (), .sub_bank (), .sub_word (), .copy_bank (), \
@@ -149,6 +151,7 @@ module m13_miter #(
 `define DATAPATH_PORTS(control) \
         .clk            (engine_clk), \
         .rst_n          (rst_n), \
+        .scan_en        (scan_en), \
         .b_source       (control.b_source), \
         .a_source       (control.a_source), \
         .n_odd          (control.n_odd), \
@@ -195,6 +198,28 @@ module m13_miter #(
     assign in_run   = reference.state >= STATE_MULTIPLY && reference.state <= STATE_SUBTRACT;
     assign flushing = reference.state == STATE_FLUSH || reference.state == STATE_SETTLE;
 
+    // Hold scan_en low
+    // With scan_en high every gate is open, so the subtraction registers load in every cycle and X takes words made
+    // from the differing sub_bank. That is scan shift, where the flops take the chain and not their inputs.
+    always_comb begin
+        assume (!scan_en);
+    end
+
+    // Compare the gate latches whose enables are compared
+    // The run-size gate is left out, because the mutant holds it open.
+    logic latches_equal;
+
+    assign latches_equal =
+        reference.u_gate_bit_index.enable_latched == mutant.u_gate_bit_index.enable_latched
+        && reference.u_gate_pass_addresses.enable_latched == mutant.u_gate_pass_addresses.enable_latched
+        && reference_path.u_gate_a_stage.enable_latched == mutant_path.u_gate_a_stage.enable_latched
+        && reference_path.g_a_copy[0].u_gate_a_digit.enable_latched == mutant_path.g_a_copy[0].u_gate_a_digit.enable_latched
+        && reference_path.g_a_copy[1].u_gate_a_digit.enable_latched == mutant_path.g_a_copy[1].u_gate_a_digit.enable_latched
+        && reference_path.g_a_copy[2].u_gate_a_digit.enable_latched == mutant_path.g_a_copy[2].u_gate_a_digit.enable_latched
+        && reference_path.g_a_copy[3].u_gate_a_digit.enable_latched == mutant_path.g_a_copy[3].u_gate_a_digit.enable_latched
+        && reference_path.u_gate_sub_operands.enable_latched == mutant_path.u_gate_sub_operands.enable_latched
+        && reference_path.u_gate_sub_results.enable_latched == mutant_path.u_gate_sub_results.enable_latched;
+
     // Start both copies from one state
     // The reset is asserted in the first cycle and free afterwards. Registers without a reset start at an arbitrary
     // value that is the same in both copies, as the one chip would have either way. The selftest sets FREE_START to
@@ -228,6 +253,7 @@ module m13_miter #(
             assume (reference_path.m_operand      == mutant_path.m_operand);
             assume (reference_path.z_result       == mutant_path.z_result);
             assume (reference_path.d_result       == mutant_path.d_result);
+            assume (latches_equal);
         end
     end
 
@@ -251,8 +277,7 @@ module m13_miter #(
                               && reference.win_ack == mutant.win_ack);
         masks_equal: assert (reference.mask_commit == mutant.mask_commit
                              && reference.mask_restart == mutant.mask_restart);
-        clocks_equal: assert (reference.engine_clock_enable == mutant.engine_clock_enable
-                              && reference.bank_clock_enable == mutant.bank_clock_enable);
+        clocks_equal: assert (reference.engine_clock_enable == mutant.engine_clock_enable);
         requests_equal: assert (reference.k_read == mutant.k_read
                                 && reference.k_read_address == mutant.k_read_address
                                 && reference.k_reencode == mutant.k_reencode
@@ -432,6 +457,7 @@ module m13_miter #(
             `HOLD(reference_path.d_result        == mutant_path.d_result);
             `HOLD(reference_path.sub_carry       == mutant_path.sub_carry);
             `HOLD(reference_path.final_borrow    == mutant_path.final_borrow);
+            `HOLD(latches_equal);
             `HOLD((bank_differs & reference_path.write_pipe) == '0);
             `HOLD((sub_bank_differs & reference_path.sub_valid_pipe[3:1]) == 3'd0);
             for (int k = 1; k <= 11; k++) begin

@@ -28,13 +28,13 @@ mutate m17 pka_sequencer.sv pka_sequencer 2 \
 mutate s17 pka_sequencer.sv pka_sequencer 2 \
     's/^\(    assign capture_index = ((step == BASE)\)/    assign capture_index = (({1'"'"'b1, step[1:0]} == BASE)/'
 
-# Mutant 13: the run sizes load in every cycle
+# Mutant 13: the run sizes load in every cycle, their gate held open
 mutate m13 pka_sequencer.sv pka_sequencer 2 \
-    's/^        if (start_run) begin$/        if (1'"'"'b1) begin/'
+    's/^        \.enable      (start_run),$/        .enable      (1'"'"'b1),/'
 
 # Mutant 96: read_pending loses its reset and becomes a plain flop
 mutate m96 pka_bank.sv pka_bank 3 \
-    '/^            read_pending     <= 1'"'"'b0;$/d; /^            read_pending     <= sram_read;$/d; s/^    assign read_mask = /    always_ff @(posedge gated_clk) read_pending <= sram_read;\n\n&/'
+    '/^            read_pending     <= 1'"'"'b0;$/d; /^            read_pending     <= sram_read;$/d; s/^    assign read_mask = /    always_ff @(posedge pin_clk) read_pending <= sram_read;\n\n&/'
 
 # Planted fault: sram_enable resets high, which the SRAM pins show at once
 mutate s96 pka_bank.sv pka_bank 2 \

@@ -55,7 +55,7 @@ case $set_name in
     selftest)
         check sequencer.sby s17 FAIL outputs_equal
         check bank.sby s96 FAIL pins_equal
-        check m13.sby s13 FAIL p_stream_equal
+        check m13.sby s13 FAIL requests_equal
         ;;
     *)
         echo "run.sh: unknown set $set_name"

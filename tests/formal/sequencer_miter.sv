@@ -14,7 +14,6 @@
     .mask_restart        (side.mask_restart), \
     .bit_select          (side.bit_select), \
     .engine_clock_enable (side.engine_clock_enable), \
-    .bank_clock_enable   (side.bank_clock_enable), \
     .b_source            (side.b_source), \
     .a_source            (side.a_source), \
     .n_odd               (side.n_odd), \
@@ -66,6 +65,7 @@ module sequencer_miter #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        eng_start,
     input  logic        eng_abort,
     input  logic [5:0]  cfg_words,
@@ -93,7 +93,6 @@ module sequencer_miter #(
         logic        mask_restart;
         logic [5:0]  bit_select;
         logic        engine_clock_enable;
-        logic        bank_clock_enable;
         logic [2:0]  b_source;
         logic [1:0]  a_source;
         logic        n_odd;
