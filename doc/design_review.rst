@@ -6,7 +6,9 @@ operation, limits, errors and mode changes, and the area, timing and power
 budgets. Each fault below was shown with a failing case, and the plan was
 fixed as the table gives. Rows R1 to R17 come from the first review, S1
 to S4 from the second and T1 to T6 from the third, which read the signed-off
-design, its records and its hand-off. The weakness that the second review
+design, its records and its hand-off. Rows U1 to U16 come from a review of
+the clock-gating plan of release 1.1, made from the specification and the
+plan alone before the RTL was changed. The weakness that the second review
 left open as W1 turned out to be a fault and is row T1. The fixes of rows T1
 to T6 are in release 1.0, commit e84c2f8, whose clean-checkout sign-off and
 release runs (run 08) pass. Mutant 13 of row T2 is still open.
@@ -294,3 +296,144 @@ release runs (run 08) pass. Mutant 13 of row T2 is still open.
      - The flow reads the SRAM's Liberty from the kit, and the repair after
        global routing keeps 10 % of each capacitance limit in hand.
      - Sign-off's electrical check in run 07.
+   * - U1
+     - The gating plan opened a bank's write-data gate on "write request or
+       stream write" without saying which request each write kind raises. If
+       the erase were a third kind, the write-data register would not load in
+       ERASE, and every word would be written with a stale or zero value that
+       is not under the new mask.
+     - serious
+     - The write-data enable is the input of the bank's write pin register,
+       which every write raises (window, erase, pass write-back, product
+       copy, T, Z and D writes, stream writes), so no write kind can miss it.
+     - Testbench run ``erase``, ``make erase-check`` and
+       ``make release-diff-check``.
+   * - U2
+     - The plan loaded the register block's read data only for reads, while
+       the register is also loaded with zero on a write or a refused access.
+       A STATUS read followed by a refused access would have returned the
+       STATUS value again.
+     - moderate
+     - The enable is the register's own load condition: an executed or
+       refused access, or a window read completing.
+     - ``make release-diff-check`` (refused accesses and writes after reads,
+       compared with release 1.0 at every acknowledge).
+   * - U3
+     - Neither the testbench nor the enable trace would see a gate whose
+       enable misses a load or clear that shows only after a reset, an abort,
+       a refusal or a stall of the random port.
+     - moderate
+     - Every enable is written as the OR of its registers' own load and
+       clear conditions. An own check runs the RTL beside release 1.0's under
+       random port traffic, runs, aborts, resets and random-port stalls, and
+       compares every output in every cycle.
+     - ``make release-diff-check`` and its self-test, which drops one clear
+       term and must fail.
+   * - U4
+     - The plan gave the port's read data an asynchronous reset, which the
+       review took for the register that has none on purpose.
+     - minor
+     - None needed. The port's ``reg_rdata`` had its reset in release 1.0
+       and keeps it. The register without a reset is the register block's
+       read data, which stays without one.
+     - Sign-off's rtl and equivalence checks, ``make release-diff-check``.
+   * - U5
+     - If a re-encoding read set only its own token, the lane input register
+       gated on ``read_pending`` would not load in a pass, and every live word
+       would be written back wrong.
+     - moderate
+     - None needed in the RTL: every read sets ``read_pending``, re-encoding
+       or not. The specification says so in the gate table.
+     - Every testbench run with a pass, and ``make release-diff-check``.
+   * - U6
+     - The plan said that requests stop at an ABORT, but T, Z and D writes
+       already in flight still reach the banks during FLUSH.
+     - minor
+     - The text was corrected. The pin and write-data gates open for those
+       writes as they come, and the erase follows.
+     - Testbench runs ``reset_engine`` and ``erase`` (aborts in every step),
+       ``make release-diff-check``.
+   * - U7
+     - The SRAM clock lead matters against the pin, write-data and lane
+       input registers, which move from one shared gate to three subtrees a
+       bank. Nothing held the lead against each of them.
+     - moderate
+     - The clock tree is built through the gates with the SRAM lead kept,
+       and the run record gives the lead and the SRAM read and hold slack of
+       each bank.
+     - ``make record-report`` in the run record of release 1.1, and
+       sign-off's slack at both corners.
+   * - U8
+     - The pin group of a bank has 14 flops, under the plan's own bar of 16,
+       and the lane input registers of L0, L1 and K load in about 34 of 36
+       multiplication cycles.
+     - minor
+     - Kept. The pins follow the bank's own access enable, and X is idle for
+       most of a run. The per-group table in the run record shows what each
+       gate saves.
+     - The power-by-group table of release 1.1.
+   * - U9
+     - One gate for four quotient copies, or for four A-digit copies,
+       cannot stand beside each lane, and the quotient register is in the
+       quotient loop.
+     - moderate
+     - One gate a copy, in the quotient unit and the datapath, behind the
+       engine gate so that each register keeps exactly its release 1.0
+       enable.
+     - Sign-off's slack (setup on the quotient loop, gating checks) in the
+       run record of release 1.1.
+   * - U10
+     - The plan's enables for the pass addresses, the bit index, the A digit
+       in step 4 and the window registers rested on conditions that the
+       specification does not define.
+     - moderate
+     - Each enable is taken from the RTL's own load and clear expressions and
+       given in the specification's gate table.
+     - ``make release-diff-check`` and every testbench run.
+   * - U11
+     - A clear of the sampled request or the window request on a reset
+       would be missed by their enables.
+     - minor
+     - None needed. Those registers have no synchronous clear, and their
+       asynchronous resets need no clock.
+     - ``make release-diff-check`` with resets during accesses.
+   * - U12
+     - The enable trace compared only two runs of two exponent bits with the
+       random port always valid, at four lanes, so a leak through the final
+       borrow, a stall or the two-lane build would not show.
+     - moderate
+     - The trace check adds a pair with long exponents, a pair with both
+       outcomes of the final subtraction, the same random-port stall pattern
+       in both runs, and a pair at two lanes. Glitches on the enables are not
+       simulated, and that stays open.
+     - ``make gate-trace-check`` and its self-test with a planted enable that
+       follows the ladder bit.
+   * - U13
+     - The mask unit's enable takes ``rng_valid``, a primary input, so its
+       gate could open in reset, and the plan did not say which clock the
+       random port is on.
+     - minor
+     - The random port is synchronous to ``clk`` and its budgets are on
+       ``clk``. The enable includes ``rng_ready``, which is 0 in reset.
+     - Sign-off's sdc, slack and crossings checks.
+   * - U14
+     - The plan miscounted its gates and gave no power estimate per group.
+     - minor
+     - The run record of release 1.1 gives power by group before and after,
+       and the gate count from synthesis.
+     - The run record of release 1.1.
+   * - U15
+     - The new gated subtrees change hold in the shift mode.
+     - minor
+     - Hold is repaired with the scan enable free, and sign-off times the
+       shift mode at both corners. No pattern generator is run, so test
+       coverage of the gates' enables is not measured.
+     - Sign-off's slack in the shift mode, ``make scan-check``.
+   * - U16
+     - A bank gate's enable is a combinational request from the sequencer,
+       and the gate's clock pin is earlier than its flops', so the path has
+       less time than the old path to the pin registers.
+     - minor
+     - Each enable is one OR of requests. Sign-off times every gate's
+       enable as a gating check.
+     - Sign-off's slack (gating) at the slow corner.

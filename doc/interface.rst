@@ -318,6 +318,12 @@ word staged for the previous operand.
 ``WINDEX`` counts up to 66 after an access at index 65. A ``WDATA`` access at
 an index above 65 is refused, so you cannot run past the window.
 
+Most registers of the engine are clocked only when they load, by clock gates
+that the engine's own requests open. A window access opens the gates of its
+bank in the cycle in which it is presented, so it never waits for a gate, and
+a ``WDATA`` access takes the same number of cycles as without gating. The
+gates change nothing that you can see at the ports.
+
 Running a MODEXP
 ----------------
 
@@ -450,6 +456,10 @@ does the same erase and sets the same error, and leaves ``DONE`` as it was.
 Note that a ``DONE`` of an earlier run then stays set although its result has
 been erased. An ``ABORT`` written while ``READY`` is 0 restarts the erase and
 the mask draw, and ``READY`` rises only after they have finished.
+
+A reset or an ``ABORT`` acts the same whether a clock gate is open or closed.
+Registers with a reset clear without a clock, and the erase opens the gates of
+the banks as it writes them.
 
 ``prst_n`` alone resets the port logic and the ``reg_irq`` register but not
 the registers, the operands or a run, which continues. After its release

@@ -660,11 +660,146 @@ result are in X at 0x00, 0x40, and 0x80 or 0xC0.
 Clock gating
 ~~~~~~~~~~~~
 
-Two clock gates follow the sequencer. The lanes, the quotient unit and the datapath run from the engine gate, which is
-open in every state but idle and for 15 cycles after, so that the token pipelines empty before the clock stops. The
-banks' pin and lane input registers run from the bank gate, which is also open for the three cycles of a window access.
-The mask registers and the sequencer run on ``clk``. The gates are ``sg13g2_slgcp_1`` cells behind
-``pka_clock_gate``, and ``scan_en`` drives their test enable, so every gated flop shifts.
+Most registers hold their value through a whole multiplication, so each group
+of registers that loads in fewer than half of a run's cycles has a clock gate
+of its own. A gate is an ``sg13g2_slgcp_1`` behind ``pka_clock_gate``,
+instantiated in the module that owns its registers so that it is placed beside
+them. Its latch takes the enable while the clock is low, so an enable computed
+in cycle c decides the edge that ends cycle c, exactly as a register's load
+enable would. ``scan_en`` drives every gate's test enable, so every gated flop
+shifts.
+
+The enable of a gate is the OR of every condition under which a register of
+its group takes a new value, synchronous clears included. A gated register is
+therefore the same register as with a load enable, and nothing changes at the
+ports or in the cycle counts. Where a group holds registers with different
+conditions, each keeps its own inside the group. A gate whose registers have
+an asynchronous reset is also open while that reset is asserted. This adds
+edges only while the flops are held in reset, and a simulation that starts
+with the reset already low, and so sees no falling edge, still gives them
+their reset values. No enable depends on an exponent bit or on operand data. Each
+is built from the sequencer's schedule, the bank requests, the mask unit's
+handshake or the register port's handshake and address decode, so the clock
+activity follows the SRAM access sequence and is the same for every exponent
+of a given length.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 16 34 8 42
+
+   * - Module
+     - Group
+     - Flops
+     - Enable
+   * - ``pka``
+     - Engine gate: lanes, and the datapath registers not listed below
+     - 1,726
+     - Any state but IDLE, and 15 cycles after, so that the token pipelines
+       empty
+   * - ``pka_bank``, each
+     - Next mask, low half
+     - 32
+     - ``mask_load`` for this bank and half 0
+   * - 
+     - Next mask, high half
+     - 32
+     - ``mask_load`` for this bank and half 1
+   * - 
+     - Current mask
+     - 64
+     - ``mask_commit``
+   * - 
+     - Macro pins and read tokens
+     - 14
+     - Any request to the bank, or the pins or a read token still active, so
+       that the cycle after an access returns them to idle
+   * - 
+     - Write data
+     - 64
+     - A write or stream write request, which is the input of the write pin
+   * - 
+     - Lane input register
+     - 64
+     - ``read_pending``, which every read sets two cycles after its request
+   * - ``pka_regs``
+     - Sampled port request
+     - 41
+     - IDLE with a live request
+   * - 
+     - Run configuration
+     - 34
+     - An accepted write to ``WORDS``, ``EXPLEN`` or ``MPRIME``
+   * - 
+     - Window select, index, staging and freshness
+     - 47
+     - A write to ``WSEL`` or ``WINDEX``, a window stage or completion, an
+       accepted start or abort, a window write
+   * - 
+     - Window request
+     - 74
+     - A window request issued
+   * - 
+     - Read data to the port
+     - 32
+     - An executed or refused access, or a window read completing
+   * - ``pka_mask``
+     - Drawn word, bank and half
+     - 36
+     - A random word taken (``rng_valid`` and ``rng_ready``)
+   * - ``pka_sequencer``
+     - Run sizes
+     - 53
+     - A start accepted in IDLE
+   * - 
+     - Bit index
+     - 24
+     - A start accepted, or the end of a pass
+   * - 
+     - Pass addresses
+     - 16
+     - PASS, or an address not yet cleared
+   * - ``pka_quotient``
+     - Quotient register, one gate a copy
+     - 4 x 16
+     - The quotient load token, behind the engine gate
+   * - ``pka_datapath``
+     - A digit staging
+     - 16
+     - The A load token, stage 3, behind the engine gate
+   * - 
+     - A digit, one gate a copy
+     - 4 x 16
+     - The A load token, stage 4, behind the engine gate
+   * - 
+     - Subtraction operands
+     - 128
+     - The subtraction token, stage 3, behind the engine gate
+   * - 
+     - Subtraction results
+     - 128
+     - The subtraction token, stage 4, behind the engine gate
+   * - ``pka_port``
+     - Held request (``pclk``)
+     - 41
+     - A request accepted
+   * - 
+     - Read data (``pclk``)
+     - 32
+     - A request completed
+
+The state registers, counters, synchronizers and token pipelines stay on
+``clk``, ``pclk`` or the engine gate, since they change in most cycles or are
+too small to pay for a gate. The SRAM macros are clocked by ``clk`` directly,
+because the Liberty counts their power per enabled access, and the clock tree
+keeps their lead (section Clock tree).
+
+A bank's address pins hold their last value while the bank is idle, since the
+pin registers are clocked only around an access. The macro ignores them then.
+The random port is synchronous to ``clk``, and ``rng_ready`` is 0 in reset, so
+the mask unit's gate stays closed in reset.
+
+Of the 4,262 flops, 1,726 run from the engine gate alone, 2,444 from the 58
+gates of the table below it, and 92 from ``clk`` or ``pclk`` directly.
 
 Two lanes
 ~~~~~~~~~
@@ -1232,7 +1367,8 @@ register sits beside its lane.
 Clock tree
 ----------
 
-The SRAM clocks are placed about 0.3 ns early against the register tree. This
+The clock tree is built through the clock gates, with a subtree below each
+gate. The SRAM clocks are placed about 0.3 ns early against the register tree. This
 helps the read path, and it helps the hold times of the SRAM inputs, which
 the PDK's Liberty gives as up to about 0.6 ns at the fast corner and over
 1 ns at the slow corner, depending on slew.
@@ -1253,6 +1389,9 @@ RTL freeze
 
 The RTL is frozen with its content of commit 758f3f7, and the outline with it
 (section Floorplan). A later change to the RTL needs a reason from a report, a
-review or a failing test, and is recorded in the project's runs. The one change
-since is the erase under the new masks (section Erase after reset and abort,
-review row T1, run 07), made in commit cc4bf4c.
+review or a failing test, and is recorded in the project's runs. Two changes
+have been made since. The erase under the new masks (section Erase after reset
+and abort, review row T1, run 07) was made in commit cc4bf4c. The clock gates
+of release 1.1 (section Clock gating, review rows U1 to U16, run 09) were made
+in commit 19f7e7e, because run 07's power split showed registers clocked in
+every cycle that load in a few of them. The outline and pins stay frozen.

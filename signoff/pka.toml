@@ -59,3 +59,8 @@ reason = "held by the register block while its acknowledge level is high, and ca
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# Workload power at the signed-off period, 11% below release 1.0's 62.81 mW
+[[goal]]
+figure = "power_mw"
+max = 56.0
