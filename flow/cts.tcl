@@ -7,11 +7,27 @@ require_constrained cts
 # Buffer the ports
 # Each switching port gets a buffer of its own beside the pin, so the block shows one known load and driver.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Buffer the inputs that were left out
+# The port buffering leaves out an input that reaches a clock gate's enable (prst_n through the port's read-data
+# gate), and placement repair had split that net over two buffers, so the pin showed two loads.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    set name [$term getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT" || $name in $clock_ports} {
+        continue
+    }
+    set loads [llength [$net getITerms]]
+    if {$loads > 1} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_$name -net_name port_$name
+        puts "cts: $name had $loads loads, now one port buffer"
+    }
+}
 detailed_placement
 
 # Keep the port nets through the repairs
 # Repair would otherwise move loads of a port buffer back onto the port (seen on prst_n).
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$term getName] ni $clock_ports} {
