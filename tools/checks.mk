@@ -12,7 +12,7 @@ CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim -nospecify
 CHECKS_LAYOUT := timeout $(CHECKS_TIMEOUT) laypnr --no-guess -exit
 
 OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check erase-check \
-	release-diff-check
+	release-diff-check mask-check
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -333,3 +333,50 @@ release-diff-check-selftest:
 	else \
 		echo "release-diff-check-selftest: FAIL, expected exit 1 with a reg_rdata difference and got $$status"; exit 1; \
 	fi
+
+# Hold every bank's next and current mask to the random words drawn for it, in every cycle
+CHECKS_MASK_DIR := $(CHECKS_DIR)/mask-check
+CHECKS_MASK_RTL ?= $(SYNTH_RTL)
+CHECKS_MASK_BENCH := tests/common/check_host.sv tests/masks/mask_tb.sv --top mask_tb
+
+mask-check:
+	@mkdir -p $(CHECKS_MASK_DIR)
+	set -o pipefail; $(CHECKS_SIM) --threads 2 --build-threads 2 $(CHECKS_MODELS) $(CHECKS_MASK_RTL) $(CHECKS_MASK_BENCH) \
+		2>&1 | tee $(CHECKS_MASK_DIR)/mask.log
+	@grep -q "^mask-check: pass" $(CHECKS_MASK_DIR)/mask.log || { echo "mask-check: FAIL, no verdict in the log"; exit 1; }
+
+# Each of mutants 20, 23 and 95 must fail the check on its own bank alone
+# A copy of the bank module serves all six banks, so each plant is limited to its mutant's bank by INDEX.
+# Plant 20 inverts bit 21 where it enters the register, which reads the same as an inverted output after the
+# first load.
+CHECKS_MASK_SELFTEST := $(CHECKS_DIR)/mask-check-selftest
+CHECKS_MASK_PLANTS := 20:p0 23:x 95:l1
+CHECKS_MASK_PLANT_20 = s/^\( *next_mask_high <= mask_word\);$$/\1 ^ (INDEX == 3'd3 ? 32'h0020_0000 : 32'd0);/
+CHECKS_MASK_PLANT_23 = s/^\( *assign next_high_enable  = \)\(mask_load && mask_bank == INDEX && mask_half\);$$/\1(INDEX == 3'd5) ^ (\2);/
+CHECKS_MASK_PLANT_95 = s/^\( *assign next_high_enable  = mask_load && \)mask_bank == INDEX\( && mask_half;\)$$/\1(INDEX == 3'd2 ? 1'b0 : mask_bank == INDEX)\2/
+
+define mask_plant
+	@mkdir -p $(CHECKS_MASK_SELFTEST)/mutant_$(1)
+	sed "$(CHECKS_MASK_PLANT_$(1))" rtl/pka_bank.sv > $(CHECKS_MASK_SELFTEST)/mutant_$(1)/pka_bank.sv
+	@if [ "$$(diff rtl/pka_bank.sv $(CHECKS_MASK_SELFTEST)/mutant_$(1)/pka_bank.sv | grep -c '^>')" != 1 ] \
+		|| [ "$(filter rtl/pka_bank.sv,$(CHECKS_MASK_RTL))" != rtl/pka_bank.sv ]; then \
+		echo "mask-check-selftest: FAIL, mutant $(1) could not be planted in a copy of rtl/pka_bank.sv"; exit 1; fi
+	@diff rtl/pka_bank.sv $(CHECKS_MASK_SELFTEST)/mutant_$(1)/pka_bank.sv | grep "^>"
+	@status=0; $(CHECKS_SIM) --threads 2 --build-threads 2 $(CHECKS_MODELS) \
+		$(patsubst rtl/pka_bank.sv,$(CHECKS_MASK_SELFTEST)/mutant_$(1)/pka_bank.sv,$(CHECKS_MASK_RTL)) $(CHECKS_MASK_BENCH) \
+		> $(CHECKS_MASK_SELFTEST)/mutant_$(1).log 2>&1 || status=$$?; \
+	grep "^mask-check: bank .* wrong in\|FAIL" $(CHECKS_MASK_SELFTEST)/mutant_$(1).log; \
+	others=$$(grep "^mask-check: bank .* wrong in" $(CHECKS_MASK_SELFTEST)/mutant_$(1).log | grep -vc "^mask-check: bank $(2) "); \
+	if [ $$status -eq 1 ] && grep -q "mask-check: FAIL" $(CHECKS_MASK_SELFTEST)/mutant_$(1).log \
+		&& grep -q "^mask-check: bank $(2) next mask high half wrong in" $(CHECKS_MASK_SELFTEST)/mutant_$(1).log \
+		&& [ "$$others" = 0 ]; then \
+		echo "mask-check-selftest: mutant $(1) was found in bank $(2) alone"; \
+	else \
+		echo "mask-check-selftest: FAIL, expected exit 1 on bank $(2) alone for mutant $(1) and got $$status"; exit 1; \
+	fi
+
+endef
+
+mask-check-selftest: mask-check
+	$(foreach plant,$(CHECKS_MASK_PLANTS),$(call mask_plant,$(word 1,$(subst :, ,$(plant))),$(word 2,$(subst :, ,$(plant)))))
+	@echo "mask-check-selftest: pass, the unmutated RTL passed and mutants $(foreach plant,$(CHECKS_MASK_PLANTS),$(word 1,$(subst :, ,$(plant)))) failed"
