@@ -18,7 +18,7 @@ GROUPS = [
      r"|reencode_pending)"),
     ("u_bank_{0} write data", r"u_bank_(\w+)/sram_write_data"),
     ("u_bank_{0} read data", r"u_bank_(\w+)/read_data"),
-    ("u_bank_{0} masks", r"u_bank_(\w+)/(?:current_mask|next_mask)"),
+    ("u_bank_{0} masks", r"u_bank_(\w+)/(?:current_mask|next_mask|next_mask_low|next_mask_high)"),
     ("u_mask", r"u_mask/.+"),
     ("u_sequencer", r"u_sequencer/.+"),
     ("u_regs", r"u_regs/.+"),
