@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
-.PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density \
+.PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -66,6 +66,10 @@ mutant-proofs:
 mutant-proofs-selftest:
 	bash tests/formal/mutate.sh build/formal/mutants
 	bash tests/formal/run.sh selftest
+
+# distance of each clock gate from the flops it clocks, on the routed layout
+gate-placement: build/layout/final.def
+	$(PYTHON) scripts/gate_placement.py --netlist build/layout/final.v --def build/layout/final.def
 
 # A register outside every group, and a flop whose power no group holds, must each stop the grouping
 POWER_GROUPS_FAULT := $(POWER_GROUPS_OUT)/selftest
