@@ -1,17 +1,21 @@
 Honeyeater-PKA design review
 ============================
 
-The plan was reviewed twice by working concrete cases through it: ordinary
+The plan was reviewed by working concrete cases through it: ordinary
 operation, limits, errors and mode changes, and the area, timing and power
 budgets. Each fault below was shown with a failing case, and the plan was
 fixed as the table gives. Rows R1 to R17 come from the first review, S1
 to S4 from the second and T1 to T6 from the third, which read the signed-off
-design, its records and its hand-off. Rows U1 to U16 come from a review of
-the clock-gating plan of release 1.1, made from the specification and the
-plan alone before the RTL was changed. The weakness that the second review
+design, its records and its hand-off. The weakness that the second review
 left open as W1 turned out to be a fault and is row T1. The fixes of rows T1
 to T6 are in release 1.0, commit e84c2f8, whose clean-checkout sign-off and
-release runs (run 08) pass. Mutant 13 of row T2 is still open.
+release runs (run 08) pass, and mutant 13 of row T2 stayed open there.
+
+Rows U1 to U16 come from a review of the clock-gating plan of release 1.1,
+made from the specification and the plan alone before the RTL was changed.
+Their fixes are in release 1.1, commit 934b941, whose clean-checkout
+sign-off and release runs (run 10) pass. Mutant 13 is not in release 1.1's
+draw, whose survivors run 09 gives.
 
 .. list-table::
    :header-rows: 1

@@ -118,8 +118,8 @@ fails if any of the following does not hold:
 * Each SPEF must name the design and carry its corner's capacitance unit.
 
 The 5 ps tolerance covers the interpolation in the models' slew tables,
-which leaves at most 2.2 ps on the layout of run 07, at the setup of
-``reg_req``. It is a tenth of the hold uncertainty of the constraints, while a
+which left at most 2.2 ps on the layout of run 07, at the setup of
+``reg_req``, and which the models of run 09 also meet. It is a tenth of the hold uncertainty of the constraints, while a
 model of the wrong corner misses by 59 ps or more at every port.
 
 ``make views-selftest`` shows that the checks find each of these faults: a
@@ -130,7 +130,7 @@ of ``rng_valid``, an abstract with ``reg_ack`` moved by 0.48 um, and an SDC
 without ``set_driving_cell`` offered as the source of a model.
 
 The clock-to-output of the two handshake outputs, from ``make views`` on
-the layout of run 07, is as follows (ns):
+the layout of run 09, is as follows (ns):
 
 .. list-table::
    :header-rows: 1
@@ -144,16 +144,16 @@ the layout of run 07, is as follows (ns):
      - Fast, early
    * - ``reg_ack``
      - ``pclk``
-     - 1.156
-     - 0.477
-     - 1.006
-     - 0.415
+     - 1.274
+     - 0.534
+     - 1.150
+     - 0.482
    * - ``rng_ready``
      - ``clk``
-     - 2.436
-     - 0.962
-     - 2.142
-     - 0.847
+     - 2.588
+     - 1.012
+     - 2.312
+     - 0.907
 
 The figures are taken at the load of the constraints and with no slew at
 the clock pin.
@@ -227,8 +227,8 @@ The block's power is taken from the testbench's workload run, two 2,048-bit
 exponentiations with ``rng_valid`` held high (1.23 ms), simulated on the
 routed netlist with ``clk`` at 7.30 ns and ``pclk`` at 20 ns. It is computed
 at the typical corner (1.20 V, 25 C) with extracted parasitics. The figures
-come from the sign-off run of run 07 (``power_mw`` and its parts in the
-run's ``report.json``).
+come from the sign-off run of run 09 (``power_mw`` and its parts in the
+run's ``report.json``), with the clock gates of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +238,30 @@ run's ``report.json``).
      - Power (mW)
      - Share
    * - Registers (sequential)
-     - 26.18
-     - 42 %
+     - 15.93
+     - 34 %
    * - SRAM macros
-     - 17.26
-     - 27 %
+     - 16.04
+     - 34 %
    * - Clock trees and clock gates
-     - 11.14
-     - 18 %
+     - 5.51
+     - 12 %
    * - Combinational logic
-     - 8.24
-     - 13 %
+     - 9.19
+     - 20 %
    * - Total
-     - 62.81
+     - 46.68
      - 100 %
 
-Of the total, 49.74 mW is internal power of the cells, 13.07 mW is switching
-power of the nets and 0.008 mW is leakage. The total draws about 52 mA from
-each rail at 1.20 V. The activity comes from a simulation without cell
+Of the total, 36.41 mW is internal power of the cells, 10.26 mW is switching
+power of the nets and 0.009 mW is leakage. The total draws about 39 mA from
+each rail at 1.20 V. Release 1.0 drew 62.81 mW on the same workload (run
+07). The 59 clock gates of release 1.1 (the specification's section Clock
+gating) stop the clock of every register group that is not loading, which
+took the registers from 26.18 to 15.93 mW and the clock trees from 11.14 to
+5.51 mW. The power of each group is given in run 09. While the engine is
+idle, only the 92 flops on the free clocks, the reset synchronizers and the
+clock trees above the gates are clocked. The activity comes from a simulation without cell
 delays, so glitch power is not counted.
 
 IR-drop budget
@@ -315,15 +321,18 @@ the section TopMetal2 over the block), because their straps are 40 um and
      - ``VSS``, worst drop
    * - Straps every 100 um (assumed)
      - 253, 264
-     - 0.580 mV (0.048 %)
-     - 0.578 mV (0.048 %)
+     - 0.690 mV (0.058 %)
+     - 0.532 mV (0.044 %)
    * - Straps every 200 um
      - 138, 120
-     - 0.647 mV (0.054 %)
-     - 0.649 mV (0.054 %)
+     - 0.701 mV (0.058 %)
+     - 0.587 mV (0.049 %)
 
-Both rows are for the layout of run 07 at its workload power (62.8 mW).
-The first row comes from the sign-off run of run 07, and the second from
+Both rows are for the layout of run 09 at its workload power (46.7 mW).
+The worst drop lies at a clock buffer of the tree above the gates, which
+switches in every cycle, so it rose against release 1.0 (0.580 mV on
+``VDD`` at 62.8 mW) although the total power fell.
+The first row comes from the sign-off run of run 09, and the second from
 sign-off's ir check alone with the feed points of the coarser grid, which
 ``make ir-half-grid`` runs:
 
@@ -357,7 +366,7 @@ Metal density and fill
 
 The block carries no metal fill, and sign-off does not judge density. The
 fill over the block is therefore part of your chip fill. The density of each
-layer over the block, measured from the GDS of the layout of run 07, is as
+layer over the block, measured from the GDS of the layout of run 09, is as
 follows. The windows are 800 x 800 um, the kit's density window, stepped by
 400 um from the south-west corner of the block, with one more row and column
 flush with the north and east edges (8 windows). Windows of 200 um stepped by
@@ -373,30 +382,30 @@ flush with the north and east edges (8 windows). Windows of 200 um stepped by
      - 200 um windows
      - Kit's rule
    * - Metal1
-     - 26.96 %
-     - 26.85 to 29.98 %
-     - 11.24 to 34.11 %
+     - 27.00 %
+     - 27.01 to 30.28 %
+     - 11.24 to 34.41 %
      - 35 to 60 % over the chip (M1.j, M1.k), 25 to 75 % in any 800 um
        window (MFil.h, MFil.k)
    * - Metal2
-     - 14.73 %
-     - 14.47 to 15.37 %
-     - 0.37 to 25.85 %
+     - 14.46 %
+     - 13.75 to 14.82 %
+     - 0.37 to 25.54 %
      - as Metal1 (Mn.j, Mn.k, MFil.h, MFil.k)
    * - Metal3
-     - 18.59 %
-     - 18.54 to 21.32 %
-     - 0.26 to 33.51 %
+     - 18.60 %
+     - 18.56 to 20.39 %
+     - 0.26 to 32.71 %
      - as Metal1
    * - Metal4
-     - 17.90 %
-     - 16.74 to 19.65 %
-     - 0.37 to 31.79 %
+     - 17.28 %
+     - 16.48 to 18.93 %
+     - 0.37 to 31.13 %
      - as Metal1
    * - Metal5
-     - 15.40 %
-     - 15.08 to 19.07 %
-     - 0.81 to 26.53 %
+     - 14.90 %
+     - 14.63 to 17.32 %
+     - 0.81 to 27.36 %
      - as Metal1
    * - TopMetal1
      - 10.29 %
@@ -421,7 +430,7 @@ The script only reports figures and judges no limit. On the GDS of run 05,
 the kit's density deck (``run_drc.py --density_only``) gave the same figures
 as the script for the whole block to the 0.01 % shown, and an Activ density
 of 32.43 % against the kit's minimum of 35 % over the chip (AFil.g). The deck
-was not run on the GDS of run 07. The lowest 200 um windows
+was not run on the GDS of runs 07 and 09. The lowest 200 um windows
 lie along the west and east edges between the SRAMs, where the rows hold
 filler cells only.
 
@@ -431,7 +440,7 @@ Your fill must do the following over the block:
   abstract blocks every layer from Metal1 to TopMetal1 over the whole block,
   so a fill step that reads the abstract leaves the block empty.
 * Raise Metal2 to Metal5 to at least 25 % in every 800 um window that
-  overlaps the block. The block alone gives 14.5 to 21.3 % in its own
+  overlaps the block. The block alone gives 13.8 to 20.4 % in its own
   windows.
 * Add Metal1, TopMetal1 and TopMetal2 over the block as your chip needs to
   reach the kit's minimum over the whole chip.
@@ -439,8 +448,8 @@ Your fill must do the following over the block:
 Fill adds capacitance to the block's wires that neither the delivered SPEF
 nor the Liberty models contain. No run with fill has been made, so the
 effect on the block's timing is not known. The margins that fill can use
-are the sign-off slacks of run 07, +0.965 ns of setup at the slow corner and
-+0.102 ns of hold at the fast corner.
+are the sign-off slacks of run 09, +1.372 ns of setup at the slow corner and
++0.059 ns of hold at the fast corner.
 
 Clocks and port budgets
 -----------------------
@@ -480,6 +489,13 @@ and an output delay is the time that the receiver needs before the next edge.
      - ``sg13g2_buf_2``
      - 20 fF
 
+Inside the block, 59 clock gates (``sg13g2_slgcp_1``) stop the clock of
+each register group while it does not load, as the specification's section
+Clock gating gives. The trees are built through them, and the SRAM clock
+pins still lead the registers by about 0.3 ns at the slow corner. The gates
+change nothing at the ports, and the port budgets above count from the same
+mean arrival. ``scan_en`` opens every gate for a shift.
+
 The ``rng_*`` budget is tight because the engine takes a random word in the
 cycle in which ``rng_valid`` and ``rng_ready`` are both high. If your random
 source runs on another clock, the crossing into ``clk`` must be made outside
@@ -507,7 +523,7 @@ Every flop is a scan flop, and the layout flow stitches the chains after
 placement by the flops' locations. There are eight chains, and
 each one keeps to one clock. Chain *n* enters at ``scan_in[n]`` and leaves at
 ``scan_out[n]``, and no chain inverts the data. The lengths and the registers at
-either end, traced from the routed netlist of run 07, are as follows. In the
+either end, traced from the routed netlist of run 09, are as follows. In the
 netlist, each instance name carries a suffix for its register type.
 
 .. list-table::
@@ -522,43 +538,43 @@ netlist, each instance name carries a suffix for its register type.
    * - 0
      - ``clk``
      - 596
-     - ``u_bank_k/read_data[9]``
-     - ``u_bank_k/current_mask[26]``
+     - ``u_bank_k/read_data[5]``
+     - ``u_bank_k/read_data[29]``
    * - 1
      - ``clk``
      - 597
-     - ``u_bank_k/current_mask[40]``
-     - ``u_bank_k/sram_write_data[32]``
+     - ``u_bank_k/read_data[34]``
+     - ``u_bank_k/read_data[41]``
    * - 2
      - ``clk``
      - 597
-     - ``u_bank_k/sram_write_data[52]``
-     - ``u_regs/request_dropped``
+     - ``u_bank_k/read_data[50]``
+     - ``u_bank_k/read_data[58]``
    * - 3
      - ``clk``
      - 596
-     - ``u_regs/sampled_wdata[20]``
-     - ``u_regs/regs_rdata[9]``
+     - ``u_regs/sampled_address[4]``
+     - ``u_rst_clk/stage[1]``
    * - 4
      - ``clk``
      - 597
-     - ``u_rst_clk/stage[1]``
-     - ``u_bank_x/sram_write_data[2]``
+     - ``u_mask/mask_word[23]``
+     - ``u_bank_x/read_data[8]``
    * - 5
      - ``clk``
      - 597
-     - ``u_bank_x/read_data[11]``
-     - ``u_bank_x/read_data[23]``
+     - ``u_bank_x/read_data[9]``
+     - ``u_bank_x/read_data[24]``
    * - 6
      - ``clk``
      - 597
-     - ``u_bank_x/read_data[41]``
-     - ``u_bank_x/read_data[32]``
+     - ``u_bank_x/read_data[25]``
+     - ``u_bank_x/read_data[39]``
    * - 7
      - ``pclk``
      - 85
-     - ``u_port/reg_ack``
-     - ``u_port/reg_rdata[6]``
+     - ``u_port/port_address[3]``
+     - ``u_port/reg_irq``
 
 The seven ``clk`` chains hold the engine, the register file and the memory
 banks, and chain 7 holds the register port. The longest chain sets a full
@@ -603,8 +619,8 @@ What is not delivered
 The following is not part of the hand-off, and you must plan for it:
 
 * There is no timing model or SPEF of the typical corner. Sign-off timed
-  that corner (1.20 V, 25 C) in run 07, with a setup slack of +2.477 ns and
-  a hold slack of +0.204 ns in the ``func`` mode, but no view is written
+  that corner (1.20 V, 25 C) in run 09, with a setup slack of +2.960 ns and
+  a hold slack of +0.120 ns in the ``func`` mode, but no view is written
   for it.
 * The SRAM ``RM_IHPSG13_1P_256x64_c2_bm_bist`` is the kit's macro. Sign-off's
   DRC and LVS take it as a black box and check it only at its edge, so the

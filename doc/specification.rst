@@ -149,7 +149,8 @@ under a mask that has since changed.
      -
 
 The total is about 25,000 cells before scan, the clock tree and repair, plus
-about 450 hold delay cells on the SRAM inputs and 150 tie cells. ``LANES``
+about 150 tie cells. Hold repair adds 600 to 800 delay cells, most of them on
+the SRAM inputs, as run 09 gives by class. ``LANES``
 is 4 by default, and the RTL builds L = 2 as well, as the section Two lanes
 describes.
 

@@ -87,8 +87,27 @@ Runs
      - 0
      - 556,580 um2 cells, 56.1%
 
+   * - 09 clock gating
+     - 934b941
+     - GDS, whole sign-off (FAIL: record, before the figures were recorded)
+     - +1.372
+     - 0
+     - +0.059
+     - global route: 26 tracks on 21 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 557,743 um2 cells, 56.2%; 46.68 mW
+   * - 10 release 1.1
+     - 934b941
+     - clean checkout, GDS, whole sign-off and release run (PASS)
+     - +1.372
+     - 0
+     - +0.059
+     - as run 09
+     - 0
+     - 557,743 um2 cells, 56.2%; 46.68 mW
+
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 08 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 10 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
-of run 07 that sign-off compares on later runs.
+of run 09 that sign-off compares on later runs.
