@@ -5,6 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
+	eco-frozen-check \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -46,6 +47,11 @@ power-sources-check: build/layout/final.def
 	diff -q signoff/power_sources.toml build/power_sources.toml
 	$(PYTHON) scripts/power_sources.py --pitch 200 build/layout/final.def build/power_sources_half.toml
 	diff -q signoff/power_sources_half.toml build/power_sources_half.toml
+
+# check the committed list of cells that the ECO removed against the ECO layout's own
+eco-frozen-check: build/eco/layout/final.def
+	$(PYTHON) scripts/eco_frozen.py build/eco/layout/eco_removed.txt build/eco/removed.toml
+	diff -q signoff/pka_eco_removed.toml build/eco/removed.toml
 
 # block IR drop under a chip grid of half the assumed density
 ir-half-grid: power-sources-check

@@ -23,8 +23,11 @@ module erase_tb;
     localparam logic [31:0] ABORT = 32'h0000_0002;
     localparam logic [31:0] ERROR = 32'h0000_0004;
     localparam int BUSY_BIT = 0;
+    localparam int DONE_BIT = 1;
     localparam int READY_BIT = 4;
     localparam int READY_READS = 100;
+    localparam int DONE_READS = 1000;
+    localparam int OP_M = 0;
     localparam int OP_E = 3;
     localparam int OP_X = 4;
     localparam int OP_RESULT = 5;
@@ -228,6 +231,76 @@ module erase_tb;
         end
     endtask
 
+    // Run the case over unwritten words of M and x and read them after DONE
+    // Release 1.1 has no scrub after a run, so these words read back XORed with two masks where 0 is promised.
+    task automatic check_after_run();
+        logic [31:0] word;
+        logic [31:0] status;
+        int reads;
+        int w;
+        int nonzero;
+        w = case_word(0);
+        nonzero = 0;
+
+        // Read M word 12 before any write
+        host.write_register(WSEL, OP_M);
+        host.write_register(WINDEX, 12);
+        host.read_register(WDATA, word);
+        if (word !== 32'd0) begin
+            miss($sformatf("before the run: M word 12 reads %08x, expected 0", word));
+        end
+
+        // Run the case and wait for DONE
+        start_case();
+        reads = 0;
+        do begin
+            repeat (20) @(posedge pclk);
+            host.read_register(STATUS, status);
+            reads++;
+        end while (status[DONE_BIT] !== 1'b1 && reads < DONE_READS);
+        if (status[DONE_BIT] !== 1'b1) begin
+            miss($sformatf("DONE not seen after the run, STATUS %08x", status));
+        end
+        $display("erase: case %0d w=%0d done at %0.1f ns", CASE_INDEX, w, $realtime);
+
+        // Check the result
+        host.write_register(WSEL, OP_RESULT);
+        for (int j = 0; j < 2 * w; j++) begin
+            host.read_register(WDATA, word);
+            if (word !== case_word(OPERAND_BASE + OP_RESULT * OPERAND_WORDS + j)) begin
+                miss($sformatf("result word %0d reads %08x, expected %08x", j, word,
+                               case_word(OPERAND_BASE + OP_RESULT * OPERAND_WORDS + j)));
+            end
+        end
+
+        // Read four times from M WINDEX 12, then x word 20
+        host.write_register(WSEL, OP_M);
+        host.write_register(WINDEX, 12);
+        for (int k = 0; k < 4; k++) begin
+            host.read_register(WDATA, word);
+            if (word !== 32'd0) begin
+                nonzero++;
+                miss($sformatf("after the run: M word %0d, read %0d of 4 from WINDEX 12, reads %08x, expected 0",
+                               12 + k, k + 1, word));
+            end
+        end
+        host.write_register(WSEL, OP_X);
+        host.write_register(WINDEX, 20);
+        host.read_register(WDATA, word);
+        if (word !== 32'd0) begin
+            nonzero++;
+            miss($sformatf("after the run: x word 20 reads %08x, expected 0", word));
+        end
+
+        // Report the verdict
+        if (misses > 0 || host.misses > 0) begin
+            $error("erase: FAIL after a run, %0d of 5 reads of unwritten words returned nonzero, %0d misses",
+                   nonzero, misses + host.misses);
+        end else begin
+            $display("erase: pass after a run, M words 12 to 15 and x word 20 read 0 and the result is right");
+        end
+    endtask
+
     // Load the case and start its run
     task automatic start_case();
         int w;
@@ -258,6 +331,12 @@ module erase_tb;
         prst_n = 1'b1;
         wait_ready("after the first reset");
         $display("erase: erase after the first reset done at %0.1f ns", $realtime);
+
+        // Check words left unwritten by a run instead, with +after_run
+        if ($test$plusargs("after_run")) begin
+            check_after_run();
+            $finish;
+        end
         expect_zero("after the first reset");
 
         // Abort while idle over written operands
