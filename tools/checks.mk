@@ -262,13 +262,14 @@ tm2-check-selftest:
 	fi
 
 CHECKS_ERASE_RTL ?= $(SYNTH_RTL)
+CHECKS_ERASE_ARGS ?=
 CHECKS_ERASE_FAULT := $(CHECKS_DIR)/erase/fault/pka_bank.sv
 
 # Every erase write must store the bank's current mask, the encoded zero
 erase-check:
 	@mkdir -p $(CHECKS_DIR)/erase
 	set -o pipefail; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(CHECKS_ERASE_RTL) tests/common/check_host.sv \
-		tests/erase/erase_tb.sv --top erase_tb 2>&1 | tee $(CHECKS_DIR)/erase/erase.log
+		tests/erase/erase_tb.sv --top erase_tb $(CHECKS_ERASE_ARGS) 2>&1 | tee $(CHECKS_DIR)/erase/erase.log
 
 # A raw zero planted in the erase data must be found in every bank at every erase
 erase-check-selftest:

@@ -13,8 +13,10 @@ python=${PYTHON:-python3}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libraries=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
            "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib")
-top=$($python -c 'import json; print(json.load(open("design.json"))["top"])')
-mapfile -t rtl < <($python -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN:-design.json}
+stages=${STAGES:-build/synth/stages}
+top=$($python -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+mapfile -t rtl < <($python -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # Start from an empty folder
 rm -rf "$folder"
@@ -56,7 +58,7 @@ open(target, 'w').write(text)
 PYTHON
 
 # Take the hints of the last synthesis
-cp -r build/synth/stages "$folder/in/stages"
+cp -r "$stages" "$folder/in/stages"
 
 # Fill in the job
 liberty=$(printf "'%s', " "${libraries[@]}")

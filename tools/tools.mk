@@ -7,6 +7,7 @@ include tools/views.mk
 include tools/eqcheck.mk
 include tools/checks.mk
 include tools/reports.mk
+include tools/eco.mk
 
 .PHONY: tools-check
 
