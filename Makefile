@@ -32,14 +32,17 @@ early: build/layout/placed.def
 
 # the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence, own checks
 test: model vectors-check front place check-layout check-layout-selftest early equivalence gds own-checks own-checks-selftest \
-	views views-selftest mutant-proofs mutant-proofs-selftest
+	views views-selftest mutant-proofs mutant-proofs-selftest eco-front eco-gds eco-equivalence eco-frozen-check \
+	eco-bench-selftest eco-erase-after-run eco-erase-after-run-selftest
 
 clean:
 	rm -rf build/*
 
-# routed layout, its stream, the own checks and the whole sign-off
-signoff: gds views own-checks power-sources-check mutant-proofs
+# routed layout, its stream, the own checks and the whole sign-off, of release 1.1 and of the release 1.2 ECO on it
+signoff: gds views own-checks power-sources-check mutant-proofs eco-gds eco-views eco-equivalence eco-frozen-check \
+	eco-own-checks eco-own-checks-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
 
 # check the committed feed points of both chip grids against the routed layout
 power-sources-check: build/layout/final.def

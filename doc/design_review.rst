@@ -17,6 +17,11 @@ Their fixes are in release 1.1, commit 934b941, whose clean-checkout
 sign-off and release runs (run 10) pass. Mutant 13 is not in release 1.1's
 draw, whose survivors run 09 gives.
 
+Row V1 is a fault of release 1.1 shown by simulation after its release, and
+rows V2 to V13 come from a review of the fix plan, made from the
+specification and the plan alone before the patch was written. Their fixes
+are release 1.2, made as an ECO on release 1.1's routed layout (run 11).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -441,3 +446,108 @@ draw, whose survivors run 09 gives.
      - Each enable is one OR of requests. Sign-off times every gate's
        enable as a gating check.
      - Sign-off's slack (gating) at the slow corner.
+   * - V1
+     - After reset, M word 12 (``WSEL`` 0, ``WINDEX`` 12) reads 0. After a run
+       of vector case 2 (w = 4, ``EXPLEN`` 24) it reads 791e45d0, f23c8ba0,
+       791e45d0, f23c8ba0 over four reads, and unwritten word 20 of x reads
+       79174000, where 0 is promised. A pass re-encodes only the live words,
+       so every other K and X word stays under the mask it was written with
+       and reads back XORed with two masks. R\ :sup:`2` and x, which the
+       firmware knows, give away the XOR of two masks of their bank.
+     - serious
+     - A 256-cycle scrub after the final subtraction overwrites every dead K
+       and X word with zero under the current mask, before ``DONE`` (section
+       Scrub after a run), made as the release 1.2 ECO.
+     - The ECO's testbench run ``erase`` (the failing case, on release 1.1 too
+       by ``make eco-bench-selftest``), ``make eco-erase-after-run`` and its
+       self-test on release 1.1.
+   * - V2
+     - The plan changed only the interface guide. The specification states the
+       old run length in several sections, the model's cycle counts are
+       release 1.1's, and the locked testbench checks every run's length
+       against the locked vector file.
+     - moderate
+     - The sections Reduction and final subtraction, Run length, Throughput,
+       Masking and re-encoding and RTL freeze give release 1.2. The model and
+       the locked vector file keep release 1.1's counts, and the ECO's
+       testbench adds the scrub's 256 cycles to them, with the same tolerance.
+       That is the one expected value that the bench patch changes, in the
+       cycle check and in the stall run's measure of waits.
+     - All twelve runs of the ECO's testbench, and the workload run's 9,649
+       cycles per bit.
+   * - V3
+     - The scrub's writes were assumed to reach K and X alone, and a bank's
+       pin and write-data gates open only on a write request.
+     - moderate
+     - The scrub raises the same write request with the zero source as the
+       erase does, for K and X only, so both gates open on it.
+     - The ECO's testbench reads the whole window after runs in ``stalls``,
+       ``sweep``, ``refuse`` and ``erase``, and ``make eco-own-checks`` runs
+       the gate trace on the patched RTL.
+   * - V4
+     - If the engine gate's enable listed states, the sequencer's counter
+       would stop 15 cycles into the scrub, and ``DONE`` would never rise.
+     - moderate
+     - The enable is any state but IDLE, which holds through the scrub.
+     - The run length checks of the ECO's testbench (vector count + 256).
+   * - V5
+     - The plan did not say where the scrub takes w from.
+     - minor
+     - The scrub takes the word count that the sequencer registers at the
+       start, which ``WORDS`` writes cannot change while ``BUSY`` is 1.
+     - The ECO's ``refuse`` run: w = 4, then w = 32 twice, then w = 4 with
+       M words 10 to 65 read as 0.
+   * - V6
+     - The live-range compares add logic to the K and X request paths.
+     - minor
+     - Both banks use the same compare of the counter's low bits with w,
+       which synthesis builds once.
+     - Sign-off's slack on the ECO layout.
+   * - V7
+     - An abort in the scrub's last cycle meets the end of the run.
+     - minor
+     - The abort takes priority over the end of the scrub in the sequencer,
+       as over the end of the final subtraction in release 1.1, so ``DONE``
+       stays 0 and the erase follows.
+     - The ECO's ``erase`` run aborts in scrub cycles 16, 128 and 240 and
+       checks ``STATUS``, ``reg_irq``, the erase and a following run. The
+       last cycle itself is not aimed at.
+   * - V8
+     - The final borrow that selects Z or D must hold through the scrub.
+     - minor
+     - The borrow register loads only in the final subtraction.
+     - Every run of the ECO's testbench reads the result after ``DONE``.
+   * - V9
+     - A stalled random-number port must not stall the scrub.
+     - minor
+     - The scrub takes no mask and waits for nothing.
+     - The ECO's ``stalls`` run, with gaps in ``rng_valid``, and the run
+       length checks.
+   * - V10
+     - Words of M and M~ above 2w+1 that the firmware wrote read 0 after a
+       run, and the result words above 2w+1 were undefined.
+     - minor
+     - The interface guide's window table gives each operand after ``DONE``.
+     - The ECO's ``refuse`` run fills the words above the live range at w = 4,
+       5 and 31 and reads both sides of the edge after the run.
+   * - V11
+     - The scrub writes each bank's current mask about 200 times in every run,
+       on the SRAM bit lines and the write-data register, where the erase
+       writes it once after a reset.
+     - minor
+     - None. It is inherent in zero under the current mask, and it is listed
+       as a weakness of release 1.2.
+     - Not covered.
+   * - V12
+     - A scrub of the window's 33 words of each region would take 161 cycles.
+     - minor
+     - The scrub walks all 256 addresses, which is simpler and the same for
+       every w.
+     - ``make eco-own-checks`` runs the bank access trace pairs on the
+       patched RTL.
+   * - V13
+     - The plan named only L = 4.
+     - minor
+     - The scrub does not depend on L.
+     - The gate-trace pairs at L = 2 on the patched RTL. The testbench runs
+       only L = 4, so the scrub at L = 2 is not checked at the ports.

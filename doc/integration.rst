@@ -11,6 +11,42 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on release 1.1's routed layout, which adds the scrub
+after every run (Honeyeater-PKA specification, section Scrub after a run).
+Its views are written by ``make eco-views`` into ``build/eco/views``, in the
+same way as release 1.1's into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - GDS, gate netlist
+     - Take anew. The ECO adds and removes cells inside the block and
+       reroutes their nets.
+   * - SPEF at both corners
+     - Take anew, for the same reason.
+   * - Liberty, both modes at both corners
+     - Take anew. They are written from the new layout, whose paths from
+       and to the ports run partly through the new cells.
+   * - LEF abstract
+     - Take anew for the antenna data of one pin. The outline, the pins with
+       their shapes, layers and order, and the blockages are those of release
+       1.1, which the ECO's sign-off holds frozen. The router rerouted the
+       net of ``scan_in[0]`` beside the patch on Metal5, so that pin's
+       partial metal areas and antenna ratios changed. Every other line of
+       the abstract is equal.
+   * - SDC of both modes
+     - Unchanged.
+
+Nothing changes at the chip level but the run length, which grows by 256
+``clk`` cycles for every run, and the window reads after a run, which the
+interface guide gives.
+
 Views
 -----
 

@@ -307,9 +307,31 @@ You must write every word listed in the table, zero words included, because
 the engine reads w+1 SRAM words of each operand and 33 of the exponent. Only
 the low ``EXPLEN`` bits of the exponent are used, from the highest of them
 down to bit 0. The engine never reads words of M, M~, R\ :sup:`2` or x above
-index 2w+1. The result is below M, so its words 2w and 2w+1 read 0, and words
-above 2w+1 are undefined. A word that has not been written since the last
-reset or abort reads 0.
+index 2w+1. The result is below M, so its words 2w and 2w+1 read 0. A word
+that has not been written since the last reset or abort reads 0.
+
+Every run ends with a scrub of the words that it leaves dead, before ``DONE``
+is set. Each window word then reads either the value last written to it, by
+you or by the engine, or 0. After a run the operands read as follows, with w
+the ``WORDS`` value of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Operand
+     - After ``DONE``
+   * - M, M~
+     - Words 0 to 2w+1 keep their values, and every word above reads 0
+   * - R\ :sup:`2`, x
+     - Consumed, every word reads 0
+   * - E
+     - Words 0 to 65 keep their values
+   * - Result
+     - Words 0 to 2w−1 hold the result, and words 2w to 65 read 0
+
+Release 1.1 has no scrub. There, a word that the run did not re-encode, such
+as R\ :sup:`2`, x or a word above 2w+1, reads back XORed with two masks.
 
 Reset and abort clear the staging register. A write to ``WSEL`` does not, so
 an odd write that follows a ``WSEL`` write without its even partner stores the
@@ -350,9 +372,9 @@ A MODEXP then runs as follows:
 #. Write 5 to ``WSEL`` and read ``WDATA`` 2w times for result words 0 to 2w−1.
 #. Write 1 to ``STATUS`` bit 1 to clear ``DONE``.
 
-A start consumes R\ :sup:`2` and x. For the next run with the same modulus and
-exponent you write only these two again and start. M, M~ and E stay valid
-until the next reset or abort.
+A start consumes R\ :sup:`2` and x, which read 0 after the run. For the next
+run with the same modulus and exponent you write only these two again and
+start. M, M~ and E stay valid until the next reset or abort.
 
 A run takes a fixed number of ``clk`` cycles that depends only on w,
 ``EXPLEN`` and ``LANES``, never on the values of the operands, provided that

@@ -223,7 +223,8 @@ extra access. The new masks then become current.
 R\ :sup:`2` mod M and x are live only until step 1 ends. The pass after the
 first product of step 1 re-encodes R\ :sup:`2` as well, which makes it the
 one longer pass of a run. A start consumes R\ :sup:`2` and x, and the
-firmware must write both again before the next start.
+firmware must write both again before the next start. In release 1.2 the scrub
+at the end of the run overwrites both with zero.
 
 Erase after reset and abort
 ---------------------------
@@ -248,6 +249,39 @@ random words came in time. A late random word delays the commit, the erase and `
 An abort clears ``eng_busy`` at the next edge, and the sequencer presents no request of the run after that edge. Writes
 still in the datapath reach only the P banks and X during the 16 cycles, and the erase then overwrites them. The commit
 restarts the mask draw, so the masks of the first pass are drawn during the erase.
+
+Scrub after a run
+-----------------
+
+A pass re-encodes only the live words, so every other word of K and X stays under the mask with which it was
+written. After a run such a word would read back XORed with that mask and the current one, and R\ :sup:`2` and x,
+which the firmware knows, would give away the XOR of two masks of their bank. From release 1.2 the engine therefore
+ends every run with a scrub. It overwrites every word of K and X that the run leaves dead with zero stored under the
+bank's current mask, as the erase does, and only then sets ``DONE``.
+
+The scrub follows step 5 and takes exactly 256 cycles. In its cycle c, for c = 0 to 255, the sequencer presents the
+erase's write at address c to K unless c is a live word of K, and to X unless c is a live word of X. A live word is
+skipped, with no access in that cycle.
+
+.. list-table:: Words kept by the scrub, w as sampled at ``START``
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Bank
+     - Kept
+     - Overwritten
+   * - K
+     - M at 0x00 to 0x00 + w, M~ at 0x40 to 0x40 + w
+     - M and M~ above word w, R\ :sup:`2` at 0x80, and 0xC0 to 0xFF
+   * - X
+     - E at 0x00 to 0x20, Z at 0x80 to 0x80 + w, D at 0xC0 to 0xC0 + w
+     - E above word 32, x at 0x40, Z and D above word w
+
+The first scrub write comes in the cycle after the last write of step 5, so no bank sees two requests in one cycle.
+No mask is committed during the scrub, and the mask unit goes on drawing the next masks. ``BUSY`` stays 1, so every
+access that a run refuses is refused during the scrub too, and an abort or a reset during it leads to the erase as in
+any other state. The access sequence of the scrub depends only on w, and the run grows by 256 cycles whatever the
+operands. The L and P banks are not scrubbed, because the window cannot read them.
 
 Ladder regularity
 -----------------
@@ -602,7 +636,8 @@ Z = (Y + q·M)/2\ :sup:`16` into the P banks (word j in P((j + N) mod 2)). A dra
 Step 5 reads Z word j and M word j together in cycle 2j, for j = 0 to w. The datapath computes D = Z − M with a
 borrow chain and writes Z word j to X at 0x80 + j in cycle 2j + 5 and D word j to 0xC0 + j in cycle 2j + 6. The
 final borrow selects the result. Operand 5 of the window reads D when Z − M does not borrow and Z when it does. Step 5
-takes 2w + 7 cycles, and ``eng_busy`` falls at the end of its last cycle.
+takes 2w + 7 cycles. The scrub (section Scrub after a run) follows, and ``eng_busy`` falls at the end of its last
+cycle.
 
 Run length
 ~~~~~~~~~~
@@ -612,40 +647,46 @@ at edge 1 and falls at edge 1 + C, with
 
 .. math::
 
-   C = (1 + sN + K + P_1) + (1 + sN + K + P) + 2E\,(1 + sN + K + P) + (1 + sN + K) + (1 + 2N + K) + (2w + 7)
+   C = (1 + sN + K + P_1) + (1 + sN + K + P) + 2E\,(1 + sN + K + P) + (1 + sN + K) + (1 + 2N + K) + (2w + 7) + 256
 
-The terms are, in order, the two products of step 1 with their passes, the ladder, step 3, step 4 and step 5. A bit of
-the exponent costs 2(1 + sN + K + P) cycles whatever its value. Any wait for random words adds its own cycles before
-a pass.
+The terms are, in order, the two products of step 1 with their passes, the ladder, step 3, step 4, step 5 and the
+scrub. Release 1.1 has no scrub, and its runs are 256 cycles shorter. A bit of the exponent costs
+2(1 + sN + K + P) cycles whatever its value. Any wait for random words adds its own cycles before a pass.
 
 .. list-table:: Run lengths from edge 0 to the fall of ``BUSY`` (RTL simulation of the vector cases)
    :header-rows: 1
-   :widths: 20 10 10 60
+   :widths: 20 10 10 30 30
 
    * - Case
      - w
      - E
-     - Cycles
+     - Release 1.1
+     - Release 1.2
    * - 0
      - 4
      - 1
      - 1,334
+     - 1,590
    * - 3
      - 5
      - 1
      - 1,562
+     - 1,818
    * - 7
      - 32
      - 2
      - 33,852
+     - 34,108
    * - 41
      - 32
      - 6
      - 72,444
+     - 72,700
    * - 42
      - 4
      - 2112
      - 1,149,718
+     - 1,149,974
 
 Cases 7 and 41 differ by four bits and by 38,592 cycles, four times the figure of the sizes table at w = 32.
 
@@ -853,7 +894,8 @@ Throughput
 The specification's limit is 9,700 cycles per exponent bit at 2,048 bits and
 L = 4. The sizes table in the section Iteration length gives 9,648 cycles,
 which are two multiplications of 4,689 cycles and two passes. The reference
-model's cycle model reproduces the run lengths above.
+model's cycle model reproduces release 1.1's run lengths above, and release
+1.2's are 256 cycles longer.
 
 The testbench's workload run measures the per-bit figure at the ports, as the
 difference between two 2,048-bit runs whose exponent lengths differ, divided
@@ -861,7 +903,9 @@ by that difference, with ``rng_valid`` held high so that no wait for random
 words is counted. The sign-off bench run on the RTL measured 9,649 cycles per
 bit, which includes the jitter of the clock crossing at the two runs' ends.
 A 2,112-bit exponent at 2,048 bits takes 20,391,132 cycles by the model, or
-149 ms at 137 MHz.
+149 ms at 137 MHz, and 20,391,388 cycles with release 1.2's scrub. The scrub
+adds the same cycles to both runs of the measurement, so the per-bit figure is
+the same for both releases.
 
 The limit applies to L = 4. A build with L = 2 takes nearly twice the cycles
 per bit, as the table in the section Two lanes gives, and would need a limit
@@ -1396,3 +1440,54 @@ and abort, review row T1, run 07) was made in commit cc4bf4c. The clock gates
 of release 1.1 (section Clock gating, review rows U1 to U16, run 09) were made
 in commit 19f7e7e, because run 07's power split showed registers clocked in
 every cycle that load in a few of them. The outline and pins stay frozen.
+
+Release 1.1's RTL in ``rtl/`` is frozen as well. Release 1.2 changes it only
+by the scrub (section Scrub after a run, review rows V1 to V13), which is
+kept as a patch in ``eco/`` and made as an ECO on release 1.1's routed layout
+(section Release 1.2 ECO).
+
+Release 1.2 ECO
+---------------
+
+Release 1.1's routed layout is what chip integration holds, so release 1.2
+is made as an ECO on it. The frozen RTL, testbench, flow and constraints stay
+as they are, and ``make gds`` still gives release 1.1's routed DEF. The RTL
+change and the testbench change are patches in ``eco/``, which the build
+applies to copies.
+
+The patched RTL is synthesized with the same script. A register-by-register
+comparison of both syntheses lists the registers, clock gate enables and
+macro pins whose fan-in cone changed. The patch for the routed netlist
+rewires those endpoints, or inputs of the layout's own cells that feed only
+them, to new cells that carry the changed functions. Logic that the layout
+already holds is reused where a proof shows it equal, and the patched
+netlist is proved equal to the changed synthesis before it is placed. The
+ECO stage then removes what drives nothing, places only the new cells with
+every start cell locked, repairs slew, load, setup and hold on the new nets
+alone, reroutes the nets whose pins changed, repairs antennas, and fills,
+streams and extracts the layout as the flow does.
+
+The ECO has its own sign-off configuration with the same limits, modes,
+power goal and feed points. It keeps release 1.1's ports, pins, pin order,
+outline, placement and clock tree, and lists the removed cells as the only
+exceptions. Its targets, set before the ECO run, are these.
+
+.. list-table:: Targets of the release 1.2 ECO
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Cells added, new logic, buffers, delay and antenna cells
+     - At most 1,000
+   * - Cells removed
+     - At most 500
+   * - Start cells moved or resized
+     - None
+   * - Nets rerouted
+     - At most 3,000
+   * - Setup and hold slack
+     - Not negative in both modes at both corners
+   * - Workload power
+     - At most 56.0 mW
+

@@ -1,18 +1,26 @@
 # ECO netlist patch and placement
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set_thread_count $route_threads
 set ::clock_tree_built 1
 open_corners start.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set patch_file $::env(ECO_PATCH)
+set tap_buffer sg13g2_buf_2
+set tap_reach 200
 
 # Record the start layout's cells
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [$inst getPlacementStatus]
 }
+set report [open [file join $layout_dir eco_start_cells.txt] w]
+dict for {name status} $start_cells {
+    puts $report "$name $status"
+}
+close $report
 
 # Take out the fill
 remove_fillers
@@ -63,6 +71,7 @@ proc patch_net {kind args} {
 
 # Apply the patch
 set touched [dict create]
+set new_loads [dict create]
 set added {}
 set rewired 0
 set handle [open $patch_file]
@@ -83,8 +92,12 @@ while {[gets $handle line] >= 0} {
         connect {
             set inst [$block findInst [lindex $words 1]]
             set net [patch_net {*}[lrange $words 3 end]]
-            [$inst findITerm [lindex $words 2]] connect $net
+            set iterm [$inst findITerm [lindex $words 2]]
+            $iterm connect $net
             dict set touched [$net getName] 1
+            if {[lindex $words 3] ne "net" && [$iterm isInputSignal]} {
+                dict lappend new_loads [$net getName] $iterm
+            }
         }
         rewire {
             set inst [$block findInst [lindex $words 1]]
@@ -100,6 +113,9 @@ while {[gets $handle line] >= 0} {
             set net [patch_net {*}[lrange $words 3 end]]
             $iterm connect $net
             dict set touched [$net getName] 1
+            if {[lindex $words 3] ne "net"} {
+                dict lappend new_loads [$net getName] $iterm
+            }
             incr rewired
         }
         default {
@@ -109,6 +125,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 puts "eco: [llength $added] cells added, $rewired pins rewired"
+
 
 # Find the cells that the sweep keeps
 # Registers, latches, clock gates, macros and the tree's cells stay, whatever they drive.
@@ -248,30 +265,54 @@ foreach inst $added {
     }
 }
 
-# Legalize the new cells with every start cell locked
-# The lock stays on through the repairs, which would otherwise move start cells to make room.
-proc lock_start_cells {lock} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::start_cells [$inst getName]]} {
-            $inst setPlacementStatus [expr {$lock ? "LOCKED" : [dict get $::start_cells [$inst getName]]}]
+# Give the far new loads of a start cell's net a buffer beside that cell
+# The start cell keeps its size, so it cannot drive a long new wire, and repair leaves its net alone. The buffer
+# takes the new loads and can be sized and buffered further. Loads within reach of the start cell stay on its net.
+set taps {}
+dict for {name iterms} $new_loads {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
         }
     }
+    if {$driver eq "" || ![dict exists $start_cells [$driver getName]]} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set reach 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$reach <= $tap_reach * [$block getDbUnitsPerMicron]} {
+        continue
+    }
+    set tap_name "eco_tap_[llength $taps]"
+    set tap [odb::dbInst_create $block [$db findMaster $tap_buffer] $tap_name]
+    set tap_net [odb::dbNet_create $block ${tap_name}_X]
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    $tap setLocation {*}[$driver getLocation]
+    $tap setPlacementStatus PLACED
+    lappend taps $tap
+    dict set touched ${tap_name}_X 1
 }
+puts "eco: [llength $taps] buffers beside start cells take their new loads"
+
+# Legalize the new cells with every start cell locked
+# The lock stays on through the repairs, which would otherwise move start cells to make room.
 global_connect
 lock_start_cells 1
 detailed_placement
 
 # Reroute the nets whose pins changed
-proc destroy_wires {nets} {
-    set block [ord::get_db_block]
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-foreach inst $added {
+foreach inst [concat $added $taps] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
             dict set touched [[$iterm getNet] getName] 1
@@ -284,38 +325,21 @@ estimate_parasitics -global_routing
 report_corners eco_patch
 
 # Record the nets and their pins before repair
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    }
-    return $pins
-}
 set before [net_pins]
 
 # Repair the new logic
 # Start cells are held, so only the patch's own nets get buffers and sizes.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
+hold_start_cells 1
 set sram_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$sram_hold_margin + 0.05}] $sram_clocks
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -setup -setup_margin 0 -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 set_dont_use $hold_unused_cells
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 unset_dont_use $hold_unused_cells
 detailed_placement
-set after [net_pins]
-set repaired {}
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        lappend repaired $name
-    }
-}
+set repaired [changed_nets $before]
 puts "eco: repair changed [llength $repaired] nets"
 destroy_wires $repaired
 global_route -end_incremental -congestion_report_file $congestion
@@ -326,11 +350,7 @@ report_corners eco_repair
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 lock_start_cells 0
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 0
-    }
-}
+hold_start_cells 0
 check_placement -verbose -report_file_name [file join $layout_dir eco_place.placement.rpt]
 global_connect
 

@@ -69,3 +69,24 @@ max = 1.0
 [[goal]]
 figure = "power_mw"
 max = 56.0
+
+# Targets of the ECO, set in the specification before the ECO run
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
