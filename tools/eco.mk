@@ -1,7 +1,8 @@
 # Functional ECO of release 1.1's routed layout
 
 ECO_DIR := build/eco
-ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(SYNTH_RTL))
+ECO_FROZEN_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_BENCH := $(ECO_DIR)/tb/pka_tb.sv
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -23,7 +24,7 @@ eco-layout: $(ECO_LAYOUT)/final.def
 eco-gds: $(ECO_LAYOUT)/final.gds
 
 # Apply the RTL patch to a copy of the frozen RTL
-$(ECO_RTL) &: $(SYNTH_RTL) eco/rtl.patch
+$(ECO_RTL) &: $(ECO_FROZEN_RTL) eco/rtl.patch
 	@rm -rf $(ECO_DIR)/rtl
 	@mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
@@ -69,11 +70,11 @@ define eco_stage
 	@echo "eco: $(1) started"
 	@start=$$(date +%s); \
 	if ECO_STAGE=$(1) LAYOUT_DIR=$(ECO_LAYOUT) ECO_PATCH=$(ECO_DIR)/patch/patch.txt \
-		laypnr --no-guess -exit tools/eco_stage.tcl > $(ECO_LAYOUT)/$(1).log 2>&1; then \
-		grep -E "^eco: |^eco_[a-z]+: " $(ECO_LAYOUT)/$(1).log; \
+		laypnr --no-guess -exit tools/eco_stage.tcl > $(ECO_LAYOUT)/eco_$(1).log 2>&1; then \
+		grep -E "^eco: |^eco_[a-z]+: " $(ECO_LAYOUT)/eco_$(1).log; \
 		echo "eco: $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
-		tail -n 20 $(ECO_LAYOUT)/$(1).log; echo "eco: $(1) FAILED, see $(ECO_LAYOUT)/$(1).log"; exit 1; \
+		tail -n 20 $(ECO_LAYOUT)/eco_$(1).log; echo "eco: $(1) FAILED, see $(ECO_LAYOUT)/eco_$(1).log"; exit 1; \
 	fi
 endef
 
@@ -82,12 +83,16 @@ $(ECO_LAYOUT)/start.odb: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(ECO_LAYOUT)
 	cp $< $@
 
-$(ECO_LAYOUT)/eco_placed.odb: $(ECO_LAYOUT)/start.odb $(ECO_DIR)/patch/patch.txt eco/place.tcl tools/eco_stage.tcl \
+$(ECO_LAYOUT)/eco_placed.odb: $(ECO_LAYOUT)/start.odb $(ECO_DIR)/patch/patch.txt eco/place.tcl eco/common.tcl \
+		tools/eco_stage.tcl \
 		$(LAYOUT_SETTINGS)
 	$(call eco_stage,place)
 
-$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_placed.odb eco/route.tcl
+$(ECO_LAYOUT)/eco_routed.odb: $(ECO_LAYOUT)/eco_placed.odb eco/route.tcl
 	$(call eco_stage,route)
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_routed.odb eco/fix.tcl eco/common.tcl
+	$(call eco_stage,fix)
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
 	@test -s $@ || { echo "eco: $@ missing after routing"; exit 1; }
@@ -100,8 +105,11 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py
 	@tail -n 1 $(ECO_LAYOUT)/gds.log
 
 # Hand-off views of the patched layout, with their checks
-eco-views: $(ECO_LAYOUT)/final.gds
-	$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS)
+# The layout rules of the flow must not remake the patched layout, so its files are given as old.
+ECO_LAYOUT_FILES := $(addprefix $(ECO_LAYOUT)/,final.odb final.def final.v final.gds)
+
+eco-views: $(ECO_LAYOUT_FILES)
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS) $(addprefix -o ,$(ECO_LAYOUT_FILES))
 
 # Prove the patched netlist against the patched RTL
 eco-equivalence: $(ECO_LAYOUT)/final.v $(ECO_DIR)/synth/pka.v
@@ -120,7 +128,7 @@ eco-signoff: $(ECO_LAYOUT)/final.gds $(ECO_RTL) $(ECO_BENCH) eco-views
 # design. Each check runs in a make of its own, so that the ECO's inputs replace the release's.
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS_DIR) SYNTH_RTL="$(ECO_RTL)" CHECKS_NETLISTS=$(ECO_LAYOUT)/final.v \
-	CHECKS_GDS=$(ECO_LAYOUT)/final.gds
+	CHECKS_GDS=$(ECO_LAYOUT)/final.gds $(addprefix -o ,$(ECO_LAYOUT_FILES))
 ECO_OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check erase-check mask-check
 
 .PHONY: eco-own-checks eco-own-checks-selftest eco-erase-after-run eco-erase-after-run-selftest eco-bench-selftest
@@ -134,8 +142,12 @@ eco-own-checks: $(ECO_RTL) $(ECO_LAYOUT)/final.gds
 	if [ -n "$$failed" ]; then echo "eco own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "eco own checks: pass"
 
+# The gate-trace, erase and mask self-tests plant their faults in release 1.1's RTL files, so they run with the
+# release's own checks and not here.
+ECO_SELFTESTS := $(filter-out gate-trace-check erase-check mask-check,$(ECO_OWN_CHECKS))
+
 eco-own-checks-selftest: $(ECO_RTL) $(ECO_LAYOUT)/final.gds $(ECO_BENCH)
-	@failed=""; for check in $(ECO_OWN_CHECKS); do \
+	@failed=""; for check in $(ECO_SELFTESTS); do \
 		CLOCK_REPORT_DB=$(CURDIR)/$(ECO_LAYOUT)/final.odb $(MAKE) --no-print-directory $$check-selftest \
 			$(ECO_CHECK_VARS) || failed="$$failed $$check-selftest"; \
 	done; \

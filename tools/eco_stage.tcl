@@ -7,6 +7,9 @@ switch $stage {
         check_run -allow STA-1556 {clocked power_grid placement}
     }
     route {
+        check_run -allow {STA-1556 DRT-9890} {power_grid placement routed route_violations}
+    }
+    fix {
         # The router holds none of the LEF's density, current or preferred-enclosure rules (DRT-9890).
         check_run -allow {STA-1556 DRT-9890} {clocked power_grid placement routed route_violations antennas}
     }
