@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
-	eco-frozen-check \
+	eco-frozen-check eco-picture \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -55,6 +55,14 @@ power-sources-check: build/layout/final.def
 eco-frozen-check: build/eco/layout/final.def
 	$(PYTHON) scripts/eco_frozen.py build/eco/layout/eco_removed.txt build/eco/removed.toml
 	diff -q signoff/pka_eco_removed.toml build/eco/removed.toml
+
+# picture of the ECO layout with its added cells highlighted
+eco-picture: doc/layout_eco.png
+
+doc/layout_eco.png: build/eco/layout/final.def eco/picture.tcl
+	LAYOUT_DIR=build/eco/layout LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/picture.tcl \
+		> build/eco/picture.log 2>&1 || { tail -n 20 build/eco/picture.log; exit 1; }
+	@grep "^picture:" build/eco/picture.log
 
 # block IR drop under a chip grid of half the assumed density
 ir-half-grid: power-sources-check

@@ -13,3 +13,17 @@ pka,setup_slack_ns,1.37224
 pka,synth_cells,24749
 pka,timed_endpoints,18606
 pka,wire_length_um,2.09177e+06
+pka_eco,bench_bit_cycles,9648
+pka_eco,cell_area_um2,562537
+pka_eco,core_area_um2,1.98704e+06
+pka_eco,die_area_um2,2.0303e+06
+pka_eco,excepted_endpoints,320
+pka_eco,exceptions,16
+pka_eco,hold_slack_ns,0.059305
+pka_eco,max_delays_ns,27.3
+pka_eco,period_ns,7.3
+pka_eco,power_mw,46.6
+pka_eco,setup_slack_ns,0.543889
+pka_eco,synth_cells,24768
+pka_eco,timed_endpoints,18606
+pka_eco,wire_length_um,2.17154e+06
