@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
-	eco-frozen-check eco-picture \
+	eco-frozen-check eco-picture eco-mutant-proofs \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -40,7 +40,7 @@ clean:
 
 # routed layout, its stream, the own checks and the whole sign-off, of release 1.1 and of the release 1.2 ECO on it
 signoff: gds views own-checks power-sources-check mutant-proofs eco-gds eco-views eco-equivalence eco-frozen-check \
-	eco-own-checks eco-own-checks-selftest
+	eco-own-checks eco-own-checks-selftest eco-mutant-proofs
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
 
@@ -78,6 +78,11 @@ metal-density: build/layout/final.gds
 mutant-proofs:
 	bash tests/formal/mutate.sh build/formal/mutants
 	bash tests/formal/run.sh proofs
+
+# prove release 1.2's survivor 18 on the patched sequencer
+eco-mutant-proofs: eco-rtl
+	bash tests/formal/mutate.sh build/formal/mutants
+	bash tests/formal/run.sh eco
 
 # the same miters must give a counterexample on planted mutants that reach an output
 mutant-proofs-selftest:

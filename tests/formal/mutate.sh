@@ -7,12 +7,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 
 # Apply one sed script and fail unless it changed exactly the expected number of lines
 mutate() {
-    local name=$1 source=$2 module=$3 lines=$4 script=$5
+    local name=$1 source=$2 module=$3 lines=$4 script=$5 folder=${6:-rtl}
     local target=$out/$name/${module}_mutant.sv
     mkdir -p "$out/$name"
-    sed -e "s/^module $module /module ${module}_mutant /" -e "$script" "$root/rtl/$source" > "$target"
+    sed -e "s/^module $module /module ${module}_mutant /" -e "$script" "$root/$folder/$source" > "$target"
     local changed
-    changed=$(diff "$root/rtl/$source" "$target" | grep -c '^>' || true)
+    changed=$(diff "$root/$folder/$source" "$target" | grep -c '^>' || true)
     if [ "$changed" -ne "$lines" ]; then
         echo "mutate: FAIL, $name changed $changed lines of $source, expected $lines"
         exit 1
@@ -23,6 +23,12 @@ mutate() {
 # Mutant 17: step[2] stuck at 0 where pass_limit tests for BASE
 mutate m17 pka_sequencer.sv pka_sequencer 2 \
     's/^\(    assign pass_limit    = \)(step == BASE)/\1({1'"'"'b0, step[1:0]} == BASE)/'
+
+# Mutant 18 of release 1.2's draw, the same change in the sequencer of the ECO patch
+if [ -f "$root/build/eco/rtl/pka_sequencer.sv" ]; then
+    mutate e17 pka_sequencer.sv pka_sequencer 2 \
+        's/^\(    assign pass_limit    = \)(step == BASE)/\1({1'"'"'b0, step[1:0]} == BASE)/' build/eco/rtl
+fi
 
 # Planted fault: step[2] stuck at 1 where the exponent bit index tests for BASE, which bit_select shows after reset
 mutate s17 pka_sequencer.sv pka_sequencer 2 \

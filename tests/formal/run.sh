@@ -2,7 +2,7 @@
 # Mutant proof runner
 set -uo pipefail
 
-set_name=${1:?usage: run.sh proofs|selftest}
+set_name=${1:?usage: run.sh proofs|eco|selftest}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=build/formal
 limit=${FORMAL_TIMEOUT:-1200}
@@ -51,6 +51,10 @@ case $set_name in
         check bank.sby c96 COVER data_diverge
         # Mutant 13 changes n_odd at the sequencer outputs, so it needs the register block and both datapaths
         check m13.sby m13 PASS
+        ;;
+    eco)
+        # Release 1.2's survivor 18 on the patched sequencer
+        check sequencer.sby e17 PASS
         ;;
     selftest)
         check sequencer.sby s17 FAIL outputs_equal
