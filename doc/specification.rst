@@ -277,10 +277,11 @@ skipped, with no access in that cycle.
      - E at 0x00 to 0x20, Z at 0x80 to 0x80 + w, D at 0xC0 to 0xC0 + w
      - E above word 32, x at 0x40, Z and D above word w
 
-The first scrub write comes in the cycle after the last write of step 5, so no bank sees two requests in one cycle.
-No mask is committed during the scrub, and the mask unit goes on drawing the next masks. ``BUSY`` stays 1, so every
-access that a run refuses is refused during the scrub too, and an abort or a reset during it leads to the erase as in
-any other state. The access sequence of the scrub depends only on w, and the run grows by 256 cycles whatever the
+The scrub's first cycle follows the cycle of step 5's last write, and its first write comes later still, because the
+lowest addresses of both banks are live, so no bank sees two requests in one cycle. No mask is committed during the
+scrub, and the mask unit goes on drawing the next masks. ``BUSY`` stays 1, so every access that a run refuses is
+refused during the scrub too, and an abort or a reset during it leads to the erase as in any other state. An abort in
+the scrub's last cycle takes priority over the end of the run, so ``DONE`` stays 0. The access sequence of the scrub depends only on w, and the run grows by 256 cycles whatever the
 operands. The L and P banks are not scrubbed, because the window cannot read them.
 
 Ladder regularity

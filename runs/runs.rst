@@ -105,9 +105,28 @@ Runs
      - as run 09
      - 0
      - 557,743 um2 cells, 56.2%; 46.68 mW
+   * - 11 release 1.2 ECO
+     - 7630687
+     - ECO on run 10's routed layout, GDS, whole sign-off of the ECO configuration (PASS)
+     - +0.544
+     - 0
+     - +0.059
+     - incremental global route of the touched nets
+     - 0
+     - 562,537 um2 cells, 56.4%; 46.60 mW; 852 cells added, 345 removed
+   * - 12 release 1.2
+     - 10f7131
+     - clean checkout, both configurations' whole sign-off and the ECO's release run (PASS)
+     - +0.544
+     - 0
+     - +0.059
+     - as run 11
+     - 0
+     - as run 11
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 10 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 11 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
-of run 09 that sign-off compares on later runs.
+of run 09 for ``signoff/pka.toml`` and of run 11 for ``signoff/pka_eco.toml``,
+which sign-off compares on later runs.

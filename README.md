@@ -1,9 +1,16 @@
 # Honeyeater-PKA
 
-**Release 1.1 is commit 934b941.** It adds fine-grain clock gating and draws 46.7 mW on the 2,048-bit
-workload, against 62.8 mW for release 1.0. From a clean checkout of it, `make signoff` and `signoff run
-signoff/pka.toml --release` both end with `SIGNOFF PASS pka`, and the own checks, the mutant proofs and
-the views with their checks pass (`runs/10-release-1.1.rst`).
+**Release 1.2 is commit 10f7131.** It is an ECO on release 1.1's routed layout that ends every run with a
+256-cycle scrub, so that after `DONE` no window word reads back XORed with two masks of its bank (review row
+V1). The RTL and testbench changes are patches in `eco/`, and the frozen RTL, flow and constraints still give
+release 1.1's routed DEF byte for byte. The ECO added 852 cells, removed 345, moved and resized none, and
+rerouted 2,133 nets; setup is +0.544 ns, hold +0.059 ns and the workload takes 46.6 mW. From a clean checkout
+of it, `make signoff` ends with `SIGNOFF PASS pka` for release 1.1's configuration and `SIGNOFF PASS pka_eco`
+for the ECO's, and `signoff run signoff/pka_eco.toml --release` passes too (`runs/11-release-1.2-eco.rst`).
+
+Release 1.1 is commit 934b941 (`runs/10-release-1.1.rst`): fine-grain clock gating, 46.7 mW on the 2,048-bit
+workload against 62.8 mW for release 1.0, signed off with `SIGNOFF PASS pka` from a clean checkout. It is the
+layout that release 1.2 starts from, and `make signoff` still signs it off beside the ECO.
 
 Release 1.0 is commit e84c2f8 (`runs/08-release-1.0.rst`): setup +0.965 ns, hold +0.102 ns, 28,738 cells
 after synthesis, 62.8 mW on the workload, signed off with `SIGNOFF PASS pka`. It still builds from its
@@ -22,47 +29,67 @@ The picture is the routed layout of release 1.1 (`make picture`, run 09): the
 SRAMs in two columns of three, the standard cells and their Metal3 routing between them, and the vertical
 TopMetal1 supply straps.
 
+![ECO layout of release 1.2 with the 852 added cells highlighted](doc/layout_eco.png)
+
+Release 1.2's layout (`make eco-picture`, run 11) with the cells that the ECO added highlighted: they lie in
+band B, beside the sequencer and the K and X banks.
+
 ## Targets and measured results
 
-The figures are from the release run of commit 934b941 on the frozen outline (run 10), which equal
-those of run 09 (`runs/09-clock-gating.rst`, where the paths, clock trees, hold cells and the power of
-each register group before and after the gating are given), unless the row says otherwise.
+The figures are release 1.2's, from the sign-off run of the ECO configuration (run 11), unless the row says
+otherwise. Release 1.1's are in run 10, which equal those of run 09 (`runs/09-clock-gating.rst`, where the
+paths, clock trees, hold cells and the power of each register group before and after the gating are given).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine clock, setup, every mode and corner | 7.30 ns, slack >= 0 | +1.372 ns (slow, func) | sign-off `slack` |
+| Engine clock, setup, every mode and corner | 7.30 ns, slack >= 0 | +0.544 ns (slow, func), on the scrub's path from `counter` to K's write data (release 1.1: +1.372 ns) | sign-off `slack` |
 | Hold, every mode and corner | slack >= 0 | +0.059 ns (fast) | sign-off `slack` |
-| Throughput at 2,048 bits | <= 9,700 cycles per exponent bit | 9,649 at the ports (model: 9,648) | sign-off `bench`, run `+test=workload` |
+| Throughput at 2,048 bits | <= 9,700 cycles per exponent bit | 9,648 at the ports (model: 9,648; release 1.1: 9,649, one cycle of crossing jitter) | sign-off `bench`, run `+test=workload` |
+| Window after a run | every word reads as written or 0 | the failing case's five reads and 6 x 66 words after each checked run read as the interface guide says; release 1.1 fails the same bench | ECO bench runs `erase`, `refuse`, `stalls`, `sweep`; `make eco-bench-selftest`, `make eco-erase-after-run` |
+| ECO on release 1.1's layout | ports, pins, pin order, outline, placement and clock tree frozen; at most 1,000 cells added, 500 removed, 3,000 nets rerouted, none moved or resized | 852 added, 345 removed (each listed), 2,133 nets rerouted, 0 moved, 0 resized | sign-off `frozen` and goals of `signoff/pka_eco.toml` |
 | Result | bit-exact against the model | 48 of 48 vector cases, every w from 4 to 32 | sign-off `bench`, `gatesim` |
 | Erased operands | read zero, no unmasked SRAM write | 396 of 396 words read 0 after `rst_n` and `ABORT`; 6,144 erase writes masked | run `+test=erase`, `make erase-check` |
-| Standard cells | about 30,000 (limit 60,000) | 24,749 after synthesis, plus six SRAMs | sign-off `size` |
-| Utilization | 56% | 56.2% | sign-off `placement` |
+| Standard cells | about 30,000 (limit 60,000) | 24,768 after synthesis of the patched RTL (release 1.1: 24,749), plus six SRAMs | sign-off `size` |
+| Utilization | 56% | 56.4% (cell area 562,537 um2; release 1.1: 56.2%) | sign-off `placement` |
 | Outline | 1.6:1, fixed at RTL freeze | 1,802.40 x 1,126.44 um (1.600:1), frozen | sign-off `goals` |
 | Pins | all on the south edge | 132 of 132 | `make check-layout` |
 | Scan | full scan, eight chains | 4,262 flops on 7 chains of 596-597 (clk) and 1 of 85 (pclk); 128 bits shift through each | `make scan-check` |
-| Clock tree | fanout 8, typical clock slew <= 150 ps | skew 0.193 ns, slew 64 ps, SRAM clocks 0.29-0.37 ns early at slow, 59 clock gates | sign-off `clocks`, `make record-report` |
-| Static IR drop | 3% per rail, 1% of it for the block | 0.058% (0.69 mV) at the assumed chip grid's crossings, 0.058% (0.70 mV) at half its density | sign-off `ir`, `make ir-half-grid` |
-| Power, 2,048-bit workload | at most 56.0 mW (release 1.0: 62.8 mW) | 46.7 mW: registers 15.9, SRAMs 16.0, clock trees 5.5, logic 9.2 | sign-off `power` and its goal |
+| Clock tree | fanout 8, typical clock slew <= 150 ps | release 1.1's tree, frozen; skew 0.215 ns (release 1.1: 0.193 ns, the router moved some clock wires beside the patch), slew 64 ps, SRAM clocks 0.31-0.36 ns early at slow, 59 clock gates | sign-off `clocks`, `make record-report`, `make eco-own-checks` |
+| Static IR drop | 3% per rail, 1% of it for the block | 0.057% (0.69 mV) at the assumed chip grid's crossings; release 1.1: 0.058%, and 0.058% at half the grid's density | sign-off `ir`, `make ir-half-grid` |
+| Power, 2,048-bit workload | at most 56.0 mW (release 1.0: 62.8 mW) | 46.6 mW: registers 15.9, SRAMs 15.9, clock trees 5.5, logic 9.2 (release 1.1: 46.7 mW) | sign-off `power` and its goal |
 | Clock-gate enables | none depends on the exponent | 59 enables equal in five pairs of runs of different exponents | `make gate-trace-check` |
-| Ports against release 1.0 | no change visible at the ports | every output equal in 3,018,975 cycles of random traffic, runs, aborts and resets | `make release-diff-check` |
-| Data slew | at most 0.5 ns (specification, Timing) | 0.441 ns (slow) | sign-off `electrical`, `make repair-report` |
+| Ports of release 1.1 against release 1.0 | no change visible at the ports | every output equal in 3,018,975 cycles of random traffic, runs, aborts and resets; not run on release 1.2, whose scrub changes the ports by design | `make release-diff-check` |
+| Equivalence of the ECO | patched layout equal to the patched RTL | proved (mode replace, scan enable low); the netlist patch proved register by register against the patched RTL's synthesis before placement | `make eco-equivalence`, `tools/eco_patch.sh`, sign-off `equiv`, `rtl` |
+| Data slew | at most 0.5 ns (specification, Timing) | 0.446 ns (slow; release 1.1: 0.441 ns) | sign-off `electrical`, `make repair-report` |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% | sign-off `coverage` |
-| Mutants | 85% of all, 70% in control | 90% and 95%; survivor 18 is proved unable to reach a port, and survivors 20, 23 and 95 (masking) fail the own mask check | sign-off `mutants`, `make mutant-proofs`, `make mask-check` |
+| Mutants | 85% of all, 70% in control | 90% and 95%; release 1.2's survivors 18, 20, 23 and 96 are release 1.1's 18, 20, 23 and 95; 18 is proved unable to reach a port on both sequencers, and the masking ones fail the own mask check | sign-off `mutants`, `make mutant-proofs`, `make eco-mutant-proofs`, `make mask-check` |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make tm2-check` |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | LEF with antenna data, Liberty of both modes at both corners, each within 5 ps of the layout at every port | `make views` |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | LEF with antenna data, Liberty of both modes at both corners, each within 5 ps of the layout at every port; release 1.2's LEF equals release 1.1's but for the antenna data of `scan_in[0]` | `make views`, `make eco-views` |
 
 ## What is closed and what is open
 
-Closed: the specification, interface guide, integration notes and review table (`doc/`), the reference
+Closed: release 1.2's scrub after every run (review rows V1 to V13), made as an ECO on release 1.1's routed
+layout with its own sign-off configuration, which passes with the frozen layout, its targets and the power
+goal; the specification, interface guide, integration notes and review table (`doc/`), the reference
 model and its vectors, the RTL (frozen, with the erase fix of review row T1 and the clock gates of release
-1.1, rows U1 to U16), the testbench (locked since release 1.0), the constraints with the data slew limit,
+1.1, rows U1 to U16, and release 1.2's patch in `eco/`), the testbench (locked since release 1.0, and
+release 1.2's patch that adds checks to its runs), the constraints with the data slew limit,
 the layout flow from synthesis to GDS, the hand-off views and their checks, the own checks, and the whole
 sign-off and release runs, which pass. The workload power goal of 56.0 mW is met at 46.7 mW. The block is
 one flat level, so sign-off's timing is its flat timing and no separate flat-timing check applies. The
 constraints set no clock-path slew limit, so the clock slew is judged by sign-off's own bar alone.
 
-Open and known weaknesses: three mutants of release 1.1's draw (20, 23 and 95, each weakening one bank's
+Open and known weaknesses of release 1.2: the scrub writes each bank's current mask about 200 times in every
+run (row V11), which a power analysis could average. The ECO's testbench does not aim an abort at the
+scrub's last cycle, does not run the scrub at L = 2 at the ports (only the clock-gate trace pairs run at
+L = 2 on the patched RTL), and the erase check watches the erase's writes, not the scrub's. The bench patch changes one expected value,
+the run length, by the scrub's 256 cycles, in the cycle check and in the stall run's measure of waits.
+Sign-off timed the ECO's routed wires about 0.28 ns worse than the layout tool, so the ECO's repairs keep
+0.35 ns in hand. The router rerouted the net of `scan_in[0]` beside the patch, so release 1.2's abstract
+differs from release 1.1's in that pin's antenna data.
+
+Open and known weaknesses of release 1.1, which release 1.2 keeps: three mutants of release 1.1's draw (20, 23 and 95, each weakening one bank's
 mask) survive the locked testbench, which cannot see a consistent mask at the ports. The own mask check
 kills all three, but only the locked testbench counts at the release. Mutant 13 of release 1.0's draw is
 not in the new draw, and its proof now holds `scan_en` low. Hold slack at the fast corner fell from +0.102
@@ -97,13 +124,21 @@ and Z3, ImageMagick (for the picture only) and Python 3. Nothing else is fetched
     make signoff       # everything above, then the whole sign-off run
     make record-report # path, clock tree, power and congestion excerpts of the last sign-off run
     make picture       # doc/layout.png from the routed layout
+    make eco-gds       # release 1.2: patched RTL, its synthesis, the proved netlist patch and the ECO layout,
+                       # build/eco/layout/final.gds
+    make eco-views     # release 1.2's hand-off views and their checks, build/eco/views
+    make eco-equivalence  # release 1.2's routed netlist against the patched RTL
+    make eco-own-checks   # the own checks on the patched RTL and layout, and the reads after a run
+    make eco-picture   # doc/layout_eco.png with the ECO's added cells highlighted
 
-`make test` runs the model's self-test and the vector check, `signoff run signoff/pka.toml --only
+`make test` runs the model's self-test and the vector check, and for release 1.2 `signoff run
+signoff/pka_eco.toml --only lock,design,bench`, the ECO layout, its equivalence proof, the check of the
+listed removed cells, and the failing case on release 1.1's RTL; for release 1.1 it runs `signoff run signoff/pka.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan check and its
 failing case, `signoff run --early` on the placed layout, the equivalence proof of the placed netlist, the
 routed layout and GDS, the own checks, the views and the mutant proofs, each with its self-test. `make
-signoff` rebuilds everything from a clean checkout, runs the own checks and the whole sign-off run, and
-takes about 25 minutes on 8 threads. `build/` is a scratch folder and is never committed. The
+signoff` rebuilds everything from a clean checkout, release 1.1 and the ECO on it, runs the own checks of
+both and the whole sign-off of `signoff/pka.toml` and of `signoff/pka_eco.toml`, in about 50 minutes on 8 threads. `build/` is a scratch folder and is never committed. The
 tool-specific files live in `tools/`, the layout scripts in `flow/`, the constraints in `constraints/`,
 and the runs table and records in `runs/`.
 
