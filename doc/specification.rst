@@ -1492,3 +1492,141 @@ exceptions. Its targets, set before the ECO run, are these.
    * - Workload power
      - At most 56.0 mW
 
+
+Spare cells
+-----------
+
+A fault found after tape-out should be fixable in the metal and via layers alone. Release 1.3 therefore adds spare
+cells to release 1.2's routed layout, as a second ECO on it. The RTL, the outline, the placement, the clock tree and
+every wire of release 1.2 stay as they are. The spares take only sites that held fill, and their tie nets are the
+only new wires.
+
+Mix
+~~~
+
+The mix follows what a metal fix of this design would need. The 394 gates of the release 1.2 patch are a real sample
+of such a fix: 22 % inverters, 21 % ``o21ai``, 17 % ``a221oi``, 9 % ``and2``, 5 % ``a22oi`` and 4 % ``a21oi``, with
+the rest two-input NAND, NOR and XNOR gates. A missed state bit needs a flop. A select between two existing values
+(a restart address, say) is cheapest as a mux. A new register group with its own enable needs a clock gate, because
+every register of the block is behind one (section Clock gating). Each cluster holds the 14 spares below, all of
+the smallest drive, since a fix drives few loads and a weak cell adds the least leakage.
+
+.. list-table:: Spares of one cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, and a buffer when paired
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - the most common gate of the release 1.2 patch
+   * - ``sg13g2_a221oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - select and merge terms of write data and addresses
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - decode, compare and qualify
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a two-way select
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a state bit, the block's own scan flop with its reset
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the block's clock gate with its test enable
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Release 1.2 holds 33,738 placed standard cells. The spares should be 1 % to 2 % of them, in clusters small enough
+to sit in the free sites of one spot. Clusters go on a grid of 9 columns over the core width (198.7 um pitch), in 4
+rows over band A and 2 rows over band B, each row 10 um clear of the macro halos, and one more cluster in the port
+channel between K and X. Band B holds the sequencer, the register block and the bank control of K and X, so its
+rows are 90 um apart against 129 um in band A. A grid point gets a cluster only if at least 60 logic cells lie within
+100 um of it, so that no cluster sits in an empty corner. No cluster lies over a macro, its halo or the soft
+blockage of the central channel. The placement plan of release 1.2's layout gives 45 clusters, so 630 spares
+(1.87 %).
+
+Each spare takes the free site nearest its cluster's centre that is wide enough, inside 100 um across and 24 um up
+and down. A site is free where release 1.2 has fill. The fill under a spare is removed, and the rest of each gap is
+filled again. No other cell moves.
+
+Ties
+~~~~
+
+Every input of a spare is tied low by a ``sg13g2_tielo`` of its cluster, each tie driving at most 8 inputs, which
+is the library's fanout limit. A cluster has 39 inputs and so 5 ties. Low inputs hold every output static: the
+inverting gates give 1, ``and2`` and the mux give 0, the flop is held in reset with its clock low, and the clock gate
+holds ``GCLK`` low. Outputs stay open. The spares and ties are set ``dont_touch``, so that no repair uses or sizes
+them, and they are not on any scan chain.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are tied, not clocked from the tree. A clocked spare would add 45 sinks to the frozen tree and load
+clock power in every cycle for nothing. A metal-only change that uses a spare flop must:
+
+* cut its clock pin from the tie and join it to the nearest leaf net of its clock, below the right clock gate, then
+  time that leaf again, because the added sink changes its wire and skew;
+* join ``RESET_B`` to the domain's synchronized reset, as every other flop has it;
+* join ``D`` and ``Q``, and leave ``SCE`` and ``SCD`` tied, so that the flop stays off the chains unless the change
+  also rewires a chain.
+
+A spare flop that is off the chains is untested by scan, and the scan chain check must then list it.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later fix may change Metal1 to Metal5 and Via1 to Via4. The base layers, including ``Cont``, and the supply on
+TopVia1 and TopMetal1 stay. The fix cuts a spare's tie wire, wires the spare's pins to the nets it serves, and
+routes only the nets whose pins change, holding every other wire as this ECO does. Its sign-off configuration keeps
+``base_layers`` frozen.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire of release 1.2, clock wires included, is held. In a scratch session each routed net is made special,
+with its shapes as special wires, the router then routes only the tie nets, and their wiring is spliced into the
+placed layout. The ECO has its own sign-off configuration with the same limits, modes, power goal and feed points,
+and keeps release 1.2's ports, pins, pin order, outline, placement, clock tree and netlist, with the spares and
+ties listed as the only exceptions. A generated list names each fill cell that a spare replaced, with that spare.
+
+.. list-table:: Targets of the spare cell ECO
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Cells added
+     - Exactly the plan's spares and ties, 855 (630 and 225)
+   * - Cells removed
+     - None of release 1.2's logic. Only fill under the spares goes (1,188 fill cells by the plan), and sign-off's
+       count leaves fill out, so it must read 0
+   * - Start cells moved or resized
+     - None
+   * - Nets rerouted
+     - Exactly the 225 new tie nets, none of release 1.2's
+   * - Clock tree
+     - Unchanged, with release 1.2's skew (0.215 ns) and insertion delay
+   * - Setup and hold slack
+     - Not negative in both modes at both corners
+   * - Workload power
+     - At most 56.0 mW
+   * - Static IR drop
+     - At most 1 % (the block's share)
+   * - DRC, LVS and antennas
+     - Clean
+   * - Distance from a control logic cell to the nearest spare of each kind
+     - At most 400 um, median at most 100 um (plan: 373 um and 87 um)
+   * - Distance from a datapath cell to the nearest spare of each kind
+     - At most 200 um, median at most 100 um (plan: 190 um and 86 um)
+
+The distances are Manhattan, between cell centres. The control logic is the sequencer, the register block, the port,
+the mask unit, the reset synchronizers and the six banks, and the datapath is the lanes, the datapath and the
+quotient unit. A control cell far from every cluster is an SRAM pin cell in a band's outer corner, where a fix would
+run 400 um of wire, or about 0.2 ns at the slow corner, on a path with slack to spare.
