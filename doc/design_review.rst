@@ -22,6 +22,11 @@ rows V2 to V13 come from a review of the fix plan, made from the
 specification and the plan alone before the patch was written. Their fixes
 are release 1.2, made as an ECO on release 1.1's routed layout (run 11).
 
+Rows W1 to W8 come from a review of the spare cell plan of release 1.3, made
+from the specification, the interface guide and the plan alone before any
+layout run. The plan in the specification's section Spare cells is the
+fixed one.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -551,3 +556,80 @@ are release 1.2, made as an ECO on release 1.1's routed layout (run 11).
      - The scrub does not depend on L.
      - The gate-trace pairs at L = 2 on the patched RTL. The testbench runs
        only L = 4, so the scrub at L = 2 is not checked at the ports.
+   * - W1
+     - The spares are of the smallest drive and the first plan had no
+       repeater. At the slow corner an ``a221oi_1`` reaches 0.84 ns of slew
+       over 200 um and an ``o21ai_1`` 0.63 ns, over the data slew limit at
+       the datapath's distance target, and the plan's 0.2 ns for 400 um of
+       wire was 0.5 ns to 1.3 ns.
+     - serious
+     - A ``sg13g2_buf_2`` in every cluster repeats a long wire (0.26 ns of
+       slew over 400 um). The specification gives each kind's reach, and the
+       0.2 ns sentence is gone.
+     - ``make spare-distance`` holds the distances on the final layout. The
+       reach figures rest on the review's timing runs of small RC nets, and
+       no planted fix has been run through sign-off's electrical check.
+   * - W2
+     - The spare clock gate had no recipe, and the mix had nothing to repair
+       hold with. A gate joined to a leaf puts its flops 0.10 ns to 0.22 ns
+       late at the fast corner, and a direct path from a flop of the same
+       leaf then misses hold by up to 0.032 ns.
+     - moderate
+     - The specification gives the gate's recipe, its load bound, and the
+       timing of every path into and out of its flops at both corners. A
+       ``sg13g2_dlygate4sd3_1`` in every cluster gives 0.28 ns for hold.
+     - Not covered by a run. A fix that uses the gate is timed by its own
+       sign-off.
+   * - W3
+     - A spare gate used in front of a chain flop with its test enable still
+       tied stops that flop in shift, and a spare flop put on a chain needs
+       ``SCE`` on ``scan_en``. Release 1.3's 45 spare flops are on no chain.
+     - moderate
+     - The recipes join ``SCE`` to ``scan_en``. The scan chain check counts a
+       flop as a spare only if every input is tied and its output open, and
+       names each one.
+     - ``make spare-own-checks`` runs the scan shift check on the final
+       netlist, and its self-test fails on a planted fault.
+   * - W4
+     - A fill site can lie under release 1.2's held wires, so a spare there
+       could short to a held Metal1 shape or have pins that no via can
+       reach.
+     - moderate
+     - The router's pin access among the held wires decides whether a site
+       is free. The plan is made again without the sites whose pins the
+       router finds shut in until every pin is reached.
+     - The placement rounds of the spare stage, and sign-off's routing and
+       DRC checks on the final layout.
+   * - W5
+     - The tied spare flops are unclocked registers for timing, unmatched
+       registers for equivalence, and cells that no mutant can reach.
+     - minor
+     - Mutants are drawn on the RTL, which has no spares. Sign-off's own
+       treatment of the spares is taken as it reports it.
+     - Sign-off's clocks, constrained, equiv and structure checks on the
+       spare configuration, and ``make spare-equivalence``.
+   * - W6
+     - A cluster holds one ``a221oi`` against 17 % of the sample fix, so a
+       fix that needs two takes the second from the next cluster.
+     - minor
+     - None. The sample's ``a221oi`` gates form one wide select that no metal
+       fix could rebuild, and the next cluster lies 129 um to 199 um away,
+       within the buffered reach.
+     - ``make spare-distance``.
+   * - W7
+     - The plan said that every register is behind a clock gate and that
+       every flop has a reset. 92 flops run from the clocks directly, the
+       port's holding registers have no reset, and the clusters hold no
+       tie-high cell.
+     - minor
+     - Both sentences are corrected. A constant 1 is taken from an idle
+       inverting spare.
+     - Not needed beyond the review.
+   * - W8
+     - The clock tree target had no tolerance, the fill list left out fill
+       under the ties, and the counts of added and removed cells did not say
+       whether fill counts.
+     - minor
+     - Skew and insertion delay are held within 5 ps. The fill list covers
+       spares and ties, and sign-off counts no fill either way.
+     - The run record of release 1.3 and ``make spare-frozen-check``.

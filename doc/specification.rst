@@ -1506,10 +1506,12 @@ Mix
 
 The mix follows what a metal fix of this design would need. The 394 gates of the release 1.2 patch are a real sample
 of such a fix: 22 % inverters, 21 % ``o21ai``, 17 % ``a221oi``, 9 % ``and2``, 5 % ``a22oi`` and 4 % ``a21oi``, with
-the rest two-input NAND, NOR and XNOR gates. A missed state bit needs a flop. A select between two existing values
-(a restart address, say) is cheapest as a mux. A new register group with its own enable needs a clock gate, because
-every register of the block is behind one (section Clock gating). Each cluster holds the 14 spares below, all of
-the smallest drive, since a fix drives few loads and a weak cell adds the least leakage.
+the rest two-input NAND, NOR and XNOR gates. Its 67 ``a221oi`` form one wide select of write data, which no metal
+fix could rebuild from spares, so one per cluster is kept and a second is one cluster away. A missed state bit needs
+a flop. A select between two existing values (a restart address, say) is cheapest as a mux. A new register group
+with its own enable needs a clock gate, as most registers have one (section Clock gating). A wire longer than a
+small gate's reach needs a repeater, and a new short path needs a delay cell for hold, since the block needed
+several hundred of them. Each cluster holds the 15 spares below.
 
 .. list-table:: Spares of one cluster
    :header-rows: 1
@@ -1518,27 +1520,36 @@ the smallest drive, since a fix drives few loads and a weak cell adds the least 
    * - Cell
      - Count
      - Use
-   * - ``sg13g2_inv_1``
-     - 2
-     - inversion, and a buffer when paired
    * - ``sg13g2_o21ai_1``
      - 2
      - the most common gate of the release 1.2 patch
    * - ``sg13g2_a221oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``
      - 1 each
      - select and merge terms of write data and addresses
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_xnor2_1``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_xnor2_1``, ``sg13g2_inv_1``
      - 1 each
-     - decode, compare and qualify
+     - decode, compare, qualify and invert
    * - ``sg13g2_mux2_1``
      - 1
      - a two-way select
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater for a long wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay, about 0.28 ns at the fast corner
    * - ``sg13g2_sdfrbpq_1``
      - 1
      - a state bit, the block's own scan flop with its reset
    * - ``sg13g2_slgcp_1``
      - 1
      - the block's clock gate with its test enable
+
+The gates are of the smallest drive, so their reach is short. At the slow corner, with the kit's routing RC and one
+flop input at the far end, the slew stays within 0.45 ns up to about 85 um of wire from an ``a221oi_1``, 127 um from
+an ``o21ai_1``, 155 um from an ``a21oi_1`` or ``xnor2_1``, 240 um from a ``nand2_1`` and 360 um from an ``inv_1``,
+``and2_1`` or ``mux2_1``. A fix that needs a longer wire repeats it with the cluster's ``buf_2``, which keeps the
+slew near 0.26 ns over 400 um. These figures come from a timing engine run on small RC nets, not from the layout.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -1548,36 +1559,45 @@ to sit in the free sites of one spot. Clusters go on a grid of 9 columns over th
 rows over band A and 2 rows over band B, each row 10 um clear of the macro halos, and one more cluster in the port
 channel between K and X. Band B holds the sequencer, the register block and the bank control of K and X, so its
 rows are 90 um apart against 129 um in band A. A grid point gets a cluster only if at least 60 logic cells lie within
-100 um of it, so that no cluster sits in an empty corner. No cluster lies over a macro, its halo or the soft
-blockage of the central channel. The placement plan of release 1.2's layout gives 45 clusters, so 630 spares
-(1.87 %).
+100 um of it, so that no cluster sits in an empty corner. No cluster lies over a macro or its halo, and none in the
+central channel between P0 and P1 (801.68 um to 1,000.72 um across, 326.68 um to 445.46 um up), which has a soft
+placement blockage. The plan gives 45 clusters, so 675 spares (2.00 %).
 
 Each spare takes the free site nearest its cluster's centre that is wide enough, inside 100 um across and 24 um up
-and down. A site is free where release 1.2 has fill. The fill under a spare is removed, and the rest of each gap is
-filled again. No other cell moves.
+and down. A site is free where release 1.2 has fill and where the router can still reach every pin of the spare
+among release 1.2's held wires. The router's pin access decides that. A spare whose pins it finds shut in is kept
+off that site, and the plan is made again until every pin is reached. The fill under a spare or tie is removed,
+and the rest of each gap is filled again. No other cell moves.
 
 Ties
 ~~~~
 
 Every input of a spare is tied low by a ``sg13g2_tielo`` of its cluster, each tie driving at most 8 inputs, which
-is the library's fanout limit. A cluster has 39 inputs and so 5 ties. Low inputs hold every output static: the
-inverting gates give 1, ``and2`` and the mux give 0, the flop is held in reset with its clock low, and the clock gate
-holds ``GCLK`` low. Outputs stay open. The spares and ties are set ``dont_touch``, so that no repair uses or sizes
-them, and they are not on any scan chain.
+is the library's fanout limit. A cluster has 40 inputs and so 5 ties. Low inputs hold every output static. The
+inverting gates give 1, ``and2``, the buffer, the delay cell and the mux give 0, the flop is held in reset with its
+clock low, and the clock gate holds ``GCLK`` low. Outputs stay open. The spares and ties are set ``dont_touch``, so
+that no repair uses or sizes them. A fix that needs a constant 1 takes it from an idle inverting spare's output.
 
-Spare flops
-~~~~~~~~~~~
+Spare flops and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flops are tied, not clocked from the tree. A clocked spare would add 45 sinks to the frozen tree and load
-clock power in every cycle for nothing. A metal-only change that uses a spare flop must:
+The spare flops and clock gates are tied, not clocked from the tree. Clocked spares would add 90 sinks to the frozen
+tree and clock power in every cycle for nothing. A metal-only change that uses a spare flop must:
 
-* cut its clock pin from the tie and join it to the nearest leaf net of its clock, below the right clock gate, then
-  time that leaf again, because the added sink changes its wire and skew;
-* join ``RESET_B`` to the domain's synchronized reset, as every other flop has it;
-* join ``D`` and ``Q``, and leave ``SCE`` and ``SCD`` tied, so that the flop stays off the chains unless the change
-  also rewires a chain.
+* cut its clock pin from the tie and join it to the nearest leaf net of its clock, below the right clock gate;
+* join ``RESET_B`` to the domain's synchronized reset, or to a constant 1 for a register without reset, as the
+  port's holding registers are;
+* join ``D`` and ``Q``. If the flop goes on a scan chain, join ``SCD`` to the chain's previous flop and ``SCE`` to
+  ``scan_en``. Otherwise ``SCE`` and ``SCD`` stay tied, and the flop stays off the chains and untested by scan.
 
-A spare flop that is off the chains is untested by scan, and the scan chain check must then list it.
+A change that uses a spare clock gate joins its ``CLK`` to a leaf net of its clock, its ``GATE`` to the new enable
+and its ``SCE`` to ``scan_en``, so that its flops shift, and drives at most about 30 fF from ``GCLK``. The new branch
+runs about 0.1 ns to 0.2 ns behind the leaf at the fast corner, so every path into and out of its flops is timed
+again at both corners, and a short path gets the cluster's delay cell.
+
+In release 1.3 the 45 spare flops are on no chain, and the 45 spare clock gates have their test enable tied low.
+The scan chain check lists the spare flops by name, and counts a flop as a spare only if every input comes from a
+tie and its output is open.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1594,7 +1614,8 @@ Every wire of release 1.2, clock wires included, is held. In a scratch session e
 with its shapes as special wires, the router then routes only the tie nets, and their wiring is spliced into the
 placed layout. The ECO has its own sign-off configuration with the same limits, modes, power goal and feed points,
 and keeps release 1.2's ports, pins, pin order, outline, placement, clock tree and netlist, with the spares and
-ties listed as the only exceptions. A generated list names each fill cell that a spare replaced, with that spare.
+ties listed as the only exceptions. A generated list names each fill cell that a spare or tie replaced, with that
+cell. Sign-off counts neither removed nor added fill.
 
 .. list-table:: Targets of the spare cell ECO
    :header-rows: 1
@@ -1603,16 +1624,15 @@ ties listed as the only exceptions. A generated list names each fill cell that a
    * - Figure
      - Target
    * - Cells added
-     - Exactly the plan's spares and ties, 855 (630 and 225)
+     - Exactly the plan's spares and ties, 900 (675 and 225)
    * - Cells removed
-     - None of release 1.2's logic. Only fill under the spares goes (1,188 fill cells by the plan), and sign-off's
-       count leaves fill out, so it must read 0
+     - None. Only fill under the spares and ties goes.
    * - Start cells moved or resized
      - None
    * - Nets rerouted
      - Exactly the 225 new tie nets, none of release 1.2's
    * - Clock tree
-     - Unchanged, with release 1.2's skew (0.215 ns) and insertion delay
+     - Unchanged cells, places and sinks, and skew and insertion delay within 5 ps of release 1.2's (skew 0.215 ns)
    * - Setup and hold slack
      - Not negative in both modes at both corners
    * - Workload power
@@ -1622,11 +1642,11 @@ ties listed as the only exceptions. A generated list names each fill cell that a
    * - DRC, LVS and antennas
      - Clean
    * - Distance from a control logic cell to the nearest spare of each kind
-     - At most 400 um, median at most 100 um (plan: 373 um and 87 um)
+     - At most 400 um, median at most 100 um (plan: 374 um and 89 um)
    * - Distance from a datapath cell to the nearest spare of each kind
      - At most 200 um, median at most 100 um (plan: 190 um and 86 um)
 
 The distances are Manhattan, between cell centres. The control logic is the sequencer, the register block, the port,
 the mask unit, the reset synchronizers and the six banks, and the datapath is the lanes, the datapath and the
-quotient unit. A control cell far from every cluster is an SRAM pin cell in a band's outer corner, where a fix would
-run 400 um of wire, or about 0.2 ns at the slow corner, on a path with slack to spare.
+quotient unit. The control cells farthest from a cluster sit at the SRAM pin edges in the bands' outer corners. A fix
+there runs its wire through the cluster's buffer.

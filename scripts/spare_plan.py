@@ -10,6 +10,7 @@ import sys
 CLUSTER = [
     ("flop", "sg13g2_sdfrbpq_1"),
     ("clock_gate", "sg13g2_slgcp_1"),
+    ("delay", "sg13g2_dlygate4sd3_1"),
     ("mux", "sg13g2_mux2_1"),
     ("a221oi", "sg13g2_a221oi_1"),
     ("xnor", "sg13g2_xnor2_1"),
@@ -18,9 +19,9 @@ CLUSTER = [
     ("o21ai", "sg13g2_o21ai_1"),
     ("a21oi", "sg13g2_a21oi_1"),
     ("and", "sg13g2_and2_1"),
+    ("buffer", "sg13g2_buf_2"),
     ("nand", "sg13g2_nand2_1"),
     ("nor", "sg13g2_nor2_1"),
-    ("inv", "sg13g2_inv_1"),
     ("inv", "sg13g2_inv_1"),
 ]
 TIE_MASTER = "sg13g2_tielo"
@@ -109,6 +110,7 @@ def main():
     parser.add_argument("def_file", help="routed start layout")
     parser.add_argument("lef", help="standard cell LEF")
     parser.add_argument("plan", help="plan to write")
+    parser.add_argument("--avoid", help="sites that the router found shut in, as X1 Y1 X2 Y2 in DEF units")
     args = parser.parse_args()
 
     masters = sorted({master for _, master in CLUSTER} | {TIE_MASTER})
@@ -125,6 +127,17 @@ def main():
     for cell in standard:
         width = round(sizes[cell["master"]][0] * units)
         occupied.setdefault(cell["y"], []).append((cell["x"], cell["x"] + width))
+
+    # Keep off sites whose pins the held wires shut in
+    avoided = 0
+    if args.avoid:
+        with open(args.avoid) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    left, bottom, right, _ = (int(value) for value in line.split())
+                    occupied.setdefault(bottom, []).append((left, right))
+                    avoided += 1
+        print(f"spare plan: {avoided} sites avoided", flush=True)
 
     # Cluster centres over both bands and the port channel
     core_left = min(row["x"] for row in rows) / units
@@ -166,13 +179,14 @@ def main():
             pins += [(px, f"{name}/{pin}") for pin in inputs[master]]
         pins.sort()
         groups = [pins[start:start + TIE_FANOUT] for start in range(0, len(pins), TIE_FANOUT)]
+        nets = []
         for index, group in enumerate(groups):
             mean_x = sum(px for px, _ in group) / len(group) / units
             tie = place(f"spare_{tag}_tie_{index}", TIE_MASTER, free, mean_x, y, sizes, units, site)
             placed.append(tie)
-            lines.append(f"net spare_{tag}_low_{index} {tie[0]}/{TIE_PIN} " + " ".join(pin for _, pin in group))
-        for name, master, px, py, orient in placed:
-            lines.append(f"cell {name} {master} {px} {py} {orient}")
+            nets.append(f"net spare_{tag}_low_{index} {tie[0]}/{TIE_PIN} " + " ".join(pin for _, pin in group))
+        lines += [f"cell {name} {master} {px} {py} {orient}" for name, master, px, py, orient in placed]
+        lines += nets
         total_cells += len(placed)
         print(f"spare plan: cluster {tag} in band {band} at ({x:.0f}, {y:.0f}) um, {near} logic cells near, "
               f"{len(CLUSTER)} spares and {len(groups)} ties", flush=True)
