@@ -42,6 +42,25 @@ def is_scan_flop(master, connections):
     return "SCD" in connections and "SCE" in connections and "CLK" in connections
 
 
+def is_spare_flop(connections, cells, drivers, loads):
+    # A spare has every input on a tie cell and its output open
+    for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+        driver = drivers.get(connections.get(pin))
+        if driver is None or not cells[driver[0]][0].startswith(("sg13g2_tielo", "sg13g2_tiehi")):
+            return False
+    output = connections.get("Q")
+    return not output or loads.get(output, 0) == 0
+
+
+def count_loads(cells):
+    loads = {}
+    for master, connections in cells.values():
+        for pin, net in connections.items():
+            if pin not in OUTPUT_PINS and not pin.startswith("A_DOUT"):
+                loads[net] = loads.get(net, 0) + 1
+    return loads
+
+
 def reaches_port(net, port, cells, drivers, assigns):
     for _ in range(64):
         if net == port:
@@ -134,6 +153,18 @@ def plant_fault(netlist, chain, copy, cells, drivers, assigns):
           "has scan enable tied low")
 
 
+def plant_spare_fault(netlist, copy, victim, cells):
+    # Drive the spare's data from the reset port, so that it is no longer tied
+    with open(netlist) as handle:
+        text = handle.read()
+    start = text.index(f"{cells[victim][0]} {victim} ")
+    end = text.index(");", start)
+    instance = re.sub(r"\.D\([^)]*\)", ".D(rst_n)", text[start:end])
+    with open(copy, "w") as handle:
+        handle.write(text[:start] + instance + text[end:])
+    print(f"scan chains: planted fault in {copy}, spare flop {victim} takes its data from rst_n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -141,6 +172,8 @@ def main():
     parser.add_argument("--plusargs", help="write the chain lengths as simulator plusargs")
     parser.add_argument("--plant-fault", nargs=2, metavar=("CHAIN", "COPY"),
                         help="write a copy whose chain holds one flop with scan enable tied low")
+    parser.add_argument("--plant-spare-fault", metavar="COPY",
+                        help="write a copy in which one spare flop takes its data from a port")
     arguments = parser.parse_args()
 
     # Read the netlist
@@ -176,8 +209,13 @@ def main():
             print(f"scan chains: FAIL, chain {index} mixes or loses clocks ({clock})")
             failures += 1
 
-    # Every scan flop must sit on a chain
-    missing = sorted(scan_flops - on_chain)
+    # Every scan flop but the tied spares must sit on a chain
+    loads = count_loads(cells)
+    spares = sorted(name for name in scan_flops - on_chain if is_spare_flop(cells[name][1], cells, drivers, loads))
+    if spares:
+        print(f"scan chains: {len(spares)} spare flops on no chain, every input tied and the output open: "
+              f"{' '.join(spares)}")
+    missing = sorted(scan_flops - on_chain - set(spares))
     if missing:
         print(f"scan chains: FAIL, {len(missing)} scan flops are on no chain, first {missing[0]}")
         failures += 1
@@ -192,6 +230,11 @@ def main():
     if arguments.plant_fault and not failures:
         plant_fault(arguments.netlist, int(arguments.plant_fault[0]), arguments.plant_fault[1],
                     cells, drivers, assigns)
+    if arguments.plant_spare_fault and not failures:
+        if not spares:
+            print("scan chains: FAIL, no spare flop to plant a fault in")
+            return 1
+        plant_spare_fault(arguments.netlist, arguments.plant_spare_fault, spares[0], cells)
 
     if failures:
         print(f"scan chains: FAIL, {failures} problems")

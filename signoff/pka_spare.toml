@@ -1,0 +1,94 @@
+# Honeyeater-PKA release 1.3 sign-off configuration, the spare cells on release 1.2's routed layout
+include = ["signoff/pka.limits.toml", "signoff/$grid.toml", "signoff/pka_spare_except.toml"]
+design = "eco/design.json"
+
+# The chip grid's feed points: -D grid=power_sources_half takes TopMetal2 straps at half the assumed density.
+[vars]
+grid = "power_sources"
+
+[files]
+synth = "build/eco/synth/pka.v"
+def = "build/spare/layout/final.def"
+gds = "build/spare/layout/final.gds"
+
+# Release 1.2's routed layout stays as it was, but for the spares and their ties
+[frozen]
+start = "build/eco/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist", "logic"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pka_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pka_shift.sdc"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "prst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each clock"
+
+[power]
+mode = "func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.port_request", "u_regs.regs_ack", "u_regs.regs_irq"]
+reason = "request, acknowledge and interrupt levels of the four-phase register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.port_write", "u_port.port_wdata", "u_port.port_address"]
+to = ["u_regs.sampled_write", "u_regs.sampled_wdata", "u_regs.sampled_address"]
+reason = "held in the port from the request until the acknowledge, and sampled on clk only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.regs_rdata"]
+to = ["u_port.reg_rdata"]
+reason = "held by the register block while its acknowledge level is high, and captured on pclk only under the synchronized acknowledge"
+
+# The block's share of the specification's 3% static IR drop; the chip grid above keeps the other 2%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
+# Workload power at the signed-off period, 11% below release 1.0's 62.81 mW
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
+# Targets of the spare cell ECO, set in the specification before its run
+[[goal]]
+figure = "cells_added"
+min = 900
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 225
+max = 225
