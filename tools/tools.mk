@@ -8,6 +8,7 @@ include tools/eqcheck.mk
 include tools/checks.mk
 include tools/reports.mk
 include tools/eco.mk
+include tools/spare.mk
 
 .PHONY: tools-check
 
