@@ -46,9 +46,24 @@ if {[info exists ::env(CLOCK_REPORT_FILE)]} {
 set sram_early_ns 0.30
 set sram_early_tolerance_ns 0.10
 
+# Find a clock pin held by a tie cell, as on a spare flop
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Sort the clock sinks by clock
 set registers [dict create]
 set srams [dict create]
+set tied_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -57,7 +72,11 @@ foreach inst [$block getInsts] {
             dict lappend srams [clock_root $pin] $inst
         }
     } elseif {[is_flop $inst] || [is_scan_flop $inst]} {
-        dict lappend registers [clock_root [$inst findITerm CLK]] $inst
+        if {[tied_clock $inst]} {
+            lappend tied_flops [$inst getName]
+        } else {
+            dict lappend registers [clock_root [$inst findITerm CLK]] $inst
+        }
     }
 }
 
@@ -151,6 +170,9 @@ foreach clock [lsort [dict keys $registers]] {
     if {$buffers == 0} {
         set trees 0
     }
+}
+if {[llength $tied_flops] > 0} {
+    lappend lines "Flops with the clock pin tied, on no tree and not counted: [llength $tied_flops]"
 }
 lappend lines ""
 
