@@ -514,9 +514,13 @@ fixed one.
      - The abort takes priority over the end of the scrub in the sequencer,
        as over the end of the final subtraction in release 1.1, so ``DONE``
        stays 0 and the erase follows.
-     - The ECO's ``erase`` run aborts in scrub cycles 16, 128 and 240 and
-       checks ``STATUS``, ``reg_irq``, the erase and a following run. The
-       last cycle itself is not aimed at.
+     - The ECO's ``erase`` run aborts in the scrub and checks ``STATUS``,
+       ``reg_irq``, the erase and a following run. From release 1.3 it aims
+       at scrub cycle 255 and at the cycle after the scrub, checks from the
+       port clock's edges that the abort was taken in that cycle, and expects
+       ``DONE`` at 0 with no interrupt in the first case and ``DONE`` with
+       the abort's error in the second. The earlier aims at 16, 128 and 240
+       land one cycle late.
    * - V8
      - The final borrow that selects Z or D must hold through the scrub.
      - minor

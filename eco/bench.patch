@@ -262,7 +262,7 @@
      endtask
  
      // Starve the random port in mid-run, abort and recover
-@@ -1567,12 +1769,51 @@
+@@ -1567,12 +1769,160 @@
          run_case(next_index, 0);
      endtask
  
@@ -301,6 +301,115 @@
 +        scrub_checking = 1'b0;
 +    endtask
 +
++    // Abort at the end of the scrub, to the clk cycle
++    // START and ABORT are both taken by pka_port at a pclk edge and cross into clk by the same path, so the ABORT
++    // acts as many clk edges after START as the edges that take the two requests lie apart. The model counts from the
++    // edge that accepts START to the edge at which BUSY falls, so an ABORT taken M + 255 clk edges after START is in
++    // the scrub's last cycle, and one taken M + 256 edges after finds the run ended and DONE set.
++    real    last_clk_time = 0.0;
++    longint request_cycle = 0;
++    logic   request_seen = 1'b0;
++
++    always @(posedge clk) begin
++        last_clk_time = $realtime;
++    end
++
++    // Note clk_cycles at the pclk edge that takes each request
++    always @(posedge pclk) begin
++        if (reg_req === 1'b1 && !request_seen) begin
++            request_cycle = clk_cycles;
++        end
++        request_seen = (reg_req === 1'b1);
++    end
++
++    // clk_cycles as it will read at a pclk edge some periods after this one
++    function automatic longint clk_cycles_after(input int periods);
++        return clk_cycles + longint'($floor(($realtime + real'(periods) * pclk_period - last_clk_time) / clk_period));
++    endfunction
++
++    // Find how many pclk periods to wait before START so that a later pclk edge can take the ABORT span clk edges
++    // after it. A request written just after a pclk edge is taken at the second edge from there. The pclk edges
++    // repeat their phase against clk every 73 periods at 20 and 7.3 ns, and for some spans only a few of those
++    // phases reach the exact count, so all of them are tried.
++    localparam int PHASES = 73;
++    function automatic int start_delay(input longint span);
++        longint start_taken;
++        int first;
++        first = int'($floor(real'(span) * clk_period / pclk_period)) - 2;
++        for (int delay = 0; delay < PHASES; delay++) begin
++            start_taken = clk_cycles_after(delay + 2);
++            for (int periods = first; periods <= first + 4; periods++) begin
++                if (clk_cycles_after(delay + 2 + periods) - start_taken == span) begin
++                    return delay;
++                end
++            end
++        end
++        return -1;
++    endfunction
++
++    // Abort a run in scrub cycle 255, or in the cycle after the scrub for 256, then check the erase and a next run
++    task automatic abort_at_scrub_end(input int index, input int scrub_cycle);
++        string what;
++        logic [31:0] status;
++        longint span;
++        longint start_taken;
++        logic ended;
++        int delay;
++        int irqs;
++        ended = (scrub_cycle > 255);
++        if (ended) begin
++            what = $sformatf("ABORT of case %0d in the cycle after its scrub", index);
++        end else begin
++            what = $sformatf("ABORT of case %0d in scrub cycle %0d", index, scrub_cycle);
++        end
++        progress(what);
++        load_case(index);
++        write_reg(STATUS, DONE | ERROR);
++        span = case_model_cycles(index) + longint'(scrub_cycle);
++
++        // Start at a pclk edge from which the ABORT can be aimed, with the port idle
++        repeat (8) @(posedge pclk);
++        delay = start_delay(span);
++        if (delay < 0) begin
++            miss($sformatf("%s: no phase of pclk lets the ABORT land %0d clk cycles after START", what, span));
++            return;
++        end
++        repeat (delay) @(posedge pclk);
++        irqs = irq_rises;
++        write_reg(CTRL, START | IRQ_EN);
++        start_taken = request_cycle;
++        expect_no_error(what);
++
++        // Write ABORT two pclk periods ahead of the edge that must take it
++        do begin
++            @(posedge pclk);
++        end while (clk_cycles_after(2) - start_taken < span);
++        write_reg(CTRL, ABORT | IRQ_EN);
++        if (request_cycle - start_taken != span) begin
++            miss($sformatf("%s: ABORT taken %0d clk cycles after START, aimed at %0d", what, request_cycle - start_taken, span));
++        end
++
++        // Check STATUS, the interrupt and the erase
++        read_status(status);
++        if (status[0] || status[1] !== ended || status[4] || !status[2] || status[11:8] != ERR_ABORTED) begin
++            miss($sformatf("%s: STATUS %08x, expected ERROR code 4 with DONE %0d and BUSY and READY low", what, status, ended));
++        end
++        write_reg(STATUS, DONE | ERROR);
++        wait_ready(what);
++        if (irq_rises - irqs != int'(ended)) begin
++            miss($sformatf("%s: reg_irq rose %0d times, expected %0d", what, irq_rises - irqs, ended));
++        end
++        if (reg_irq !== 1'b0) begin
++            miss($sformatf("%s: reg_irq high after DONE and ERROR were cleared", what));
++        end
++        expect_erased($sformatf("window after %s", what));
++
++        // Run the case again and check the window after it
++        scrub_checking = 1'b1;
++        run_case(index, 0);
++        scrub_checking = 1'b0;
++    endtask
++
      // Read operands that were never rewritten after rst_n, an abort in a run and an abort while idle
      task automatic test_erase();
          logic [31:0] status;
@@ -314,7 +423,7 @@
          // Leave a result and stale words everywhere, then pulse rst_n
          progress("rst_n at its minimum length");
          run_case(2, 0);
-@@ -1633,6 +1874,11 @@
+@@ -1633,6 +1983,15 @@
  
          // Check the engine still runs after the erases
          run_case(2, 0);
@@ -323,6 +432,10 @@
 +        abort_in_scrub(0, 16);
 +        abort_in_scrub(0, 128);
 +        abort_in_scrub(0, 240);
++
++        // Abort in the scrub's last cycle, then in the cycle after it, where the run has ended
++        abort_at_scrub_end(0, 255);
++        abort_at_scrub_end(0, 256);
      endtask
  
      // Reset sweeps

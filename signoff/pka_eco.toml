@@ -16,6 +16,15 @@ gds = "build/eco/layout/final.gds"
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# The bank mask checker watches the SRAM write pins at every erase, which the ports never show, so it kills the
+# mutants that weaken one bank's mask. Sign-off counts an extra bench in its coverage and mutant checks, but not at a
+# release.
+[[extra_bench]]
+top = "pka_tb"
+files = ["tb/pka_port_monitor.sv", "build/eco/tb/pka_tb.sv", "tests/masks/bank_mask_checker.sv"]
+plusargs = ["+test=rng"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
