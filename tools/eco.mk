@@ -131,7 +131,8 @@ ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS_DIR) SYNTH_RTL="$(ECO_RTL)" CHECKS_NET
 	CHECKS_GDS=$(ECO_LAYOUT)/final.gds $(addprefix -o ,$(ECO_LAYOUT_FILES))
 ECO_OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check erase-check mask-check
 
-.PHONY: eco-own-checks eco-own-checks-selftest eco-erase-after-run eco-erase-after-run-selftest eco-bench-selftest
+.PHONY: eco-own-checks eco-own-checks-selftest eco-erase-after-run eco-erase-after-run-selftest eco-bench-selftest \
+	eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants
 
 eco-own-checks: $(ECO_RTL) $(ECO_LAYOUT)/final.gds
 	@failed=""; for check in $(ECO_OWN_CHECKS); do \
@@ -185,3 +186,64 @@ eco-bench-selftest: $(ECO_BENCH)
 		&& tail -n 1 $(ECO_CHECKS_DIR)/bench/selftest.log | grep -q "BENCH FAIL"; then \
 		echo "eco-bench-selftest: the ECO's bench fails release 1.1 at the failing case"; \
 	else echo "eco-bench-selftest: FAIL, expected BENCH FAIL at WINDEX 12 on release 1.1 (exit $$status)"; exit 1; fi
+
+# Watch every SRAM write of the scrub against its bank's current mask and the words the scrub must overwrite, on the
+# patched RTL
+ECO_SCRUB_DIR := $(ECO_CHECKS_DIR)/scrub-mask
+ECO_SCRUB_FAULT := $(ECO_SCRUB_DIR)/fault
+ECO_SCRUB_BENCH := tests/common/check_host.sv tests/erase/scrub_tb.sv --top scrub_tb
+
+eco-scrub-mask: $(ECO_RTL)
+	@mkdir -p $(ECO_SCRUB_DIR)
+	set -o pipefail; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(ECO_RTL) $(ECO_SCRUB_BENCH) 2>&1 \
+		| tee $(ECO_SCRUB_DIR)/scrub.log
+	@grep -q "^scrub: pass" $(ECO_SCRUB_DIR)/scrub.log || { echo "eco-scrub-mask: FAIL, no verdict in the log"; exit 1; }
+
+# A scrub that stores K's unmasked read register must be found in bank k alone, in each of the four scrubs
+eco-scrub-mask-selftest: $(ECO_RTL)
+	@rm -rf $(ECO_SCRUB_FAULT) && mkdir -p $(ECO_SCRUB_FAULT)
+	cp -r $(ECO_DIR)/rtl $(ECO_SCRUB_FAULT)/rtl
+	patch -p1 -d $(ECO_SCRUB_FAULT) --no-backup-if-mismatch < tests/cases/eco_scrub_raw_write.patch
+	@status=0; $(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(patsubst $(ECO_DIR)/rtl/%,$(ECO_SCRUB_FAULT)/rtl/%,$(ECO_RTL)) \
+		$(ECO_SCRUB_BENCH) > $(ECO_SCRUB_DIR)/selftest.log 2>&1 || status=$$?; \
+	grep "^scrub: bank [a-z0-9]* has\|^scrub: [0-9]* scrubs\|FAIL" $(ECO_SCRUB_DIR)/selftest.log; \
+	others=$$(grep "^scrub: bank" $(ECO_SCRUB_DIR)/selftest.log | grep -vc "^scrub: bank k "); \
+	if [ $$status -eq 1 ] && [ "$$others" = 0 ] && [ $$(grep -c "^scrub: bank k has [0-9]* writes not under the current mask" \
+		$(ECO_SCRUB_DIR)/selftest.log) -eq 4 ]; then \
+		echo "eco-scrub-mask-selftest: the unmasked scrub write was found in bank k alone, in all four scrubs"; \
+	else echo "eco-scrub-mask-selftest: FAIL, expected exit 1 with bank k alone in four scrubs (exit $$status)"; exit 1; fi
+
+# Each of release 1.2's mutants 20, 23 and 96 must end the ECO's bench, with the bank mask checker bound in, in
+# BENCH FAIL at the checker
+# Each mutant weakens one bank's mask without a change at the ports, so only a checker at the SRAM pins can see it.
+# Sign-off's bench may not reach inside the design, which is why the checker is bound in here and not in the bench's
+# file list. The rng run waits for random words after a reset and after an abort, which mutant 23 needs, so that one
+# run serves all three. The unmutated RTL must pass it first.
+ECO_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+ECO_MUTANT_DIR := $(ECO_CHECKS_DIR)/mask-mutants
+ECO_MUTANT_BENCH := tests/masks/bank_mask_checker.sv --top pka_tb +test=rng +period_ns=7.3
+ECO_MASK_MUTANTS := 20:p0 23:x 96:l1
+
+eco-mask-mutants: $(ECO_RTL) $(ECO_BENCH)
+	@mkdir -p $(ECO_MUTANT_DIR)
+	@$(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(ECO_RTL) $(ECO_BENCH_FILES) $(ECO_MUTANT_BENCH) \
+		> $(ECO_MUTANT_DIR)/unmutated.log 2>&1; \
+	grep "^bank masks:" $(ECO_MUTANT_DIR)/unmutated.log; \
+	if ! tail -n 1 $(ECO_MUTANT_DIR)/unmutated.log | grep -q "BENCH PASS"; then \
+		tail -n 5 $(ECO_MUTANT_DIR)/unmutated.log; echo "eco-mask-mutants: FAIL, the unmutated RTL fails the run"; exit 1; fi
+	@survived=""; for mutant in $(ECO_MASK_MUTANTS); do \
+		number=$${mutant%%:*}; bank=$${mutant#*:}; dir=$(ECO_MUTANT_DIR)/mutant_$$number; \
+		rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_DIR)/rtl $$dir/rtl \
+			&& patch -s -p1 -d $$dir --no-backup-if-mismatch < tests/cases/eco_mutant_$$number.patch \
+			|| { echo "eco-mask-mutants: FAIL, mutant $$number could not be applied"; exit 1; }; \
+		echo "eco-mask-mutants: $$(head -n 1 tests/cases/eco_mutant_$$number.patch)"; \
+		$(CHECKS_SIM) --threads 4 $(CHECKS_MODELS) $(patsubst $(ECO_DIR)/rtl/%,$$dir/rtl/%,$(ECO_RTL)) $(ECO_BENCH_FILES) \
+			$(ECO_MUTANT_BENCH) > $$dir.log 2>&1; \
+		grep -m 2 "bank masks:" $$dir.log; tail -n 1 $$dir.log; \
+		if grep -q "bank masks: erase [0-9]* at clk edge [0-9]*: bank $$bank mask high half" $$dir.log \
+			&& tail -n 1 $$dir.log | grep -q "BENCH FAIL"; then \
+			echo "eco-mask-mutants: mutant $$number killed by the checker at bank $$bank"; \
+		else survived="$$survived $$number"; fi; \
+	done; \
+	if [ -n "$$survived" ]; then echo "eco-mask-mutants: FAIL, not killed by the checker:$$survived"; exit 1; fi; \
+	echo "eco-mask-mutants: pass, mutants 20, 23 and 96 killed"
