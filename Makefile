@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
-	eco-frozen-check eco-picture eco-mutant-proofs \
+	eco-frozen-check eco-picture eco-mutant-proofs spare-picture \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -33,16 +33,21 @@ early: build/layout/placed.def
 # the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence, own checks
 test: model vectors-check front place check-layout check-layout-selftest early equivalence gds own-checks own-checks-selftest \
 	views views-selftest mutant-proofs mutant-proofs-selftest eco-front eco-gds eco-equivalence eco-frozen-check \
-	eco-bench-selftest eco-erase-after-run eco-erase-after-run-selftest
+	eco-bench-selftest eco-erase-after-run eco-erase-after-run-selftest \
+	eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants spare-front spare-gds spare-frozen-check spare-equivalence \
+	spare-distance spare-distance-selftest spare-scan-selftest
 
 clean:
 	rm -rf build/*
 
-# routed layout, its stream, the own checks and the whole sign-off, of release 1.1 and of the release 1.2 ECO on it
+# routed layout, its stream, the own checks and the whole sign-off, of release 1.1, of the release 1.2 ECO on it and
+# of the release 1.3 spare cells on that
 signoff: gds views own-checks power-sources-check mutant-proofs eco-gds eco-views eco-equivalence eco-frozen-check \
-	eco-own-checks eco-own-checks-selftest eco-mutant-proofs
+	eco-own-checks eco-own-checks-selftest eco-mutant-proofs eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants \
+	spare-gds spare-views spare-equivalence spare-frozen-check spare-own-checks spare-own-checks-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
+	signoff run $(SPARE_CONFIG) -j $(THREADS) --out build/signoff/spare
 
 # check the committed feed points of both chip grids against the routed layout
 power-sources-check: build/layout/final.def
@@ -58,6 +63,14 @@ eco-frozen-check: build/eco/layout/final.def
 
 # picture of the ECO layout with its added cells highlighted
 eco-picture: doc/layout_eco.png
+
+# picture of the spared layout with its spares and ties highlighted
+spare-picture: doc/layout_spare.png
+
+doc/layout_spare.png: build/spare/layout/final.def eco/spare_picture.tcl
+	LAYOUT_DIR=build/spare/layout LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/spare_picture.tcl \
+		> build/spare/picture.log 2>&1 || { tail -n 20 build/spare/picture.log; exit 1; }
+	@grep "^picture:" build/spare/picture.log
 
 doc/layout_eco.png: build/eco/layout/final.def eco/picture.tcl
 	LAYOUT_DIR=build/eco/layout LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/picture.tcl \

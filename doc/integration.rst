@@ -11,6 +11,246 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to release 1.2's routed layout, so that a fault
+found after tape-out can be fixed in the metal and via layers alone
+(Honeyeater-PKA specification, section Spare cells). Nothing else changes.
+Every cell of release 1.2 keeps its place and every wire of release 1.2 is
+held, so the ports, their timing and the run length are those of release
+1.2. Its views are written by ``make spare-views`` into ``build/spare/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - GDS, gate netlist
+     - Take anew. They hold 675 spares and 225 tie cells in place of fill,
+       and the tie nets.
+   * - SPEF at both corners
+     - Take anew. The tie nets are new, and their wires add coupling to some
+       neighbouring nets.
+   * - Liberty, both modes at both corners
+     - Take anew. The port figures move by picoseconds at most.
+   * - LEF abstract
+     - The same outline, pins, shapes, layers, antenna data and blockages.
+       Only the order in which the two supply pins are listed differs.
+   * - SDC of both modes
+     - Unchanged.
+
+Every spare is named ``spare_NN_KIND_K`` for cluster NN, and every tie
+``spare_NN_tie_K``, which drives the net ``spare_NN_low_K``. Each of the 45
+clusters holds one ``sdfrbpq_1`` flop, one ``slgcp_1`` clock gate, one
+``dlygate4sd3_1``, one ``mux2_1``, one ``buf_2``, two ``o21ai_1``, one each of
+``a221oi_1``, ``a22oi_1``, ``a21oi_1``, ``nand2_1``, ``nor2_1``, ``and2_1``,
+``xnor2_1`` and ``inv_1``, and five ``tielo``. The table gives each
+cluster's centre and the range of its cells' lower-left corners, in um from
+the die's lower-left corner. The frozen-layout exceptions of release 1.3
+list every cell by cluster.
+
+.. list-table:: Spare clusters of release 1.3
+   :header-rows: 1
+   :widths: 10 20 30 40
+
+   * - Cluster
+     - Band
+     - Centre (um)
+     - Cells (x, y in um)
+   * - 00
+     - B
+     - 107, 186
+     - 96 to 115, 178 to 197
+   * - 01
+     - B
+     - 305, 186
+     - 292 to 316, 170 to 200
+   * - 02
+     - B
+     - 504, 186
+     - 483 to 519, 166 to 200
+   * - 03
+     - B
+     - 703, 186
+     - 691 to 719, 170 to 200
+   * - 04
+     - B
+     - 901, 186
+     - 888 to 919, 163 to 197
+   * - 05
+     - B
+     - 1100, 186
+     - 1069 to 1122, 163 to 204
+   * - 06
+     - B
+     - 1299, 186
+     - 1272 to 1315, 166 to 208
+   * - 07
+     - B
+     - 1497, 186
+     - 1476 to 1517, 170 to 208
+   * - 08
+     - B
+     - 1696, 186
+     - 1685 to 1704, 178 to 197
+   * - 09
+     - B
+     - 504, 267
+     - 481 to 523, 246 to 287
+   * - 10
+     - B
+     - 703, 267
+     - 688 to 761, 246 to 276
+   * - 11
+     - B
+     - 901, 267
+     - 884 to 927, 257 to 284
+   * - 12
+     - B
+     - 1100, 267
+     - 1077 to 1113, 246 to 284
+   * - 13
+     - B
+     - 1299, 267
+     - 1288 to 1307, 257 to 276
+   * - 14
+     - A
+     - 107, 530
+     - 96 to 117, 522 to 537
+   * - 15
+     - A
+     - 305, 530
+     - 294 to 316, 522 to 537
+   * - 16
+     - A
+     - 504, 530
+     - 492 to 516, 518 to 537
+   * - 17
+     - A
+     - 703, 530
+     - 678 to 723, 507 to 548
+   * - 18
+     - A
+     - 901, 530
+     - 891 to 915, 514 to 544
+   * - 19
+     - A
+     - 1100, 530
+     - 1086 to 1119, 518 to 548
+   * - 20
+     - A
+     - 1299, 530
+     - 1278 to 1316, 514 to 548
+   * - 21
+     - A
+     - 1497, 530
+     - 1486 to 1505, 522 to 537
+   * - 22
+     - A
+     - 1696, 530
+     - 1685 to 1704, 522 to 541
+   * - 23
+     - A
+     - 305, 658
+     - 283 to 326, 643 to 677
+   * - 24
+     - A
+     - 504, 658
+     - 483 to 518, 639 to 677
+   * - 25
+     - A
+     - 703, 658
+     - 684 to 721, 646 to 665
+   * - 26
+     - A
+     - 901, 658
+     - 877 to 925, 643 to 677
+   * - 27
+     - A
+     - 1100, 658
+     - 1079 to 1117, 646 to 677
+   * - 28
+     - A
+     - 1299, 658
+     - 1282 to 1312, 643 to 677
+   * - 29
+     - A
+     - 1497, 658
+     - 1476 to 1533, 635 to 669
+   * - 30
+     - A
+     - 305, 787
+     - 295 to 313, 779 to 798
+   * - 31
+     - A
+     - 504, 787
+     - 483 to 522, 767 to 794
+   * - 32
+     - A
+     - 703, 787
+     - 689 to 712, 779 to 798
+   * - 33
+     - A
+     - 901, 787
+     - 883 to 916, 767 to 809
+   * - 34
+     - A
+     - 1100, 787
+     - 1084 to 1132, 771 to 805
+   * - 35
+     - A
+     - 1299, 787
+     - 1260 to 1315, 771 to 805
+   * - 36
+     - A
+     - 1497, 787
+     - 1485 to 1505, 779 to 794
+   * - 37
+     - A
+     - 305, 916
+     - 293 to 313, 907 to 926
+   * - 38
+     - A
+     - 504, 916
+     - 483 to 523, 900 to 930
+   * - 39
+     - A
+     - 703, 916
+     - 690 to 754, 896 to 934
+   * - 40
+     - A
+     - 901, 916
+     - 888 to 910, 903 to 926
+   * - 41
+     - A
+     - 1100, 916
+     - 1080 to 1123, 892 to 934
+   * - 42
+     - A
+     - 1299, 916
+     - 1281 to 1316, 903 to 930
+   * - 43
+     - A
+     - 1497, 916
+     - 1487 to 1505, 907 to 926
+   * - 44
+     - port channel
+     - 901, 72
+     - 864 to 931, 60 to 94
+
+A metal-only change that uses the spares must keep the base layers, up to
+and including ``Cont``, and the supply on TopVia1 and TopMetal1. It may
+change Metal1 to Metal5 and Via1 to Via4, cutting the tie wire of each spare
+pin that it uses. It reroutes only the nets whose pins change and holds every
+other wire, as release 1.3 did. The specification's section Spare cells
+gives what the flop and the clock gate then need: a clock from a leaf of the
+right tree, a reset or a constant 1, the scan enable where the cell joins a
+chain, and new timing of every path through them at both corners. Such a
+change gives a new GDS, gate netlist, SPEF and Liberty. The LEF stays the
+same unless a wire near a port is rerouted.
+
 Release 1.2
 -----------
 
