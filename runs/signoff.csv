@@ -27,3 +27,17 @@ pka_eco,setup_slack_ns,0.543889
 pka_eco,synth_cells,24768
 pka_eco,timed_endpoints,18606
 pka_eco,wire_length_um,2.17154e+06
+pka_spare,bench_bit_cycles,9648
+pka_spare,cell_area_um2,574702
+pka_spare,core_area_um2,1.98704e+06
+pka_spare,die_area_um2,2.0303e+06
+pka_spare,excepted_endpoints,320
+pka_spare,exceptions,16
+pka_spare,hold_slack_ns,0.059305
+pka_spare,max_delays_ns,27.3
+pka_spare,period_ns,7.3
+pka_spare,power_mw,46.6042
+pka_spare,setup_slack_ns,0.536854
+pka_spare,synth_cells,24768
+pka_spare,timed_endpoints,18606
+pka_spare,wire_length_um,2.17938e+06
