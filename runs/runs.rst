@@ -123,10 +123,29 @@ Runs
      - as run 11
      - 0
      - as run 11
+   * - 13 release 1.3 spare cells
+     - a1db453
+     - spare cell ECO on run 12's routed layout, GDS, whole sign-off of the spare configuration (PASS)
+     - +0.537
+     - 0
+     - +0.059
+     - tie nets only, every start wire held
+     - 0
+     - 574,702 um2 cells, 57.1%; 46.60 mW; 900 cells added, 0 removed, 225 nets routed
+   * - 14 release 1.3
+     - ca981e5
+     - clean checkout, the three configurations' whole sign-off and the spare configuration's release run (PASS)
+     - +0.537
+     - 0
+     - +0.059
+     - as run 13
+     - 0
+     - as run 13
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 11 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 13 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
-of run 09 for ``signoff/pka.toml`` and of run 11 for ``signoff/pka_eco.toml``,
-which sign-off compares on later runs.
+of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``
+and of run 13 for ``signoff/pka_spare.toml``, which sign-off compares on
+later runs.

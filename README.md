@@ -1,12 +1,24 @@
 # Honeyeater-PKA
 
-**Release 1.2 is commit 10f7131.** It is an ECO on release 1.1's routed layout that ends every run with a
+**Release 1.3 is commit ca981e5.** It adds 675 spare cells (45 clusters of gates, a flop, a clock gate, a
+repeater and a hold delay cell) and 225 tie cells to release 1.2's routed layout, so that a fault found after
+tape-out can be fixed in the metal and via layers alone (specification, section Spare cells; review rows W1 to
+W8). Every cell of release 1.2 keeps its place and every one of its wires is held: the ECO added 900 cells,
+removed none (only 1,348 fill cells, each listed), moved and resized none, and routed only the 225 new tie
+nets. Setup is +0.537 ns, hold +0.059 ns, clock skew 0.215 ns as in release 1.2, and the workload takes
+46.6 mW. It also closes release 1.2's test gaps: an abort in the scrub's last cycle, a check of the scrub's
+masked writes, and a bank mask checker that kills mutants 20, 23 and 96. From a clean checkout of it, `make
+signoff` ends with `SIGNOFF PASS` for all three configurations (`pka`, `pka_eco`, `pka_spare`), and `signoff
+run signoff/pka_spare.toml --release` passes too (`runs/13-release-1.3-spares.rst`).
+
+Release 1.2 is commit 10f7131. It is an ECO on release 1.1's routed layout that ends every run with a
 256-cycle scrub, so that after `DONE` no window word reads back XORed with two masks of its bank (review row
 V1). The RTL and testbench changes are patches in `eco/`, and the frozen RTL, flow and constraints still give
 release 1.1's routed DEF byte for byte. The ECO added 852 cells, removed 345, moved and resized none, and
 rerouted 2,133 nets; setup is +0.544 ns, hold +0.059 ns and the workload takes 46.6 mW. From a clean checkout
 of it, `make signoff` ends with `SIGNOFF PASS pka` for release 1.1's configuration and `SIGNOFF PASS pka_eco`
 for the ECO's, and `signoff run signoff/pka_eco.toml --release` passes too (`runs/11-release-1.2-eco.rst`).
+It is the layout that release 1.3 starts from.
 
 Release 1.1 is commit 934b941 (`runs/10-release-1.1.rst`): fine-grain clock gating, 46.7 mW on the 2,048-bit
 workload against 62.8 mW for release 1.0, signed off with `SIGNOFF PASS pka` from a clean checkout. It is the
@@ -34,42 +46,53 @@ TopMetal1 supply straps.
 Release 1.2's layout (`make eco-picture`, run 11) with the cells that the ECO added highlighted: they lie in
 band B, beside the sequencer and the K and X banks.
 
+![Release 1.3's layout with the 675 spares and 225 ties highlighted](doc/layout_spare.png)
+
+Release 1.3's layout (`make spare-picture`, run 13) with its spare clusters highlighted: four rows over band
+A, two over band B and one in the port channel, each only where logic lies near.
+
 ## Targets and measured results
 
-The figures are release 1.2's, from the sign-off run of the ECO configuration (run 11), unless the row says
-otherwise. Release 1.1's are in run 10, which equal those of run 09 (`runs/09-clock-gating.rst`, where the
+The figures are release 1.3's, from the sign-off run of the spare configuration (run 13), unless the row says
+otherwise. Release 1.2's are in run 11. Release 1.1's are in run 10, which equal those of run 09 (`runs/09-clock-gating.rst`, where the
 paths, clock trees, hold cells and the power of each register group before and after the gating are given).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine clock, setup, every mode and corner | 7.30 ns, slack >= 0 | +0.544 ns (slow, func), on the scrub's path from `counter` to K's write data (release 1.1: +1.372 ns) | sign-off `slack` |
+| Engine clock, setup, every mode and corner | 7.30 ns, slack >= 0 | +0.537 ns (slow, func), on the scrub's path from `counter` to K's write data (release 1.2: +0.544 ns, release 1.1: +1.372 ns) | sign-off `slack` |
 | Hold, every mode and corner | slack >= 0 | +0.059 ns (fast) | sign-off `slack` |
 | Throughput at 2,048 bits | <= 9,700 cycles per exponent bit | 9,648 at the ports (model: 9,648; release 1.1: 9,649, one cycle of crossing jitter) | sign-off `bench`, run `+test=workload` |
-| Window after a run | every word reads as written or 0 | the failing case's five reads and 6 x 66 words after each checked run read as the interface guide says; release 1.1 fails the same bench | ECO bench runs `erase`, `refuse`, `stalls`, `sweep`; `make eco-bench-selftest`, `make eco-erase-after-run` |
-| ECO on release 1.1's layout | ports, pins, pin order, outline, placement and clock tree frozen; at most 1,000 cells added, 500 removed, 3,000 nets rerouted, none moved or resized | 852 added, 345 removed (each listed), 2,133 nets rerouted, 0 moved, 0 resized | sign-off `frozen` and goals of `signoff/pka_eco.toml` |
+| Window after a run | every word reads as written or 0 | the failing case's five reads and 6 x 66 words after each checked run read as the interface guide says; release 1.1 fails the same bench; aborts in scrub cycle 255 and the cycle after it behave as specified; 1,660 scrub writes of four scrubs all stored under the current mask | ECO bench runs `erase`, `refuse`, `stalls`, `sweep`; `make eco-bench-selftest`, `make eco-erase-after-run`, `make eco-scrub-mask` |
+| Spare cells on release 1.2's layout | ports, pins, pin order, outline, placement, clock tree and netlist frozen but for the spares; 900 cells added, none removed, moved or resized, only the 225 tie nets routed | 900 added, 0 removed (1,348 fill cells, listed), 0 moved, 0 resized, 225 nets routed; clock skew and insertion delay within 0.4 ps of release 1.2's | sign-off `frozen` and goals of `signoff/pka_spare.toml`, `make spare-frozen-check` |
+| Distance to the nearest spare of each kind | control at most 400 um, datapath 200 um, medians 100 um | control 375 um (median 89 um), datapath 190 um (86 um) | `make spare-distance` |
+| ECO on release 1.1's layout (release 1.2) | ports, pins, pin order, outline, placement and clock tree frozen; at most 1,000 cells added, 500 removed, 3,000 nets rerouted, none moved or resized | 852 added, 345 removed (each listed), 2,133 nets rerouted, 0 moved, 0 resized | sign-off `frozen` and goals of `signoff/pka_eco.toml` |
 | Result | bit-exact against the model | 48 of 48 vector cases, every w from 4 to 32 | sign-off `bench`, `gatesim` |
 | Erased operands | read zero, no unmasked SRAM write | 396 of 396 words read 0 after `rst_n` and `ABORT`; 6,144 erase writes masked | run `+test=erase`, `make erase-check` |
 | Standard cells | about 30,000 (limit 60,000) | 24,768 after synthesis of the patched RTL (release 1.1: 24,749), plus six SRAMs | sign-off `size` |
-| Utilization | 56% | 56.4% (cell area 562,537 um2; release 1.1: 56.2%) | sign-off `placement` |
+| Utilization | 56% | 57.1% with the spares (cell area 574,702 um2; release 1.2: 56.4%, release 1.1: 56.2%) | sign-off `placement` |
 | Outline | 1.6:1, fixed at RTL freeze | 1,802.40 x 1,126.44 um (1.600:1), frozen | sign-off `goals` |
 | Pins | all on the south edge | 132 of 132 | `make check-layout` |
-| Scan | full scan, eight chains | 4,262 flops on 7 chains of 596-597 (clk) and 1 of 85 (pclk); 128 bits shift through each | `make scan-check` |
-| Clock tree | fanout 8, typical clock slew <= 150 ps | release 1.1's tree, frozen; skew 0.215 ns (release 1.1: 0.193 ns, the router moved some clock wires beside the patch), slew 64 ps, SRAM clocks 0.31-0.36 ns early at slow, 59 clock gates | sign-off `clocks`, `make record-report`, `make eco-own-checks` |
+| Scan | full scan, eight chains | 4,262 flops on 7 chains of 596-597 (clk) and 1 of 85 (pclk); 128 bits shift through each; the 45 tied spare flops are on no chain and named by the check | `make scan-check`, `make spare-own-checks` |
+| Clock tree | fanout 8, typical clock slew <= 150 ps | release 1.1's tree, frozen; skew 0.215 ns, unchanged by the spares (release 1.1: 0.193 ns, the release 1.2 router moved some clock wires beside the patch), slew 64 ps, SRAM clocks 0.31-0.36 ns early at slow, 59 clock gates | sign-off `clocks`, `make record-report`, `make eco-own-checks` |
 | Static IR drop | 3% per rail, 1% of it for the block | 0.057% (0.69 mV) at the assumed chip grid's crossings; release 1.1: 0.058%, and 0.058% at half the grid's density | sign-off `ir`, `make ir-half-grid` |
-| Power, 2,048-bit workload | at most 56.0 mW (release 1.0: 62.8 mW) | 46.6 mW: registers 15.9, SRAMs 15.9, clock trees 5.5, logic 9.2 (release 1.1: 46.7 mW) | sign-off `power` and its goal |
+| Power, 2,048-bit workload | at most 56.0 mW (release 1.0: 62.8 mW) | 46.6 mW: registers 15.9, SRAMs 15.9, clock trees 5.5, logic 9.2 (release 1.2: 46.6 mW, release 1.1: 46.7 mW) | sign-off `power` and its goal |
 | Clock-gate enables | none depends on the exponent | 59 enables equal in five pairs of runs of different exponents | `make gate-trace-check` |
 | Ports of release 1.1 against release 1.0 | no change visible at the ports | every output equal in 3,018,975 cycles of random traffic, runs, aborts and resets; not run on release 1.2, whose scrub changes the ports by design | `make release-diff-check` |
-| Equivalence of the ECO | patched layout equal to the patched RTL | proved (mode replace, scan enable low); the netlist patch proved register by register against the patched RTL's synthesis before placement | `make eco-equivalence`, `tools/eco_patch.sh`, sign-off `equiv`, `rtl` |
+| Equivalence of the ECOs | patched and spared layouts equal to the patched RTL | both proved (mode replace, scan enable low); the netlist patch proved register by register against the patched RTL's synthesis before placement | `make eco-equivalence`, `make spare-equivalence`, `tools/eco_patch.sh`, sign-off `equiv`, `rtl` |
 | Data slew | at most 0.5 ns (specification, Timing) | 0.446 ns (slow; release 1.1: 0.441 ns) | sign-off `electrical`, `make repair-report` |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% | sign-off `coverage` |
-| Mutants | 85% of all, 70% in control | 90% and 95%; release 1.2's survivors 18, 20, 23 and 96 are release 1.1's 18, 20, 23 and 95; 18 is proved unable to reach a port on both sequencers, and the masking ones fail the own mask check | sign-off `mutants`, `make mutant-proofs`, `make eco-mutant-proofs`, `make mask-check` |
+| Mutants | 85% of all, 70% in control | 96.7% and 100% with the bank mask checker as an extra bench, 90% and 95% by the testbench alone, which is what counts at a release; survivor 18 is proved unable to reach a port on both sequencers, and 20, 23 and 96 (each weakening one bank's mask) are killed only by the checker | sign-off `mutants`, `make mutant-proofs`, `make eco-mutant-proofs`, `make eco-mask-mutants` |
 | TopMetal2 spacing (TM2.bR) | no violation | nothing drawn on TopMetal2 | `make tm2-check` |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | LEF with antenna data, Liberty of both modes at both corners, each within 5 ps of the layout at every port; release 1.2's LEF equals release 1.1's but for the antenna data of `scan_in[0]` | `make views`, `make eco-views` |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | LEF with antenna data, Liberty of both modes at both corners, each within 5 ps of the layout at every port; release 1.3's LEF equals release 1.2's but for the order of the two supply pins, and release 1.2's equals release 1.1's but for the antenna data of `scan_in[0]` | `make views`, `make eco-views`, `make spare-views` |
 
 ## What is closed and what is open
 
-Closed: release 1.2's scrub after every run (review rows V1 to V13), made as an ECO on release 1.1's routed
+Closed: release 1.3's spare cells (review rows W1 to W8), made as a second ECO with every wire of release 1.2
+held and its own sign-off configuration, which passes with the frozen layout, netlist and clock tree, its
+targets and the power goal; the abort in the scrub's last cycle (row V7), the check of the scrub's masked
+writes, and the bank mask checker that kills mutants 20, 23 and 96 in sign-off's mutant check. Release
+1.2's scrub after every run (review rows V1 to V13), made as an ECO on release 1.1's routed
 layout with its own sign-off configuration, which passes with the frozen layout, its targets and the power
 goal; the specification, interface guide, integration notes and review table (`doc/`), the reference
 model and its vectors, the RTL (frozen, with the erase fix of review row T1 and the clock gates of release
@@ -80,16 +103,22 @@ sign-off and release runs, which pass. The workload power goal of 56.0 mW is met
 one flat level, so sign-off's timing is its flat timing and no separate flat-timing check applies. The
 constraints set no clock-path slew limit, so the clock slew is judged by sign-off's own bar alone.
 
+Open and known weaknesses of release 1.3: no planted metal-only fix has been run through sign-off, so each
+spare kind's reach (specification, section Spare cells) rests on timing runs of small RC nets, not on the
+layout. The spare flops and clock gates are on no scan chain, with their test enables tied. Sign-off counts an
+extra bench only outside a release, so at `--release` its mutant figures are 90% and 95% with 20, 23 and 96
+as survivors, which no bench that sees only the ports can kill. The bank mask checker looks at erases only,
+and the scrub check runs four cases with the random port always valid and no abort or reset in a scrub.
+
 Open and known weaknesses of release 1.2: the scrub writes each bank's current mask about 200 times in every
-run (row V11), which a power analysis could average. The ECO's testbench does not aim an abort at the
-scrub's last cycle, does not run the scrub at L = 2 at the ports (only the clock-gate trace pairs run at
-L = 2 on the patched RTL), and the erase check watches the erase's writes, not the scrub's. The bench patch changes one expected value,
+run (row V11), which a power analysis could average. The ECO's testbench does not run the scrub at L = 2 at
+the ports (only the clock-gate trace pairs run at L = 2 on the patched RTL). The bench patch changes one expected value,
 the run length, by the scrub's 256 cycles, in the cycle check and in the stall run's measure of waits.
 Sign-off timed the ECO's routed wires about 0.28 ns worse than the layout tool, so the ECO's repairs keep
 0.35 ns in hand. The router rerouted the net of `scan_in[0]` beside the patch, so release 1.2's abstract
 differs from release 1.1's in that pin's antenna data.
 
-Open and known weaknesses of release 1.1, which release 1.2 keeps: three mutants of release 1.1's draw (20, 23 and 95, each weakening one bank's
+Open and known weaknesses of release 1.1, which releases 1.2 and 1.3 keep: three mutants of release 1.1's draw (20, 23 and 95, each weakening one bank's
 mask) survive the locked testbench, which cannot see a consistent mask at the ports. The own mask check
 kills all three, but only the locked testbench counts at the release. Mutant 13 of release 1.0's draw is
 not in the new draw, and its proof now holds `scan_en` low. Hold slack at the fast corner fell from +0.102
@@ -130,15 +159,25 @@ and Z3, ImageMagick (for the picture only) and Python 3. Nothing else is fetched
     make eco-equivalence  # release 1.2's routed netlist against the patched RTL
     make eco-own-checks   # the own checks on the patched RTL and layout, and the reads after a run
     make eco-picture   # doc/layout_eco.png with the ECO's added cells highlighted
+    make spare-gds     # release 1.3: spare plan, placement and tie routing with every wire held,
+                       # build/spare/layout/final.gds
+    make spare-views   # release 1.3's hand-off views and their checks, build/spare/views
+    make spare-equivalence  # release 1.3's routed netlist against the patched RTL
+    make spare-own-checks   # the own checks on the spared layout, with the distance to the spares
+    make spare-picture # doc/layout_spare.png with the spares highlighted
 
-`make test` runs the model's self-test and the vector check, and for release 1.2 `signoff run
-signoff/pka_eco.toml --only lock,design,bench`, the ECO layout, its equivalence proof, the check of the
-listed removed cells, and the failing case on release 1.1's RTL; for release 1.1 it runs `signoff run signoff/pka.toml --only
+`make test` runs the model's self-test and the vector check; for release 1.3 `signoff run
+signoff/pka_spare.toml --only lock,design,bench`, the spare layout, its equivalence proof, the check of the
+listed exceptions and removed fill, and the distance, scan and self-test checks of the spares; for release 1.2
+`signoff run signoff/pka_eco.toml --only lock,design,bench`, the ECO layout, its equivalence proof, the check
+of the listed removed cells, the failing case on release 1.1's RTL, the scrub mask check and the bank mask
+mutants; for release 1.1 it runs `signoff run signoff/pka.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan check and its
 failing case, `signoff run --early` on the placed layout, the equivalence proof of the placed netlist, the
 routed layout and GDS, the own checks, the views and the mutant proofs, each with its self-test. `make
-signoff` rebuilds everything from a clean checkout, release 1.1 and the ECO on it, runs the own checks of
-both and the whole sign-off of `signoff/pka.toml` and of `signoff/pka_eco.toml`, in about 50 minutes on 8 threads. `build/` is a scratch folder and is never committed. The
+signoff` rebuilds everything from a clean checkout, release 1.1, the ECO on it and the spare cells on that,
+runs the own checks of each and the whole sign-off of `signoff/pka.toml`, `signoff/pka_eco.toml` and
+`signoff/pka_spare.toml`, in about 75 minutes on 8 threads. `build/` is a scratch folder and is never committed. The
 tool-specific files live in `tools/`, the layout scripts in `flow/`, the constraints in `constraints/`,
 and the runs table and records in `runs/`.
 
@@ -147,5 +186,7 @@ and the runs table and records in `runs/`.
 `make views` writes into `build/views`: `pka.gds`, `pka.lef`, the netlist `pka.v`, `pka_slow.spef` and
 `pka_fast.spef`, Liberty of the `func` and `shift` modes at the slow and fast corners
 (`pka_func_slow.lib`, `pka_func_fast.lib`, `pka_shift_slow.lib`, `pka_shift_fast.lib`), and the SDC of
-both modes. The integration notes (`doc/integration.rst`) describe them, their checks, the IR-drop
+both modes. `make eco-views` and `make spare-views` write release 1.2's and release 1.3's into `build/eco/views`
+and `build/spare/views`. The integration notes (`doc/integration.rst`) describe them, what changed in each
+release, their checks, the IR-drop
 budget, the metal density, the scan chains and what is not delivered.
