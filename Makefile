@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
-	eco-frozen-check eco-picture eco-mutant-proofs spare-picture \
+	eco-frozen-check eco-picture eco-mutant-proofs spare-picture spare-reach spare-reach-selftest \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -35,7 +35,7 @@ test: model vectors-check front place check-layout check-layout-selftest early e
 	views views-selftest mutant-proofs mutant-proofs-selftest eco-front eco-gds eco-equivalence eco-frozen-check \
 	eco-bench-selftest eco-erase-after-run eco-erase-after-run-selftest \
 	eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants spare-front spare-gds spare-frozen-check spare-equivalence \
-	spare-distance spare-distance-selftest spare-scan-selftest
+	spare-distance spare-distance-selftest spare-scan-selftest spare-reach spare-reach-selftest
 
 clean:
 	rm -rf build/*
@@ -44,7 +44,8 @@ clean:
 # of the release 1.3 spare cells on that
 signoff: gds views own-checks power-sources-check mutant-proofs eco-gds eco-views eco-equivalence eco-frozen-check \
 	eco-own-checks eco-own-checks-selftest eco-mutant-proofs eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants \
-	spare-gds spare-views spare-equivalence spare-frozen-check spare-own-checks spare-own-checks-selftest
+	spare-gds spare-views spare-equivalence spare-frozen-check spare-own-checks spare-own-checks-selftest spare-reach \
+	spare-reach-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
 	signoff run $(SPARE_CONFIG) -j $(THREADS) --out build/signoff/spare
@@ -63,6 +64,28 @@ eco-frozen-check: build/eco/layout/final.def
 
 # picture of the ECO layout with its added cells highlighted
 eco-picture: doc/layout_eco.png
+
+# reach of each spare kind at the slow corner, against the specification's figures
+SPARE_REACH_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SPARE_REACH := python3 scripts/spare_reach.py $(SPARE_REACH_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SPARE_REACH_KIT)/setRC.tcl
+SPARE_REACH_CLAIMS := --claim sg13g2_a221oi_1 90 --claim sg13g2_o21ai_1 130 --claim sg13g2_a21oi_1 160 \
+	--claim sg13g2_a22oi_1 160 --claim sg13g2_nor2_1 160 --claim sg13g2_xnor2_1 160 --claim sg13g2_nand2_1 230 \
+	--claim sg13g2_inv_1 355 --claim sg13g2_and2_1 355 --claim sg13g2_mux2_1 355 --claim sg13g2_dlygate4sd3_1 355 \
+	--repeater sg13g2_buf_2 400 0.26
+
+spare-reach:
+	$(SPARE_REACH) build/spare/reach $(SPARE_REACH_CLAIMS)
+
+# an inverter that is said to reach 400 um must fail
+spare-reach-selftest:
+	@mkdir -p build/spare
+	@status=0; $(SPARE_REACH) build/spare/reach-selftest --claim sg13g2_inv_1 400 > build/spare/reach-selftest.log 2>&1 \
+		|| status=$$?; \
+	grep "FAIL" build/spare/reach-selftest.log | head -n 2; \
+	if [ $$status -eq 1 ] && grep -q "FAIL, the specification gives sg13g2_inv_1 400 um" build/spare/reach-selftest.log; then \
+		echo "spare-reach-selftest: an inverter said to reach 400 um fails"; \
+	else echo "spare-reach-selftest: FAIL, expected exit 1 on the planted claim and got $$status"; exit 1; fi
 
 # picture of the spared layout with its spares and ties highlighted
 spare-picture: doc/layout_spare.png

@@ -570,9 +570,12 @@ fixed one.
      - A ``sg13g2_buf_2`` in every cluster repeats a long wire (0.26 ns of
        slew over 400 um). The specification gives each kind's reach, and the
        0.2 ns sentence is gone.
-     - ``make spare-distance`` holds the distances on the final layout. The
-       reach figures rest on the review's timing runs of small RC nets, and
-       no planted fix has been run through sign-off's electrical check.
+     - ``make spare-reach`` times each kind into RC lines at the slow
+       corner and holds the specification's reach figures, and ``make
+       spare-distance`` holds the distances on the final layout. It failed
+       the first figures for ``nand2_1`` (240 um against 230 um) and
+       ``inv_1`` (360 um against 355 um), which were then corrected. No
+       planted fix has been run through sign-off's electrical check.
    * - W2
      - The spare clock gate had no recipe, and the mix had nothing to repair
        hold with. A gate joined to a leaf puts its flops 0.10 ns to 0.22 ns

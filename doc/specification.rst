@@ -1545,11 +1545,13 @@ several hundred of them. Each cluster holds the 15 spares below.
      - 1
      - the block's clock gate with its test enable
 
-The gates are of the smallest drive, so their reach is short. At the slow corner, with the kit's routing RC and one
-flop input at the far end, the slew stays within 0.45 ns up to about 85 um of wire from an ``a221oi_1``, 127 um from
-an ``o21ai_1``, 155 um from an ``a21oi_1`` or ``xnor2_1``, 240 um from a ``nand2_1`` and 360 um from an ``inv_1``,
-``and2_1`` or ``mux2_1``. A fix that needs a longer wire repeats it with the cluster's ``buf_2``, which keeps the
-slew near 0.26 ns over 400 um. These figures come from a timing engine run on small RC nets, not from the layout.
+The gates are of the smallest drive, so their reach is short. At the slow corner, with Metal3's RC and one flop
+input at the far end, the slew stays within 0.45 ns up to about 90 um of wire from an ``a221oi_1``, 130 um from an
+``o21ai_1``, 160 um from an ``a21oi_1``, ``a22oi_1``, ``nor2_1`` or ``xnor2_1``, 230 um from a ``nand2_1`` and
+355 um from an ``inv_1``, ``and2_1``, ``mux2_1`` or the delay cell. A fix that needs a longer wire repeats it with
+the cluster's ``buf_2``, which keeps the slew at 0.26 ns over 400 um. ``make spare-reach`` holds these figures to a
+timing run of each kind into a uniform RC line with 0.3 ns of slew at its input. They are not figures of the
+layout.
 
 Count and places
 ~~~~~~~~~~~~~~~~

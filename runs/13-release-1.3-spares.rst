@@ -184,9 +184,12 @@ survivors.
 Not checked
 -----------
 
-No planted metal-only fix has been run through sign-off, so the reach of each
-spare kind (specification, section Spare cells) rests on timing runs of small
-RC nets from the review, not on the layout. The spare flops and clock gates
+No planted metal-only fix has been run through sign-off. The reach of each
+spare kind (specification, section Spare cells) is held by ``make
+spare-reach``, a timing run of each kind into uniform RC lines at the slow
+corner, not by the layout. Added after the release run, it failed the
+specification's first figures for ``nand2_1`` (240 um, measured 230 um) and
+``inv_1`` (360 um, measured 355 um), which were corrected. The spare flops and clock gates
 are on no scan chain and their test enables are tied, so a pattern generator
 would see them as constants. The DRC density rules, glitch power and the
 typical corner's models remain unchecked, as in release 1.2.

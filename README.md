@@ -65,6 +65,7 @@ paths, clock trees, hold cells and the power of each register group before and a
 | Window after a run | every word reads as written or 0 | the failing case's five reads and 6 x 66 words after each checked run read as the interface guide says; release 1.1 fails the same bench; aborts in scrub cycle 255 and the cycle after it behave as specified; 1,660 scrub writes of four scrubs all stored under the current mask | ECO bench runs `erase`, `refuse`, `stalls`, `sweep`; `make eco-bench-selftest`, `make eco-erase-after-run`, `make eco-scrub-mask` |
 | Spare cells on release 1.2's layout | ports, pins, pin order, outline, placement, clock tree and netlist frozen but for the spares; 900 cells added, none removed, moved or resized, only the 225 tie nets routed | 900 added, 0 removed (1,348 fill cells, listed), 0 moved, 0 resized, 225 nets routed; clock skew and insertion delay within 0.4 ps of release 1.2's | sign-off `frozen` and goals of `signoff/pka_spare.toml`, `make spare-frozen-check` |
 | Distance to the nearest spare of each kind | control at most 400 um, datapath 200 um, medians 100 um | control 375 um (median 89 um), datapath 190 um (86 um) | `make spare-distance` |
+| Reach of each spare kind, slow corner | as the specification gives, slew <= 0.45 ns | `a221oi_1` 90 um to `and2_1` and `mux2_1` 365 um; `buf_2` 0.25 ns over 400 um | `make spare-reach` |
 | ECO on release 1.1's layout (release 1.2) | ports, pins, pin order, outline, placement and clock tree frozen; at most 1,000 cells added, 500 removed, 3,000 nets rerouted, none moved or resized | 852 added, 345 removed (each listed), 2,133 nets rerouted, 0 moved, 0 resized | sign-off `frozen` and goals of `signoff/pka_eco.toml` |
 | Result | bit-exact against the model | 48 of 48 vector cases, every w from 4 to 32 | sign-off `bench`, `gatesim` |
 | Erased operands | read zero, no unmasked SRAM write | 396 of 396 words read 0 after `rst_n` and `ABORT`; 6,144 erase writes masked | run `+test=erase`, `make erase-check` |
@@ -104,8 +105,9 @@ one flat level, so sign-off's timing is its flat timing and no separate flat-tim
 constraints set no clock-path slew limit, so the clock slew is judged by sign-off's own bar alone.
 
 Open and known weaknesses of release 1.3: no planted metal-only fix has been run through sign-off, so each
-spare kind's reach (specification, section Spare cells) rests on timing runs of small RC nets, not on the
-layout. The spare flops and clock gates are on no scan chain, with their test enables tied. Sign-off counts an
+spare kind's reach (specification, section Spare cells) is held by `make spare-reach`, a timing run into RC
+lines, not by the layout. That check was added after the release run, and it corrected two reach figures
+of the specification (`nand2_1` 230 um, `inv_1` 355 um). The spare flops and clock gates are on no scan chain, with their test enables tied. Sign-off counts an
 extra bench only outside a release, so at `--release` its mutant figures are 90% and 95% with 20, 23 and 96
 as survivors, which no bench that sees only the ports can kill. The bank mask checker looks at erases only,
 and the scrub check runs four cases with the random port always valid and no abort or reset in a scrub.
@@ -165,10 +167,11 @@ and Z3, ImageMagick (for the picture only) and Python 3. Nothing else is fetched
     make spare-equivalence  # release 1.3's routed netlist against the patched RTL
     make spare-own-checks   # the own checks on the spared layout, with the distance to the spares
     make spare-picture # doc/layout_spare.png with the spares highlighted
+    make spare-reach   # slew of each spare kind into RC lines, against the specification's reach
 
 `make test` runs the model's self-test and the vector check; for release 1.3 `signoff run
 signoff/pka_spare.toml --only lock,design,bench`, the spare layout, its equivalence proof, the check of the
-listed exceptions and removed fill, and the distance, scan and self-test checks of the spares; for release 1.2
+listed exceptions and removed fill, and the distance, reach, scan and self-test checks of the spares; for release 1.2
 `signoff run signoff/pka_eco.toml --only lock,design,bench`, the ECO layout, its equivalence proof, the check
 of the listed removed cells, the failing case on release 1.1's RTL, the scrub mask check and the bank mask
 mutants; for release 1.1 it runs `signoff run signoff/pka.toml --only
