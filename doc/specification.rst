@@ -1652,3 +1652,146 @@ The distances are Manhattan, between cell centres. The control logic is the sequ
 the mask unit, the reset synchronizers and the six banks, and the datapath is the lanes, the datapath and the
 quotient unit. The control cells farthest from a cluster sit at the SRAM pin edges in the bands' outer corners. A fix
 there runs its wire through the cluster's buffer.
+
+
+Release 1.4 metal-only change
+-----------------------------
+
+In release 1.3 and earlier, ``reg_irq`` falls one to three ``pclk`` cycles after the acknowledge of the write that
+clears it. A CPU with a level-sensitive interrupt input can then enter its handler once more after ``DONE`` is
+cleared. Release 1.4 removes this with a metal-only change on release 1.3's routed layout. It uses the spares of the
+section Spare cells, and adds, removes, moves and resizes no cell.
+
+Rule
+~~~~
+
+For every write that leaves ``DONE`` or ``IRQ_EN`` at 0 when it takes effect, ``reg_irq`` is low no later than the
+``pclk`` edge at which ``reg_ack`` rises for that write. Such writes are a ``STATUS`` write with bit 1 set, an
+accepted ``CTRL`` write with bit 2 clear and an accepted ``START``. The exception is a run that ends after the write
+has taken effect, or in the same ``clk`` cycle, and sets ``DONE`` again with ``IRQ_EN`` at 1. ``reg_irq`` may then
+be high at the acknowledge, because the run's end wins. A refused write does not change ``DONE`` or ``IRQ_EN``, so
+``reg_irq`` stays as it was. How ``reg_irq`` rises, and both resets, stay as in release 1.3.
+
+RTL change
+~~~~~~~~~~
+
+The change is a second patch in ``eco/``, ``metal_rtl.patch``, which the build applies after the scrub patch. It
+changes two things.
+
+* ``pka_regs`` registers ``regs_irq`` from the next values of ``DONE`` and ``IRQ_EN``, the values that their flops
+  take on the same edge. ``regs_irq`` then changes on the edge that raises ``regs_ack`` for the write, not one
+  ``clk`` cycle later.
+* The acknowledge synchronizer ``u_port.u_ack_sync`` gets a third stage. The interrupt synchronizer keeps two.
+
+Both levels now change on the same ``clk`` edge, or the interrupt earlier. Each first stage samples its level at
+the same ``pclk`` edges and may resolve a change one edge early or late. With one stage more on the acknowledge,
+the earliest edge at which ``reg_ack`` can rise is the latest edge at which ``reg_irq`` falls, whatever the phase of
+the clocks. A run that ends a cycle after the write raises ``regs_irq`` again through the interrupt path as before.
+
+The third stage costs one ``pclk`` edge at step 5 of the section Register access, and one at step 9 for an access
+that follows at once. Nothing else at the ports changes.
+
+Cells
+~~~~~
+
+``regs_irq`` is already the output of an ``and2_1`` of ``done`` and ``irq_en``, ``u_regs/_1478_``. Its inputs move
+to the D nets of the two flops, so the ``regs_irq`` change needs no spare. The third stage needs a flop and an AND
+gate for the synchronizer's clear, both from cluster 44 in the port channel.
+
+.. list-table:: Cells of the change
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Cell
+     - Kind
+     - Use and wires (Manhattan distance between cell origins)
+   * - ``u_regs/_1478_``
+     - ``and2_1``, existing
+     - ``A`` from ``u_regs/_0735_`` (D of ``done``, driver 71 um away), ``B`` from ``u_regs/_0737_`` (D of
+       ``irq_en``, driver 7 um away). Output unchanged, ``regs_irq`` D.
+   * - ``spare_44_and_0``
+     - ``and2_1``, cluster 44
+     - ``A`` from ``u_port/_002_`` (``u_ack_sync`` stage 1, 109 um away), ``B`` from ``u_port/_001_`` (the copy
+       of ``rst_n``, 42 um away), output to the third stage 51 um away. Reach of ``and2_1``: 355 um.
+   * - ``spare_44_flop_0``
+     - ``sdfrbpq_1``, cluster 44
+     - Third stage of ``u_ack_sync``. ``Q`` drives ``u_port/_015_`` and ``u_port/_017_`` (the complete and
+       accept terms, 56 um and 53 um away) and ``SCD`` of stage 0, 52 um away. Clock, reset and scan as below.
+
+The flop joins ``clknet_leaf_0_pclk``, the leaf of both other stages, which then has four sinks. ``RESET_B`` joins
+``net3552``, the port reset of the other stages (six loads). ``SCE`` joins ``net6264``, the ``scan_en`` branch of
+``u_irq_sync`` stage 0 (seven loads), since the branch of the other stages already has the library's limit of 8.
+
+The flop goes on the ``pclk`` chain, chain 7, between stage 1 and stage 0 of ``u_ack_sync``. Its ``SCD`` joins
+stage 1's output and stage 0's ``SCD`` moves to its ``Q``. The chain grows from 85 to 86 flops at position 25,
+counted from ``scan_in[7]`` at 0.
+
+The new paths run from stage 1 through the AND gate to the third stage on one leaf, and from the third stage to the
+port's complete and accept terms. Each starts at a flop's clock-to-output and crosses at least one gate, so no hold
+delay is planned. The cluster's delay cell ``spare_44_delay_0`` is kept for hold if the timing after routing asks
+for it.
+
+Nets
+~~~~
+
+.. list-table:: Nets of the change
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Change
+   * - ``u_regs/done``, ``u_regs/irq_en``
+     - Lose ``u_regs/_1478_`` ``A`` and ``B``
+   * - ``u_regs/_0735_``, ``u_regs/_0737_``
+     - Gain ``u_regs/_1478_`` ``A`` and ``B``
+   * - ``u_port/_002_``
+     - Loses ``u_port/_015_`` ``C``, ``u_port/_017_`` ``B`` and stage 0's ``SCD``, gains ``spare_44_and_0`` ``A``
+       and ``spare_44_flop_0`` ``SCD``
+   * - ``u_port/_001_``
+     - Gains ``spare_44_and_0`` ``B``
+   * - ``u_port/u_ack_sync/stage_2_d`` (new)
+     - ``spare_44_and_0`` ``X`` to ``spare_44_flop_0`` ``D``
+   * - ``u_port/u_ack_sync/stage[2]`` (new)
+     - ``spare_44_flop_0`` ``Q`` to ``u_port/_015_`` ``C``, ``u_port/_017_`` ``B`` and stage 0's ``SCD``
+   * - ``clknet_leaf_0_pclk``, ``net3552``, ``net6264``
+     - Gain ``spare_44_flop_0`` ``CLK``, ``RESET_B`` and ``SCE``
+   * - ``spare_44_low_1``, ``spare_44_low_4``
+     - Lose the flop's five inputs and the AND gate's two
+
+These 13 nets are routed again, and every other wire of release 1.3 is held, as in the spare cell ECO. The change
+uses Metal1 to Metal5 and Via1 to Via4.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change has its own sign-off configuration with the same limits, modes, power goal and feed points. It keeps
+release 1.3's ports, pins, pin order, outline, placement, base layers and clock tree, with the flop's clock pin as
+the only exception.
+
+.. list-table:: Targets of the metal-only change
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Cells added, removed, moved or resized
+     - None
+   * - Base layers
+     - Unchanged, and the stream layers that differ from release 1.3's are Metal1 to Metal5 and Via1 to Via4 only
+   * - Nets rerouted
+     - Exactly the 13 nets above
+   * - ``clk`` tree
+     - Skew and insertion delay within 5 ps of release 1.3's (0.215 ns and 1.787 ns)
+   * - ``pclk`` tree
+     - Skew reported before and after, with one sink more
+   * - Setup and hold slack
+     - Not negative in both modes at both corners
+   * - Workload power
+     - At most 56.0 mW
+   * - Static IR drop
+     - At most 1 % (the block's share)
+   * - DRC, LVS and antennas
+     - Clean
+
+If the spares cannot carry the change, for reach, timing or pin access among the held wires, that is recorded as
+the release's finding, and no cell is added under its name.
