@@ -1657,20 +1657,20 @@ there runs its wire through the cluster's buffer.
 Release 1.4 metal-only change
 -----------------------------
 
-In release 1.3 and earlier, ``reg_irq`` falls one to three ``pclk`` cycles after the acknowledge of the write that
-clears it. A CPU with a level-sensitive interrupt input can then enter its handler once more after ``DONE`` is
-cleared. Release 1.4 removes this with a metal-only change on release 1.3's routed layout. It uses the spares of the
-section Spare cells, and adds, removes, moves and resizes no cell.
+In release 1.3 and earlier, ``reg_irq`` can fall up to two ``pclk`` edges after the edge at which ``reg_ack`` rises
+for the write that clears it. A CPU with a level-sensitive interrupt input can then enter its handler once more
+after ``DONE`` is cleared. Release 1.4 removes this with a metal-only change on release 1.3's routed layout. It
+uses the spares of the section Spare cells, and adds, removes, moves and resizes no cell.
 
 Rule
 ~~~~
 
 For every write that leaves ``DONE`` or ``IRQ_EN`` at 0 when it takes effect, ``reg_irq`` is low no later than the
 ``pclk`` edge at which ``reg_ack`` rises for that write. Such writes are a ``STATUS`` write with bit 1 set, an
-accepted ``CTRL`` write with bit 2 clear and an accepted ``START``. The exception is a run that ends after the write
-has taken effect, or in the same ``clk`` cycle, and sets ``DONE`` again with ``IRQ_EN`` at 1. ``reg_irq`` may then
-be high at the acknowledge, because the run's end wins. A refused write does not change ``DONE`` or ``IRQ_EN``, so
-``reg_irq`` stays as it was. How ``reg_irq`` rises, and both resets, stay as in release 1.3.
+accepted ``CTRL`` write with bit 2 clear and an accepted ``START``. The exception is a run that ends in the same
+``clk`` cycle as the write or after it, and sets ``DONE`` again with ``IRQ_EN`` at 1. ``reg_irq`` may then be high at
+the acknowledge, because the run's end wins. A refused write does not change ``DONE`` or ``IRQ_EN``, so ``reg_irq``
+stays as it was. ``reg_irq`` rises as in release 1.3, and both resets act as in release 1.3.
 
 RTL change
 ~~~~~~~~~~
@@ -1678,25 +1678,40 @@ RTL change
 The change is a second patch in ``eco/``, ``metal_rtl.patch``, which the build applies after the scrub patch. It
 changes two things.
 
-* ``pka_regs`` registers ``regs_irq`` from the next values of ``DONE`` and ``IRQ_EN``, the values that their flops
-  take on the same edge. ``regs_irq`` then changes on the edge that raises ``regs_ack`` for the write, not one
-  ``clk`` cycle later.
+* ``pka_regs`` registers ``regs_irq`` from the AND of ``DONE`` and ``IRQ_EN`` with their next values, the values
+  that their flops take on the same edge. ``regs_irq`` then falls on the edge that raises ``regs_ack`` for the
+  write, not one ``clk`` cycle later, and still rises one cycle after ``DONE`` and ``IRQ_EN`` are both set.
 * The acknowledge synchronizer ``u_port.u_ack_sync`` gets a third stage. The interrupt synchronizer keeps two.
 
-Both levels now change on the same ``clk`` edge, or the interrupt earlier. Each first stage samples its level at
-the same ``pclk`` edges and may resolve a change one edge early or late. With one stage more on the acknowledge,
-the earliest edge at which ``reg_ack`` can rise is the latest edge at which ``reg_irq`` falls, whatever the phase of
-the clocks. A run that ends a cycle after the write raises ``regs_irq`` again through the interrupt path as before.
+On ``pclk``, ``reg_ack`` is a register loaded from the acknowledge synchronizer's last stage, and ``reg_irq`` a
+register loaded from the interrupt synchronizer's last stage. Say that the first stages take a change at edge n,
+each possibly one edge later when it resolves late. ``reg_ack`` then rises at edge n+3 at the earliest, and
+``reg_irq`` falls at edge n+3 at the latest, since both levels change on the same ``clk`` edge. In release 1.3 both
+paths had the same depth and ``regs_irq`` fell one ``clk`` cycle after ``regs_ack`` rose, so ``reg_irq`` fell from
+one edge before to two edges after ``reg_ack`` rose. The argument needs both levels to reach their first stages at
+nearly the same time. It holds while the interrupt's crossing path is less than about 19 ns slower than the
+acknowledge's, which the run record gives from the routed layout.
+
+A run that ends one cycle after a clearing write gives ``regs_irq`` a low pulse of two ``clk`` cycles, which
+``reg_irq`` may or may not show for one ``pclk`` cycle before it rises again. Release 1.3 has the same pulse.
 
 The third stage costs one ``pclk`` edge at step 5 of the section Register access, and one at step 9 for an access
-that follows at once. Nothing else at the ports changes.
+that follows at once, so two ``pclk`` cycles per access back to back. The scan chain on ``pclk`` grows by one flop.
+Nothing else at the ports changes.
 
 Cells
 ~~~~~
 
-``regs_irq`` is already the output of an ``and2_1`` of ``done`` and ``irq_en``, ``u_regs/_1478_``. Its inputs move
-to the D nets of the two flops, so the ``regs_irq`` change needs no spare. The third stage needs a flop and an AND
-gate for the synchronizer's clear, both from cluster 44 in the port channel.
+``regs_irq`` is now loaded from an ``and2_1`` of ``done`` and ``irq_en``, ``u_regs/_1478_``, which stays. The next
+value of ``DONE`` is the D net of its flop, driven by an ``a21o_1``. The D net of ``irq_en`` is driven by an
+``o21ai_1``, which cannot drive a wire to any cluster (the first layout of this plan took that net 113 um to cluster
+04 and its slew reached 0.558 ns against the limit of 0.5 ns). The change therefore forms the AND of ``IRQ_EN`` and
+its next value again from the two nets that select it, ``u_regs/_0101_`` (low for an accepted ``CTRL`` write) and
+``sampled_wdata[2]``, since the AND is ``irq_en & (_0101_ | sampled_wdata[2])``. An ``o21ai_1`` of cluster 04 gives
+the inverse of the whole term with ``done``, and the cluster's mux then passes the next ``DONE`` only where that
+inverse is low. The mux's ``A1`` stays tied low, so it serves as an AND gate with an inverted select. The third
+stage needs a flop and an AND gate for the synchronizer's clear, from cluster 44 in the port channel. Distances are
+Manhattan, between cell origins.
 
 .. list-table:: Cells of the change
    :header-rows: 1
@@ -1704,32 +1719,40 @@ gate for the synchronizer's clear, both from cluster 44 in the port channel.
 
    * - Cell
      - Kind
-     - Use and wires (Manhattan distance between cell origins)
-   * - ``u_regs/_1478_``
-     - ``and2_1``, existing
-     - ``A`` from ``u_regs/_0735_`` (D of ``done``, driver 71 um away), ``B`` from ``u_regs/_0737_`` (D of
-       ``irq_en``, driver 7 um away). Output unchanged, ``regs_irq`` D.
+     - Use and wires
+   * - ``spare_04_o21ai_1``
+     - ``o21ai_1``, cluster 04
+     - ``A1`` from ``u_regs/_0101_`` (``nand2_1`` 111 um away), ``A2`` from ``u_regs/sampled_wdata[2]``
+       (``sdfrbpq_2`` 134 um away), ``B1`` from ``u_regs/_0742_``, the output of ``u_regs/_1478_`` 105 um away.
+       Output ``u_regs/irq_drop`` to the mux, 5 um away.
+   * - ``spare_04_mux_0``
+     - ``mux2_1``, cluster 04
+     - ``S`` from ``u_regs/irq_drop``, ``A0`` from ``u_regs/_0735_`` (D of ``done``, ``a21o_1`` 180 um away),
+       ``A1`` tied low. Output ``u_regs/irq_d`` to D of ``regs_irq``, 123 um away.
    * - ``spare_44_and_0``
      - ``and2_1``, cluster 44
      - ``A`` from ``u_port/_002_`` (``u_ack_sync`` stage 1, 109 um away), ``B`` from ``u_port/_001_`` (the copy
-       of ``rst_n``, 42 um away), output to the third stage 51 um away. Reach of ``and2_1``: 355 um.
+       of ``rst_n``, 42 um away). Output to the third stage, 51 um away.
    * - ``spare_44_flop_0``
      - ``sdfrbpq_1``, cluster 44
      - Third stage of ``u_ack_sync``. ``Q`` drives ``u_port/_015_`` and ``u_port/_017_`` (the complete and
-       accept terms, 56 um and 53 um away) and ``SCD`` of stage 0, 52 um away. Clock, reset and scan as below.
+       accept terms, 56 um and 53 um away) and ``SCD`` of stage 0, 52 um away.
 
-The flop joins ``clknet_leaf_0_pclk``, the leaf of both other stages, which then has four sinks. ``RESET_B`` joins
-``net3552``, the port reset of the other stages (six loads). ``SCE`` joins ``net6264``, the ``scan_en`` branch of
-``u_irq_sync`` stage 0 (seven loads), since the branch of the other stages already has the library's limit of 8.
+The spare outputs drive at most 123 um, against 130 um for an ``o21ai_1`` and 355 um for a ``mux2_1`` or an
+``and2_1`` in the section Spare cells. The existing drivers that gain a wire are within their kinds' figures where
+the section gives one (111 um for a ``nand2_1``, 105 um for an ``and2_1``). Sign-off's slew check holds the others.
+The flop joins ``clknet_leaf_0_pclk``, the leaf of both other stages, which then has four sinks, rather than the
+nearest leaf, so that the three stages share one leaf. ``RESET_B`` joins ``net3552``, the port reset of the other
+stages (six loads). ``SCE`` joins ``net6264``, the ``scan_en`` branch of ``u_irq_sync`` stage 0 (seven loads), since
+the branch of the other stages already has the library's limit of 8.
 
 The flop goes on the ``pclk`` chain, chain 7, between stage 1 and stage 0 of ``u_ack_sync``. Its ``SCD`` joins
 stage 1's output and stage 0's ``SCD`` moves to its ``Q``. The chain grows from 85 to 86 flops at position 25,
-counted from ``scan_in[7]`` at 0.
+counted from ``scan_in[7]`` at 0, so the position of every later flop at ``scan_out[7]`` moves by one.
 
-The new paths run from stage 1 through the AND gate to the third stage on one leaf, and from the third stage to the
-port's complete and accept terms. Each starts at a flop's clock-to-output and crosses at least one gate, so no hold
-delay is planned. The cluster's delay cell ``spare_44_delay_0`` is kept for hold if the timing after routing asks
-for it.
+The new functional paths cross at least one gate. The two scan paths, from stage 1 to the new flop and from it to
+stage 0, run from flop to flop on one leaf and are timed for hold in shift mode at the fast corner. The cluster's
+delay cell ``spare_44_delay_0`` would serve a hold miss there, and would add two nets to the list below.
 
 Nets
 ~~~~
@@ -1740,10 +1763,16 @@ Nets
 
    * - Net
      - Change
-   * - ``u_regs/done``, ``u_regs/irq_en``
-     - Lose ``u_regs/_1478_`` ``A`` and ``B``
-   * - ``u_regs/_0735_``, ``u_regs/_0737_``
-     - Gain ``u_regs/_1478_`` ``A`` and ``B``
+   * - ``u_regs/_0101_``, ``u_regs/sampled_wdata[2]``
+     - Gain ``spare_04_o21ai_1`` ``A1`` and ``A2``
+   * - ``u_regs/_0742_``
+     - Loses D of ``regs_irq``, gains ``spare_04_o21ai_1`` ``B1``
+   * - ``u_regs/irq_drop`` (new)
+     - ``spare_04_o21ai_1`` ``Y`` to ``spare_04_mux_0`` ``S``
+   * - ``u_regs/_0735_``
+     - Gains ``spare_04_mux_0`` ``A0``
+   * - ``u_regs/irq_d`` (new)
+     - ``spare_04_mux_0`` ``X`` to D of ``regs_irq``
    * - ``u_port/_002_``
      - Loses ``u_port/_015_`` ``C``, ``u_port/_017_`` ``B`` and stage 0's ``SCD``, gains ``spare_44_and_0`` ``A``
        and ``spare_44_flop_0`` ``SCD``
@@ -1751,22 +1780,25 @@ Nets
      - Gains ``spare_44_and_0`` ``B``
    * - ``u_port/u_ack_sync/stage_2_d`` (new)
      - ``spare_44_and_0`` ``X`` to ``spare_44_flop_0`` ``D``
-   * - ``u_port/u_ack_sync/stage[2]`` (new)
+   * - ``u_port/u_ack_sync/stage_2`` (new)
      - ``spare_44_flop_0`` ``Q`` to ``u_port/_015_`` ``C``, ``u_port/_017_`` ``B`` and stage 0's ``SCD``
    * - ``clknet_leaf_0_pclk``, ``net3552``, ``net6264``
      - Gain ``spare_44_flop_0`` ``CLK``, ``RESET_B`` and ``SCE``
-   * - ``spare_44_low_1``, ``spare_44_low_4``
-     - Lose the flop's five inputs and the AND gate's two
+   * - ``spare_04_low_0``
+     - Loses the ``o21ai_1`` gate's inputs and the mux's ``S`` and ``A0``
+   * - ``spare_44_low_4``, ``spare_44_low_1``
+     - Lose the AND gate's inputs and the flop's five inputs
 
-These 13 nets are routed again, and every other wire of release 1.3 is held, as in the spare cell ECO. The change
-uses Metal1 to Metal5 and Via1 to Via4.
+These 16 nets are routed again, and every other wire of release 1.3 is held, as in the spare cell ECO. No repair
+step runs, so no buffer, diode or delay cell is added. The change uses Metal1 to Metal5 and Via1 to Via4.
 
 Targets of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The change has its own sign-off configuration with the same limits, modes, power goal and feed points. It keeps
 release 1.3's ports, pins, pin order, outline, placement, base layers and clock tree, with the flop's clock pin as
-the only exception.
+the only exception. Its equivalence check proves the final netlist equal to the synthesis of the RTL with both
+patches, which also shows that each net of the change carries the value that the table gives it.
 
 .. list-table:: Targets of the metal-only change
    :header-rows: 1
@@ -1774,16 +1806,24 @@ the only exception.
 
    * - Figure
      - Target
+   * - Function
+     - The ECO bench's interrupt test fails on release 1.3's RTL and passes on the patched RTL and the final
+       netlist. The order of ``reg_irq`` and ``reg_ack`` is proved with a synchronizer that resolves one cycle early
+       or late, and the proof fails on release 1.3's RTL.
+   * - Equivalence
+     - Final netlist equal to the patched RTL, in sign-off and by ``make`` equivalence
+   * - Scan
+     - Every chain shifts, chain 7 with 86 flops, and 44 spare flops remain
    * - Cells added, removed, moved or resized
      - None
    * - Base layers
      - Unchanged, and the stream layers that differ from release 1.3's are Metal1 to Metal5 and Via1 to Via4 only
    * - Nets rerouted
-     - Exactly the 13 nets above
+     - Exactly the 16 nets above
    * - ``clk`` tree
      - Skew and insertion delay within 5 ps of release 1.3's (0.215 ns and 1.787 ns)
    * - ``pclk`` tree
-     - Skew reported before and after, with one sink more
+     - Skew at the flops at most 0.050 ns (release 1.3: 0.015 ns), reported before and after
    * - Setup and hold slack
      - Not negative in both modes at both corners
    * - Workload power

@@ -78,14 +78,14 @@
      end
  
 -    // Register the interrupt level
-+    // Register the interrupt level from the next values of DONE and IRQ_EN, so that it falls on the edge that
-+    // raises regs_ack for the write that clears it
++    // Register the interrupt level. The next values of DONE and IRQ_EN make it fall on the edge that raises regs_ack
++    // for the write that clears one of them, and the present values keep its rise one cycle after them.
      always_ff @(posedge clk or negedge rst_clk_n) begin
          if (!rst_clk_n) begin
              regs_irq <= 1'b0;
          end else begin
 -            regs_irq <= done && irq_en;
-+            regs_irq <= done_next && irq_en_next;
++            regs_irq <= done && irq_en && done_next && irq_en_next;
          end
      end
  

@@ -25,14 +25,26 @@ def main():
     parser.add_argument("placed", help="placed DEF with every start wire and the new nets unrouted")
     parser.add_argument("routed", help="scratch DEF whose regular nets are the new nets, routed")
     parser.add_argument("out")
-    parser.add_argument("--nets", required=True, help="pattern of the new nets' names")
+    names = parser.add_mutually_exclusive_group(required=True)
+    names.add_argument("--nets", help="pattern of the new nets' names")
+    names.add_argument("--net-list", help="file of the changed nets' names, one a line")
     args = parser.parse_args()
 
     with open(args.placed) as handle:
         placed = handle.read()
     with open(args.routed) as handle:
         routed = handle.read()
-    pattern = re.compile(args.nets)
+    if args.net_list:
+        with open(args.net_list) as handle:
+            listed = [line.strip() for line in handle if line.strip()]
+        if not listed:
+            print(f"def splice: FAIL, {args.net_list} names no net")
+            return 1
+        # The database gives bus bits escaped, as the DEF does, and a new net may come without the escapes
+        defined = [re.sub(r"(?<!\\)([\[\]])", r"\\\1", name) for name in listed]
+        pattern = re.compile("|".join(re.escape(name) for name in defined))
+    else:
+        pattern = re.compile(args.nets)
 
     # Both must define the same vias
     placed_vias, _ = sections(placed, "VIAS")
