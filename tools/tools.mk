@@ -9,6 +9,7 @@ include tools/checks.mk
 include tools/reports.mk
 include tools/eco.mk
 include tools/spare.mk
+include tools/metal.mk
 
 .PHONY: tools-check
 
