@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
-	eco-frozen-check eco-picture eco-mutant-proofs spare-picture spare-reach spare-reach-selftest \
+	eco-frozen-check eco-picture eco-mutant-proofs spare-picture metal-picture spare-reach spare-reach-selftest \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -94,6 +94,14 @@ doc/layout_spare.png: build/spare/layout/final.def eco/spare_picture.tcl
 	LAYOUT_DIR=build/spare/layout LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/spare_picture.tcl \
 		> build/spare/picture.log 2>&1 || { tail -n 20 build/spare/picture.log; exit 1; }
 	@grep "^picture:" build/spare/picture.log
+
+# picture of the region of the metal-only change with its used spares and changed nets highlighted
+metal-picture: doc/layout_metal.png
+
+doc/layout_metal.png: build/metal/layout/final.def eco/metal_picture.tcl
+	LAYOUT_DIR=build/metal/layout LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/metal_picture.tcl \
+		> build/metal/picture.log 2>&1 || { tail -n 20 build/metal/picture.log; exit 1; }
+	@grep "^picture:" build/metal/picture.log
 
 doc/layout_eco.png: build/eco/layout/final.def eco/picture.tcl
 	LAYOUT_DIR=build/eco/layout LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/picture.tcl \

@@ -883,11 +883,13 @@ random source. The run lengths of the specification hold only while
 ``rng_valid`` stays high.
 
 ``reg_irq`` is a level on ``pclk``, driven from a register. It stays high
-until the firmware clears ``DONE`` or ``IRQ_EN``, and it falls a few ``pclk``
-cycles after that write, so it can still be high when the write is
-acknowledged. If you connect it to a level-sensitive interrupt input, the
-handler can be entered once more after ``DONE`` is cleared, and the firmware
-must read ``STATUS`` there and ignore an interrupt with ``DONE`` at 0.
+until the firmware clears ``DONE`` or ``IRQ_EN``. From release 1.4 it is low
+by the acknowledge of that write, so a level-sensitive interrupt input can
+take it directly, and the handler is entered again only for a run that ended
+after the clearing write. Releases 1.3 and earlier let it fall up to two
+``pclk`` cycles after the acknowledge. With those releases the handler can be
+entered once more after ``DONE`` is cleared, and the firmware must read
+``STATUS`` there and ignore an interrupt with ``DONE`` at 0.
 
 What is not delivered
 ---------------------

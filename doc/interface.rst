@@ -251,9 +251,15 @@ writes to them are ignored. An address outside the map is acknowledged, reads
      - Cause of the most recent refusal or abort
 
 ``reg_irq`` is driven from a ``pclk`` register that follows ``DONE`` and
-``IRQ_EN`` through a synchronizer, so it rises and falls a few ``pclk`` cycles
-after the register values change. It can still be high when the acknowledge of
-the write that clears ``DONE`` arrives.
+``IRQ_EN`` through a synchronizer, so it rises a few ``pclk`` cycles after
+both are set. A write that leaves ``DONE`` or ``IRQ_EN`` at 0 (a ``STATUS``
+write with bit 1 set, an accepted ``CTRL`` write with bit 2 clear, or an
+accepted ``START``) brings ``reg_irq`` low no later than the ``pclk`` edge at
+which ``reg_ack`` rises for that write. If a run ends in the same ``clk``
+cycle as that write or later, ``DONE`` is set again, and with ``IRQ_EN`` at 1
+``reg_irq`` may be high at the acknowledge or rise again soon after. A
+refused write leaves ``reg_irq`` as it was. Releases 1.3 and earlier let
+``reg_irq`` fall up to two ``pclk`` cycles after that acknowledge.
 
 Operand window
 --------------

@@ -967,9 +967,12 @@ Register access
 ~~~~~~~~~~~~~~~
 
 An access passes through the steps below. The cycle counts are derived from
-the RTL. A synchronizer takes two edges of its clock, or three when its first
-stage resolves late, and the worst case allows for this at every
-synchronizer.
+the RTL. A synchronizer takes as many edges of its clock as it has stages, or
+one more when its first stage resolves late, and the worst case allows for
+this at every synchronizer. The acknowledge synchronizer has three stages
+from release 1.4 (section Release 1.4 metal-only change) and two before, so
+steps 5 and 9 took one edge less in releases 1.3 and earlier, as did the
+figures below that include them.
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1006,7 @@ synchronizer.
        write of an odd index and 4 for a read.
    * - 5
      - ``pclk``
-     - 2 to 3
+     - 3 to 4
      - The acknowledge synchronizer in ``pka_port`` passes ``regs_ack``.
    * - 6
      - ``pclk``
@@ -1021,7 +1024,7 @@ synchronizer.
        one edge later.
    * - 9
      - ``pclk``
-     - 2 to 3
+     - 3 to 4
      - The fall of ``regs_ack`` is synchronized, and ``pka_port`` is idle
        again.
 
@@ -1040,21 +1043,26 @@ high, so ``reg_rdata`` is loaded from a stable value. The holding registers of
      - ``pclk`` cycles per access, back to back
    * - Register, or ``WDATA`` write at an even index
      - 4 to 5
-     - 4 to 5
-     - 8 to 10
+     - 5 to 6
+     - 9 to 12
    * - ``WDATA`` write at an odd index
      - 6 to 7
-     - 4 to 6
-     - 8 to 10
+     - 5 to 7
+     - 9 to 12
    * - ``WDATA`` read
      - 8 to 9
-     - 5 to 7
-     - 9 to 11
+     - 6 to 8
+     - 10 to 13
 
 The last column assumes a host that reacts on the next ``pclk`` edge to each
 change of ``reg_ack``. Steps 8 and 9 overlap with your host's own steps, so a
-register access takes 8 ``pclk`` cycles (160 ns) in the best case. Your host
-must still wait for ``reg_ack`` rather than count cycles.
+register access took 8 ``pclk`` cycles (160 ns) in the best case in releases
+1.3 and earlier. The third stage adds one edge at step 5, and one at step 9
+where that step outlasts your host's own steps, so the best case is now 9 or
+10 cycles. The testbench's ``port`` run, which makes 417 accesses back to
+back, takes 9.8 ``pclk`` cycles an access on release 1.4's RTL and 8.5 on
+release 1.3's. Your host must still wait for ``reg_ack`` rather than count
+cycles.
 
 A request that you raise while ``pka_port`` is still finishing step 9 is not
 lost. It is taken on the first edge at which the port is idle again.
@@ -1272,7 +1280,7 @@ instance names are those of the top ``pka``.
      - ``u_port.u_ack_sync``
      - synchronizer
      - Acknowledge level, held until the request falls. Cleared by the copy
-       of ``rst_n``.
+       of ``rst_n``. Three stages from release 1.4, two before.
    * - ``u_regs.regs_rdata``
      - ``u_port.reg_rdata``
      - qualified
@@ -1282,7 +1290,8 @@ instance names are those of the top ``pka``.
    * - ``u_regs.regs_irq``
      - ``u_port.u_irq_sync``
      - synchronizer
-     - Interrupt level, registered on ``clk`` from ``DONE`` and ``IRQ_EN``.
+     - Interrupt level, registered on ``clk`` from ``DONE`` and ``IRQ_EN``,
+       and from release 1.4 also from their next values.
    * - ``rst_n`` (pin)
      - ``u_port.u_engine_reset_sync``
      - synchronizer

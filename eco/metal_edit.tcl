@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 read_db [file join $layout_dir start.odb]
 set block [ord::get_db_block]
 set changed {}
+set used {}
 
 proc find_inst {block name} {
     set inst [$block findInst $name]
@@ -23,7 +24,7 @@ proc pin_net {block name pin} {
 
 # Connect a pin to a net and note both nets
 proc join_pin {block name pin net} {
-    global changed
+    global changed used
     set iterm [[find_inst $block $name] findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
@@ -32,6 +33,9 @@ proc join_pin {block name pin net} {
     }
     $iterm connect $net
     lappend changed $net
+    if {[string match spare_* $name]} {
+        lappend used $name
+    }
     puts "metal: $name/$pin from [expr {$old eq "NULL" ? "open" : [$old getName]}] to [$net getName]"
 }
 
@@ -101,6 +105,9 @@ foreach net [lsort -unique $changed] {
 }
 set list [open [file join $layout_dir metal_nets.txt] w]
 puts $list [join [lsort $names] \n]
+close $list
+set list [open [file join $layout_dir metal_used.txt] w]
+puts $list [join [lsort -unique $used] \n]
 close $list
 puts "metal: [llength $names] nets changed: [join [lsort $names] {, }]"
 

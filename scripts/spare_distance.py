@@ -63,6 +63,7 @@ def main():
                         help="largest distance and median allowed for a group, control or datapath")
     parser.add_argument("--kinds", type=int, required=True, help="number of spare kinds expected")
     parser.add_argument("--csv", help="write the figures")
+    parser.add_argument("--used", help="file of the spares that a change has used, one name a line")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -78,6 +79,15 @@ def main():
                     width, height = sizes[words[2]]
                     spares.append((words[1], words[2], int(words[3]) / 1000 + width / 2,
                                    int(words[4]) / 1000 + height / 2))
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+        missing = used - {spare[0] for spare in spares}
+        if missing:
+            print(f"spare distance: FAIL, used spares not in the layout: {', '.join(sorted(missing))}")
+            return 1
+        spares = [spare for spare in spares if spare[0] not in used]
+        print(f"spare distance: {len(used)} used spares left out", flush=True)
     print(f"spare distance: {len(logic)} logic cells and {len(spares)} spare cells in {args.def_file}", flush=True)
 
     # Spares by kind, ties aside
