@@ -27,6 +27,11 @@ from the specification, the interface guide and the plan alone before any
 layout run. The plan in the specification's section Spare cells is the
 fixed one.
 
+Rows X1 to X14 come from a review of the plan of release 1.4's metal-only
+change, made from the specification, the interface guide and the plan with
+its RTL patch alone, before the first layout run was judged. The plan in the
+specification's section Release 1.4 metal-only change is the fixed one.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -640,3 +645,118 @@ fixed one.
      - Skew and insertion delay are held within 5 ps. The fill list covers
        spares and ties, and sign-off counts no fill either way.
      - The run record of release 1.3 and ``make spare-frozen-check``.
+   * - X1
+     - The plan did not count the ``pclk`` flops after each synchronizer,
+       and its figure for release 1.3 (a fall one to three cycles after the
+       acknowledge) implied one register more on the interrupt path, with
+       which the third stage would not be enough.
+     - serious
+     - Both paths end in one register (``reg_ack`` and ``reg_irq``), so the
+       acknowledge path is one flop deeper. The specification now counts the
+       edges, and release 1.3's figure is corrected to one edge before to two
+       after.
+     - The ECO bench's ``irq`` run at 7.3 ns requires one edge of margin in
+       simulation, where no synchronizer resolves late, and at 9.1 ns it
+       moves the executing ``clk`` edge across ``pclk`` edges. ``make
+       metal-bench-selftest`` shows both failing on release 1.3's RTL. The
+       formal proof models each synchronizer as early or late.
+   * - X2
+     - The targets held no functional proof that the rewired nets carry the
+       next values, or that ``u_port/_001_`` is the copy of ``rst_n`` and
+       not its inverse.
+     - serious
+     - Equivalence of the final netlist with the synthesis of the RTL with
+       both patches is a target, and the bench runs on the final netlist.
+     - Sign-off's equiv and gatesim checks on ``signoff/pka_metal.toml``,
+       ``make metal-equivalence`` and ``make metal-irq-netlist``.
+   * - X3
+     - Registering ``regs_irq`` from the next values alone makes every rise
+       of ``reg_irq`` one ``clk`` cycle earlier, and up to two edges before
+       the acknowledge of a ``CTRL`` write that sets ``IRQ_EN``, against the
+       rule that the rise stays as in release 1.3.
+     - moderate
+     - ``regs_irq`` is the AND of the present and the next values, so it
+       rises one cycle after ``DONE`` and ``IRQ_EN`` as before and falls
+       with the acknowledge. The change keeps ``u_regs/_1478_`` and adds the
+       next-value term from cluster 04.
+     - The ``irq`` run checks each rise at the ``clk`` edge that release 1.3
+       would use, and kills the mutant that drops the present values.
+   * - X4
+     - Chain 7 grows and every later scan position moves, and the scan check
+       knows the spare flops by name.
+     - moderate
+     - The integration notes give the new chain length and the flop's
+       position. The scan check counts a flop as a spare only if every input
+       is tied and its output is open, so the used flop is on chain 7 and 44
+       spares remain.
+     - ``make metal-own-checks`` (scan shift of all eight chains on the
+       final netlist, chain 7 with 86 flops). No ATPG is run.
+   * - X5
+     - The two new scan paths run from flop to flop, and using the delay
+       cell would add nets to the planned list.
+     - moderate
+     - The plan names both paths and says what a delay cell would cost.
+     - Sign-off's slack check in the ``shift`` mode at the fast corner.
+   * - X6
+     - A repair step of the earlier ECOs would add buffers or diodes.
+     - moderate
+     - The change runs no repair step, and the targets allow no added cell.
+     - Sign-off's frozen check and its ``cells_added`` goal of 0.
+   * - X7
+     - The order depends on both levels reaching their first stages at
+       nearly the same time, which the 20 ns bound of each crossing path
+       only just ensures.
+     - minor
+     - The specification gives the bound (the interrupt path less than
+       about 19 ns slower) and the run record the routed figures.
+     - Run 15.
+   * - X8
+     - The ``pclk`` tree target had no limit, and the whole leaf net is
+       routed again.
+     - minor
+     - Skew at the ``pclk`` flops at most 0.050 ns. The leaf is shared by
+       the three stages by choice.
+     - ``make metal-own-checks`` (clock report) and sign-off's clocks check.
+   * - X9
+     - Setup on the new ``regs_irq`` paths was not estimated.
+     - minor
+     - None beyond the timing run.
+     - Sign-off's slack check, run 15.
+   * - X10
+     - Wire lengths of the reset, scan enable and clock branches, and the
+       reach of the flop outputs, were not given.
+     - minor
+     - The run record gives the routed lengths. The first layout showed that
+       an existing ``o21ai_1`` could not drive the ``irq_en`` D net to any
+       cluster (0.558 ns of slew), so the plan forms that term again from
+       stronger nets.
+     - Sign-off's electrical check.
+   * - X11
+     - The cost table, the crossing table and the interface guide's
+       sentence on ``reg_irq`` needed changes.
+     - minor
+     - All three are changed.
+     - Not needed beyond the review.
+   * - X12
+     - A run that ends one cycle after or before a clearing write gives
+       ``regs_irq`` a pulse shorter than a ``pclk`` period.
+     - minor
+     - The high pulse is gone with the fix of X3. The low pulse of a run
+       that ends after the write remains, as in release 1.3, and falls
+       under the set-wins exception.
+     - The ``irq`` run's sweep of a ``STATUS`` write across the run's end.
+   * - X13
+     - The used spares leave cluster 44 without a flop or an AND gate, and
+       cluster 04 without a mux and one ``o21ai_1``.
+     - minor
+     - None needed. The distances to the spares left still meet the
+       section Spare cells' targets.
+     - ``make metal-distance``.
+   * - X14
+     - ``reg_irq`` may fall on the same edge on which ``reg_ack`` rises, so
+       a receiver on a faster clock could see the acknowledge first by the
+       difference of their output delays.
+     - minor
+     - None. Both are registers on one ``pclk`` leaf, and the port budgets
+       of the specification bound their output delays.
+     - Sign-off's timing of the ``reg_*`` outputs.

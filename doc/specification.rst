@@ -1057,12 +1057,13 @@ high, so ``reg_rdata`` is loaded from a stable value. The holding registers of
 The last column assumes a host that reacts on the next ``pclk`` edge to each
 change of ``reg_ack``. Steps 8 and 9 overlap with your host's own steps, so a
 register access took 8 ``pclk`` cycles (160 ns) in the best case in releases
-1.3 and earlier. The third stage adds one edge at step 5, and one at step 9
-where that step outlasts your host's own steps, so the best case is now 9 or
-10 cycles. The testbench's ``port`` run, which makes 417 accesses back to
-back, takes 9.8 ``pclk`` cycles an access on release 1.4's RTL and 8.5 on
-release 1.3's. Your host must still wait for ``reg_ack`` rather than count
-cycles.
+1.3 and earlier. The third stage adds one edge at step 5 and one at step 9,
+which outlasts the host's steps, so the best case is now 10 cycles (200 ns).
+The testbench's ``irq`` run measures at most 5 ``pclk`` edges from a request
+to ``reg_ack`` and 10 cycles an access back to back, against 4 and 8 on
+release 1.3's RTL. Its ``port`` run, which mixes accesses of every kind,
+takes 9.8 ``pclk`` cycles an access on average against 8.5. Your host must
+still wait for ``reg_ack`` rather than count cycles.
 
 A request that you raise while ``pka_port`` is still finishing step 9 is not
 lost. It is taken on the first edge at which the port is idle again.

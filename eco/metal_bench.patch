@@ -1,14 +1,15 @@
 --- a/tb/pka_tb.sv
 +++ b/tb/pka_tb.sv
-@@ -318,6 +318,7 @@
+@@ -318,6 +318,8 @@
              "sizes": limit_us = 48000.0;
              "sweep": limit_us = 8000.0;
              "workload": limit_us = 6000.0;
++            "port": limit_us = 24000.0;
 +            "irq": limit_us = 20000.0;
              default: limit_us = 4000.0;
          endcase
          #(limit_us * 1000.0);
-@@ -2488,6 +2489,756 @@
+@@ -2488,6 +2490,756 @@
          $display("%s sweep: %0d points", reset_name(kind), points);
      endtask
  
@@ -765,7 +766,19 @@
      // Main sequence
  
      initial begin
-@@ -2521,6 +3272,7 @@
+@@ -2514,13 +3266,18 @@
+             "stalls": test_stalls();
+             "maxexp": test_maxexp();
+             "workload": test_workload();
+-            "port": test_port();
++            "port": begin
++                test_port();
++                initial_reset();
++                test_irq();
++            end
+             "refuse": test_refuse();
+             "rng": test_rng();
+             "reset_engine": test_reset(RESET_ENGINE);
              "reset_port": test_reset(RESET_PORT);
              "reset_both": test_reset(RESET_BOTH);
              "erase": test_erase();

@@ -63,8 +63,7 @@
       "+test=reset_engine +seed=1",
       "+test=reset_port +seed=2",
       "+test=reset_both +seed=3",
-      "+test=erase",
-      "+test=irq"
+      "+test=erase"
     ],
     "timescale": "1ns/1ps"
   },
