@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
-	eco-frozen-check eco-picture eco-mutant-proofs spare-picture metal-picture spare-reach spare-reach-selftest \
+	eco-frozen-check eco-picture eco-mutant-proofs spare-picture metal-picture metal-masks metal-masks-selftest spare-reach spare-reach-selftest \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -94,6 +94,25 @@ doc/layout_spare.png: build/spare/layout/final.def eco/spare_picture.tcl
 	LAYOUT_DIR=build/spare/layout LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init eco/spare_picture.tcl \
 		> build/spare/picture.log 2>&1 || { tail -n 20 build/spare/picture.log; exit 1; }
 	@grep "^picture:" build/spare/picture.log
+
+# stream layers that differ between release 1.3 and release 1.4, which may be metal and via layers only
+MASK_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
+MASK_BASE := build/spare/layout/final.gds
+MASK_DIR := build/metal/masks
+
+metal-masks: $(MASK_BASE) build/metal/layout/final.gds
+	@mkdir -p $(MASK_DIR)
+	$(MASK_PYTHON) scripts/mask_layers.py $(MASK_BASE) build/metal/layout/final.gds --threads 4 --csv $(MASK_DIR)/masks.csv
+
+# a GatPoly shape planted in release 1.3 must fail, and a Metal3 shape must pass with Metal3 alone listed
+metal-masks-selftest: $(MASK_BASE)
+	@mkdir -p $(MASK_DIR)
+	$(MASK_PYTHON) scripts/mask_layers.py --plant-base-change $(MASK_BASE) $(MASK_DIR)/plant_base.gds
+	$(MASK_PYTHON) scripts/mask_layers.py $(MASK_BASE) $(MASK_DIR)/plant_base.gds --threads 4 \
+		--csv $(MASK_DIR)/plant_base.csv --expect fail:GatPoly.drawing
+	$(MASK_PYTHON) scripts/mask_layers.py --plant-metal-change $(MASK_BASE) $(MASK_DIR)/plant_metal.gds
+	$(MASK_PYTHON) scripts/mask_layers.py $(MASK_BASE) $(MASK_DIR)/plant_metal.gds --threads 4 \
+		--csv $(MASK_DIR)/plant_metal.csv --expect pass:Metal3.drawing
 
 # picture of the region of the metal-only change with its used spares and changed nets highlighted
 metal-picture: doc/layout_metal.png

@@ -11,6 +11,49 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on release 1.3's layout, which makes
+``reg_irq`` low by the acknowledge of the write that clears ``DONE`` or
+``IRQ_EN`` (Honeyeater-PKA specification, section Release 1.4 metal-only
+change). It changes Metal1 to Metal5 and Via1 to Via4 only. Every cell keeps
+its place and kind, and four spares of release 1.3 are wired into the logic.
+Its views are written by ``make metal-views`` into ``build/metal/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.4 against release 1.3
+   * - GDS, gate netlist
+     - Take anew. Only the 16 nets of the change differ, and the streams
+       differ on the metal and via layers that the mask list names.
+   * - SPEF at both corners
+     - Take anew.
+   * - Liberty, both modes at both corners
+     - Take anew. The port figures move by 0.010 ns at most, at
+       ``reg_rdata[11]``.
+   * - LEF abstract
+     - Unchanged.
+   * - SDC of both modes
+     - Unchanged.
+
+The register port's latency grows by one ``pclk`` edge from request to
+acknowledge and by up to two cycles an access back to back (section Register
+access of the specification). Your host must wait for ``reg_ack`` as before.
+
+Scan chain 7, on ``pclk``, has 86 flops in place of 85. The new flop,
+``spare_44_flop_0``, is the third stage of the acknowledge synchronizer and
+sits at position 25 counted from ``scan_in[7]`` at 0, so every flop that
+followed position 24 reaches ``scan_out[7]`` one shift later. The other seven
+chains are unchanged.
+
+The used spares are ``spare_04_o21ai_1``, ``spare_04_mux_0``,
+``spare_44_and_0`` and ``spare_44_flop_0``. The other 671 spares stay tied as
+in release 1.3, and the tables below still give their clusters.
+
 Release 1.3
 -----------
 
@@ -848,17 +891,16 @@ netlist, each instance name carries a suffix for its register type.
      - ``u_bank_x/read_data[39]``
    * - 7
      - ``pclk``
-     - 85
+     - 85, 86 from release 1.4
      - ``u_port/port_address[3]``
      - ``u_port/reg_irq``
 
 The seven ``clk`` chains hold the engine, the register file and the memory
 banks, and chain 7 holds the register port. The longest chain sets a full
-load of the 4,262 flops at 597 shift cycles, 23.9 us at 25 MHz. Because the chains follow the
-placement, their lengths and end flops change with every layout. You get
-them for the current layout with
-``python3 scripts/scan_chains.py build/layout/final.v``, which the scan
-check also runs before it shifts a pattern through every chain.
+load of the 4,262 flops (4,263 from release 1.4) at 597 shift cycles, 23.9 us at 25 MHz. Because the chains
+follow the placement, their lengths and end flops change with every layout. You get them for the current layout
+with ``python3 scripts/scan_chains.py build/layout/final.v`` (``build/metal/layout/final.v`` for release 1.4),
+which the scan check also runs before it shifts a pattern through every chain.
 
 In functional use you must tie ``scan_en`` and ``scan_mode`` to 0. To shift,
 you drive both clock pins at 25 MHz, hold ``rst_n`` and ``prst_n`` high and
