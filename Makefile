@@ -35,20 +35,23 @@ test: model vectors-check front place check-layout check-layout-selftest early e
 	views views-selftest mutant-proofs mutant-proofs-selftest eco-front eco-gds eco-equivalence eco-frozen-check \
 	eco-bench-selftest eco-erase-after-run eco-erase-after-run-selftest \
 	eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants spare-front spare-gds spare-frozen-check spare-equivalence \
-	spare-distance spare-distance-selftest spare-scan-selftest spare-reach spare-reach-selftest
+	spare-distance spare-distance-selftest spare-scan-selftest spare-reach spare-reach-selftest metal-front metal-gds \
+	metal-equivalence metal-bench-selftest metal-mutants metal-distance metal-masks metal-masks-selftest metal-formal
 
 clean:
 	rm -rf build/*
 
-# routed layout, its stream, the own checks and the whole sign-off, of release 1.1, of the release 1.2 ECO on it and
-# of the release 1.3 spare cells on that
+# routed layout, its stream, the own checks and the whole sign-off, of release 1.1, of the release 1.2 ECO on it, of
+# the release 1.3 spare cells on that and of the release 1.4 metal-only change on those
 signoff: gds views own-checks power-sources-check mutant-proofs eco-gds eco-views eco-equivalence eco-frozen-check \
 	eco-own-checks eco-own-checks-selftest eco-mutant-proofs eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants \
 	spare-gds spare-views spare-equivalence spare-frozen-check spare-own-checks spare-own-checks-selftest spare-reach \
-	spare-reach-selftest
+	spare-reach-selftest metal-gds metal-views metal-equivalence metal-own-checks metal-own-checks-selftest \
+	metal-bench-selftest metal-irq-netlist metal-mutants metal-masks metal-masks-selftest metal-formal
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
 	signoff run $(SPARE_CONFIG) -j $(THREADS) --out build/signoff/spare
+	signoff run $(METAL_CONFIG) -j $(THREADS) --out build/signoff/metal
 
 # check the committed feed points of both chip grids against the routed layout
 power-sources-check: build/layout/final.def
@@ -104,15 +107,12 @@ metal-masks: $(MASK_BASE) build/metal/layout/final.gds
 	@mkdir -p $(MASK_DIR)
 	$(MASK_PYTHON) scripts/mask_layers.py $(MASK_BASE) build/metal/layout/final.gds --threads 4 --csv $(MASK_DIR)/masks.csv
 
-# a GatPoly shape planted in release 1.3 must fail, and a Metal3 shape must pass with Metal3 alone listed
+# a GatPoly shape planted in release 1.3 must fail; release 1.4's own comparison is the passing case
 metal-masks-selftest: $(MASK_BASE)
 	@mkdir -p $(MASK_DIR)
 	$(MASK_PYTHON) scripts/mask_layers.py --plant-base-change $(MASK_BASE) $(MASK_DIR)/plant_base.gds
 	$(MASK_PYTHON) scripts/mask_layers.py $(MASK_BASE) $(MASK_DIR)/plant_base.gds --threads 4 \
 		--csv $(MASK_DIR)/plant_base.csv --expect fail:GatPoly.drawing
-	$(MASK_PYTHON) scripts/mask_layers.py --plant-metal-change $(MASK_BASE) $(MASK_DIR)/plant_metal.gds
-	$(MASK_PYTHON) scripts/mask_layers.py $(MASK_BASE) $(MASK_DIR)/plant_metal.gds --threads 4 \
-		--csv $(MASK_DIR)/plant_metal.csv --expect pass:Metal3.drawing
 
 # picture of the region of the metal-only change with its used spares and changed nets highlighted
 metal-picture: doc/layout_metal.png

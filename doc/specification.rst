@@ -1753,8 +1753,8 @@ The spare outputs drive at most 123 um, against 130 um for an ``o21ai_1`` and 35
 the section gives one (111 um for a ``nand2_1``, 105 um for an ``and2_1``). Sign-off's slew check holds the others.
 The flop joins ``clknet_leaf_0_pclk``, the leaf of both other stages, which then has four sinks, rather than the
 nearest leaf, so that the three stages share one leaf. ``RESET_B`` joins ``net3552``, the port reset of the other
-stages (six loads). ``SCE`` joins ``net6264``, the ``scan_en`` branch of ``u_irq_sync`` stage 0 (seven loads), since
-the branch of the other stages already has the library's limit of 8.
+stages (six loads). The ``scan_en`` branches of the port's flops already drive the library's fanout limit of 8, so
+``SCE`` joins ``net6272``, the nearest branch with room, which serves the first words of the mask unit (six loads).
 
 The flop goes on the ``pclk`` chain, chain 7, between stage 1 and stage 0 of ``u_ack_sync``. Its ``SCD`` joins
 stage 1's output and stage 0's ``SCD`` moves to its ``Q``. The chain grows from 85 to 86 flops at position 25,
@@ -1792,7 +1792,7 @@ Nets
      - ``spare_44_and_0`` ``X`` to ``spare_44_flop_0`` ``D``
    * - ``u_port/u_ack_sync/stage_2`` (new)
      - ``spare_44_flop_0`` ``Q`` to ``u_port/_015_`` ``C``, ``u_port/_017_`` ``B`` and stage 0's ``SCD``
-   * - ``clknet_leaf_0_pclk``, ``net3552``, ``net6264``
+   * - ``clknet_leaf_0_pclk``, ``net3552``, ``net6272``
      - Gain ``spare_44_flop_0`` ``CLK``, ``RESET_B`` and ``SCE``
    * - ``spare_04_low_0``
      - Loses the ``o21ai_1`` gate's inputs and the mux's ``S`` and ``A0``

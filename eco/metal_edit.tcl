@@ -88,11 +88,16 @@ join_pin $block $flop D $stage_2_d
 join_pin $block $flop Q $stage_2_net
 
 # Clock, reset and scan of the new stage
-# The scan enable branch of the other stages already drives the library's fanout limit of 8.
+# The scan enable branches of the port's flops already drive the library's fanout limit of 8, so the flop takes the
+# nearest branch with room, that of the mask unit's first words.
 join_pin $block $flop CLK [pin_net $block $stage_1 CLK]
 join_pin $block $flop RESET_B [pin_net $block $stage_1 RESET_B]
 join_pin $block $flop SCD $stage_1_net
-join_pin $block $flop SCE [pin_net $block {u_port/u_irq_sync/stage[0]$_DFF_PP0_} SCE]
+set scan_enable [pin_net $block {u_mask/mask_word[2]$_DFF_P_} SCE]
+if {[llength [$scan_enable getITerms]] > 8} {
+    error "metal: scan enable net [$scan_enable getName] has no room for another load"
+}
+join_pin $block $flop SCE $scan_enable
 
 # Free the changed nets of their wires
 set names {}
