@@ -196,3 +196,18 @@ metal-mutants: $(METAL_RTL) $(METAL_BENCH)
 	done; \
 	if [ -n "$$survived" ]; then echo "metal-mutants: FAIL, survivors:$$survived"; exit 1; fi; \
 	echo "metal-mutants: pass, $(words $(METAL_MUTANTS)) mutants killed"
+
+# Slew of each changed net, slack at the change's endpoints and the two crossing delays, one corner and mode a session
+METAL_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(METAL_DIR)/report/$(mode)_$(corner).log))
+
+.PHONY: metal-report
+
+metal-report: $(METAL_REPORTS)
+	@grep -h "^metal report: " $(METAL_REPORTS) | grep -v " net \| crossing " || true
+	@python3 scripts/def_net_length.py $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/metal_nets.txt
+
+$(METAL_DIR)/report/%.log: eco/metal_report.tcl metal-views
+	@mkdir -p $(METAL_DIR)/report
+	@set -- $(subst _, ,$*); \
+	METAL_MODE=$$1 METAL_CORNER=$$2 VIEWS_DIR=$(METAL_VIEWS) LAYOUT_DIR=$(METAL_LAYOUT) \
+		laypnr --no-guess -exit eco/metal_report.tcl > $@ 2>&1 || { tail -n 20 $@; rm -f $@; exit 1; }
