@@ -27,6 +27,20 @@ pka_eco,setup_slack_ns,0.543889
 pka_eco,synth_cells,24768
 pka_eco,timed_endpoints,18606
 pka_eco,wire_length_um,2.17154e+06
+pka_metal,bench_bit_cycles,9648
+pka_metal,cell_area_um2,574702
+pka_metal,core_area_um2,1.98704e+06
+pka_metal,die_area_um2,2.0303e+06
+pka_metal,excepted_endpoints,320
+pka_metal,exceptions,16
+pka_metal,hold_slack_ns,0.059298
+pka_metal,max_delays_ns,27.3
+pka_metal,period_ns,7.3
+pka_metal,power_mw,45.308
+pka_metal,setup_slack_ns,0.536817
+pka_metal,synth_cells,24734
+pka_metal,timed_endpoints,18611
+pka_metal,wire_length_um,2.18019e+06
 pka_spare,bench_bit_cycles,9648
 pka_spare,cell_area_um2,574702
 pka_spare,core_area_um2,1.98704e+06
