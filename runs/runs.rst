@@ -141,11 +141,20 @@ Runs
      - as run 13
      - 0
      - as run 13
+   * - 15 release 1.4 metal-only change
+     - 64b3d7c
+     - metal-only change on run 14's routed layout, GDS, whole sign-off of the metal configuration (PASS)
+     - +0.537
+     - 0
+     - +0.059
+     - the 16 changed nets only, every other wire held
+     - 0
+     - 574,702 um2 cells, 57.1%; 45.31 mW; no cell added, 16 nets rerouted, Metal2 to Metal5 and Via1 to Via4 differ
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 13 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 15 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
 of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``
-and of run 13 for ``signoff/pka_spare.toml``, which sign-off compares on
-later runs.
+of run 13 for ``signoff/pka_spare.toml`` and of run 15 for
+``signoff/pka_metal.toml``, which sign-off compares on later runs.
