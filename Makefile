@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
 .PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
-	eco-frozen-check eco-picture eco-mutant-proofs spare-picture metal-picture metal-masks metal-masks-selftest spare-reach spare-reach-selftest \
+	eco-frozen-check eco-picture eco-mutant-proofs spare-picture metal-picture metal-masks metal-masks-selftest metal-formal spare-reach spare-reach-selftest \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
 all: place
@@ -146,6 +146,11 @@ mutant-proofs:
 eco-mutant-proofs: eco-rtl
 	bash tests/formal/mutate.sh build/formal/mutants
 	bash tests/formal/run.sh eco
+
+# prove that reg_irq falls by the acknowledge of the write that clears it, with synchronizers that resolve early or
+# late; release 1.3's RTL and two planted faults must fail
+metal-formal: metal-rtl eco-rtl
+	bash tests/formal/irq/run.sh
 
 # the same miters must give a counterexample on planted mutants that reach an output
 mutant-proofs-selftest:

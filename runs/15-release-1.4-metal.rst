@@ -264,10 +264,47 @@ over the run's end, and a refused ``CTRL`` or ``START`` write that changes ``IRQ
 mutant draw catches 29 of 30 and 20 of 20 with the bank mask checker (96.7% and 100%), and 90% and 95% by the
 testbench alone, as in release 1.3, with survivor 18 proved.
 
+Proof
+-----
+
+``make metal-formal`` proves the order on ``pka_port`` and ``pka_regs`` (``tests/formal/irq``). One formal clock
+drives both domains through free enables, so their edges come in any order and either clock may stop. Each
+synchronizer's first stage takes its input either at the edge or one edge late, independently of the others, and
+the reset synchronizers may release one edge late. ``rst_n`` and ``prst_n`` are free within the specification's
+minimum lengths, the host follows the four-phase rules and the engine's inputs are free. An observer follows each
+transfer inside ``pka_regs``. The two proofs are unbounded (abc pdr). ``metal_reach`` asks for a trace in which
+``reg_irq`` falls on the edge at which ``reg_ack`` rises, and the planted faults are a refused ``START`` that clears
+``DONE`` and holding registers sampled on the raw request.
+
+.. code-block:: text
+
+   irq: metal_order PASS in 12s, as expected
+   irq: metal_refused PASS in 29s, as expected
+   irq: metal_reach FAIL in 4s, as expected
+   irq:   failed assertion irq_harness.irq_falls_at_ack at irq_harness.sv:319.13-319.107 step 53
+   irq: release13 FAIL in 3s, as expected
+   irq:   failed assertion irq_harness.irq_order at irq_harness.sv:300.13-300.42 step 51
+   irq: planted_refused FAIL in 3s, as expected
+   irq:   failed assertion irq_harness.refused_irq at irq_harness.sv:303.13-303.92 step 57
+   irq: planted_holding FAIL in 2s, as expected
+   irq:   failed assertion irq_harness.holding_stable at irq_harness.sv:311.13-311.71 step 11
+   irq: 6 passed, 0 failed
+
+The release 1.3 counterexample is a run that ends one ``clk`` edge before a ``CTRL`` write clears ``IRQ_EN``:
+``regs_irq`` rises on the edge that executes the write and falls one edge later, so ``reg_ack`` rises while
+``reg_irq`` is high. The ``metal_reach`` task shows that release 1.4's margin is zero edges when the acknowledge
+resolves early and the interrupt late, as the specification says. With each half of the change alone (two
+acknowledge stages with the new ``regs_irq``, or three with the old one) the order assertion also fails, which was
+run once and is not in the runner.
+
+The proof needs the minimum reset lengths. With resets of any length it fails on release 1.4 too: a port reset
+too short for the ``clk`` domain to see lets a cut transfer's stale acknowledge complete the next request. It checks
+the acknowledge edge only, and the refused-write rule only for transfers with no reset in them or the one before.
+
 Not checked
 -----------
 
 The simulator never resolves a synchronizer late, so the bench holds the order with one edge of margin and a second
-clock period, not with a late synchronizer. No ATPG is run, so the longer chain 7 is shifted but no pattern set is
+clock period, and the proof holds it with a modelled late first stage, not a metastable one. No ATPG is run, so the longer chain 7 is shifted but no pattern set is
 regenerated. The DRC density rules, glitch power and the typical corner's models remain unchecked, as in release
 1.3.
