@@ -658,8 +658,9 @@ specification's section Release 1.4 metal-only change is the fixed one.
      - The ECO bench's ``irq`` run at 7.3 ns requires one edge of margin in
        simulation, where no synchronizer resolves late, and at 9.1 ns it
        moves the executing ``clk`` edge across ``pclk`` edges. ``make
-       metal-bench-selftest`` shows both failing on release 1.3's RTL. The
-       formal proof models each synchronizer as early or late.
+       metal-bench-selftest`` shows both failing on release 1.3's RTL.
+       ``make metal-formal`` proves the order with each synchronizer early
+       or late, and fails on release 1.3's RTL.
    * - X2
      - The targets held no functional proof that the rewired nets carry the
        next values, or that ``u_port/_001_`` is the copy of ``rst_n`` and

@@ -308,3 +308,34 @@ The simulator never resolves a synchronizer late, so the bench holds the order w
 clock period, and the proof holds it with a modelled late first stage, not a metastable one. No ATPG is run, so the longer chain 7 is shifted but no pattern set is
 regenerated. The DRC density rules, glitch power and the typical corner's models remain unchecked, as in release
 1.3.
+
+Release run
+-----------
+
+A clean checkout of commit e3dfe63 with an empty build folder ran ``make signoff THREADS=8``, which rebuilt release
+1.1's layout and views, the scrub ECO from it, the spare ECO from that and the metal-only change from that, the own
+checks of all four with their self-tests, the interrupt checks on release 1.3's RTL and on the changed netlist, the
+mutants of the patched lines, the mask list and its self-test, the order proof, the mutant proofs and the
+equivalence proofs, and then ran the four sign-off configurations, in 115 minutes (the first 25 of them beside a
+CI run). Then ``signoff run signoff/pka_metal.toml --release -j 8`` ran on the same build.
+
+.. code-block:: text
+
+   make signoff, signoff/pka.toml:        SIGNOFF PASS pka: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff, signoff/pka_eco.toml:    SIGNOFF PASS pka_eco: 31 passed; not applicable: rebuilt, levels, faults
+   make signoff, signoff/pka_spare.toml:  SIGNOFF PASS pka_spare: 31 passed; not applicable: rebuilt, levels, faults
+   make signoff, signoff/pka_metal.toml:  SIGNOFF PASS pka_metal: 31 passed; not applicable: rebuilt, levels, faults
+   signoff/pka_metal.toml --release:      SIGNOFF PASS pka_metal: 31 passed; not applicable: rebuilt, levels, faults
+   metal own checks and their self-tests: pass
+   metal-irq-netlist:                     pass on the changed netlist at 7.3 ns and 9.1 ns
+   metal-mutants:                         pass, 8 mutants killed
+   metal-masks:                           PASS, 8 stream layers differ, all allowed
+   metal-formal:                          irq: 6 passed, 0 failed
+
+At ``--release`` the mutant check runs the testbench alone, and its figures are 90% and 95% with survivors 18,
+20, 23 and 96, as in release 1.3. The record check compared every figure with ``runs/signoff.csv`` (``record 16 of
+16 items passed``) for all four configurations, and the metal configuration's figures equal run 15's. The clean checkout's routed DEFs equal those
+of this run byte for byte: release 1.1's with MD5 55c28b17848384019ed5a8cc381525d3, release 1.2's with
+98911da178439a672a4144c6f23978be, release 1.3's with 39a41c1a7e2b451713bed50b8dccb909 and release 1.4's with
+769e6e17b588c0c73c5b3429953f18cd. Nothing was pending: ``signoff/pending`` and ``tb/pending`` do not exist.
+

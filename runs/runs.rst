@@ -150,6 +150,15 @@ Runs
      - the 16 changed nets only, every other wire held
      - 0
      - 574,702 um2 cells, 57.1%; 45.31 mW; no cell added, 16 nets rerouted, Metal2 to Metal5 and Via1 to Via4 differ
+   * - 16 release 1.4
+     - e3dfe63
+     - clean checkout, the four configurations' whole sign-off and the metal configuration's release run (PASS)
+     - +0.537
+     - 0
+     - +0.059
+     - as run 15
+     - 0
+     - as run 15
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``

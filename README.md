@@ -1,6 +1,6 @@
 # Honeyeater-PKA
 
-**Release 1.4 is the metal-only change of run 15.** It makes `reg_irq` low by the acknowledge of the write that
+**Release 1.4 is commit e3dfe63.** It makes `reg_irq` low by the acknowledge of the write that
 clears `DONE` or `IRQ_EN`, so a level-sensitive interrupt input no longer sees the interrupt after the handler has
 cleared it (specification, section Release 1.4 metal-only change; review rows X1 to X14). `regs_irq` is now gated
 with the next values of `DONE` and `IRQ_EN`, and the acknowledge synchronizer has a third stage, which costs one
@@ -8,8 +8,9 @@ with the next values of `DONE` and `IRQ_EN`, and the acknowledge synchronizer ha
 1.3's layout on four of its spares (a flop, an AND gate, an `o21ai` and a mux): no cell added, removed, moved or
 resized, 16 nets rerouted with every other wire held, and only Metal2 to Metal5 and Via1 to Via4 differ in the
 GDS. Setup is +0.537 ns, hold +0.059 ns, the `clk` tree is unchanged to 0.2 ps, and the workload takes 45.3 mW
-(its run is 2.3% longer with the slower port). `signoff run signoff/pka_metal.toml` ends with `SIGNOFF PASS
-pka_metal` (`runs/15-release-1.4-metal.rst`).
+(its run is 2.3% longer with the slower port). From a clean checkout of it, `make signoff` ends with `SIGNOFF
+PASS` for all four configurations (`pka`, `pka_eco`, `pka_spare`, `pka_metal`), and `signoff run
+signoff/pka_metal.toml --release` passes too (runs 15 and 16, `runs/15-release-1.4-metal.rst`).
 
 Release 1.3 is commit ca981e5. It adds 675 spare cells (45 clusters of gates, a flop, a clock gate, a
 repeater and a hold delay cell) and 225 tie cells to release 1.2's routed layout, so that a fault found after
