@@ -1845,3 +1845,196 @@ patches, which also shows that each net of the change carries the value that the
 
 If the spares cannot carry the change, for reach, timing or pin access among the held wires, that is recorded as
 the release's finding, and no cell is added under its name.
+
+Release 1.5 speed grade at 6.00 ns
+----------------------------------
+
+A variant of the chip clocks the engine from a generator whose shortest period is 6.00 ns (166.7 MHz), with the
+same jitter allowance: setup uncertainty 0.22 ns, hold 50 ps. Release 1.5 is a second implementation of release
+1.4's design at that period, which the chip places in release 1.4's slot. Release 1.4 and every earlier release
+keep building exactly as before: the grade has its own constraints, build folder and sign-off configuration, and
+the released RTL, flow results and configurations do not change.
+
+Function and footprint
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is release 1.4's RTL, the frozen RTL with the scrub patch and the metal-only change's patch, with the same
+cycles at every port: 9,648 cycles an exponent bit at 2,048 bits, the register-port latencies of the section Register
+access and the ``reg_irq`` rule of release 1.4. The released testbench with both of its patches judges it, run at
+6.00 ns. An RTL change that a path report calls for would be a further patch on the grade's copy that keeps every
+port-visible cycle; none is planned.
+
+The grade keeps release 1.4's outline (1,802.40 x 1,126.44 um), its pin positions and order, its supply pins and
+layers, and the six SRAMs where release 1.4 has them (section Floorplan). The layout flow builds these from the same
+settings, so they come out the same. Sign-off's frozen check holds the ports, pins, pin order and outline against
+release 1.4's routed layout, and the grade's abstract may differ from release 1.4's only in obstructions and
+antenna data. A macro moves only if a path report shows that it must.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the SRAM gives read data 5.04 ns to 5.29 ns after its clock edge by the kit's Liberty, over its
+range of clock slew and load, and 5.18 ns for a 0.1 ns clock edge and 10 fF. Sign-off adds 5 % to every late delay.
+The read path then takes, against the clock at the lane input register:
+
+.. list-table:: Read path at the slow corner, 6.00 ns
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Time
+   * - Macro access, 5.18 ns derated by 5 %
+     - 5.44 ns
+   * - Wire, unmask XOR and wire to the register
+     - 0.14 ns
+   * - Setup of the lane input register (``sg13g2_sdfrbpq_1``, sharp edges)
+     - 0.34 ns
+   * - Setup uncertainty
+     - 0.22 ns
+   * - Sum, against a period of 6.00 ns
+     - 6.14 ns, so 0.14 ns short
+
+Timed at 6.00 ns, release 1.4's routed layout (its own extraction) gives the X bank's read path a slack of
++0.09 ns, with that SRAM clocked 0.16 ns before its read registers once the derates are applied. The path holds no
+logic that the RTL could shorten (section Timing). The SRAM clock lead L is therefore what sets the period: the
+read path needs L of at least about 0.15 ns, plus the spread of the SRAM clocks and of the read registers' clock
+arrivals, each about ±0.1 ns, plus margin for the difference between the layout tools' extraction and sign-off's.
+
+SRAM input paths
+~~~~~~~~~~~~~~~~
+
+Every SRAM input is driven from a register of its bank (address, write data, bit mask and the enables), and each such
+path is one register, a wire and the pin. The lead takes time from these paths: the SRAM samples at 6.00 − L after
+the register's edge. The SRAM's setup times at the slow corner are 0.32 ns to 0.45 ns for the enables at a sharp
+edge and up to 0.85 ns (``A_MEN``) at a 0.6 ns edge; the address, data and mask setups are negative. With
+clock-to-output 0.4 ns, at most 0.5 ns of wire and buffering, the uncertainty and 0.85 ns of setup, the input paths
+need 2.0 ns, so they allow a lead of up to about 4 ns. The hold times of the SRAM inputs at the fast corner are up to
+0.41 ns; the lead also helps them, since the SRAM samples earlier.
+
+Planned lead
+~~~~~~~~~~~~
+
+The plan is a lead of 0.75 ns at the slow corner, with a tolerance of ±0.10 ns at each of the six SRAMs, measured as
+the mean clock arrival at the ``clk`` registers less the arrival at the SRAM's ``A_CLK``, on extracted wires and
+without derates. At 0.65 ns, the lower edge, the read path keeps about 0.4 ns after the spreads; at 0.85 ns, the
+upper edge, the input paths keep over 3 ns. A larger lead buys the read path nothing that it needs and makes the tree
+longer, since the SRAM branch must leave the register tree earlier and the part of the clock paths that the two do
+not share, on which the 5 % derates act, grows.
+
+The clock stage builds the lead as a stated target. The flow's settings give the lead, the tree step sets it as a
+negative latency on the six ``A_CLK`` pins and builds the tree with that latency taken as skew, so the SRAM branch
+is cut short by the lead, and then removes the latency. The clock stage prints each SRAM's lead at both corners, and
+the clock report holds each one to the target and tolerance from the same settings, and fails outside them. If the
+tree builder does not reach the target, the SRAM clock pins are moved onto a branch of their own, taken from a level
+of the register tree whose arrival is about 0.75 ns before the leaves, by a scripted step of the clock stage.
+
+Expected worst paths
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the grade with the lead stood in as a latency on the SRAM clock pins shows where the time goes once the
+read path has its lead. With the released synthesis settings and the 10 % synthesis derate the worst paths are the
+lane accumulators and the quotient loop at −0.40 ns, then the scrub counter into the X bank's address register at
+−0.29 ns, while the SRAM reads keep +0.41 ns.
+
+.. list-table:: Paths expected to be worst at 6.00 ns
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Path
+     - Expected
+     - What is done
+   * - Quotient loop, lane 0's carry-save pair through the 16-bit adder into the quotient copies
+     - A chain of 17 small gates; −0.40 ns at synthesis with the released settings
+     - Synthesis for speed (below), then the layout repair. The quotient copies already sit by their lanes.
+   * - Lane accumulators (``ab_sum``, ``qm_sum`` and their carries)
+     - −0.40 ns at synthesis with the released settings
+     - The same. Each lane's compressor tree stays in its lane.
+   * - SRAM reads
+     - +0.41 ns at synthesis with the lead; set by the lead in the layout
+     - The lead above, measured by the clock report.
+   * - RNG input, 2.9 ns outside the block
+     - 2.88 ns inside for the port buffer, the wire from the pins to the mask unit and setup; release 1.4's layout
+       at 6.00 ns keeps +0.97 ns on ``rng_data`` and +2.10 ns on ``rng_ready``
+     - No change. The mask unit's capture registers stay in band B near the port channel, as the placer puts them.
+   * - Scrub counter, the sequencer's counter into the scrub addresses and write-data selects
+     - In release 1.4 the worst path (+0.54 ns at 7.30 ns), through the ECO's added gates and a long chain of repair
+       buffers; at synthesis of the whole patched RTL −0.29 ns into the X bank's address register with the released
+       settings and +0.20 ns for speed
+     - Synthesis for speed, of the whole patched RTL, so that no ECO gates remain.
+   * - Word carry, the resolution of S and the subtraction
+     - +0.2 ns to +0.6 ns at synthesis for speed
+     - None.
+   * - Crossings from ``pclk`` to ``clk`` and the reset release
+     - Bounded by one engine period, now 6.00 ns; each is a short path into a synchronizer or a held word
+     - The grade's constraints set the bound to 6.00 ns.
+
+Settings that change
+~~~~~~~~~~~~~~~~~~~~
+
+* Synthesis maps for speed, with the speed goal in place of the default area goal. With the lead stood in, it gives
+  +0.20 ns at the 10 % synthesis derate against −0.40 ns, for 2.7 % more cells (25,448 against 24,772) and 0.7 %
+  more area.
+* The synthesis constraints are the grade's functional constraints with the planned lead as a latency of −0.75 ns on
+  the six SRAM clock pins, so that synthesis sees the read paths as the tree will leave them. The layout and sign-off
+  constraints have no such latency: the tree builds it.
+* The layout flow's SRAM clock lead is 0.75 ns, in place of 0.30 ns, and the clock report's target follows it.
+* The spares are placed by the grade's own flow (below).
+* Everything else keeps the released flow's settings: the 10 % synthesis derate, the 0.05 ns setup margin, the
+  0.03 ns hold margins, the 0.45 ns data slew and the placement density. A setting changes in a later run only if a
+  path or congestion report of the previous run calls for it, and the run record says which.
+
+Spares
+~~~~~~
+
+The grade carries release 1.3's spare mix, cluster grid and distance targets (section Spare cells). Its flow places
+them after detailed placement and before the clock tree, on free sites nearest each cluster's centre, with the same
+plan script and rules, ties each input low with a ``sg13g2_tielo`` of its cluster (at most 8 inputs a tie), and sets
+the spares and ties ``dont_touch`` and fixed in place, so that the tree, repair and routing work around them. The
+spare flops and clock gates stay tied and off the chains, as in release 1.3, and the same reach rules hold. The number
+of clusters follows from the grade's own placement, at 1 % to 2 % of its placed cells.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Targets of the speed grade
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Function
+     - The released bench with both patches passes at 6.00 ns on the RTL and in sign-off's gate-level run; 9,648
+       cycles an exponent bit at 2,048 bits, at most 9,700
+   * - Setup slack
+     - Not negative at the slow corner with the 5 % derates and uncertainty, in ``func`` at 6.00 ns and ``shift``
+   * - Hold slack
+     - Not negative at the fast corner, in both modes
+   * - Port budgets
+     - The locked budgets of each port, by mode
+   * - Data slew
+     - At most 0.5 ns
+   * - SRAM clock lead
+     - 0.75 ± 0.10 ns at the slow corner at each SRAM, by the clock report
+   * - Outline, pins, pin order, supply pins
+     - As release 1.4, by sign-off's frozen check; the abstract differs from release 1.4's only in obstructions and
+       antenna data
+   * - SRAM places
+     - As release 1.4
+   * - Cells
+     - At most 60,000 (about 36,000 expected with the spares)
+   * - Spares
+     - Release 1.3's mix, 1 % to 2 % of the placed cells, the distance targets of release 1.3, tied and off the chains
+   * - Workload power
+     - At most 68.1 mW, release 1.1's 56.0 mW budget at the same energy per engine cycle; energy recorded against
+       release 1.4's 57.36 uJ
+   * - Static IR drop
+     - At most 1 % (the block's share)
+   * - Scan
+     - Eight chains, every one shifting in the scan check
+   * - DRC, LVS and antennas
+     - Clean
+   * - Equivalence
+     - The routed netlist equal to the grade's RTL
+
+If 6.00 ns cannot be met, three different attempts, each with its cause taken from the paths, come first. The best
+routed layout is then signed off as far as it goes, and the miss is listed as pending with its best figure and cause.
