@@ -30,10 +30,19 @@ set_keep_hierarchy -all -across
 
 # Read the design
 read_rtl -top $top {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/pka_func.sdc
+# A speed grade names its own functional constraints and margin; the released builds take the defaults.
+set sdc constraints/pka_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Time cells 5% later than sign-off does, to leave room for what placement and the clock tree lose
-set_timing_derate -late -cell_delay 1.10
+set late_derate 1.10
+if {[info exists ::env(SYNTH_LATE_DERATE)]} {
+    set late_derate $::env(SYNTH_LATE_DERATE)
+}
+set_timing_derate -late -cell_delay $late_derate
 
 # Keep the instantiated clock gates, also those whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -43,8 +52,13 @@ if {[llength $clock_gates]} {
 }
 
 # Build
+# A speed grade may map for speed in place of the default area goal.
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)]} {
+    set goal [list -goal $::env(SYNTH_GOAL)]
+}
 puts "synth: synthesizing $top from [llength $rtl_files] files"
-synthesize -stages $out/stages
+synthesize {*}$goal -stages $out/stages
 
 # Report
 report_results > $out/results.rpt
