@@ -41,10 +41,10 @@ if {[info exists ::env(CLOCK_REPORT_FILE)]} {
 }
 
 # SRAM early clock plan
-# The SRAM clocks are placed about 0.3 ns early against the register tree. Each SRAM clock pin is
-# held to 0.2 to 0.4 ns ahead of the mean arrival at the registers on clk.
-set sram_early_ns 0.30
-set sram_early_tolerance_ns 0.10
+# Each SRAM clock pin is held to the planned lead of the settings, within their tolerance, ahead of the mean arrival at
+# the registers on clk.
+set sram_early_ns $sram_clock_lead
+set sram_early_tolerance_ns $sram_clock_lead_tolerance
 
 # Find a clock pin held by a tie cell, as on a spare flop
 proc tied_clock {inst} {

@@ -17,6 +17,11 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file [file join $layout_dir detail_place.$net.rpt]
 }
 
+# Place the spares
+if {$spare_cells} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Report timing under the layout constraints
 estimate_parasitics -placement
 report_wns -digits 3

@@ -124,6 +124,10 @@ set fast_libs [list \
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh*
     sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 
+# Spares
+# The released layouts take their spares by an ECO on the routed design, so the flow places none.
+set spare_cells 0
+
 # Port buffers
 set port_buffer sg13g2_buf_4
 
@@ -134,6 +138,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_skew 0.20
 set sram_clock_lead 0.30
+set sram_clock_lead_tolerance 0.10
 
 # Timing repair
 set setup_margin 0.05
@@ -154,3 +159,9 @@ if {[info exists ::env(ROUTE_THREADS)]} {
     set route_threads $::env(ROUTE_THREADS)
 }
 set extraction_rules [file join $kit_dir IHP_rcx_patterns.rules]
+
+# Speed grade
+# A speed grade's own settings follow the released ones and replace what they name.
+if {[info exists ::env(LAYOUT_GRADE)]} {
+    source [file normalize $::env(LAYOUT_GRADE)]
+}
