@@ -67,7 +67,7 @@ $(LAYOUT_DIR)/6_place.odb: $(LAYOUT_DIR)/5_pdn.odb flow/place.tcl
 $(LAYOUT_DIR)/7_scan_stitch.odb: $(LAYOUT_DIR)/6_place.odb flow/scan_stitch.tcl flow/netlist_trace.tcl
 	$(call layout_stage,scan_stitch)
 
-$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/7_scan_stitch.odb flow/detail_place.tcl
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/7_scan_stitch.odb flow/detail_place.tcl flow/spares.tcl scripts/spare_plan.py
 	$(call layout_stage,detail_place)
 
 # The DEF and the netlist come with the placed database

@@ -10,6 +10,7 @@ include tools/reports.mk
 include tools/eco.mk
 include tools/spare.mk
 include tools/metal.mk
+include tools/grade.mk
 
 .PHONY: tools-check
 
