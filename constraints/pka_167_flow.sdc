@@ -18,3 +18,11 @@ set_max_delay 40.0 -to [get_ports scan_out*]
 # The layout tools hold data slew to 0.45 ns, because sign-off's extraction at the slow corner gives about 10% more
 # than theirs against the 0.5 ns limit.
 set_max_transition -data_path 0.45 [all_clocks]
+
+# Planned SRAM clock lead before the tree
+# Until the tree is built the clocks are ideal, so the lead stands as a latency on the SRAM clock pins, as in
+# synthesis, and placement and its repair see the read paths as the tree will leave them. The tree step sets the
+# same latency again, builds it into the tree and then drops it.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -0.75 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] -filter "name == A_CLK"]
+}

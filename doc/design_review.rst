@@ -32,6 +32,11 @@ change, made from the specification, the interface guide and the plan with
 its RTL patch alone, before the first layout run was judged. The plan in the
 specification's section Release 1.4 metal-only change is the fixed one.
 
+Rows Y1 to Y9 come from a review of the plan of release 1.5, the 6.00 ns speed grade, made from the requirements,
+the specification, the interface guide and the grade's limits alone, with the kit's Liberty to recompute the budgets,
+before the first layout run was judged. The plan in the specification's section Release 1.5 speed grade at 6.00 ns
+is the fixed one.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -761,3 +766,74 @@ specification's section Release 1.4 metal-only change is the fixed one.
      - None. Both are registers on one ``pclk`` leaf, and the port budgets
        of the specification bound their output delays.
      - Sign-off's timing of the ``reg_*`` outputs.
+   * - Y1
+     - At the slow corner ``A_DIN`` needs 0.99 ns of hold. With a write-data register's clock-to-output of 0.36 ns
+       (early-derated) and the 0.05 ns uncertainty it needs a derated lead of 0.68 ns, and a lead of 0.75 ns less
+       0.12 ns of derates gives 0.63 ns, a slack of −0.05 ns. The plan asked for hold at the fast corner only and
+       gave the fast holds as up to 0.41 ns, where the kit gives 0.64 ns (``A_ADDR``).
+     - serious
+     - The targets ask for hold at both corners, as in every release, and the flow repairs hold at both. The
+       section SRAM input paths gives the holds of both corners and keeps room for a delay cell on each data and
+       address pin.
+     - Sign-off's hold check at both corners in both modes; the run record's worst SRAM-input hold of each bank.
+   * - Y2
+     - The clock report's lead (mean register arrival less ``A_CLK``, no derates) is not what sign-off sees: the
+       derates take about 0.12 ns, the earliest read or write-data register of a bank can be 0.1 ns before the mean,
+       and at the fast corner the same tree gives about 0.33 ns, so a ±0.10 ns band around 0.75 ns there would fail
+       every SRAM. A bank at 0.66 ns passes the report and can miss ``A_DIN`` hold by 0.24 ns without repair.
+     - moderate
+     - The report's figure is stated as the tree builder's goal, checked at the slow corner only and on the routed
+       layout's extracted wires. Sign-off's setup and hold at each SRAM decide timing, and the run record gives the
+       worst read setup and input hold of each bank at both corners.
+     - ``make grade-own-checks`` (clock report); the run record of the grade.
+   * - Y3
+     - The read-path table quoted the access for an 8 ps clock edge (5.18 ns) where 0.1 ns gives 5.22 ns, topped
+       the range at 5.29 ns where the kit gives 5.46 ns, and allowed 0.14 ns for the XOR and wires where the XOR's
+       worst arc alone takes 0.20 ns derated. The path is 0.26 ns short of 6.00 ns, not 0.14 ns, so the lead needed
+       is about 0.4 ns, and the margin at the band's lower edge about 0.15 ns, not 0.4 ns.
+     - minor
+     - The table and the margins are restated. The read path still closes at the lower edge.
+     - Sign-off's setup check of the read paths at each bank.
+   * - Y4
+     - The fallback branch for the SRAM clocks was to be taken 0.75 ns before the leaves, but its own buffer adds
+       0.14 ns or more, so it would give at most about 0.61 ns, below the band.
+     - minor
+     - The tap is taken the branch's delay earlier. The tree builder reached the target, so the fallback was not
+       used.
+     - The clock stage's printed leads and the clock report.
+   * - Y5
+     - At 6.00 ns the engine's part of a register access is shorter, so ``reg_ack`` can rise 4 ``pclk`` edges after
+       the request is taken, where the section Register access gives 5 to 6, and the reset table's ``clk`` counts
+       stand for other times (80 ns is 14 ``clk`` cycles, and 36 ns of ``prst_n`` is less than its 2 ``pclk``
+       cycles).
+     - minor
+     - The grade's section states the ``pclk`` edges at 6.00 ns and which column of the reset table binds. The RTL's
+       cycles do not change.
+     - The released bench's ``port``, ``irq`` and reset runs at 6.00 ns.
+   * - Y6
+     - The grade's locked limits hold no power goal, no frozen pins and the 3 % IR limit, not the block's 1 %, and
+       the plan both fixed the SRAM places and let a macro move.
+     - minor
+     - The grade's sign-off configuration carries the 68.1 mW power goal, the 1 % IR goal, the feed points and a
+       frozen table against release 1.4's routed layout. A moved macro is a recorded miss of the SRAM places target.
+     - The grade's sign-off run (goals and frozen check).
+   * - Y7
+     - The SRAM Liberty gives no minimum cycle time, and the slow access is 84 % to 91 % of 6.00 ns, so nothing
+       shows that the macro may cycle at 6.00 ns.
+     - minor
+     - None possible with the kit's views. The specification and the release notes state it as an assumption that
+       no check covers.
+     - Not covered.
+   * - Y8
+     - Release 1.3's 675 spares were 2.0007 % of its cells. Counted before the tree and hold repair, the grade's
+       spares would be over 2 %.
+     - minor
+     - The share is counted against the routed standard cells, leaving out fill, taps, spares and ties.
+     - The grade's run record (spare count and share) and ``make grade-distance``.
+   * - Y9
+     - Before the tree the layout constraints have no lead, so placement and its repair see all 384 read paths at
+       about −0.2 ns, which only the tree can mend, and spend their effort there.
+     - minor
+     - The grade's layout constraints put the planned lead on the SRAM clock pins as a latency until the tree is
+       built.
+     - The grade's placement timing (run 18: worst slack 0 after detailed placement, against −0.244 ns without).

@@ -1864,17 +1864,29 @@ access and the ``reg_irq`` rule of release 1.4. The released testbench with both
 6.00 ns. An RTL change that a path report calls for would be a further patch on the grade's copy that keeps every
 port-visible cycle; none is planned.
 
+The ``clk`` cycles do not change, but the ``pclk`` edges that they span do. At 6.00 ns the engine's part of a
+register access is shorter, so ``reg_ack`` can rise 4 ``pclk`` edges after the request is taken, one edge earlier
+than the 5 to 6 edges of the section Register access, and an access back to back can take one ``pclk`` cycle less.
+The minimum reset lengths of the section Resets keep their cycle counts in both columns. At 6.00 ns the 4 ``pclk``
+cycles of ``rst_n`` are 14 ``clk`` cycles, and the 6 ``clk`` cycles of ``prst_n`` (36 ns) are less than its
+2 ``pclk`` cycles (40 ns), so 40 ns binds there.
+
 The grade keeps release 1.4's outline (1,802.40 x 1,126.44 um), its pin positions and order, its supply pins and
 layers, and the six SRAMs where release 1.4 has them (section Floorplan). The layout flow builds these from the same
-settings, so they come out the same. Sign-off's frozen check holds the ports, pins, pin order and outline against
-release 1.4's routed layout, and the grade's abstract may differ from release 1.4's only in obstructions and
-antenna data. A macro moves only if a path report shows that it must.
+settings, so they come out the same. The grade's sign-off configuration holds the ports, pins, pin order and outline
+against release 1.4's routed layout in its frozen table, and ``make grade-lef-check`` holds the grade's abstract to
+release 1.4's apart from obstructions and antenna data. A moved macro would be a miss of the SRAM places target,
+recorded with the paths that called for it.
+
+The kit's SRAM Liberty gives no minimum cycle time, only a minimum clock pulse width of 0.4 ns at the slow corner,
+and its slow access is 84 % to 91 % of 6.00 ns. That the macro cycles at 6.00 ns at the slow corner is therefore an
+assumption that no check of the project covers.
 
 SRAM read path
 ~~~~~~~~~~~~~~
 
-At the slow corner the SRAM gives read data 5.04 ns to 5.29 ns after its clock edge by the kit's Liberty, over its
-range of clock slew and load, and 5.18 ns for a 0.1 ns clock edge and 10 fF. Sign-off adds 5 % to every late delay.
+At the slow corner the SRAM gives read data 5.04 ns to 5.46 ns after its clock edge by the kit's Liberty, over its
+range of clock slew and load, and 5.22 ns for a 0.1 ns clock edge and 10 fF. Sign-off adds 5 % to every late delay.
 The read path then takes, against the clock at the lane input register:
 
 .. list-table:: Read path at the slow corner, 6.00 ns
@@ -1883,22 +1895,24 @@ The read path then takes, against the clock at the lane input register:
 
    * - Part
      - Time
-   * - Macro access, 5.18 ns derated by 5 %
-     - 5.44 ns
-   * - Wire, unmask XOR and wire to the register
-     - 0.14 ns
+   * - Macro access, 5.22 ns derated by 5 %
+     - 5.48 ns
+   * - Unmask XOR (``sg13g2_xor2_1``, worst arc, derated) and wires
+     - 0.22 ns
    * - Setup of the lane input register (``sg13g2_sdfrbpq_1``, sharp edges)
      - 0.34 ns
    * - Setup uncertainty
      - 0.22 ns
    * - Sum, against a period of 6.00 ns
-     - 6.14 ns, so 0.14 ns short
+     - 6.26 ns, so 0.26 ns short
 
 Timed at 6.00 ns, release 1.4's routed layout (its own extraction) gives the X bank's read path a slack of
 +0.09 ns, with that SRAM clocked 0.16 ns before its read registers once the derates are applied. The path holds no
-logic that the RTL could shorten (section Timing). The SRAM clock lead L is therefore what sets the period: the
-read path needs L of at least about 0.15 ns, plus the spread of the SRAM clocks and of the read registers' clock
-arrivals, each about ±0.1 ns, plus margin for the difference between the layout tools' extraction and sign-off's.
+logic that the RTL could shorten (section Timing). The SRAM clock lead L is therefore what sets the period. The
+derates take about 0.12 ns of a lead of 0.75 ns, since they act on the parts of the two clock paths that are not
+shared (release 1.4 builds 0.30 ns and its X bank's read path sees 0.16 ns). The read path therefore needs L of at
+least about 0.4 ns as the clock report measures it, plus the spread of the read registers' clock arrivals, about
+±0.1 ns, plus margin for the difference between the layout tools' extraction and sign-off's.
 
 SRAM input paths
 ~~~~~~~~~~~~~~~~
@@ -1906,27 +1920,41 @@ SRAM input paths
 Every SRAM input is driven from a register of its bank (address, write data, bit mask and the enables), and each such
 path is one register, a wire and the pin. The lead takes time from these paths: the SRAM samples at 6.00 − L after
 the register's edge. The SRAM's setup times at the slow corner are 0.32 ns to 0.45 ns for the enables at a sharp
-edge and up to 0.85 ns (``A_MEN``) at a 0.6 ns edge; the address, data and mask setups are negative. With
-clock-to-output 0.4 ns, at most 0.5 ns of wire and buffering, the uncertainty and 0.85 ns of setup, the input paths
-need 2.0 ns, so they allow a lead of up to about 4 ns. The hold times of the SRAM inputs at the fast corner are up to
-0.41 ns; the lead also helps them, since the SRAM samples earlier.
+edge and up to 0.97 ns (``A_MEN``) at a 0.6 ns edge; the address, data and mask setups are negative. With
+clock-to-output 0.4 ns, a hold delay cell of 0.7 ns, 0.5 ns of wire and buffering, the uncertainty and 0.97 ns of
+setup, the input paths need 2.9 ns, so they allow a lead of up to about 3 ns.
+
+The lead helps the hold times of the SRAM inputs, since the SRAM samples earlier, but does not remove them. At the
+slow corner ``A_DIN`` needs 0.99 ns of hold and ``A_ADDR`` 0.84 ns. Against a write-data register's clock-to-output
+of 0.36 ns (early-derated) and the 0.05 ns uncertainty, ``A_DIN`` needs a derated lead of 0.68 ns, which a lead of
+0.75 ns less 0.12 ns of derates does not give. At the fast corner the holds reach 0.64 ns (``A_ADDR``) and 0.48 ns
+(``A_DIN``), against a lead of about 0.33 ns there. Hold is therefore repaired at both corners, as in every release,
+and the input paths keep room for a delay cell on each data and address pin.
 
 Planned lead
 ~~~~~~~~~~~~
 
 The plan is a lead of 0.75 ns at the slow corner, with a tolerance of ±0.10 ns at each of the six SRAMs, measured as
-the mean clock arrival at the ``clk`` registers less the arrival at the SRAM's ``A_CLK``, on extracted wires and
-without derates. At 0.65 ns, the lower edge, the read path keeps about 0.4 ns after the spreads; at 0.85 ns, the
-upper edge, the input paths keep over 3 ns. A larger lead buys the read path nothing that it needs and makes the tree
-longer, since the SRAM branch must leave the register tree earlier and the part of the clock paths that the two do
-not share, on which the 5 % derates act, grows.
+the mean clock arrival at the ``clk`` registers less the arrival at the SRAM's ``A_CLK``, without derates, on the
+routed layout's extracted wires. This is the tree builder's goal, and the clock report checks it at the slow corner
+only. At the fast corner the same tree gives about 0.33 ns, which the clock stage prints. At 0.65 ns, the lower edge,
+the read path keeps about 0.15 ns after the derates and a read register 0.1 ns early. A larger lead buys the read
+path little and makes the tree longer, since the SRAM branch must leave the register tree earlier and the part of
+the clock paths that the two do not share, on which the 5 % derates act, grows. Sign-off's setup and hold at each
+SRAM decide timing, and the run record gives the worst read-path setup and SRAM-input hold of each bank at both
+corners.
 
 The clock stage builds the lead as a stated target. The flow's settings give the lead, the tree step sets it as a
 negative latency on the six ``A_CLK`` pins and builds the tree with that latency taken as skew, so the SRAM branch
 is cut short by the lead, and then removes the latency. The clock stage prints each SRAM's lead at both corners, and
 the clock report holds each one to the target and tolerance from the same settings, and fails outside them. If the
-tree builder does not reach the target, the SRAM clock pins are moved onto a branch of their own, taken from a level
-of the register tree whose arrival is about 0.75 ns before the leaves, by a scripted step of the clock stage.
+tree builder does not reach the target, the SRAM clock pins are moved onto a branch of their own by a scripted step
+of the clock stage, taken from a level of the register tree whose arrival is 0.75 ns plus the branch's own buffer
+delay (0.14 ns or more) before the leaves.
+
+Until the tree is built the clocks are ideal, so the grade's layout constraints put the same lead on the SRAM clock
+pins as a latency before the tree, as its synthesis constraints do. Placement and its repair then see the read paths
+as the tree will leave them.
 
 Expected worst paths
 ~~~~~~~~~~~~~~~~~~~~
@@ -1991,7 +2019,8 @@ them after detailed placement and before the clock tree, on free sites nearest e
 plan script and rules, ties each input low with a ``sg13g2_tielo`` of its cluster (at most 8 inputs a tie), and sets
 the spares and ties ``dont_touch`` and fixed in place, so that the tree, repair and routing work around them. The
 spare flops and clock gates stay tied and off the chains, as in release 1.3, and the same reach rules hold. The number
-of clusters follows from the grade's own placement, at 1 % to 2 % of its placed cells.
+of clusters follows from the grade's own placement. Their share is counted against the routed standard cells, since
+the tree and hold repair add cells after the spares are placed.
 
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2008,7 +2037,7 @@ Targets of release 1.5
    * - Setup slack
      - Not negative at the slow corner with the 5 % derates and uncertainty, in ``func`` at 6.00 ns and ``shift``
    * - Hold slack
-     - Not negative at the fast corner, in both modes
+     - Not negative at both corners, in both modes
    * - Port budgets
      - The locked budgets of each port, by mode
    * - Data slew
@@ -2023,12 +2052,13 @@ Targets of release 1.5
    * - Cells
      - At most 60,000 (about 36,000 expected with the spares)
    * - Spares
-     - Release 1.3's mix, 1 % to 2 % of the placed cells, the distance targets of release 1.3, tied and off the chains
+     - Release 1.3's mix, 1 % to 2 % of the routed standard cells (fill, taps, spares and ties left out), the
+       distance targets of release 1.3, tied and off the chains
    * - Workload power
      - At most 68.1 mW, release 1.1's 56.0 mW budget at the same energy per engine cycle; energy recorded against
        release 1.4's 57.36 uJ
    * - Static IR drop
-     - At most 1 % (the block's share)
+     - At most 1 % (the block's share); release 1.4's 0.057 % scaled by the power gives about 0.07 %
    * - Scan
      - Eight chains, every one shifting in the scan check
    * - DRC, LVS and antennas
