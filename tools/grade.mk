@@ -46,3 +46,76 @@ grade-front: $(METAL_RTL) $(METAL_BENCH)
 # Constraints and placement rules on the grade's placed layout
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT)/placed.def -j $(THREADS) --out build/signoff/grade-early
+
+# Hand-off views of the grade, with the grade's functional constraints
+GRADE_VIEW_VARS := $(GRADE_VARS) VIEWS_DIR=$(GRADE_VIEWS) VIEWS_SDC_func=constraints/pka_167_func.sdc
+
+.PHONY: grade-views grade-views-selftest grade-equivalence grade-placed-equivalence grade-distance grade-own-checks \
+	grade-own-checks-selftest grade-lef-check grade-lef-check-selftest
+
+grade-views: $(GRADE_SYNTH)
+	$(MAKE) --no-print-directory $(GRADE_VIEW_VARS) views
+
+grade-views-selftest: $(GRADE_SYNTH)
+	$(MAKE) --no-print-directory $(GRADE_VIEW_VARS) views-selftest
+
+# Prove the grade's routed netlist, and its placed netlist in the landing test, against release 1.4's RTL
+grade-equivalence: grade-route
+	DESIGN=grade/design.json STAGES=$(GRADE_DIR)/synth/stages tools/eqcheck.sh $(GRADE_LAYOUT)/final.v \
+		$(GRADE_DIR)/equivalence
+
+grade-placed-equivalence: grade-place
+	DESIGN=grade/design.json STAGES=$(GRADE_DIR)/synth/stages tools/eqcheck.sh $(GRADE_LAYOUT)/placed.v \
+		$(GRADE_DIR)/placed-equivalence
+
+# Distance from each logic cell to the nearest spare of each kind
+grade-distance: grade-route
+	python3 scripts/spare_distance.py $(GRADE_LAYOUT)/final.def $(SPARE_CELL_LEF) $(SPARE_LIMITS) \
+		--csv $(GRADE_DIR)/distance.csv
+
+# Own checks on the grade's routed layout
+GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
+GRADE_LAYOUT_FILES := $(addprefix $(GRADE_LAYOUT)/,final.odb final.def final.v final.gds)
+GRADE_CHECK_VARS := $(GRADE_VARS) CHECKS_DIR=$(GRADE_CHECKS_DIR) SYNTH_RTL="$(METAL_RTL)" CHECKS_TREE_DB=$(GRADE_LAYOUT)/final.odb \
+	CHECKS_NETLISTS=$(GRADE_LAYOUT)/final.v CHECKS_GDS=$(GRADE_LAYOUT)/final.gds
+GRADE_OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check
+GRADE_SELFTESTS := $(filter-out gate-trace-check,$(GRADE_OWN_CHECKS))
+
+grade-own-checks: $(METAL_RTL) grade-gds
+	@failed=""; for check in $(GRADE_OWN_CHECKS); do \
+		CLOCK_REPORT_DB=$(CURDIR)/$(GRADE_LAYOUT)/final.odb $(MAKE) --no-print-directory $$check $(GRADE_CHECK_VARS) \
+			|| failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory grade-distance || failed="$$failed grade-distance"; \
+	if [ -n "$$failed" ]; then echo "grade own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "grade own checks: pass"
+
+grade-own-checks-selftest: $(METAL_RTL) grade-gds
+	@failed=""; for check in $(GRADE_SELFTESTS); do \
+		CLOCK_REPORT_DB=$(CURDIR)/$(GRADE_LAYOUT)/final.odb $(MAKE) --no-print-directory $$check-selftest \
+			$(GRADE_CHECK_VARS) || failed="$$failed $$check-selftest"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade own checks selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "grade own checks selftest: pass"
+
+# Sign off the grade
+grade-signoff: grade-gds grade-views $(METAL_RTL) $(METAL_BENCH)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/grade
+
+# The grade's abstract against release 1.4's, which may differ in obstructions and antenna data only
+GRADE_LEF_FAULT := $(GRADE_DIR)/lef-selftest
+
+grade-lef-check: grade-views metal-views
+	python3 scripts/lef_compare.py $(METAL_VIEWS)/pka.lef $(GRADE_VIEWS)/pka.lef
+
+# An abstract with reg_ack moved by one track must fail
+grade-lef-check-selftest: grade-views metal-views
+	@mkdir -p $(GRADE_LEF_FAULT)
+	@awk '/^  PIN reg_ack$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0 } { print } \
+		/^  END reg_ack$$/ { pin = 0 }' $(GRADE_VIEWS)/pka.lef > $(GRADE_LEF_FAULT)/moved_pin.lef
+	@status=0; python3 scripts/lef_compare.py $(METAL_VIEWS)/pka.lef $(GRADE_LEF_FAULT)/moved_pin.lef \
+		> $(GRADE_LEF_FAULT)/moved_pin.log 2>&1 || status=$$?; \
+	grep "FAIL" $(GRADE_LEF_FAULT)/moved_pin.log | head -n 2; \
+	if [ $$status -eq 1 ] && grep -q "^lef compare: FAIL pin reg_ack differs" $(GRADE_LEF_FAULT)/moved_pin.log; then \
+		echo "grade-lef-check-selftest: the moved pin was found"; \
+	else echo "grade-lef-check-selftest: FAIL, expected exit 1 on reg_ack and got $$status"; exit 1; fi

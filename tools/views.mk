@@ -71,15 +71,21 @@ $(VIEWS_DIR)/pka.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Copy the constraints of both modes
-$(VIEWS_DIR)/pka_%.sdc: constraints/pka_%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Constraints of each mode, which a speed grade replaces with its own
+VIEWS_SDC_func ?= constraints/pka_func.sdc
+VIEWS_SDC_shift ?= constraints/pka_shift.sdc
 
-# Derive the model constraints of each mode
-$(VIEWS_DIR)/pka_%_model.sdc: constraints/pka_%.sdc flow/model_sdc.py
+# Copy the constraints of both modes, and derive the model constraints of each
+define views_sdc_rule
+$(VIEWS_DIR)/pka_$(1).sdc: $(VIEWS_SDC_$(1))
 	@mkdir -p $(VIEWS_DIR)
-	$(LAYOUT_PYTHON) flow/model_sdc.py $< $@
+	cp $$< $$@
+
+$(VIEWS_DIR)/pka_$(1)_model.sdc: $(VIEWS_SDC_$(1)) flow/model_sdc.py
+	@mkdir -p $(VIEWS_DIR)
+	$(LAYOUT_PYTHON) flow/model_sdc.py $$< $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(mode))))
 
 # Write the abstract
 $(VIEWS_DIR)/pka.lef: $(VIEWS_DIR)/final.odb flow/abstract.tcl $(VIEWS_SETTINGS)
