@@ -38,6 +38,7 @@ grade-gds: $(GRADE_SYNTH)
 
 grade-picture: $(GRADE_SYNTH)
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_LAYOUT)/layout.png
+	cp $(GRADE_LAYOUT)/layout.png doc/layout_167.png
 
 # Lock, design and bench of the grade at 6.00 ns
 grade-front: $(METAL_RTL) $(METAL_BENCH)
@@ -119,3 +120,14 @@ grade-lef-check-selftest: grade-views metal-views
 	if [ $$status -eq 1 ] && grep -q "^lef compare: FAIL pin reg_ack differs" $(GRADE_LEF_FAULT)/moved_pin.log; then \
 		echo "grade-lef-check-selftest: the moved pin was found"; \
 	else echo "grade-lef-check-selftest: FAIL, expected exit 1 on reg_ack and got $$status"; exit 1; fi
+
+# Worst read setup, input hold and lead of each SRAM, one corner a session
+.PHONY: grade-sram-paths
+
+grade-sram-paths: grade-views
+	@for corner in slow fast; do \
+		LAYOUT_DIR=$(GRADE_LAYOUT) VIEWS_DIR=$(GRADE_VIEWS) LAYOUT_FUNC_SDC=constraints/pka_167_func.sdc \
+			SRAM_CORNER=$$corner laypnr --no-guess -exit flow/sram_paths.tcl > $(GRADE_DIR)/sram_paths_$$corner.log 2>&1 \
+			|| { tail -n 20 $(GRADE_DIR)/sram_paths_$$corner.log; exit 1; }; \
+		grep "^sram paths: " $(GRADE_DIR)/sram_paths_$$corner.log; \
+	done
