@@ -30,28 +30,29 @@ front:
 early: build/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
 
-# the landing test: model, front-end sign-off, flow through placement, layout rules, equivalence, own checks
-test: model vectors-check front place check-layout check-layout-selftest early equivalence gds own-checks own-checks-selftest \
-	views views-selftest mutant-proofs mutant-proofs-selftest eco-front eco-gds eco-equivalence eco-frozen-check \
-	eco-bench-selftest eco-erase-after-run eco-erase-after-run-selftest \
-	eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants spare-front spare-gds spare-frozen-check spare-equivalence \
-	spare-distance spare-distance-selftest spare-scan-selftest spare-reach spare-reach-selftest metal-front metal-gds \
-	metal-equivalence metal-bench-selftest metal-mutants metal-distance metal-masks metal-masks-selftest metal-formal
+# the landing test: model, front-end sign-off on the RTL, the flow through placement with its early check and the
+# equivalence of the placed netlist, for release 1.1 and for the 6.00 ns grade, and the checks that need no layout
+test: model vectors-check front place check-layout check-layout-selftest early equivalence grade-front grade-place \
+	grade-early grade-placed-equivalence mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal
 
 clean:
 	rm -rf build/*
 
-# routed layout, its stream, the own checks and the whole sign-off, of release 1.1, of the release 1.2 ECO on it, of
-# the release 1.3 spare cells on that and of the release 1.4 metal-only change on those
-signoff: gds views own-checks power-sources-check mutant-proofs eco-gds eco-views eco-equivalence eco-frozen-check \
-	eco-own-checks eco-own-checks-selftest eco-mutant-proofs eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants \
-	spare-gds spare-views spare-equivalence spare-frozen-check spare-own-checks spare-own-checks-selftest spare-reach \
-	spare-reach-selftest metal-gds metal-views metal-equivalence metal-own-checks metal-own-checks-selftest \
-	metal-bench-selftest metal-irq-netlist metal-mutants metal-masks metal-masks-selftest metal-formal
+# every routed layout, its stream, views and own checks and the whole sign-off: release 1.1, the release 1.2 ECO on it,
+# the release 1.3 spare cells on that, the release 1.4 metal-only change on those, and the 6.00 ns grade of release 1.4
+signoff: gds views views-selftest own-checks own-checks-selftest power-sources-check mutant-proofs eco-gds eco-views \
+	eco-equivalence eco-frozen-check eco-own-checks eco-own-checks-selftest eco-mutant-proofs eco-bench-selftest \
+	eco-erase-after-run eco-erase-after-run-selftest eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants spare-gds \
+	spare-views spare-equivalence spare-frozen-check spare-own-checks spare-own-checks-selftest spare-distance \
+	spare-distance-selftest spare-scan-selftest spare-reach spare-reach-selftest metal-gds metal-views \
+	metal-equivalence metal-own-checks metal-own-checks-selftest metal-bench-selftest metal-irq-netlist metal-mutants \
+	metal-masks metal-masks-selftest metal-formal grade-gds grade-views grade-views-selftest grade-equivalence \
+	grade-own-checks grade-own-checks-selftest grade-lef-check grade-lef-check-selftest grade-bench-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
 	signoff run $(SPARE_CONFIG) -j $(THREADS) --out build/signoff/spare
 	signoff run $(METAL_CONFIG) -j $(THREADS) --out build/signoff/metal
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/grade
 
 # check the committed feed points of both chip grids against the routed layout
 power-sources-check: build/layout/final.def

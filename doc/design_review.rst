@@ -37,6 +37,9 @@ the specification, the interface guide and the grade's limits alone, with the ki
 before the first layout run was judged. The plan in the specification's section Release 1.5 speed grade at 6.00 ns
 is the fixed one.
 
+Row Y10 is a fault of the released bench found when it first ran the grade at 6.00 ns (run 17). Its fix is a third
+bench patch of the grade alone, which adds and reparameterizes checks and drops none.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -837,3 +840,18 @@ is the fixed one.
      - The grade's layout constraints put the planned lead on the SRAM clock pins as a latency until the tree is
        built.
      - The grade's placement timing (run 18: worst slack 0 after detailed placement, against −0.244 ns without).
+   * - Y10
+     - At 6.00 ns, three ``pclk`` periods hold exactly ten ``clk`` cycles, so ``pclk`` edges fall on only three
+       phases of ``clk``. The ``port`` run's phase sweep reached 3 of its 73 bins, the ``erase`` run could not aim
+       its ``ABORT`` at scrub cycle 255 (no two ``pclk`` edges lie 1,589 ``clk`` cycles apart), and the end-of-run
+       clears at 1,588, 1,589, 1,591 and 1,592 cycles could not be placed. In ``reset_both`` (seed 3) a reset fell
+       exactly on the falling ``pclk`` edge at which the port monitor samples, and in that time step the monitor saw
+       ``prst_n`` low before the reset had cleared ``reg_ack``. The design has no fault there: a copy with a
+       synchronous clear of ``reg_ack`` fails the same check at the same edge.
+     - moderate
+     - The grade's bench patch steps the phase of ``pclk`` once, by stretching one low half-period, where no edge in
+       reach falls in the wanted bin or span. Every other period stays 20.0 ns, and sign-off reads the applied period
+       as 20.0 ns. A reset due on a falling ``pclk`` edge goes 1 ps ahead of it. Each check that aimed and missed now
+       runs; at 7.30 ns the two end-of-run points that were skipped before are checked too.
+     - The bench runs ``port``, ``erase`` and ``reset_both`` at 6.00 ns and 7.30 ns; ``make grade-bench-selftest``
+       (release 1.3's RTL fails the interrupt rule at 6.00 ns).

@@ -4,7 +4,8 @@
 set spare_start [file join $layout_dir spare_start.def]
 set spare_plan [file join $layout_dir spare_plan.txt]
 write_def $spare_start
-exec python3 [file join $root scripts spare_plan.py] $spare_start $cell_lef $spare_plan >@ stdout
+exec python3 [file join $root scripts spare_plan.py] $spare_start $cell_lef $spare_plan --max-share $spare_max_share \
+    >@ stdout
 
 # Place the spares and ties of the plan
 set block [ord::get_db_block]

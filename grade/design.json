@@ -44,7 +44,7 @@
     "top": "pka_tb",
     "files": [
       "tb/pka_port_monitor.sv",
-      "build/metal/tb/pka_tb.sv"
+      "build/g167/tb/pka_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -111,6 +111,8 @@ def main():
     parser.add_argument("lef", help="standard cell LEF")
     parser.add_argument("plan", help="plan to write")
     parser.add_argument("--avoid", help="sites that the router found shut in, as X1 Y1 X2 Y2 in DEF units")
+    parser.add_argument("--max-share", type=float, help="largest share of spares in the placed cells, in percent; "
+                        "the clusters with the fewest logic cells near are left out beyond it")
     args = parser.parse_args()
 
     masters = sorted({master for _, master in CLUSTER} | {TIE_MASTER})
@@ -161,6 +163,14 @@ def main():
             kept.append((band, x, y, near))
     print(f"spare plan: {len(kept)} of {len(centres)} cluster centres have {MIN_LOGIC} or more logic cells "
           f"within {REACH:.0f} um", flush=True)
+
+    # Leave out the emptiest clusters while the spares exceed their share
+    if args.max_share is not None:
+        while kept and len(kept) * len(CLUSTER) > args.max_share / 100 * len(logic):
+            emptiest = min(kept, key=lambda centre: centre[3])
+            kept.remove(emptiest)
+            print(f"spare plan: cluster centre at ({emptiest[1]:.0f}, {emptiest[2]:.0f}) um left out, "
+                  f"{emptiest[3]} logic cells near, to keep the spares within {args.max_share:.1f} %", flush=True)
 
     # Place each cluster's cells in the free sites nearest its centre
     lines = [f"# Spare cell plan, written by scripts/spare_plan.py from {args.def_file}",

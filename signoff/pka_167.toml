@@ -22,7 +22,7 @@ reason = "the grade is placed in the same slot of the chip as release 1.4, so it
 # release.
 [[extra_bench]]
 top = "pka_tb"
-files = ["tb/pka_port_monitor.sv", "build/metal/tb/pka_tb.sv", "tests/masks/bank_mask_checker.sv"]
+files = ["tb/pka_port_monitor.sv", "build/g167/tb/pka_tb.sv", "tests/masks/bank_mask_checker.sv"]
 plusargs = ["+test=rng"]
 timescale = "1ns/1ps"
 
