@@ -2,6 +2,7 @@
 
 GRADE_DIR := build/g167
 GRADE_SYNTH := $(GRADE_DIR)/synth/pka.v
+GRADE_BENCH := $(GRADE_DIR)/tb/pka_tb.sv
 GRADE_LAYOUT := $(GRADE_DIR)/layout
 GRADE_VIEWS := $(GRADE_DIR)/views
 GRADE_CONFIG := signoff/pka_167.toml
@@ -9,10 +10,19 @@ GRADE_VARS := LAYOUT_DIR=$(GRADE_LAYOUT) LAYOUT_NETLIST=$(GRADE_SYNTH) LAYOUT_SD
 	LAYOUT_FUNC_SDC=constraints/pka_167_func.sdc LAYOUT_GRADE=grade/settings.tcl \
 	LAYOUT_SETTINGS="$(LAYOUT_SETTINGS) grade/settings.tcl"
 
-.PHONY: grade-synth grade-place grade-early grade-cts grade-global-route grade-route grade-gds grade-picture \
+.PHONY: grade-synth grade-bench grade-bench-selftest grade-place grade-early grade-cts grade-global-route grade-route grade-gds grade-picture \
 	grade-front grade-signoff
 
 grade-synth: $(GRADE_SYNTH)
+
+grade-bench: $(GRADE_BENCH)
+
+# Apply the grade's bench patch to a copy of release 1.4's bench
+$(GRADE_BENCH): $(METAL_BENCH) grade/bench.patch
+	@rm -rf $(GRADE_DIR)/tb
+	@mkdir -p $(GRADE_DIR)/tb
+	cp $(METAL_BENCH) $(GRADE_BENCH)
+	patch -p1 -d $(GRADE_DIR) --no-backup-if-mismatch < grade/bench.patch
 
 # Synthesize release 1.4's RTL for speed, with the planned SRAM clock lead stood in
 $(GRADE_SYNTH): $(METAL_RTL) constraints/pka_167_synth.sdc constraints/pka_167_func.sdc tools/synth.tcl
@@ -41,7 +51,7 @@ grade-picture: $(GRADE_SYNTH)
 	cp $(GRADE_LAYOUT)/layout.png doc/layout_167.png
 
 # Lock, design and bench of the grade at 6.00 ns
-grade-front: $(METAL_RTL) $(METAL_BENCH)
+grade-front: $(METAL_RTL) $(GRADE_BENCH)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/grade-front
 
 # Constraints and placement rules on the grade's placed layout
@@ -100,7 +110,7 @@ grade-own-checks-selftest: $(METAL_RTL) grade-gds
 	echo "grade own checks selftest: pass"
 
 # Sign off the grade
-grade-signoff: grade-gds grade-views $(METAL_RTL) $(METAL_BENCH)
+grade-signoff: grade-gds grade-views $(METAL_RTL) $(GRADE_BENCH)
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/grade
 
 # The grade's abstract against release 1.4's, which may differ in obstructions and antenna data only
@@ -131,3 +141,16 @@ grade-sram-paths: grade-views
 			|| { tail -n 20 $(GRADE_DIR)/sram_paths_$$corner.log; exit 1; }; \
 		grep "^sram paths: " $(GRADE_DIR)/sram_paths_$$corner.log; \
 	done
+
+# The grade's bench must still fail release 1.3's RTL on the interrupt rule at 6.00 ns
+GRADE_IRQ_DIR := $(GRADE_CHECKS_DIR)/irq
+
+grade-bench-selftest: $(ECO_RTL) $(GRADE_BENCH)
+	@mkdir -p $(GRADE_IRQ_DIR)
+	@log=$(GRADE_IRQ_DIR)/release_1.3_6.0.log; \
+	$(CHECKS_SIM) --threads 2 $(CHECKS_MODELS) $(ECO_RTL) tb/pka_port_monitor.sv $(GRADE_BENCH) --top pka_tb \
+		+test=irq +seed=1 +period_ns=6.0 > $$log 2>&1; \
+	grep -m 1 "reg_irq fell at the edge at which reg_ack rose" $$log; tail -n 1 $$log; \
+	if grep -q "reg_irq fell at the edge at which reg_ack rose" $$log && tail -n 1 $$log | grep -q "BENCH FAIL"; then \
+		echo "grade-bench-selftest: release 1.3 fails at 6.0 ns as expected"; \
+	else echo "grade-bench-selftest: FAIL, release 1.3 did not fail at 6.0 ns"; exit 1; fi
