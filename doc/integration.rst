@@ -11,6 +11,50 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.5
+-----------
+
+Release 1.5 is a speed grade of release 1.4 at 6.00 ns (166.7 MHz), for a chip whose engine clock generator has that
+shortest period, with the same jitter allowance (Honeyeater-PKA specification, section Release 1.5 speed grade at
+6.00 ns). It is release 1.4's RTL built again by the same flow for the shorter period, so every cell and wire inside
+the block is new, while the outline, the pins and their order, the supply straps and the six SRAM places are release
+1.4's. You place it in release 1.4's slot. Its views are written by ``make grade-views`` into ``build/g167/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.5 against release 1.4
+   * - GDS, gate netlist, SPEF at both corners
+     - Take anew; everything inside the outline differs.
+   * - Liberty, both modes at both corners
+     - Take anew. The port budgets are the same, but the arcs come from the new layout.
+   * - LEF abstract
+     - The same pins, shapes, layers and size; ``make grade-lef-check`` shows that it differs from release 1.4's only
+       in obstructions and antenna data.
+   * - SDC of the functional mode
+     - Take anew: ``clk`` is 6.00 ns, and so are the bounds from ``pclk`` and the resets into ``clk``. The shift
+       mode's SDC is unchanged.
+
+The port budgets are unchanged, so the random-number port keeps 2.9 ns outside the block, now of a 6.00 ns period.
+
+The register port behaves as in release 1.4 in ``clk`` and ``pclk`` cycles. Because the engine's part of an access
+is shorter at 6.00 ns, ``reg_ack`` can rise 4 ``pclk`` edges after the request is taken, one edge earlier than at
+7.30 ns. Your host must wait for ``reg_ack`` as before. The minimum reset lengths keep their cycle counts: ``rst_n``
+4 ``pclk`` cycles (80 ns, 14 ``clk`` cycles) and ``prst_n`` 2 ``pclk`` cycles (40 ns, which binds over its 6 ``clk``
+cycles).
+
+The SRAMs are clocked about 0.75 ns ahead of the registers at the slow corner, inside the block. The kit's SRAM
+Liberty gives no minimum cycle time, so that the SRAMs cycle at 6.00 ns at the slow corner is an assumption that no
+check here covers.
+
+The eight scan chains have the same lengths as in release 1.4 (seven of 596 or 597 flops on ``clk``, and 86 on
+``pclk``), but their order differs, since the chains are stitched by location in the new placement. The grade has 43
+spare clusters of release 1.3's mix, placed by its own flow; ``make grade-gds`` writes their plan, with each
+cluster's centre and cells, to ``build/g167/layout/spare_plan.txt``. The spare names follow release 1.3's pattern, but
+the clusters and their places are the grade's own.
+
 Release 1.4
 -----------
 

@@ -28,7 +28,7 @@ visible at the ports.
      - in
      - 1
      -
-     - Engine clock, 137 MHz (7.30 ns)
+     - Engine clock, 137 MHz (7.30 ns), or 166.7 MHz (6.00 ns) in release 1.5
    * - ``pclk``
      - in
      - 1

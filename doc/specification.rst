@@ -2020,7 +2020,9 @@ plan script and rules, ties each input low with a ``sg13g2_tielo`` of its cluste
 the spares and ties ``dont_touch`` and fixed in place, so that the tree, repair and routing work around them. The
 spare flops and clock gates stay tied and off the chains, as in release 1.3, and the same reach rules hold. The number
 of clusters follows from the grade's own placement. Their share is counted against the routed standard cells, since
-the tree and hold repair add cells after the spares are placed.
+the tree and hold repair add cells after the spares are placed. The plan script therefore also leaves out the grid
+points with the fewest logic cells near while the spares would exceed 2 % of the cells placed at that point, which
+keeps them within 2 % once routed.
 
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -13,6 +13,20 @@ pka,setup_slack_ns,1.37224
 pka,synth_cells,24749
 pka,timed_endpoints,18606
 pka,wire_length_um,2.09177e+06
+pka_167,bench_bit_cycles,9648
+pka_167,cell_area_um2,569324
+pka_167,core_area_um2,1.98704e+06
+pka_167,die_area_um2,2.0303e+06
+pka_167,excepted_endpoints,320
+pka_167,exceptions,16
+pka_167,hold_slack_ns,0.057964
+pka_167,max_delays_ns,33.3
+pka_167,period_ns,6
+pka_167,power_mw,53.1295
+pka_167,setup_slack_ns,0.466206
+pka_167,synth_cells,25442
+pka_167,timed_endpoints,18611
+pka_167,wire_length_um,2.08808e+06
 pka_eco,bench_bit_cycles,9648
 pka_eco,cell_area_um2,562537
 pka_eco,core_area_um2,1.98704e+06
