@@ -33,7 +33,7 @@ early: build/layout/placed.def
 # the landing test: model, front-end sign-off on the RTL, the flow through placement with its early check and the
 # equivalence of the placed netlist, for release 1.1 and for the 6.00 ns grade, and the checks that need no layout
 test: model vectors-check front place check-layout check-layout-selftest early equivalence grade-front grade-place \
-	grade-early grade-placed-equivalence mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal
+	grade-check-layout grade-early grade-placed-equivalence mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal
 
 clean:
 	rm -rf build/*

@@ -167,7 +167,7 @@ def check_chains(report, settings):
     check("chain_ends", not first, f"{len(first)} chains end on a synchronizer's first stage")
     check("chain_cover", report["scan_flops_on_chains"] == report["scan_flops"] and report["plain_flops"] == 0,
           f"{report['scan_flops_on_chains']} of {report['scan_flops']} scan flops on chains, "
-          f"{report['plain_flops']} flops without scan")
+          f"{report['plain_flops']} flops without scan, {report.get('tied_spare_flops', 0)} tied spare flops apart")
 
 
 def check_layers(report, settings):

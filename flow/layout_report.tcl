@@ -161,11 +161,29 @@ proc chain_step {net} {
     return [list $next $port]
 }
 
+# Find a flop whose clock pin a tie cell holds, as a spare flop's is
+proc tied_flop {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Trace the scan chains from their ports
+# Tied spare flops stay off the chains by design and are counted apart.
 set flops [dict create]
 set plain_flops 0
+set tied_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && [tied_flop $inst]} {
+        incr tied_flops
+    } elseif {[is_scan_flop $inst]} {
         dict set flops [$inst getName] 0
     } elseif {[is_flop $inst]} {
         incr plain_flops
@@ -250,6 +268,7 @@ puts $channel "  \"blockages\": [array_of $blockages "  "],"
 puts $channel "  \"scan_flops\": [dict size $flops],"
 puts $channel "  \"scan_flops_on_chains\": $on_chains,"
 puts $channel "  \"plain_flops\": $plain_flops,"
+puts $channel "  \"tied_spare_flops\": $tied_flops,"
 puts $channel "  \"chains\": [array_of $chains "  "],"
 puts $channel "  \"pins\": [array_of $pins "  "],"
 puts $channel "  \"settings\": $settings"
