@@ -10,7 +10,7 @@ GRADE_VARS := LAYOUT_DIR=$(GRADE_LAYOUT) LAYOUT_NETLIST=$(GRADE_SYNTH) LAYOUT_SD
 	LAYOUT_FUNC_SDC=constraints/pka_167_func.sdc LAYOUT_GRADE=grade/settings.tcl \
 	LAYOUT_SETTINGS="$(LAYOUT_SETTINGS) grade/settings.tcl"
 
-.PHONY: grade-synth grade-bench grade-bench-selftest grade-place grade-early grade-cts grade-global-route grade-route grade-gds grade-picture \
+.PHONY: grade-synth grade-bench grade-bench-selftest grade-place grade-check-layout grade-early grade-cts grade-global-route grade-route grade-gds grade-picture \
 	grade-front grade-signoff
 
 grade-synth: $(GRADE_SYNTH)
@@ -33,6 +33,10 @@ $(GRADE_SYNTH): $(METAL_RTL) constraints/pka_167_synth.sdc constraints/pka_167_f
 # Run the released flow's stages on the grade
 grade-place: $(GRADE_SYNTH)
 	$(MAKE) --no-print-directory $(GRADE_VARS) place
+
+# Hold the grade's placed design to the floorplan and scan targets
+grade-check-layout: $(GRADE_SYNTH)
+	$(MAKE) --no-print-directory $(GRADE_VARS) check-layout
 
 grade-cts: $(GRADE_SYNTH)
 	$(MAKE) --no-print-directory $(GRADE_VARS) cts
