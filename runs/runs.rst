@@ -159,11 +159,40 @@ Runs
      - as run 15
      - 0
      - as run 15
+   * - 17 release 1.5 grade, first layout
+     - e909e44
+     - 6.00 ns grade from synthesis to GDS, whole sign-off (FAIL: bench at 6.00 ns and the checks that run it)
+     - +0.507
+     - 0
+     - +0.056
+     - global route: 27 tracks on 21 gcell edges over the reduced capacity, all with free tracks
+     - 0
+     - 571,680 um2 cells, 56.9%; 53.46 mW; SRAM leads 0.71 to 0.75 ns; 47 spare clusters, 2.09%
+   * - 18 grade, lead before the tree
+     - be5334d
+     - as run 17, the planned lead in the pre-tree constraints (FAIL: bench, as run 17)
+     - +0.485
+     - 0
+     - +0.060
+     - global route: 41 tracks on 36 gcell edges over the reduced capacity, all with free tracks
+     - 0
+     - 568,390 um2 cells, 56.7%; 53.13 mW; 46 spare clusters, 2.08%
+   * - 19 release 1.5 grade
+     - 51c537b
+     - as run 18 with the grade's bench and the spares within 2%, whole sign-off of the grade (PASS)
+     - +0.466
+     - 0
+     - +0.058
+     - global route: 29 tracks on 24 gcell edges over the reduced capacity, all with free tracks
+     - 0
+     - 569,324 um2 cells, 56.8%; 53.13 mW, 56.99 uJ; SRAM leads 0.70 to 0.77 ns; 43 spare clusters, 1.93%
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 15 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 19 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
-of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``
-of run 13 for ``signoff/pka_spare.toml`` and of run 15 for
-``signoff/pka_metal.toml``, which sign-off compares on later runs.
+of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``,
+of run 13 for ``signoff/pka_spare.toml``, of run 15 for
+``signoff/pka_metal.toml`` and of run 19 for ``signoff/pka_167.toml``, which
+sign-off compares on later runs. Runs 17 to 19 are recorded in
+``runs/17-release-1.5-grade.rst``.

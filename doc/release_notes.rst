@@ -1,0 +1,488 @@
+Honeyeater-PKA release notes
+============================
+
+Honeyeater-PKA is delivered as one flat hard macro ``pka`` in IHP SG13G2, with six 256x64 SRAMs, an outline of
+1,802.40 x 1,126.44 um and 132 pins on the south edge. Every release fits the same slot of the chip. Release 1.1 is
+the base layout, and releases 1.2, 1.3 and 1.4 are changes made on it one after another, each with every earlier wire
+held. Release 1.5 implements release 1.4 again at a shorter engine period. Each release still builds from its own
+commit, and every figure below names the run that measured it. The runs table in ``runs/`` gives every run's commit
+and figures.
+
+A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
+integrate a release, read its section and the known weaknesses of the releases below it.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 383fcc6. It is a speed grade of release 1.4 for an engine clock from a generator whose
+shortest period is 6.00 ns (166.7 MHz), with the same jitter allowance. It runs release 1.4's RTL with the same
+cycles at every port, so your firmware stays as with release 1.4. It keeps release
+1.4's outline, pins, pin order, supply pins and SRAM places, so you place it in release 1.4's slot. Its layout is its
+own, built in ``build/g167`` and signed off with ``signoff/pka_167.toml``, whose power goal is 68.1 mW on the
+workload. The specification, section Release 1.5 speed grade at 6.00 ns, derives its SRAM clock lead of
+0.75 ± 0.10 ns and its targets. Its views are written by ``make grade-views`` into ``build/g167/views``.
+
+Its figures are those of run 19, the sign-off of ``signoff/pka_167.toml`` on the files of commit 51c537b, recorded
+at commit 383fcc6.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+Take every view anew (the integration notes, section Release 1.5). The abstract has release 1.4's size, pins, pin
+shapes and layers, and differs from it only in obstructions and antenna data. The functional SDC clocks ``clk`` at
+6.00 ns, and the port budgets are unchanged. The register port counts the same ``clk`` and ``pclk`` cycles, but at
+6.00 ns ``reg_ack`` can rise 4 ``pclk`` edges after the request is taken, one edge earlier than at 7.30 ns. The eight
+scan chains keep their lengths and change their order. The spares are 43 clusters of release 1.3's mix, placed by the
+grade's own flow, and their plan is written to ``build/g167/layout/spare_plan.txt``.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The SRAM read path sets the period: at 6.00 ns release 1.4's layout keeps only +0.07 ns on it and misses setup by
+0.748 ns on the scrub counter's path through release 1.2's patch. The grade synthesizes release 1.4's RTL for speed,
+with the planned SRAM clock lead of 0.75 ns stood in as a pin latency, and the released flow builds the lead into the
+tree as a stated target (design review, rows Y1 to Y10). Run 19 is the third layout. Its spares stay within 2 % of
+the routed cells, and its bench is release 1.4's with a third patch that steps the phase of ``pclk`` where 20 ns and
+6.00 ns leave a phase bin or an aimed span out of reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (run 15)
+     - Release 1.5 (run 19)
+   * - Setup, hold
+     - +0.537 ns, +0.059 ns at 7.30 ns
+     - +0.466 ns, +0.058 ns at 6.00 ns
+   * - SRAM clock lead
+     - 0.31 ns to 0.36 ns
+     - 0.70 ns to 0.77 ns
+   * - Workload power and energy
+     - 45.31 mW, 57.36 uJ
+     - 53.13 mW, 56.99 uJ (goal 68.1 mW)
+   * - Cells, utilization
+     - 34,638, 57.1 %
+     - 34,199, 56.8 %
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The kit's SRAM Liberty gives no minimum cycle time, so that the SRAMs cycle at 6.00 ns at the slow corner is an
+  assumption that no check covers (row Y7).
+* The bench reaches the phase bins and spans of 6.00 ns only by stepping the phase of ``pclk`` once where needed.
+  The simulator still never resolves a synchronizer late.
+* The read path is the worst path, with 0.47 ns, and the lead rests on the tree builder's latency target. A change
+  of the tree or of the SRAM places needs the clock report's lead check again.
+* Every weakness of release 1.4 and earlier that concerns the RTL, the bench or the checks holds for the grade too.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit e3dfe63. Its figures are those of run 15 (commit 64b3d7c), the sign-off of
+``signoff/pka_metal.toml``. In the release run (run 16), a clean checkout of e3dfe63 ran ``make signoff`` to
+``SIGNOFF PASS`` for all four configurations (``pka``, ``pka_eco``, ``pka_spare``, ``pka_metal``), and ``signoff run
+signoff/pka_metal.toml --release`` passed too.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+``reg_irq`` is low by the acknowledge of the write that clears ``DONE`` or ``IRQ_EN``, so a level-sensitive interrupt
+input no longer sees the interrupt after the handler has cleared it (the specification, section Release 1.4
+metal-only change, and the design review, rows X1 to X14). If you integrate release 1.4, you can take ``reg_irq``
+into a level-sensitive input directly and drop the workaround that releases 1.3 and earlier need.
+
+The fix costs register-port latency. ``regs_irq`` is gated with the next values of ``DONE`` and ``IRQ_EN``, and the
+acknowledge synchronizer has a third stage. ``reg_ack`` therefore rises one ``pclk`` edge later, and an access back
+to back takes up to two cycles more. The workload run is 2.3% longer than release 1.3's. Scan chain 7, on ``pclk``,
+has 86 flops in place of 85. The interface, the specification's sections Register access and Crossings, and the
+integration notes give the rule, the access costs and the longer chain.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The change is wired into release 1.3's layout on four of its spares (a flop, an AND gate, an ``o21ai`` and a mux) in
+clusters 04 and 44. No cell is added, removed, moved or resized. The base layers, placement and clock tree are
+frozen, 16 nets are rerouted with every other wire held, and one clock pin is joined (the used spare flop). Only
+Metal2 to Metal5 and Via1 to Via4 differ in the GDS.
+
+.. figure:: layout_metal.png
+
+   The region of release 1.4's change (``make metal-picture``, run 15), 170 um wide and 290 um high. The used spares
+   of cluster 04 (right of centre) and cluster 44 (lower middle) and the rerouted nets run from the register block
+   above to the port's synchronizers in the port channel below.
+
+.. list-table:: Figures of release 1.4, run 15
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - Setup, every mode and corner
+     - Slack >= 0 at 7.30 ns
+     - +0.537 ns (slow, ``func``), on the scrub's path from ``counter`` to K's write data
+     - Sign-off ``slack``
+   * - Hold, every mode and corner
+     - Slack >= 0
+     - +0.059 ns (fast)
+     - Sign-off ``slack``
+   * - ``reg_irq`` at a write that clears ``DONE`` or ``IRQ_EN``
+     - Low by the ``pclk`` edge at which ``reg_ack`` rises, unless a run ends since. Refused writes leave it.
+     - Holds in 638 clearing writes and 320 keeping and refused writes, a W1C swept across a run's end, both resets in
+       each cycle of a clearing write and 73 phase bins at 7.3 ns and 9.1 ns, with one edge of margin for a late
+       synchronizer. Release 1.3's RTL fails. The 8 mutants of the patched lines are killed.
+     - ECO bench run ``port``, ``make metal-bench-selftest``, ``make metal-irq-netlist``, ``make metal-mutants``,
+       ``make metal-formal``
+   * - Register port latency
+     - At most two ``pclk`` cycles more an access
+     - One edge more to ``reg_ack``, 10 cycles an access back to back against 8
+     - ECO bench run ``port``
+   * - Metal-only change
+     - No cell added, removed, moved or resized. Base layers, placement and clock tree frozen. Only the plan's 16 nets
+       rerouted.
+     - None added, removed, moved or resized. 16 nets rerouted. Only Metal2 to Metal5 and Via1 to Via4 differ. One
+       clock pin joined (the used spare flop).
+     - Sign-off ``frozen`` and the goals of ``signoff/pka_metal.toml``, ``make metal-masks``
+   * - Clock trees
+     - Fanout 8, typical clock slew <= 150 ps
+     - ``clk`` tree unchanged to 0.2 ps (skew 0.215 ns, insertion delay +0.2 ps), slew 64 ps, SRAM clocks 0.31 to
+       0.36 ns early at slow, 59 clock gates. ``pclk`` skew 0.015 ns with one sink more.
+     - Sign-off ``clocks``, ``make record-report``, ``make metal-own-checks``
+   * - Power, 2,048-bit workload
+     - At most 56.0 mW
+     - 45.3 mW over a run 2.3% longer than release 1.3's: registers 15.6 mW, SRAMs 15.3 mW, clock trees 5.4 mW,
+       logic 9.0 mW
+     - Sign-off ``power`` and its goal
+   * - Energy of the workload run
+     - Recorded
+     - 57.36 uJ, against 57.67 uJ for release 1.3, whose 46.6 mW spread 0.5% more energy
+     - Sign-off ``power``
+   * - Scan
+     - Full scan, eight chains
+     - 4,263 flops on seven ``clk`` chains of 596 or 597 and one ``pclk`` chain of 86. 128 bits shift through each. The
+       44 tied spare flops left are on no chain, and the check names them.
+     - ``make scan-check``, ``make metal-own-checks``
+   * - Distance to the nearest spare of each kind
+     - Control at most 400 um, datapath 200 um, medians 100 um
+     - As release 1.3's with the four used spares left out
+     - ``make metal-distance``
+   * - Mutants
+     - 85% of all, 70% in control
+     - 90% and 95% by the testbench alone, which is what counts at a release. 96.7% and 100% with the bank mask checker
+       as an extra bench, which alone kills 20, 23 and 96 (each weakening one bank's mask). Survivor 18 is proved
+       unable to reach a port on both sequencers.
+     - Sign-off ``mutants``, ``make mutant-proofs``, ``make eco-mutant-proofs``, ``make eco-mask-mutants``
+   * - Equivalence
+     - Each changed layout equal to its patched RTL
+     - The patched, spared and changed layouts all proved, with scan enable held low
+     - ``make eco-equivalence``, ``make spare-equivalence``, ``make metal-equivalence``, sign-off ``equiv`` and
+       ``rtl``
+   * - Hand-off views
+     - GDS, LEF, netlist, SPEF, Liberty at both corners
+     - LEF with antenna data, equal to release 1.3's. Liberty of both modes at both corners, each within 5 ps of the
+       layout at every port.
+     - ``make metal-views``
+   * - TopMetal2 spacing (TM2.bR)
+     - No violation
+     - Nothing drawn on TopMetal2
+     - ``make tm2-check``
+
+Release 1.4's other figures (result, erased operands, cells, utilization, outline, pins, IR drop, data slew, routing,
+DRC, LVS and coverage) are in the targets table of the project's front page.
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The simulator never resolves a synchronizer late. The bench holds the order of ``reg_irq`` and ``reg_ack`` with one
+  edge of margin and a second clock period, and the formal proof (``make metal-formal``) models the synchronizers.
+* A run that ends one cycle after a clearing write can still give ``reg_irq`` a low pulse of one ``pclk`` cycle
+  before it rises again, as in release 1.3. The set-wins exception of the rule allows it.
+* No ``o21ai_1`` of the layout could drive the ``irq_en`` D net to a cluster, so the change formed that term again
+  from stronger nets. If you plan a later fix that needs a weak gate's output, you must do the same or use a
+  cluster's repeater.
+* No pattern generator runs on the longer chain 7.
+* The ``clk``-side and SRAM weaknesses of releases 1.1 to 1.3 remain.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ca981e5. Its figures are those of run 13 (commit a1db453), the sign-off of
+``signoff/pka_spare.toml``. In the release run (run 14), a clean checkout ran ``make signoff`` to ``SIGNOFF PASS`` for
+all three configurations (``pka``, ``pka_eco``, ``pka_spare``), and ``signoff run signoff/pka_spare.toml --release``
+passed too. Its layout is the one that release 1.4 starts from.
+
+Release 1.3 adds 675 spare cells and 225 tie cells to release 1.2's routed layout, so that a fault found after
+tape-out can be fixed in the metal and via layers alone (the specification, section Spare cells, and the design
+review, rows W1 to W8). The spares form 45 clusters, each of gates, a flop, a clock gate, a repeater and a hold delay
+cell. Every cell of release 1.2 keeps its place and every one of its wires is held. If you integrate release 1.3, its
+ports and timing are those of release 1.2, and the integration notes list the spares by cluster.
+
+.. figure:: layout_spare.png
+
+   Release 1.3's layout with its spare clusters highlighted (``make spare-picture``, run 13): four rows over band A,
+   two over band B and one in the port channel, each only where logic lies near.
+
+.. list-table:: Figures of release 1.3, run 13
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - Setup and hold
+     - Slack >= 0
+     - +0.537 ns and +0.059 ns
+     - Sign-off ``slack``
+   * - Spare cells on release 1.2's layout
+     - Ports, pins, pin order, outline, placement, clock tree and netlist frozen but for the spares. 900 cells added,
+       none removed, moved or resized, only the 225 tie nets routed.
+     - 900 added. None removed but 1,348 fill cells, each listed. None moved or resized. 225 nets routed. Clock skew
+       0.215 ns as in release 1.2, with skew and insertion delay within 0.4 ps of release 1.2's.
+     - Sign-off ``frozen`` and the goals of ``signoff/pka_spare.toml``, ``make spare-frozen-check``
+   * - Distance to the nearest spare of each kind
+     - Control at most 400 um, datapath 200 um, medians 100 um
+     - Control 375 um (median 89 um), datapath 190 um (median 86 um)
+     - ``make spare-distance``
+   * - Reach of each spare kind, slow corner
+     - As the specification gives, slew <= 0.45 ns
+     - ``a221oi_1`` 90 um, up to ``and2_1`` and ``mux2_1`` 365 um. ``buf_2`` 0.25 ns over 400 um.
+     - ``make spare-reach``
+   * - Utilization
+     - 56%
+     - 57.1% with the spares (cell area 574,702 um2)
+     - Sign-off ``placement``
+   * - Power, 2,048-bit workload
+     - At most 56.0 mW
+     - 46.6 mW
+     - Sign-off ``power`` and its goal
+   * - Hand-off views
+     - GDS, LEF, netlist, SPEF, Liberty at both corners
+     - LEF equal to release 1.2's but for the order of the two supply pins
+     - ``make spare-views``
+
+Release 1.3 also closes release 1.2's test gaps. Aborts in scrub cycle 255 and in the cycle after it behave as
+specified (design review, row V7). The scrub check finds 1,660 scrub writes of four scrubs all stored under the
+current mask (``make eco-scrub-mask``). A bank mask checker, run as an extra bench, kills mutants 20, 23 and 96 in
+sign-off's mutant check.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No planted metal-only fix has been run through sign-off, so each spare kind's reach (the specification, section
+  Spare cells) is held by ``make spare-reach``, a timing run into RC lines, not by the layout. That check was added
+  after the release run, and it corrected two reach figures of the specification (``nand2_1`` 230 um, ``inv_1``
+  355 um).
+* The spare flops and clock gates are on no scan chain, with their test enables tied.
+* Sign-off counts an extra bench only outside a release. At ``--release`` its mutant figures are 90% and 95%, with
+  20, 23 and 96 as survivors, which no bench that sees only the ports can kill.
+* The bank mask checker looks at erases only. The scrub check runs four cases with the random port always valid and
+  no abort or reset in a scrub.
+* ``reg_irq`` can fall up to two ``pclk`` edges after the acknowledge of the write that clears it, as in every
+  earlier release. If you connect it to a level-sensitive input, your handler can be entered once more after
+  ``DONE`` is cleared, so it must read ``STATUS`` and ignore an interrupt with ``DONE`` at 0.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 10f7131. Its figures are those of run 11 (commit 7630687), the sign-off of
+``signoff/pka_eco.toml``. In the release run (run 12), a clean checkout ran ``make signoff`` to ``SIGNOFF PASS pka``
+for release 1.1's configuration and ``SIGNOFF PASS pka_eco`` for the ECO's, and ``signoff run signoff/pka_eco.toml
+--release`` passed too. Its layout is the one that release 1.3 starts from.
+
+Release 1.2 is an ECO on release 1.1's routed layout that ends every run with a 256-cycle scrub, so that after
+``DONE`` no window word reads back XORed with two masks of its bank (the design review, rows V1 to V13). If you
+integrate release 1.2, every run is 256 cycles longer than with release 1.1. The RTL and testbench changes are
+patches in ``eco/``, and the frozen RTL, flow and constraints still give release 1.1's routed DEF byte for byte. The
+netlist patch is proved register by register against the patched RTL's synthesis before placement.
+
+.. figure:: layout_eco.png
+
+   Release 1.2's layout with the cells that the ECO added highlighted (``make eco-picture``, run 11). They lie in
+   band B, beside the sequencer and the K and X banks.
+
+.. list-table:: Figures of release 1.2, run 11
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - Setup and hold
+     - Slack >= 0
+     - +0.544 ns and +0.059 ns
+     - Sign-off ``slack``
+   * - ECO on release 1.1's layout
+     - Ports, pins, pin order, outline, placement and clock tree frozen. At most 1,000 cells added, 500 removed and
+       3,000 nets rerouted, none moved or resized.
+     - 852 added, 345 removed (each listed), 2,133 nets rerouted, none moved or resized
+     - Sign-off ``frozen`` and the goals of ``signoff/pka_eco.toml``
+   * - Window after a run
+     - Every word reads as written or 0
+     - The failing case's five reads and 6 x 66 words after each checked run read as the interface gives. Release
+       1.1 fails the same bench.
+     - ECO bench runs ``erase``, ``refuse``, ``stalls`` and ``sweep``, ``make eco-bench-selftest``, ``make
+       eco-erase-after-run``
+   * - Clock tree
+     - Fanout 8, typical clock slew <= 150 ps
+     - Skew 0.215 ns against 0.193 ns, because the router moved some clock wires beside the patch
+     - Sign-off ``clocks``, ``make eco-own-checks``
+   * - Utilization
+     - 56%
+     - 56.4%
+     - Sign-off ``placement``
+   * - Power, 2,048-bit workload
+     - At most 56.0 mW
+     - 46.6 mW
+     - Sign-off ``power`` and its goal
+   * - Ports against release 1.0
+     - No change at the ports
+     - Not run, because the scrub changes the ports by design
+     - ``make release-diff-check``
+   * - Hand-off views
+     - GDS, LEF, netlist, SPEF, Liberty at both corners
+     - LEF equal to release 1.1's but for the antenna data of ``scan_in[0]``
+     - ``make eco-views``
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The scrub writes each bank's current mask about 200 times in every run (design review, row V11), which a power
+  analysis could average.
+* The ECO's testbench does not run the scrub at L = 2 at the ports. Only the clock-gate trace pairs run at L = 2 on
+  the patched RTL.
+* The bench patch changes one expected value, the run length, by the scrub's 256 cycles, in the cycle check and in
+  the stall run's measure of waits.
+* Sign-off timed the ECO's routed wires about 0.28 ns worse than the layout tool, so the ECO's repairs keep 0.35 ns
+  in hand.
+* The router rerouted the net of ``scan_in[0]`` beside the patch, so release 1.2's abstract differs from release
+  1.1's in that pin's antenna data.
+* No test aborts in the scrub's last cycle, no check reads the scrub's masked writes, and sign-off's mutant check has
+  no extra bench that kills mutants 20, 23 and 96. Release 1.3 closes these three gaps.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 934b941. Its figures are those of run 10, the release run from a clean checkout, which ended
+with ``SIGNOFF PASS pka``. They equal those of run 09, whose record gives the paths, clock trees, hold cells and the
+power of each register group before and after the gating. Its layout is the one that release 1.2 starts
+from, and ``make signoff`` still signs it off beside the later releases.
+
+Release 1.1 adds fine-grain clock gating (the design review, rows U1 to U16). It takes 46.7 mW on the 2,048-bit
+workload against 62.8 mW for release 1.0, within the goal of 56.0 mW, 11% below release 1.0's 62.81 mW. If you
+integrate release 1.1, nothing changes at the ports against release 1.0. Release 1.1's RTL in ``rtl/`` is frozen, and
+every later change of it is a patch in ``eco/``.
+
+.. figure:: layout.png
+
+   The routed layout of release 1.1 (``make picture``, run 09): the SRAMs in two columns of three, the standard cells
+   and their Metal3 routing between them, and the vertical TopMetal1 supply straps.
+
+.. list-table:: Figures of release 1.1, run 10
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - Setup and hold
+     - Slack >= 0
+     - +1.372 ns and +0.059 ns
+     - Sign-off ``slack``
+   * - Throughput at 2,048 bits
+     - <= 9,700 cycles per exponent bit
+     - 9,649, one cycle of crossing jitter above the model
+     - Sign-off ``bench``, run ``+test=workload``
+   * - Standard cells
+     - About 30,000 (limit 60,000)
+     - 24,749 after synthesis, plus six SRAMs
+     - Sign-off ``size``
+   * - Utilization
+     - 56%
+     - 56.2% (cell area 557,743 um2)
+     - Sign-off ``placement``
+   * - Clock tree
+     - Fanout 8, typical clock slew <= 150 ps
+     - Skew 0.193 ns, 59 clock gates
+     - Sign-off ``clocks``
+   * - Clock-gate enables
+     - None depends on the exponent
+     - 59 enables equal in five pairs of runs of different exponents
+     - ``make gate-trace-check``
+   * - Ports against release 1.0
+     - No change visible at the ports
+     - Every output equal in 3,018,975 cycles of random traffic, runs, aborts and resets
+     - ``make release-diff-check``
+   * - Static IR drop
+     - 3% per rail, 1% of it for the block
+     - 0.058% at the assumed chip grid's crossings, and 0.058% at half the grid's density
+     - Sign-off ``ir``, ``make ir-half-grid``
+   * - Data slew
+     - At most 0.5 ns (the specification, section Timing)
+     - 0.441 ns (slow)
+     - Sign-off ``electrical``, ``make repair-report``
+   * - Power, 2,048-bit workload
+     - At most 56.0 mW
+     - 46.7 mW (46.68 mW)
+     - Sign-off ``power`` and its goal
+
+``make mutant-proofs`` proves mutants 17, 96 and 13 of release 1.0's draw. Mutant 17 is 18 in release 1.1's draw.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.2, 1.3 and 1.4 keep these.
+
+* Three mutants of release 1.1's draw (20, 23 and 95, each weakening one bank's mask) survive the locked testbench,
+  which cannot see a consistent mask at the ports. The own mask check kills all three, but only the locked testbench
+  counts at the release.
+* Mutant 13 of release 1.0's draw is not in the new draw, and its proof now holds ``scan_en`` low.
+* Hold slack at the fast corner fell from +0.102 ns to +0.059 ns, with the port's held request behind a gate as the
+  worst path.
+* Clock skew doubled to 0.193 ns, because gated subtrees are balanced coarsely.
+* Glitches on the clock-gate enables are not simulated, and no pattern generator measures test coverage of the
+  enables.
+* The DRC density rules were not checked, which sign-off notes. The block carries no metal fill, so its density
+  figures in the integration notes are left to the chip's fill.
+* The SRAM macros are checked as the kit's black boxes, the IR-drop figure rests on the chip grid assumed in the
+  integration notes, and glitch power is not counted.
+* The erase and mask checks run on the RTL only, because they follow internal signals that the flat netlist does not
+  keep.
+* There is no model of the typical corner.
+
+The design review lists each finding with the test or run that covers it.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e84c2f8, with the figures of run 08, the release run, which equal those of run 07. From a clean
+checkout ``make signoff`` and ``signoff run signoff/pka.toml --release`` both ended with ``SIGNOFF PASS pka``. It
+still builds from its commit.
+
+.. list-table:: Figures of release 1.0, run 08
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured
+   * - Setup and hold
+     - +0.965 ns and +0.102 ns
+   * - Cells after synthesis
+     - 28,738, plus six SRAMs
+   * - Utilization
+     - 56.1% (cell area 556,580 um2)
+   * - Power, 2,048-bit workload
+     - 62.8 mW (62.81 mW)
+
+Release 1.0 delivers the specification, the interface, the integration notes and the design review, the reference
+model and its vectors, the RTL with the erase fix of review row T1, the testbench (locked since this release), the
+constraints with the data slew limit, the layout flow from synthesis to GDS, the hand-off views and their checks, the
+own checks, and the whole sign-off and release runs.
+
+The block is one flat level, so sign-off's timing is its flat timing and no separate flat-timing check applies. The
+constraints set no clock-path slew limit, so the clock slew is judged by sign-off's own bar alone. Both hold for every
+later release.
