@@ -1861,7 +1861,8 @@ Function and footprint
 The grade is release 1.4's RTL, the frozen RTL with the scrub patch and the metal-only change's patch, with the same
 cycles at every port: 9,648 cycles an exponent bit at 2,048 bits, the register-port latencies of the section Register
 access and the ``reg_irq`` rule of release 1.4. The released testbench with both of its patches judges it, run at
-6.00 ns. An RTL change that a path report calls for would be a further patch on the grade's copy that keeps every
+6.00 ns, with a third patch of the grade's that lets it reach the phases of ``pclk`` that 6.00 ns and 20 ns leave
+out (design review, row Y10). An RTL change that a path report calls for would be a further patch on the grade's copy that keeps every
 port-visible cycle; none is planned.
 
 The ``clk`` cycles do not change, but the ``pclk`` edges that they span do. At 6.00 ns the engine's part of a
@@ -2003,8 +2004,8 @@ Settings that change
   +0.20 ns at the 10 % synthesis derate against −0.40 ns, for 2.7 % more cells (25,448 against 24,772) and 0.7 %
   more area.
 * The synthesis constraints are the grade's functional constraints with the planned lead as a latency of −0.75 ns on
-  the six SRAM clock pins, so that synthesis sees the read paths as the tree will leave them. The layout and sign-off
-  constraints have no such latency: the tree builds it.
+  the six SRAM clock pins, so that synthesis sees the read paths as the tree will leave them. The sign-off
+  constraints have no such latency, and the layout constraints keep it only until the tree is built.
 * The layout flow's SRAM clock lead is 0.75 ns, in place of 0.30 ns, and the clock report's target follows it.
 * The spares are placed by the grade's own flow (below).
 * Everything else keeps the released flow's settings: the 10 % synthesis derate, the 0.05 ns setup margin, the
