@@ -23,7 +23,9 @@ workload. The specification, section Release 1.5 speed grade at 6.00 ns, derives
 0.75 ± 0.10 ns and its targets. Its views are written by ``make grade-views`` into ``build/g167/views``.
 
 Its figures are those of run 19, the sign-off of ``signoff/pka_167.toml`` on the files of commit 51c537b, recorded
-at commit 383fcc6.
+at commit 383fcc6. In the release run (run 20), a clean checkout of 383fcc6 ran ``make signoff`` to ``SIGNOFF PASS``
+for all five configurations, with the routed DEFs of releases 1.1 to 1.4 equal to run 16's, and ``signoff run
+signoff/pka_167.toml --release`` passed too.
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~

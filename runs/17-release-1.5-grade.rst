@@ -247,6 +247,42 @@ with its self-test. Every routed layout, its views, own checks and self-tests mo
 run's first stages ran beside it on the same machine. The grade's layout-rule check, added after that commit, takes
 seconds.
 
+Release run
+-----------
+
+Run 20 is the release run of commit 383fcc6 from a clean checkout, with an empty home. ``make signoff`` rebuilt all
+five layouts to GDS with their views, own checks and self-tests, and ended with ``SIGNOFF PASS`` for ``pka`` (30
+checks), ``pka_eco``, ``pka_spare``, ``pka_metal`` and ``pka_167`` (31 each), the record check passing for each, in
+9,185 s (153 min) on 8 threads. For part of that time CI and the grade's release check ran beside it on the same
+machine. ``signoff run signoff/pka_167.toml --release`` passed (31 checks, 1,187 s), with the mutant figures of the
+bench alone, 90 % and 95 %, as for release 1.4.
+
+.. list-table:: Routed DEFs of the release run
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Layout
+     - MD5
+     - Equal to
+   * - Release 1.1
+     - 55c28b17848384019ed5a8cc381525d3
+     - run 16
+   * - Release 1.2
+     - 98911da178439a672a4144c6f23978be
+     - run 16
+   * - Release 1.3
+     - 39a41c1a7e2b451713bed50b8dccb909
+     - run 16
+   * - Release 1.4
+     - 769e6e17b588c0c73c5b3429953f18cd
+     - run 16
+   * - Release 1.5
+     - 90872b0d8e7666cf55296a6743a21779
+     - run 19
+
+CI (``.ci/run`` with an empty home) also passed on a clean clone of the later commit abd3bc2, with the grade's
+layout-rule check, in 793 s (13 min 13 s), beside the release run's sign-off of the metal configuration.
+
 Not checked
 -----------
 

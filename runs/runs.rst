@@ -186,6 +186,15 @@ Runs
      - global route: 29 tracks on 24 gcell edges over the reduced capacity, all with free tracks
      - 0
      - 569,324 um2 cells, 56.8%; 53.13 mW, 56.99 uJ; SRAM leads 0.70 to 0.77 ns; 43 spare clusters, 1.93%
+   * - 20 release 1.5
+     - 383fcc6
+     - clean checkout, the five configurations' whole sign-off and the grade's release run (PASS)
+     - +0.466
+     - 0
+     - +0.058
+     - as run 19
+     - 0
+     - as run 19
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
@@ -194,5 +203,5 @@ and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
 of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``,
 of run 13 for ``signoff/pka_spare.toml``, of run 15 for
 ``signoff/pka_metal.toml`` and of run 19 for ``signoff/pka_167.toml``, which
-sign-off compares on later runs. Runs 17 to 19 are recorded in
+sign-off compares on later runs. Runs 17 to 20 are recorded in
 ``runs/17-release-1.5-grade.rst``.
