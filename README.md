@@ -28,13 +28,13 @@ whose release run (run 16) rebuilt the same layout. Release 1.5's figures come f
 |---|---|---|---|---|
 | Setup, every mode and corner | slack >= 0 at the release's period | +0.537 ns (slow, scrub counter to K's write data) | +0.466 ns (slow, X bank's SRAM read path) | sign-off `slack` |
 | Hold, every mode and corner | slack >= 0 | +0.059 ns (fast) | +0.058 ns (fast) | sign-off `slack` |
-| SRAM clock lead, slow corner | 0.75 ± 0.10 ns at each SRAM (release 1.5) | 0.31 to 0.36 ns (planned 0.30 ns) | 0.70 to 0.77 ns | clock report of the own checks |
+| SRAM clock lead, slow corner | 0.75 ± 0.10 ns at each SRAM (release 1.5) | 0.31 to 0.36 ns (planned 0.30 ns) | 0.70 to 0.77 ns | clock report, `make grade-own-checks` |
 | `reg_irq` at a write that clears `DONE` or `IRQ_EN` | low by the `pclk` edge at which `reg_ack` rises, unless a run ends since | holds in 638 clearing and 320 other writes, proved with early or late synchronizers | the same bench checks at 6.00 ns; release 1.3 fails them | ECO bench run `port`, `make metal-formal` |
 | Throughput at 2,048 bits | <= 9,700 cycles per exponent bit | 9,648 | 9,648 | sign-off `bench` |
 | Window after a run | every word reads as written or 0 | holds after every checked run, every scrub write masked | holds, same bench runs at 6.00 ns | ECO bench runs, `make eco-erase-after-run`, `make eco-scrub-mask` |
 | Result | bit-exact against the model | 48 of 48 vector cases, w from 4 to 32 | 48 of 48, RTL and both netlists | sign-off `bench`, `gatesim` |
 | Erased operands | read 0, no unmasked SRAM write | 396 of 396 words read 0, 6,144 erase writes masked | holds, same bench run at 6.00 ns | run `+test=erase`, `make erase-check` |
-| Standard cells | at most 60,000 | 24,768 after synthesis, plus six SRAMs | 25,442 after synthesis for speed, plus six SRAMs | sign-off `size` |
+| Standard cells | at most 60,000 | 24,734 after synthesis, plus six SRAMs | 25,442 after synthesis for speed, plus six SRAMs | sign-off `size` |
 | Utilization | 56% | 57.1% with the spares (574,702 um2) | 56.8% with the spares (569,324 um2) | sign-off `placement` |
 | Outline | 1.6:1, frozen | 1,802.40 x 1,126.44 um | the same, frozen against release 1.4 | sign-off `goals` and `frozen` |
 | Pins | all on the south edge | 132 of 132 | 132 of 132, positions and order frozen against release 1.4 | `make check-layout`, sign-off `frozen` |
@@ -46,10 +46,10 @@ whose release run (run 16) rebuilt the same layout. Release 1.5's figures come f
 | Data slew | at most 0.5 ns | 0.446 ns (slow) | 0.452 ns (slow) | sign-off `electrical` |
 | Routing, antennas, DRC, LVS | clean | 0, 0, 0, clean | 0, 0, 0, clean | sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.2% | 99.7% and 99.2% | sign-off `coverage` |
-| Mutants | 85% of all, 70% in control | 90% and 95% by the testbench, 96.7% and 100% with the bank mask checker | as release 1.4, with the grade's bench | sign-off `mutants` |
-| Equivalence | routed netlist equal to its RTL | proved against the RTL with both patches | proved against release 1.4's RTL, placed and routed | sign-off `equiv`, `make metal-equivalence` |
+| Mutants | 85% of all, 70% in control | 90% and 95% by the testbench, 96.7% and 100% with the bank mask checker | 96.7% and 100% with the checker, 90% and 95% at `--release` | sign-off `mutants` |
+| Equivalence | routed netlist equal to its RTL | proved against the RTL with both patches | proved against release 1.4's RTL, placed and routed | sign-off `equiv`, `make metal-equivalence`, `make grade-equivalence` |
 | Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | all, Liberty within 5 ps of the layout, LEF as release 1.3's | all; LEF as release 1.4's but for obstructions and antenna data | `make metal-views`, `make grade-views` |
-| Spares | release 1.3's mix, control 400 um, datapath 200 um | 671 of 675 left, control 375 um, datapath 190 um | 645 in 43 clusters (1.93% of the cells), control 382 um, datapath 185 um | `make metal-distance` |
+| Spares | release 1.3's mix, control 400 um, datapath 200 um | 671 of 675 left, control 375 um, datapath 190 um | 645 in 43 clusters (1.93% of the cells), control 382 um, datapath 185 um | `make metal-distance`, `make grade-distance` |
 
 ## What is closed and what is open
 
