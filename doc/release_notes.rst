@@ -76,6 +76,8 @@ Known weaknesses
   The simulator still never resolves a synchronizer late.
 * The read path is the worst path, with 0.47 ns, and the lead rests on the tree builder's latency target. A change
   of the tree or of the SRAM places needs the clock report's lead check again.
+* The grade's twelve bench runs take 34 s together in sign-off (run 19), close to the 40 s that the bench is given,
+  since the phase sweep of the ``port`` run steps ``pclk`` 146 times at 6.00 ns.
 * Every weakness of release 1.4 and earlier that concerns the RTL, the bench or the checks holds for the grade too.
 
 Release 1.4

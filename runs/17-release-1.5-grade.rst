@@ -290,4 +290,5 @@ The kit's SRAM Liberty has no minimum cycle time, so that the SRAMs may cycle at
 on the Liberty's access time alone (row Y7). The SRAMs are black boxes in LVS and DRC. The power comes from a run
 without cell delays, so glitch power is left out, and the IR drop is static with the assumed chip grid. DRC density
 and fill are not checked. No ATPG was run. The bench's stepped ``pclk`` phase reaches the bins and spans that 6.00 ns
-and 20 ns leave out, but the simulator still never resolves a synchronizer late, as in release 1.4.
+and 20 ns leave out, but the simulator still never resolves a synchronizer late, as in release 1.4. The grade's twelve bench runs
+took 34.2 s together in run 19's sign-off, close to the 40 s that the bench is given.
