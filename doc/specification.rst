@@ -2071,3 +2071,209 @@ Targets of release 1.5
 
 If 6.00 ns cannot be met, three different attempts, each with its cause taken from the paths, come first. The best
 routed layout is then signed off as far as it goes, and the miss is listed as pending with its best figure and cause.
+
+Release 1.6 compact derivative
+------------------------------
+
+Die cost drives the chip's budgets, and four of the six SRAMs are mostly empty. L0 and L1 each hold one ladder value
+and P0 and P1 the partial sums, at most 33 words each in a 256-word macro. Release 1.6 is a derivative of release 1.4
+for a cost-reduced chip in which those four banks take the kit's ``RM_IHPSG13_1P_64x64_c2_bm_bist``. It has release
+1.4's function, ports and cycles at 7.30 ns, on an outline at least 12 % smaller. Every earlier release keeps building
+exactly as before. The derivative has its own RTL patch, settings, build folder and sign-off configuration.
+
+Function and memories
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is release 1.4's RTL with one patch of its own, which changes only the memories of L0, L1, P0 and P1
+and what their depth calls for. Every port-visible cycle stays as release 1.4 has it: 9,648 cycles an exponent bit at
+2,048 bits, the erase, the scrub, and the order of ``reg_irq`` and ``reg_ack``.
+
+* ``pka_sram`` takes a word count. A 64-word bank instantiates the 64x64 macro and drives its six address pins with
+  the low six bits of the bank's address register. K and X keep the 256x64 macro.
+* The bank's address register keeps eight bits. The two above the macro's six reach only an assertion in
+  ``pka_sram``, which fails in every simulation in which an enabled access to a bank presents an address at or above
+  its word count. Synthesis removes the two bits, since nothing else reads them.
+* The erase writes the 64-word banks in its cycles 0 to 63 only. K and X are written in all 256 cycles as before, so
+  the erase still takes 256 cycles and ``READY`` rises in the same cycle.
+
+The 64x64 macro has the same width (784.48 um), the same 64-bit port and pins on its lower edge, and is 64.36 um high
+against 118.78 um. Its slow and fast Liberty give the same tables as the 256x64 macro's for clock to output (5.15 ns to
+5.46 ns at the slow corner, 1.88 ns to 2.01 ns at the fast one) and for the setup and hold of every input.
+
+.. list-table:: Memory map of the derivative
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - Bank
+     - Macro
+     - Contents and word addresses
+     - Highest address used, w = 32
+   * - K
+     - 256x64
+     - M at 0x00, M~ at 0x40, R\ :sup:`2` mod M at 0x80
+     - 0xA0 (R\ :sup:`2`), 0xFF by the erase and the scrub
+   * - L0, L1
+     - 64x64
+     - R\ :sub:`0` and R\ :sub:`1` at 0x00
+     - 0x20, 0x3F by the erase
+   * - P0, P1
+     - 64x64
+     - Partial sums T, ping-pong by the parity of the word and the iteration
+     - 0x20, 0x3F by the erase
+   * - X
+     - 256x64
+     - E at 0x00, x at 0x40, Z at 0x80, D at 0xC0
+     - 0xE0 (D), 0xFF by the erase and the scrub
+
+An operand of w + 1 words from base 0x00 ends at word w, which is at most 32, so every run address of L and P is
+below 0x21. The L banks are read and written at the pass's word counter, and the P banks at the stream's word, both
+of which stop at w. The erase writes zero under the new mask at addresses 0x00 to 0x3F of L0, L1, P0 and P1 in its
+cycles 0 to 63, and at 0x00 to 0xFF of K and X in cycles 0 to 255. All six banks are written at address 0 in the
+erase's first cycle, as in release 1.4. The scrub writes only K and X (section Scrub after a run) and does not touch
+the 64-word banks.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is release 1.4's, so the derivative keeps its arrangement (section Floorplan). The six SRAMs stand in
+two columns of three, flush with the west and east core edges: L0 and L1 at the top unrotated (R0) with their pins
+facing down into band A, P0 and P1 mirrored (MX) with their pins facing up into band A, and K and X mirrored at the
+bottom with their pins facing up into band B. Band A holds the lanes between the four 64-word banks, band B the
+low-rate logic, and the ports sit at the foot of the channel between K and X.
+
+The outline follows from release 1.4's routed standard cells, since the derivative removes only eight address
+flops. Release 1.4's routed layout (run 16) holds 574,702 um\ :sup:`2` of standard cells, spares included, fill and
+taps left out.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Macros, 2 x 784.48 x 118.78 + 4 x 784.48 x 64.36
+     - 388,317 um\ :sup:`2`, against 559,083 um\ :sup:`2` in release 1.4
+   * - Core at 56 %, (574,702 + 388,317) / 0.56
+     - 1,719,677 um\ :sup:`2`
+   * - Core
+     - 1,660.80 x 1,031.94 um, 3,460 sites by 273 rows, 1,713,844 um\ :sup:`2` (56.2 %)
+   * - Margin from core to die
+     - 7.20 um at the sides, 7.56 um at the top and bottom, as in release 1.4
+   * - Die
+     - 1,675.20 x 1,047.06 um (1.600:1), 1,754,034 um\ :sup:`2`, 13.6 % below release 1.4's 2,030,296 um\ :sup:`2`
+   * - Band B
+     - 200.34 um, as in release 1.4
+   * - Band A, the rest of the core height
+     - 584.10 um, against 554.64 um in release 1.4
+   * - Central channel, 1,660.80 − 2 x 784.48
+     - 91.84 um, against 219.04 um in release 1.4
+
+The outline is frozen with the derivative's RTL and never grows. The macros stand at these places, in die
+coordinates (lower left corner):
+
+.. list-table:: SRAM places of the derivative
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Row
+     - West
+     - East
+     - Orientation, pins
+   * - Top
+     - L0 at (7.20, 975.14)
+     - L1 at (883.52, 975.14)
+     - R0, pins down
+   * - Middle
+     - P0 at (7.20, 326.68)
+     - P1 at (883.52, 326.68)
+     - MX, pins up
+   * - Bottom
+     - K at (7.20, 7.56)
+     - X at (883.52, 7.56)
+     - MX, pins up
+
+The narrower channel is the derivative's main routing risk. Three of the four 64-bit streams stay in band A, where
+the lanes face the L and P pins. What crosses the P row between band B and band A is K's read word (M~ in every
+multiplication cycle, A digits of step 1), X's read word (B of step 1) and X's write word, the 32-bit mask word and
+about 40 control, size and address nets: about 264 nets. The gap between P0 and P1 is 91.84 um wide and 64.36 um
+high and has 191 tracks on each of Metal2 and Metal4 at 0.48 um, 382 in all, so the crossing takes about 69 % of the
+upright tracks there, against 29 % in release 1.4's wider channel. The gap is therefore kept free of cells by a full
+placement blockage between the P macros' halos, where release 1.4 had a 30 % density limit, and its congestion is
+judged at global routing. Above the L row and below the K row nothing crosses.
+
+All 132 ports stay on the south edge in release 1.4's order and with release 1.4's pin shapes (0.2 x 0.72 um on
+Metal2 and Metal4 alternately). At release 1.4's 0.96 um step they would take 132.5 um, more than the 91.84 um foot,
+so the derivative steps them at 0.48 um: 138 slots, with an empty slot between interfaces, take 66.24 um, centred in
+the foot. Pins on one layer still stand 0.96 um apart, four tracks, as in release 1.4, and each pin has its own
+track on its layer.
+
+Power grid
+~~~~~~~~~~
+
+The block's grid is release 1.4's: Metal1 rails, TopMetal1 straps 4.0 um wide at a 75.6 um pitch as the block's
+supply pins, and Metal5 straps 3.0 um wide over each SRAM, one net every 10 um, crossing the macros' upright Metal4
+supply pins. Over a 64x64 macro the Metal5 straps lie 6 um to 56 um above its lower edge, VSS first. The VDD straps at
+16, 36 and 56 um cross ``VDD!`` (0 to 38.8 um, or 25.5 to 64.4 um mirrored) and ``VDDARRAY!`` (45.5 to 64.4 um, or 0 to
+18.9 um mirrored) in both orientations, and the VSS straps cross ``VSS!``, which runs the macro's full height. The
+flow's grid check fails if any supply pin stays unconnected. Nothing is drawn on TopMetal2, which belongs to the chip
+grid, so the kit's TopMetal2 spacing rule (5 um between lines wider than 5 um that run side by side for over 50 um)
+has nothing of the block's to judge, and the TopMetal2 check of the section Targets of release 1.3 still runs on the
+GDS. The chip grid's feed points are taken, as for release 1.4, where assumed TopMetal2 straps every 100 um cross the
+block's TopMetal1 straps, from the derivative's own routed layout.
+
+Clock and SRAM lead
+~~~~~~~~~~~~~~~~~~~
+
+Because the 64x64 macro's timing tables equal the 256x64 macro's, the read and input paths of the section Floorplan
+and of release 1.4 apply unchanged, and the SRAM clock lead stays 0.30 ± 0.10 ns at the slow corner, now at all six
+SRAMs. The clock scripts build it for every SRAM of either size, and the clock report measures it at each.
+
+Spares
+~~~~~~
+
+The derivative carries release 1.3's spare mix and distance targets (section Spare cells), built in by the layout
+flow as in release 1.5 (section Spares of release 1.5): placed after detailed placement on free sites nearest each
+cluster's centre, tied low, fixed and ``dont_touch``, with grid points left out while the spares would exceed 2 % of
+the cells placed. The cluster grid follows the derivative's own core and bands.
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Targets of the compact derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Function
+     - The released bench with both patches passes at 7.30 ns on the RTL and in sign-off's gate-level runs, with no
+       64-word bank addressed above 0x3F; 9,648 cycles an exponent bit at 2,048 bits
+   * - Bank mask checker
+     - Finds all six macros and checks every erase, with the derivative's binding into the 64-word macro
+   * - Mutants
+     - At least what the benches kill on release 1.4
+   * - Die area
+     - 1,754,034 um\ :sup:`2`, the frozen outline, within the specification's 1,780,000 um\ :sup:`2`
+   * - Utilization
+     - 56 % ± 0.5 % of routed standard cells and macros over the core
+   * - Ports, pin shapes, pin order
+     - As release 1.4, by sign-off's frozen check
+   * - Setup and hold slack
+     - Not negative at the slow and fast corners in ``func`` and ``shift``
+   * - SRAM clock lead
+     - 0.30 ± 0.10 ns at the slow corner at each of the six SRAMs, by the clock report
+   * - Workload power
+     - At most release 1.4's 45.31 mW; the energy of the workload run recorded against release 1.4's 57.36 uJ
+   * - Static IR drop
+     - At most 1 % (the block's share)
+   * - Spares
+     - Release 1.3's mix, 1 % to 2 % of the routed standard cells, release 1.3's distance targets
+   * - Scan, clock slew, TopMetal2
+     - Eight chains shifting in the scan check, the clock slew limit, nothing on TopMetal2
+   * - DRC, LVS, antennas
+     - Clean
+   * - Equivalence
+     - The placed and routed netlists equal to the derivative's RTL
+
+A target missed after three different attempts, each with its cause taken from the reports, is listed as pending
+with its best figure and cause, and the release goes on.
