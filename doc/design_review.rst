@@ -40,6 +40,10 @@ is the fixed one.
 Row Y10 is a fault of the released bench found when it first ran the grade at 6.00 ns (run 17). Its fix is a third
 bench patch of the grade alone, which adds and reparameterizes checks and drops none.
 
+Rows Z1 to Z6 come from a review of the plan of release 1.6, the compact derivative, made from the requirements, the
+specification, the derivative's limits and RTL patch and the kit's views of both SRAM macros alone. The plan in the
+specification's section Release 1.6 compact derivative is the fixed one.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -855,3 +859,43 @@ bench patch of the grade alone, which adds and reparameterizes checks and drops 
        runs; at 7.30 ns the two end-of-run points that were skipped before are checked too.
      - The bench runs ``port``, ``erase`` and ``reset_both`` at 6.00 ns and 7.30 ns; ``make grade-bench-selftest``
        (release 1.3's RTL fails the interrupt rule at 6.00 ns).
+   * - Z1
+     - The plan counted about 264 nets across the P row. Counted from release 1.4's module ports with the bands of
+       the floorplan, the K and X requests and addresses (42), the X stream address (9), the mask control (8), the
+       register handshakes (17), the run's sizes (34) and others bring it to about 335, 88 % of the gap's 382
+       upright tracks, and the outline can never grow.
+     - serious
+     - The count was taken from the first layout (370 nets cross the P row, 334 through the gap, 36 in the side
+       margins), and the plan now states it with the fallback of a channel up to 104.2 um within the ceiling. The
+       gap is kept free of cells.
+     - Run 21 (0 router violations) and every later routed run of the derivative.
+   * - Z2
+     - The locked die-area ceiling of 1,780,000 um\ :sup:`2` would let a die of 1,687.0 x 1,054.4 um pass, 1.4 %
+       above the frozen outline.
+     - moderate
+     - The derivative's sign-off configuration holds the die area to 1,754,035 um\ :sup:`2` as a goal.
+     - The derivative's sign-off run (goals).
+   * - Z3
+     - The pins' target said "as release 1.4" although every pin moves, and the SRAM places had no target, so the
+       new pin row, the macro places and the cell-free gap were held by nothing.
+     - moderate
+     - Targets for the pin row (south edge between K and X at a 0.48 um step) and the SRAM places, held by the
+       layout check, and order and shapes by sign-off's frozen check.
+     - ``make compact-check-layout`` (in the landing test).
+   * - Z4
+     - The plan said the two macros' Liberty tables are equal. Clock to output differs by up to 4.4 ps, data and
+       bit-mask setup and hold by 0.6 ps, and the fall arcs reach 5.04 ns and 1.85 ns, outside the quoted ranges.
+     - minor
+     - The plan states the differences. They are far inside the lead's 0.10 ns tolerance, so the lead stands.
+     - The derivative's clock report and SRAM path report.
+   * - Z5
+     - At a 0.48 um step on alternate layers, pins of one layer stand two tracks apart, not four as the plan said.
+     - minor
+     - Text corrected. Pin access was tried by the router on the first layout.
+     - Run 21 (every pin reached, 0 router violations).
+   * - Z6
+     - The target asked for no 64-word bank addressed above 0x3F in the gate-level runs, but the assertion is only
+       in the RTL and synthesis removes the two upper address bits, so nothing could flag it there.
+     - minor
+     - The depth target is held in the RTL runs, and the equivalence of each netlist to the RTL carries it to them.
+     - Sign-off's bench and equivalence checks; ``make compact-depth-selftest``.

@@ -2097,8 +2097,9 @@ and what their depth calls for. Every port-visible cycle stays as release 1.4 ha
   the erase still takes 256 cycles and ``READY`` rises in the same cycle.
 
 The 64x64 macro has the same width (784.48 um), the same 64-bit port and pins on its lower edge, and is 64.36 um high
-against 118.78 um. Its slow and fast Liberty give the same tables as the 256x64 macro's for clock to output (5.15 ns to
-5.46 ns at the slow corner, 1.88 ns to 2.01 ns at the fast one) and for the setup and hold of every input.
+against 118.78 um. Its slow and fast Liberty give the same tables as the 256x64 macro's for the address, the enables
+and the clock pin. Clock to output differs by at most 4.4 ps (5.04 ns to 5.46 ns at the slow corner, 1.85 ns to
+2.01 ns at the fast one, over slew, load and edge), and the data and bit-mask setup and hold by at most 0.6 ps.
 
 .. list-table:: Memory map of the derivative
    :header-rows: 1
@@ -2168,7 +2169,9 @@ taps left out.
    * - Central channel, 1,660.80 − 2 x 784.48
      - 91.84 um, against 219.04 um in release 1.4
 
-The outline is frozen with the derivative's RTL and never grows. The macros stand at these places, in die
+The outline is frozen with the derivative's RTL and never grows. The locked ceiling of 1,780,000 um\ :sup:`2` would
+let a die 1.4 % larger pass, so the derivative's sign-off configuration holds the die area to the frozen outline as a
+goal. The macros stand at these places, in die
 coordinates (lower left corner):
 
 .. list-table:: SRAM places of the derivative
@@ -2194,18 +2197,24 @@ coordinates (lower left corner):
 
 The narrower channel is the derivative's main routing risk. Three of the four 64-bit streams stay in band A, where
 the lanes face the L and P pins. What crosses the P row between band B and band A is K's read word (M~ in every
-multiplication cycle, A digits of step 1), X's read word (B of step 1) and X's write word, the 32-bit mask word and
-about 40 control, size and address nets: about 264 nets. The gap between P0 and P1 is 91.84 um wide and 64.36 um
-high and has 191 tracks on each of Metal2 and Metal4 at 0.48 um, 382 in all, so the crossing takes about 69 % of the
-upright tracks there, against 29 % in release 1.4's wider channel. The gap is therefore kept free of cells by a full
-placement blockage between the P macros' halos, where release 1.4 had a 30 % density limit, and its congestion is
-judged at global routing. Above the L row and below the K row nothing crosses.
+multiplication cycle, A digits of step 1), X's read word (B of step 1) and X's write word, the 32-bit mask word, the
+K and X requests and addresses, the mask control, the run's sizes and the register block's handshakes with the
+sequencer, and clock and scan nets. In the first layout of the plan (run 21) 370 nets cross the P row, against 395
+in release 1.4. 334 of them pass the gap between P0 and P1, which is 91.84 um wide and 64.36 um high and has 191
+tracks on each of Metal2 and Metal4 at 0.48 um, 382 in all, so the crossing takes about 87 % of the upright tracks
+there, against 395 of 912 in release 1.4's wider channel. The other 36 run upright in the 7.20 um margins between
+the core and the die's west and east edges. The gap is therefore kept free of cells by a full placement blockage
+between the P macros' halos, where release 1.4 had a 30 % density limit, and its congestion is judged at global
+routing. Run 21 routed with no router violation. Should a later run not route, the locked ceiling of
+1,780,000 um\ :sup:`2` at 1.6:1 allows a die up to 1,687.6 um wide, a channel of up to 104.2 um. Above the L row and
+below the K row nothing crosses.
 
 All 132 ports stay on the south edge in release 1.4's order and with release 1.4's pin shapes (0.2 x 0.72 um on
 Metal2 and Metal4 alternately). At release 1.4's 0.96 um step they would take 132.5 um, more than the 91.84 um foot,
 so the derivative steps them at 0.48 um: 138 slots, with an empty slot between interfaces, take 66.24 um, centred in
-the foot. Pins on one layer still stand 0.96 um apart, four tracks, as in release 1.4, and each pin has its own
-track on its layer.
+the foot from 804.48 um to 870.72 um. Pins on one layer stand 0.96 um apart, two tracks, against 1.92 um and four
+tracks in release 1.4, so one free track is left between pins on each layer. Run 21 reached every pin with no router
+violation.
 
 Power grid
 ~~~~~~~~~~
@@ -2246,18 +2255,26 @@ Targets of release 1.6
    * - Figure
      - Target
    * - Function
-     - The released bench with both patches passes at 7.30 ns on the RTL and in sign-off's gate-level runs, with no
-       64-word bank addressed above 0x3F; 9,648 cycles an exponent bit at 2,048 bits
+     - The released bench with both patches passes at 7.30 ns on the RTL and in sign-off's gate-level runs; 9,648
+       cycles an exponent bit at 2,048 bits
+   * - Bank depth
+     - No 64-word bank addressed above 0x3F in any RTL run, by the wrapper's assertion. The netlists hold no copy of
+       the assertion, since synthesis removes the two upper address bits, so the equivalence of each netlist to the
+       RTL carries the check to them
    * - Bank mask checker
      - Finds all six macros and checks every erase, with the derivative's binding into the 64-word macro
    * - Mutants
      - At least what the benches kill on release 1.4
    * - Die area
-     - 1,754,034 um\ :sup:`2`, the frozen outline, within the specification's 1,780,000 um\ :sup:`2`
+     - 1,754,035 um\ :sup:`2` at most, the frozen outline, within the specification's 1,780,000 um\ :sup:`2`
    * - Utilization
      - 56 % ± 0.5 % of routed standard cells and macros over the core
    * - Ports, pin shapes, pin order
-     - As release 1.4, by sign-off's frozen check
+     - As release 1.4, by sign-off's frozen check where it compares across outlines
+   * - Pin row
+     - Every port on the south edge between K and X, at a 0.48 um step centred in the foot, by the layout check
+   * - SRAM places
+     - As the table of SRAM places, with the halos and the cell-free gap between P0 and P1, by the layout check
    * - Setup and hold slack
      - Not negative at the slow and fast corners in ``func`` and ``shift``
    * - SRAM clock lead
