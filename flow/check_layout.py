@@ -113,7 +113,8 @@ def check_keepouts(report, settings):
                       for b in hard)
         check(f"halo_{macro['name']}", covered, f"{halo} um keep-out {'present' if covered else 'missing'}")
 
-    partial = [b for b in report["blockages"] if 0 < b["max_density"] < 100]
+    # The channel between the middle-row SRAMs has a density limit, or no cells at all in a derivative
+    partial = [b for b in report["blockages"] if 0 <= b["max_density"] < 100]
     channel = False
     for b in partial:
         beside = [m for m in report["macros"] if m["box"][1] - EPSILON <= b["box"][1] and b["box"][3] <= m["box"][3] + EPSILON]
@@ -121,7 +122,7 @@ def check_keepouts(report, settings):
             west = min(m["box"][2] for m in beside)
             east = max(m["box"][0] for m in beside)
             channel = west - EPSILON <= b["box"][0] and b["box"][2] <= east + EPSILON
-    check("channel", channel, "partial blockage between the middle-row SRAMs" + ("" if channel else " missing"))
+    check("channel", channel, "density limit between the middle-row SRAMs" + ("" if channel else " missing"))
 
 
 def check_pins(report, settings):

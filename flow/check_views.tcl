@@ -16,7 +16,9 @@ proc fail {message} {
 # Read the abstract beside the kit's LEFs
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach master $sram_masters {
+    read_lef [file join $kit_dir lef $master.lef]
+}
 read_lef $lef
 set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {

@@ -5,9 +5,11 @@ open_stage $::env(CLOCK_FAULT_SOURCE)
 set block [ord::get_db_block]
 
 # Hang one SRAM clock pin on the clock port, ahead of the whole tree
-set pin [[$block findInst u_bank_x/u_sram/u_macro] findITerm A_CLK]
+set sram [lsearch -inline -glob [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getName] : ""}}] u_bank_x/u_sram/*u_macro]
+set pin [[$block findInst $sram] findITerm A_CLK]
 $pin disconnect
 $pin connect [[$block findBTerm clk] getNet]
-puts "clock_fault: u_bank_x/u_sram/u_macro/A_CLK moved to the clk port net"
+puts "clock_fault: $sram/A_CLK moved to the clk port net"
 
 write_db $::env(CLOCK_FAULT_DB)

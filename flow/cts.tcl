@@ -38,7 +38,7 @@ foreach term [[ord::get_db_block] getBTerms] {
 # Build the trees with the SRAM clocks ahead
 # The SRAMs are clocked this much before the registers, which shortens the read paths and covers the long hold
 # times of the SRAM inputs. The runner's hook sets the lead, since tree builders take it in different ways.
-set sram_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
+set sram_clocks [get_pins -of_objects [sram_cells] -filter "name == A_CLK"]
 estimate_parasitics -placement
 build_clock_trees [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size] \
     $sram_clocks $sram_clock_lead $clock_max_skew

@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] stage.tcl]
 # Read the kit and the netlist
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach master $sram_masters {
+    read_lef [file join $kit_dir lef $master.lef]
+}
 foreach lib $slow_libs {
     read_liberty $lib
 }

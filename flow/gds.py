@@ -7,10 +7,23 @@ import sys
 import klayout.db as db
 
 TOP = "pka"
-SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+SRAM_PREFIX = "RM_IHPSG13_1P_"
 
 # The SRAM's own layout holds a few empty frame cells of its bit array
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
+
+
+def sram_masters(def_file):
+    """Name the SRAM masters that the DEF places, in order of first use."""
+    masters = []
+    with open(def_file) as handle:
+        for line in handle:
+            match = re.match(r"\s*-\s+\S+\s+(" + SRAM_PREFIX + r"\w+)", line)
+            if match and match.group(1) not in masters:
+                masters.append(match.group(1))
+    if not masters:
+        sys.exit(f"gds: no SRAM in {def_file}")
+    return masters
 
 
 def main():
@@ -18,6 +31,7 @@ def main():
         sys.exit("usage: gds.py DEF GDS")
     def_file, gds_file = (os.path.abspath(path) for path in sys.argv[1:])
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    srams = sram_masters(def_file)
 
     # Read the DEF with the kit's layer map
     # The LEF and map paths are given whole, because the technology file resolves them from the DEF's folder.
@@ -30,8 +44,7 @@ def main():
     config.lef_files = [
         os.path.join(kit, "lef", "sg13g2_tech.lef"),
         os.path.join(kit, "lef", "sg13g2_stdcell.lef"),
-        os.path.join(kit, "lef", SRAM + ".lef"),
-    ]
+    ] + [os.path.join(kit, "lef", sram + ".lef") for sram in srams]
     layout = db.Layout()
     layout.read(def_file, options)
     print(f"gds: read {def_file}, {layout.cells()} cells")
@@ -45,7 +58,7 @@ def main():
             cell.clear()
 
     # Merge the cell and SRAM layouts
-    for name in ("sg13g2_stdcell.gds", SRAM + ".gds"):
+    for name in ["sg13g2_stdcell.gds"] + [sram + ".gds" for sram in srams]:
         layout.read(os.path.join(kit, "gds", name))
         print(f"gds: merged {name}")
 

@@ -22,7 +22,7 @@ report_corners global_route_first
 
 # Repair on the global routes
 # The SRAM inputs keep their extra hold margin from the tree stage.
-set sram_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
+set sram_clocks [get_pins -of_objects [sram_cells] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$sram_hold_margin + 0.05}] $sram_clocks
 global_route -start_incremental
 # Extraction after routing can give a net more load than the global routes do, so the repair keeps 10% of

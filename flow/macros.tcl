@@ -15,7 +15,7 @@ set core_y1 [$core yMax]
 # Find the SRAMs by master and bank name
 set banks [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
     }
     if {![regexp {(?:^|[./])(u_bank_[a-z0-9]+)[./]} [$inst getName] -> bank]} {
@@ -28,10 +28,12 @@ foreach inst [$block getInsts] {
 }
 
 # Place the two columns of three
+# The middle row stands band B above the tallest SRAM, which is the bottom row's.
 proc snap {value} {
     return [expr {int(round(double($value) / $::grid)) * $::grid}]
 }
 set band_b [expr {round($band_b_height * $dbu)}]
+set bottom_height [tcl::mathfunc::max {*}[lmap inst [dict values $banks] {[$inst getMaster] getHeight}]]
 foreach {bank column row orient} $macro_rows {
     if {![dict exists $banks $bank]} {
         error "macros: no SRAM found for $bank"
@@ -46,7 +48,7 @@ foreach {bank column row orient} $macro_rows {
     }
     switch $row {
         top { set y [expr {$core_y1 - $height}] }
-        middle { set y [expr {$core_y0 + $height + $band_b}] }
+        middle { set y [expr {$core_y0 + $bottom_height + $band_b}] }
         bottom { set y $core_y0 }
     }
     $inst setOrient $orient

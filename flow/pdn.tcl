@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
 
 # Cross the SRAM supply pins
 # The SRAM's VDD!, VDDARRAY! and VSS! run upright on Metal4, so Metal5 straps cross them.
-define_pdn_grid -name sram -macro -cells $sram_master
+define_pdn_grid -name sram -macro -cells $sram_masters
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers [list Metal5 $strap_layer]

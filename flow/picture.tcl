@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] settings.tcl]
 # Read the routed design
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach master $sram_masters {
+    read_lef [file join $kit_dir lef $master.lef]
+}
 read_def [file join $layout_dir final.def]
 
 # Show the SRAM outlines, the cells, Metal3 and the TopMetal1 straps

@@ -48,7 +48,7 @@ set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getName] eq $sram_master} {
+    if {[$master getName] in $sram_masters} {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[string match sg13g2_fill* [$master getName]]} {
         incr fill_count
@@ -67,7 +67,7 @@ proc endpoint_class {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {$master eq $::sram_master} {
+    if {$master in $::sram_masters} {
         switch -glob $pin {
             A_DIN* {return "SRAM data in"}
             A_BM* {return "SRAM bit mask"}
@@ -160,7 +160,7 @@ proc hold_path {pins corner} {
 }
 
 # Report the worst hold path of each SRAM pin class
-set srams [get_cells -hier -filter "ref_name == $sram_master"]
+set srams [sram_cells]
 foreach {class pattern} {"data in" A_DIN* "bit mask" A_BM* address A_ADDR* enables A_?EN} {
     set class_pins [get_pins -of_objects $srams -filter "name =~ $pattern"]
     if {[llength $class_pins] == 0} {

@@ -30,6 +30,15 @@ set tech_lef [file join $kit_dir lef sg13g2_tech.lef]
 set cell_lef [file join $kit_dir lef sg13g2_stdcell.lef]
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lef [file join $kit_dir lef $sram_master.lef]
+# A derivative may add SRAM masters of other sizes; the released layouts have one.
+set sram_masters [list $sram_master]
+proc sram_cells {} {
+    set cells {}
+    foreach master $::sram_masters {
+        set cells [concat $cells [get_cells -hierarchical -filter "ref_name == $master"]]
+    }
+    return $cells
+}
 
 # Read the SRAM's timing from the kit itself
 # The platform's copy gives the data outputs' 64 fF load limit in farads as a quoted string, which the layout
@@ -164,4 +173,10 @@ set extraction_rules [file join $kit_dir IHP_rcx_patterns.rules]
 # A speed grade's own settings follow the released ones and replace what they name.
 if {[info exists ::env(LAYOUT_GRADE)]} {
     source [file normalize $::env(LAYOUT_GRADE)]
+}
+
+# Derivative
+# A derivative's own settings follow the released ones in the same way.
+if {[info exists ::env(LAYOUT_DERIVATIVE)]} {
+    source [file normalize $::env(LAYOUT_DERIVATIVE)]
 }

@@ -29,7 +29,7 @@ proc worst {delay args} {
 set registers [lsearch -all -inline -not -glob [lmap pin [all_registers -clock clk -clock_pins] {get_full_name $pin}] */A_CLK]
 set register_arrivals [lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-foreach macro [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $sram_master"] {get_full_name $cell}]] {
+foreach macro [lsort [lmap cell [sram_cells] {get_full_name $cell}]] {
     lassign [worst max -from [get_cells $macro]] read_slack read_end
     lassign [worst min -to [get_pins $macro/*]] hold_slack hold_end
     set clock_arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
