@@ -7,7 +7,8 @@ CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(macro).v)
 CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim -nospecify
 CHECKS_LAYOUT := timeout $(CHECKS_TIMEOUT) laypnr --no-guess -exit
 
@@ -234,7 +235,7 @@ clock-report-selftest:
 	@status=0; CLOCK_REPORT_DB=$(CURDIR)/$(CHECKS_DIR)/clock/fault.odb CLOCK_REPORT_FILE=$(CURDIR)/$(CHECKS_DIR)/clock/fault.rpt \
 		$(CHECKS_LAYOUT) flow/clock_report.tcl > $(CHECKS_DIR)/clock/selftest.log 2>&1 || status=$$?; \
 	grep "u_sram\|^Result" $(CHECKS_DIR)/clock/fault.rpt; \
-	if [ $$status -ne 0 ] && grep -q "^Result: FAIL, u_bank_x/u_sram/u_macro is" $(CHECKS_DIR)/clock/fault.rpt; then \
+	if [ $$status -ne 0 ] && grep -q "^Result: FAIL, u_bank_x/u_sram/.*u_macro is" $(CHECKS_DIR)/clock/fault.rpt; then \
 		echo "clock-report-selftest: the moved SRAM clock was found"; \
 	else \
 		echo "clock-report-selftest: FAIL, expected a failure on u_bank_x (exit $$status)"; exit 1; \

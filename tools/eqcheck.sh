@@ -13,6 +13,10 @@ python=${PYTHON:-python3}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libraries=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
            "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib")
+# A derivative names the other SRAM macros that it instantiates
+for macro in ${EQCHECK_MACROS:-}; do
+    libraries+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+done
 design=${DESIGN:-design.json}
 stages=${STAGES:-build/synth/stages}
 top=$($python -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
@@ -24,7 +28,7 @@ mkdir -p "$folder/in"
 
 # Write the reference without the scan outputs
 echo "eqcheck: reference of $top from ${#rtl[@]} RTL files"
-gatesyn ref --top "$top" --lib "${libraries[0]}" --lib "${libraries[1]}" --remove-port scan_out \
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
     --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "${rtl[@]}"
 
 # Copy the netlist without the scan outputs

@@ -14,6 +14,13 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+# A derivative names the other SRAM macros that it instantiates; the released builds take none.
+if {[info exists ::env(SYNTH_MACROS)]} {
+    foreach macro $::env(SYNTH_MACROS) {
+        read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+}
 
 # Bar cells that the layout flow inserts itself
 # Scan flops, hold delay cells, latches, clock gates and three-state drivers come only from the RTL or later stages.

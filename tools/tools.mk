@@ -23,3 +23,4 @@ tools-check:
 	@echo "tools: laypnr $$(laypnr -version 2>&1 | head -n 1)"
 	@echo "tools: poppy $$(poppy --version 2>&1 | head -n 1)"
 	@echo "tools: eqcheck $$(eqcheck --version 2>&1 | head -n 1)"
+include tools/compact.mk
