@@ -44,6 +44,9 @@ Rows Z1 to Z6 come from a review of the plan of release 1.6, the compact derivat
 specification, the derivative's limits and RTL patch and the kit's views of both SRAM macros alone. The plan in the
 specification's section Release 1.6 compact derivative is the fixed one.
 
+Rows Z7 and Z8 are faults found when the derivative's bench and checks first ran. Z7 is fixed by a bench patch of the
+derivative alone, which adds one binding and changes nothing else in the bank mask checker.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -899,3 +902,21 @@ specification's section Release 1.6 compact derivative is the fixed one.
      - minor
      - The depth target is held in the RTL runs, and the equivalence of each netlist to the RTL carries it to them.
      - Sign-off's bench and equivalence checks; ``make compact-depth-selftest``.
+   * - Z7
+     - The bank mask checker binds its sampler only into the 256x64 macro. On the derivative it finds 2 of 6 macros
+       and fails every run that it watches, so it could judge none of the 64-word banks' erase values.
+     - serious
+     - The derivative's bench patch binds the same sampler into the 64x64 macro, with the six address bits widened
+       to the sampler's eight. Nothing else in the checker changes.
+     - ``make compact-masks-check`` (the patched checker finds the six banks' words, the locked one 2 of 6 macros);
+       ``make compact-mask-mutants`` (mask faults planted in L0, P0 and P1 are killed at their banks); sign-off's
+       mutant check (the same 29 of 30 and 20 of 20 as release 1.4).
+   * - Z8
+     - An erase that skips the 64-word banks, or writes only their words 0 to 31, passes the bench, the bank mask
+       checker and sign-off, since the checker only judges the values of the erase's first write and no mutant of
+       the draw lies on the new erase line.
+     - moderate
+     - The derivative's erase check holds every erase to write each of the 64 words of L0, L1, P0 and P1 and the
+       256 words of K and X under the current mask.
+     - ``make compact-erase-check`` and its self-test, which plants the skipped, the short and the overrunning
+       erase.

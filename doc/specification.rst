@@ -2269,10 +2269,12 @@ Targets of release 1.6
      - 1,754,035 um\ :sup:`2` at most, the frozen outline, within the specification's 1,780,000 um\ :sup:`2`
    * - Utilization
      - 56 % ± 0.5 % of routed standard cells and macros over the core
-   * - Ports, pin shapes, pin order
-     - As release 1.4, by sign-off's frozen check where it compares across outlines
+   * - Ports, pin order
+     - As release 1.4, by sign-off's frozen check. Its pin check compares places with the shapes, so it cannot serve
+       across outlines and is left out of the frozen table
    * - Pin row
-     - Every port on the south edge between K and X, at a 0.48 um step centred in the foot, by the layout check
+     - Every port on the south edge between K and X on Metal2 and Metal4, by the layout check. The pin script sets
+       the 0.48 um step and the centring, which no check measures
    * - SRAM places
      - As the table of SRAM places, with the halos and the cell-free gap between P0 and P1, by the layout check
    * - Setup and hold slack

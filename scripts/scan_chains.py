@@ -62,9 +62,11 @@ def count_loads(cells):
 
 
 def reaches_port(net, port, cells, drivers, assigns):
+    # Repair may drive a port's loads through buffers or inverter pairs, so the port must be reached uninverted
+    inverted = False
     for _ in range(64):
         if net == port:
-            return True
+            return not inverted
         if net in assigns:
             net = assigns[net]
             continue
@@ -72,7 +74,9 @@ def reaches_port(net, port, cells, drivers, assigns):
             return False
         name, _pin = drivers[net]
         master, connections = cells[name]
-        if not master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+        if master.startswith("sg13g2_inv"):
+            inverted = not inverted
+        elif not master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
             return False
         net = connections["A"]
     return False
