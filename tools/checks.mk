@@ -146,7 +146,8 @@ trace-check-selftest: $(CHECKS_TRACE_SHORT) $(CHECKS_TRACE_STEADY)
 #   lanes2: the long pair on the engine built with two lanes
 CHECKS_GATE_DIR := $(CHECKS_DIR)/gate-trace
 CHECKS_GATE_LIBS := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+	$(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 CHECKS_GATE_PAIRS := main:modexp:4:12:4:0: long:gate_trace:0:1:4:0: borrow:gate_trace:2:3:4:0:--both-borrows \
 	stall:gate_trace:0:1:4:7:--stalls lanes2:gate_trace:0:1:2:0:
 CHECKS_GATE_LANES = $(sort $(foreach pair,$(1),$(word 5,$(subst :, ,$(pair)))))

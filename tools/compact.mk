@@ -113,7 +113,7 @@ compact-distance: compact-route
 COMPACT_CHECKS_DIR := $(COMPACT_DIR)/checks
 COMPACT_CHECK_VARS := $(COMPACT_VARS) CHECKS_DIR=$(COMPACT_CHECKS_DIR) SYNTH_RTL="$(COMPACT_RTL)" \
 	CHECKS_TREE_DB=$(COMPACT_LAYOUT)/final.odb CHECKS_NETLISTS=$(COMPACT_LAYOUT)/final.v CHECKS_GDS=$(COMPACT_LAYOUT)/final.gds
-COMPACT_OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report tm2-check
+COMPACT_OWN_CHECKS := scan-check reset-check trace-check gate-trace-check clock-report clock-slew tm2-check
 COMPACT_SELFTESTS := $(filter-out gate-trace-check,$(COMPACT_OWN_CHECKS))
 
 compact-own-checks: $(COMPACT_RTL) compact-gds

@@ -24,3 +24,5 @@ tools-check:
 	@echo "tools: poppy $$(poppy --version 2>&1 | head -n 1)"
 	@echo "tools: eqcheck $$(eqcheck --version 2>&1 | head -n 1)"
 include tools/compact.mk
+include tools/compact_bench.mk
+include tools/clock_slew.mk
