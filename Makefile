@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
-.PHONY: all test model vectors-check front early signoff clean power-sources-check ir-half-grid metal-density gate-placement \
+.PHONY: all test model vectors-check front early signoff signoff-runs clean power-sources-check ir-half-grid metal-density gate-placement \
 	eco-frozen-check eco-picture eco-mutant-proofs spare-picture metal-picture metal-masks metal-masks-selftest metal-formal spare-reach spare-reach-selftest \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
@@ -31,15 +31,19 @@ early: build/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
 
 # the landing test: model, front-end sign-off on the RTL, the flow through placement with its early check and the
-# equivalence of the placed netlist, for release 1.1 and for the 6.00 ns grade, and the checks that need no layout
+# equivalence of the placed netlist, for release 1.1, the 6.00 ns grade and the compact derivative, and the checks that
+# need no layout
 test: model vectors-check front place check-layout check-layout-selftest early equivalence grade-front grade-place \
-	grade-check-layout grade-early grade-placed-equivalence mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal
+	grade-check-layout grade-early grade-placed-equivalence compact-front compact-place compact-check-layout \
+	compact-early compact-placed-equivalence compact-depth-selftest mutant-proofs mutant-proofs-selftest spare-reach \
+	spare-reach-selftest metal-formal
 
 clean:
 	rm -rf build/*
 
 # every routed layout, its stream, views and own checks and the whole sign-off: release 1.1, the release 1.2 ECO on it,
-# the release 1.3 spare cells on that, the release 1.4 metal-only change on those, and the 6.00 ns grade of release 1.4
+# the release 1.3 spare cells on that, the release 1.4 metal-only change on those, the 6.00 ns grade of release 1.4 and
+# the compact derivative of release 1.4
 signoff: gds views views-selftest own-checks own-checks-selftest power-sources-check mutant-proofs eco-gds eco-views \
 	eco-equivalence eco-frozen-check eco-own-checks eco-own-checks-selftest eco-mutant-proofs eco-bench-selftest \
 	eco-erase-after-run eco-erase-after-run-selftest eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants spare-gds \
@@ -47,12 +51,29 @@ signoff: gds views views-selftest own-checks own-checks-selftest power-sources-c
 	spare-distance-selftest spare-scan-selftest spare-reach spare-reach-selftest metal-gds metal-views \
 	metal-equivalence metal-own-checks metal-own-checks-selftest metal-bench-selftest metal-irq-netlist metal-mutants \
 	metal-masks metal-masks-selftest metal-formal grade-gds grade-views grade-views-selftest grade-equivalence \
-	grade-own-checks grade-own-checks-selftest grade-lef-check grade-lef-check-selftest grade-bench-selftest
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco
-	signoff run $(SPARE_CONFIG) -j $(THREADS) --out build/signoff/spare
-	signoff run $(METAL_CONFIG) -j $(THREADS) --out build/signoff/metal
-	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/grade
+	grade-own-checks grade-own-checks-selftest grade-lef-check grade-lef-check-selftest grade-bench-selftest \
+	compact-gds compact-views compact-views-selftest compact-equivalence compact-own-checks compact-own-checks-selftest \
+	compact-power-sources-check compact-sram-paths compact-masks-check compact-mask-mutants compact-depth-selftest
+	@$(MAKE) --no-print-directory signoff-runs
+
+# The six sign-off runs are independent, so they run side by side, each with a share of the threads.
+SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) spare:$(SPARE_CONFIG) metal:$(METAL_CONFIG) \
+	grade:$(GRADE_CONFIG) compact:$(COMPACT_CONFIG)
+SIGNOFF_PARALLEL ?= 6
+SIGNOFF_RUN_THREADS ?= 2
+
+signoff-runs:
+	@mkdir -p build/signoff
+	@echo "signoff: $(words $(SIGNOFF_RUNS)) runs, $(SIGNOFF_PARALLEL) side by side at $(SIGNOFF_RUN_THREADS) threads each"
+	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c 'name=$${0%%:*}; config=$${0#*:}; \
+		start=$$(date +%s); signoff run $$config -j $(SIGNOFF_RUN_THREADS) --out build/signoff/$$name \
+		> build/signoff/$$name.log 2>&1; \
+		echo "signoff: $$config in $$(( ($$(date +%s) - start) / 60 )) min: $$(tail -n 1 build/signoff/$$name.log)"' RUN
+	@failed=""; for run in $(SIGNOFF_RUNS); do name=$${run%%:*}; \
+		tail -n 1 build/signoff/$$name.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed, see build/signoff/NAME.log"; exit 1; fi; \
+	echo "signoff: every run ends in SIGNOFF PASS"
 
 # check the committed feed points of both chip grids against the routed layout
 power-sources-check: build/layout/final.def
