@@ -25,4 +25,5 @@ tools-check:
 	@echo "tools: eqcheck $$(eqcheck --version 2>&1 | head -n 1)"
 include tools/compact.mk
 include tools/compact_bench.mk
+include tools/compact_erase.mk
 include tools/clock_slew.mk
