@@ -35,8 +35,8 @@ early: build/layout/placed.def
 # need no layout
 test: model vectors-check front place check-layout check-layout-selftest early equivalence grade-front grade-place \
 	grade-check-layout grade-early grade-placed-equivalence compact-front compact-place compact-check-layout \
-	compact-early compact-placed-equivalence compact-depth-selftest mutant-proofs mutant-proofs-selftest spare-reach \
-	spare-reach-selftest metal-formal
+	compact-early compact-placed-equivalence compact-depth-selftest compact-erase-check compact-erase-check-selftest \
+	mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal
 
 clean:
 	rm -rf build/*
@@ -53,7 +53,8 @@ signoff: gds views views-selftest own-checks own-checks-selftest power-sources-c
 	metal-masks metal-masks-selftest metal-formal grade-gds grade-views grade-views-selftest grade-equivalence \
 	grade-own-checks grade-own-checks-selftest grade-lef-check grade-lef-check-selftest grade-bench-selftest \
 	compact-gds compact-views compact-views-selftest compact-equivalence compact-own-checks compact-own-checks-selftest \
-	compact-power-sources-check compact-sram-paths compact-masks-check compact-mask-mutants compact-depth-selftest
+	compact-power-sources-check compact-sram-paths compact-masks-check compact-mask-mutants compact-depth-selftest \
+	compact-erase-check compact-erase-check-selftest
 	@$(MAKE) --no-print-directory signoff-runs
 
 # The six sign-off runs are independent, so they run side by side, each with a share of the threads.
