@@ -11,6 +11,43 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.6
+-----------
+
+Release 1.6 is a compact derivative of release 1.4 for a cost-reduced chip (Honeyeater-PKA specification, section
+Release 1.6 compact derivative). Its ladder and partial-sum banks L0, L1, P0 and P1 use the kit's 64-word SRAM
+``RM_IHPSG13_1P_64x64_c2_bm_bist``, so the block is smaller. The function, the ports and every cycle at the ports are
+release 1.4's at 7.30 ns, including the erase, the scrub and the order of ``reg_irq`` and ``reg_ack``, so your
+firmware and testbench need no change. The layout is the derivative's own, on its own outline. Its views are written
+by ``make compact-views`` into ``build/compact/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.6 against release 1.4
+   * - LEF abstract
+     - 1,675.20 x 1,047.06 um (1,754,034 um\ :sup:`2`), against 1,802.40 x 1,126.44 um, 13.6 % less die area. Take
+       anew, and give it a slot of its own.
+   * - Pins
+     - The same 132 ports, names, layers (Metal2 and Metal4 alternately) and shapes (0.2 x 0.72 um), in release
+       1.4's order along the south edge. They step by 0.48 um instead of 0.96 um, with centres from 804.48 um to
+       870.24 um, so pins on one layer stand 0.96 um apart. Route your channel to the new places.
+   * - Supply
+     - TopMetal1 straps 4.0 um wide at a 75.6 um pitch as before, 22 for each of VDD and VSS over the smaller die.
+       Nothing is drawn on TopMetal2.
+   * - GDS, gate netlist, SPEF at both corners
+     - Take anew. The netlist holds both SRAM macros: ``RM_IHPSG13_1P_256x64_c2_bm_bist`` for K and X and
+       ``RM_IHPSG13_1P_64x64_c2_bm_bist`` for L0, L1, P0 and P1, under ``u_bank_*/u_sram/g_256_words.u_macro`` and
+       ``u_bank_*/u_sram/g_64_words.u_macro``. Your GDS merge and LVS need the 64x64 macro's views too.
+   * - Liberty, both modes at both corners
+     - Take anew. The port budgets and the SDC of both modes are release 1.4's.
+
+The eight scan chains have release 1.4's lengths up to a few flops (seven of 595 or 596 on ``clk``, and 86 on
+``pclk``), in an order of the derivative's own placement. The derivative has 42 spare clusters of release 1.3's mix,
+placed by its flow; ``make compact-gds`` writes their plan to ``build/compact/layout/spare_plan.txt``.
+
 Release 1.5
 -----------
 

@@ -2,14 +2,84 @@ Honeyeater-PKA release notes
 ============================
 
 Honeyeater-PKA is delivered as one flat hard macro ``pka`` in IHP SG13G2, with six 256x64 SRAMs, an outline of
-1,802.40 x 1,126.44 um and 132 pins on the south edge. Every release fits the same slot of the chip. Release 1.1 is
-the base layout, and releases 1.2, 1.3 and 1.4 are changes made on it one after another, each with every earlier wire
-held. Release 1.5 implements release 1.4 again at a shorter engine period. Each release still builds from its own
+1,802.40 x 1,126.44 um and 132 pins on the south edge. Releases 1.1 to 1.5 fit the same slot of the chip. Release 1.1
+is the base layout, and releases 1.2, 1.3 and 1.4 are changes made on it one after another, each with every earlier
+wire held. Release 1.5 implements release 1.4 again at a shorter engine period. Release 1.6 is a compact derivative
+of release 1.4 with four 64x64 SRAMs, on a smaller outline of its own. Each release still builds from its own
 commit, and every figure below names the run that measured it. The runs table in ``runs/`` gives every run's commit
 and figures.
 
 A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
 integrate a release, read its section and the known weaknesses of the releases below it.
+
+Release 1.6
+-----------
+
+Release 1.6 is a compact derivative of release 1.4 for a cost-reduced chip. Its ladder and
+partial-sum banks L0, L1, P0 and P1 use the kit's 64x64 SRAM, since each holds at most 33 words, and K and X keep the
+256x64 SRAM. The function, the ports and every cycle at the ports are release 1.4's at 7.30 ns, so your firmware
+stays as with release 1.4. The outline is 1,675.20 x 1,047.06 um, 13.6 % below release 1.4's die, so it needs a slot
+of its own. Its layout is built in ``build/compact`` and signed off with ``signoff/pka_compact.toml``. The
+specification, section Release 1.6 compact derivative, gives its memory map, floorplan, outline and targets. Its views
+are written by ``make compact-views`` into ``build/compact/views``.
+
+Its figures are those of run 22, the sign-off of ``signoff/pka_compact.toml`` on the layout of run 21
+(commit 1cca1cc), and the release run (run 23) rebuilds them from a clean checkout of the release commit.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+Take every view anew and give the block its own slot (the integration notes, section Release 1.6). The 132 ports
+keep their names, layers, shapes and order on the south edge, but they step by 0.48 um instead of 0.96 um, so pins on
+one layer stand 0.96 um apart. The netlist and GDS hold both SRAM macros, so your merge and LVS need the 64x64 macro's
+views too. The SDC and port budgets are release 1.4's. The scan chains keep eight chains of about the same lengths in
+a new order, and the derivative has 42 spare clusters of release 1.3's mix, placed by its own flow.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The derivative is release 1.4's RTL with one patch of its own (``compact/rtl.patch``): the SRAM wrapper takes a word
+count and asserts on every enabled address, and the erase writes the 64-word banks at addresses 0 to 63 only. The
+flow keeps release 1.4's arrangement of the SRAMs, sizes the outline at 56 % and 1.6:1, narrows the channel to
+91.84 um and keeps its P-row gap free of cells. The first layout routed with no violation, and no ECO was needed
+(design review, rows Z1 to Z8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (run 15)
+     - Release 1.6 (run 22)
+   * - Die
+     - 2,030,295 um\ :sup:`2`
+     - 1,754,035 um\ :sup:`2`
+   * - Setup, hold
+     - +0.537 ns, +0.059 ns at 7.30 ns
+     - +1.331 ns, +0.066 ns at 7.30 ns
+   * - SRAM clock lead
+     - 0.31 ns to 0.36 ns
+     - 0.32 ns to 0.38 ns
+   * - Workload power and energy
+     - 45.31 mW, 57.36 uJ
+     - 44.23 mW, 56.00 uJ (goal 45.31 mW)
+   * - Cells, utilization
+     - 34,638, 57.1 %
+     - 34,007, 56.0 %
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Sign-off's frozen check compares only the order of the pins with release 1.4's, since its pin check compares
+  places too. The layout check holds their side and layers, and no check measures their 0.48 um step.
+* The gap between P0 and P1 carries 334 nets on 382 upright tracks, so a change that adds nets across the P row may
+  not route. The locked ceiling leaves room for a channel of up to 104.2 um.
+* The bank-depth assertion is in the RTL only, since synthesis removes the two address bits that it watches. The
+  netlists are held to it by their equivalence to the RTL.
+* The bench's twelve runs took up to 38 s of the 40 s that the design gives them on a loaded machine, so the
+  configuration doubles every tool's time-out.
+* Every weakness of release 1.4 and earlier that concerns the RTL, the bench or the checks holds for the derivative
+  too.
 
 Release 1.5
 -----------
@@ -77,7 +147,8 @@ Known weaknesses
 * The read path is the worst path, with 0.47 ns, and the lead rests on the tree builder's latency target. A change
   of the tree or of the SRAM places needs the clock report's lead check again.
 * The grade's twelve bench runs take 34 s together in sign-off (run 19), close to the 40 s that the bench is given,
-  since the phase sweep of the ``port`` run steps ``pclk`` 146 times at 6.00 ns.
+  since the phase sweep of the ``port`` run steps ``pclk`` 146 times at 6.00 ns. From release 1.6's commit the
+  grade's configuration doubles every tool's time-out, so that a slower machine does not stop the bench.
 * Every weakness of release 1.4 and earlier that concerns the RTL, the bench or the checks holds for the grade too.
 
 Release 1.4

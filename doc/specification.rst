@@ -2212,9 +2212,9 @@ below the K row nothing crosses.
 All 132 ports stay on the south edge in release 1.4's order and with release 1.4's pin shapes (0.2 x 0.72 um on
 Metal2 and Metal4 alternately). At release 1.4's 0.96 um step they would take 132.5 um, more than the 91.84 um foot,
 so the derivative steps them at 0.48 um: 138 slots, with an empty slot between interfaces, take 66.24 um, centred in
-the foot from 804.48 um to 870.72 um. Pins on one layer stand 0.96 um apart, two tracks, against 1.92 um and four
-tracks in release 1.4, so one free track is left between pins on each layer. Run 21 reached every pin with no router
-violation.
+the foot, with pin centres from 804.48 um to 870.24 um. Pins on one layer stand 0.96 um apart, two tracks, against
+1.92 um and four tracks in release 1.4, so one free track is left between pins on each layer. Run 21 reached every
+pin with no router violation.
 
 Power grid
 ~~~~~~~~~~

@@ -195,13 +195,32 @@ Runs
      - as run 19
      - 0
      - as run 19
+   * - 21 release 1.6 compact
+     - 8b0ea9c
+     - the compact derivative's plan as written, synthesis to GDS, whole sign-off (frozen pins and record fail)
+     - +1.331
+     - 0
+     - +0.066
+     - global route: 1,711 tracks on 489 gcell edges over the reduced capacity, none short of tracks
+     - 0
+     - 571,202 um2 cells, 56.0%; 44.23 mW, 56.00 uJ; die 1,754,035 um2; 42 spare clusters
+   * - 22 release 1.6 compact
+     - 1cca1cc
+     - as run 21 with the frozen table on ports and pin order, whole sign-off recorded (PASS)
+     - +1.331
+     - 0
+     - +0.066
+     - as run 21
+     - 0
+     - as run 21
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 19 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 22 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
 of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``,
 of run 13 for ``signoff/pka_spare.toml``, of run 15 for
-``signoff/pka_metal.toml`` and of run 19 for ``signoff/pka_167.toml``, which
-sign-off compares on later runs. Runs 17 to 20 are recorded in
-``runs/17-release-1.5-grade.rst``.
+``signoff/pka_metal.toml``, of run 19 for ``signoff/pka_167.toml`` and of
+run 22 for ``signoff/pka_compact.toml``, which sign-off compares on later
+runs. Runs 17 to 20 are recorded in ``runs/17-release-1.5-grade.rst``, and
+runs 21 to 23 in ``runs/21-release-1.6-compact.rst``.

@@ -27,6 +27,20 @@ pka_167,setup_slack_ns,0.466206
 pka_167,synth_cells,25442
 pka_167,timed_endpoints,18611
 pka_167,wire_length_um,2.08808e+06
+pka_compact,bench_bit_cycles,9648
+pka_compact,cell_area_um2,571202
+pka_compact,core_area_um2,1.71385e+06
+pka_compact,die_area_um2,1.75403e+06
+pka_compact,excepted_endpoints,320
+pka_compact,exceptions,16
+pka_compact,hold_slack_ns,0.065511
+pka_compact,max_delays_ns,27.3
+pka_compact,period_ns,7.3
+pka_compact,power_mw,44.2342
+pka_compact,setup_slack_ns,1.33144
+pka_compact,synth_cells,24710
+pka_compact,timed_endpoints,18555
+pka_compact,wire_length_um,2.06667e+06
 pka_eco,bench_bit_cycles,9648
 pka_eco,cell_area_um2,562537
 pka_eco,core_area_um2,1.98704e+06

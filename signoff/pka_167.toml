@@ -2,6 +2,11 @@
 include = ["signoff/pka_167.limits.toml", "signoff/$grid.toml"]
 design = "grade/design.json"
 
+# The design gives the twelve bench runs 40 s together. At 6.00 ns they took 34.2 s (run 19), and 39.2 s while other
+# runs shared the machine, since the port run steps pclk 146 times. Every tool's time-out is doubled, so that a slower
+# machine does not stop the bench, and no run is shortened.
+patience = 2
+
 # The chip grid's feed points: -D grid=power_sources_half takes TopMetal2 straps at half the assumed density.
 [vars]
 grid = "power_sources"

@@ -2,6 +2,10 @@
 include = ["signoff/pka_compact.limits.toml", "signoff/$grid.toml"]
 design = "compact/design.json"
 
+# The twelve bench runs took 31 s to 38 s of their 40 s on a loaded machine (runs 21 and 22), so every tool's time-out
+# is doubled, and no run is shortened.
+patience = 2
+
 # The chip grid's feed points over the derivative's outline
 [vars]
 grid = "power_sources_compact"
