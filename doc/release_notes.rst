@@ -15,7 +15,7 @@ integrate a release, read its section and the known weaknesses of the releases b
 Release 1.6
 -----------
 
-Release 1.6 is a compact derivative of release 1.4 for a cost-reduced chip. Its ladder and
+Release 1.6 is commit 5f5e9d3. It is a compact derivative of release 1.4 for a cost-reduced chip. Its ladder and
 partial-sum banks L0, L1, P0 and P1 use the kit's 64x64 SRAM, since each holds at most 33 words, and K and X keep the
 256x64 SRAM. The function, the ports and every cycle at the ports are release 1.4's at 7.30 ns, so your firmware
 stays as with release 1.4. The outline is 1,675.20 x 1,047.06 um, 13.6 % below release 1.4's die, so it needs a slot
@@ -24,7 +24,9 @@ specification, section Release 1.6 compact derivative, gives its memory map, flo
 are written by ``make compact-views`` into ``build/compact/views``.
 
 Its figures are those of run 22, the sign-off of ``signoff/pka_compact.toml`` on the layout of run 21
-(commit 1cca1cc), and the release run (run 23) rebuilds them from a clean checkout of the release commit.
+(commit 1cca1cc). In the release run (run 23), a clean checkout of 5f5e9d3 ran ``make signoff`` to ``SIGNOFF PASS``
+for all six configurations in 126 minutes, with the routed DEFs of releases 1.1 to 1.5 equal to run 20's and the
+derivative's equal to run 22's, and ``signoff run signoff/pka_compact.toml --release`` passed too.
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
@@ -78,6 +80,9 @@ Known weaknesses
   netlists are held to it by their equivalence to the RTL.
 * The bench's twelve runs took up to 38 s of the 40 s that the design gives them on a loaded machine, so the
   configuration doubles every tool's time-out.
+* ``make signoff`` runs the six sign-off runs side by side, where the benches run slower. In run 23 release 1.4's
+  twelve bench runs took 37.7 s of their 40 s, and its released configuration keeps sign-off's default time-outs.
+  On a slower machine run ``make signoff SIGNOFF_PARALLEL=3``.
 * Every weakness of release 1.4 and earlier that concerns the RTL, the bench or the checks holds for the derivative
   too.
 

@@ -61,6 +61,53 @@ byte-equal to run 20's. The scan-chain trace of the own checks had to follow an 
 
 No ECO stage was needed: the routed layout met every check of sign-off at its first route.
 
+Release run
+-----------
+
+Run 23 is the release run of commit 5f5e9d3. A clean checkout ran ``make signoff`` in 7,541 s (126 minutes): 34
+minutes to build the six layouts with their views, own checks and self-tests, and 92 minutes for the six sign-off runs
+side by side at two threads each. Each ended in ``SIGNOFF PASS``, with the record check passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Configuration
+     - Minutes
+     - Checks
+     - Bench runs, seconds
+   * - ``signoff/pka.toml``
+     - 67
+     - 30
+     - 21.8
+   * - ``signoff/pka_spare.toml``
+     - 73
+     - 31
+     - 24.5
+   * - ``signoff/pka_eco.toml``
+     - 83
+     - 31
+     - 25.7
+   * - ``signoff/pka_metal.toml``
+     - 90
+     - 31
+     - 37.7
+   * - ``signoff/pka_compact.toml``
+     - 90
+     - 31
+     - 39.3
+   * - ``signoff/pka_167.toml``
+     - 92
+     - 31
+     - 37.8
+
+The routed DEFs of releases 1.1 to 1.5 had run 20's MD5s and the derivative's had run 22's. ``signoff run
+signoff/pka_compact.toml --release`` then passed (31 checks, 37 minutes at four threads). CI passed on a clean clone of
+5f5e9d3 in 1,066 s beside the release run.
+
+Side by side the benches run slower. Release 1.4's took 37.7 s of its 40 s, and its released configuration keeps the
+default time-outs, so on a slower machine ``make signoff SIGNOFF_PARALLEL=3`` runs three at a time.
+
 Worst paths
 -----------
 
@@ -204,3 +251,5 @@ Unchecked
 * Sign-off's pin check compares places with shapes, so the pins' shapes are not compared with release 1.4's. The
   layout check holds their layers and side, and the pin script sets their step, which no check measures.
 * The 64x64 macro is the kit's black box, as the 256x64 is, and the SRAMs' cycle time is taken from the Liberty.
+  Sign-off's DRC notes that it checks neither macro inside, and in the release run that the kit's extra rules were not
+  run, since the block has over 10,000 cells.

@@ -213,6 +213,16 @@ Runs
      - as run 21
      - 0
      - as run 21
+   * - 23 release 1.6
+     - 5f5e9d3
+     - clean checkout, make signoff with the six configurations side by side (PASS, 126 min) and the derivative's
+       release run (PASS)
+     - +1.331
+     - 0
+     - +0.066
+     - as run 21
+     - 0
+     - as run 22
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``

@@ -25,7 +25,8 @@ Release 1.4's figures come from run 15, the sign-off of `signoff/pka_metal.toml`
 whose release run (run 16) rebuilt the same layout. Release 1.5's figures come from run 19, the sign-off of
 `signoff/pka_167.toml` on the files of commit 51c537b, and hold for the release commit 383fcc6, whose release run
 (run 20) rebuilt the same layout. Release 1.6's figures come from run 22, the sign-off of `signoff/pka_compact.toml`
-on the layout of run 21 at commit 1cca1cc, and run 23 rebuilds them from a clean checkout of the release commit.
+on the layout of run 21 at commit 1cca1cc, and hold for the release commit 5f5e9d3, whose release run (run 23)
+rebuilt the same layout.
 Every limit is the specification's. The [release notes](doc/release_notes.rst) give the figures of earlier
 releases.
 
@@ -68,7 +69,7 @@ Closed:
   on four of release 1.3's spares.
 - Release 1.5 (commit 383fcc6) is the 6.00 ns speed grade of release 1.4, with its own layout on release 1.4's
   outline, pins and SRAM places, signed off beside the released block (design review, rows Y1 to Y10).
-- Release 1.6 is the compact derivative of release 1.4, with 64x64 SRAMs for L0, L1, P0 and P1
+- Release 1.6 (commit 5f5e9d3) is the compact derivative of release 1.4, with 64x64 SRAMs for L0, L1, P0 and P1
   on a 1,675.20 x 1,047.06 um outline, signed off beside the released blocks (design review, rows Z1 to Z8).
 
 Open:
@@ -86,7 +87,8 @@ Open:
 - Release 1.6's pins step by 0.48 um, which no check measures, and sign-off's frozen check compares only their
   order with release 1.4's, since its pin check compares places too. Its P-row gap carries 334 nets on 382 tracks.
 - The bench of releases 1.5 and 1.6 takes up to 39 s of the 40 s given on a loaded machine, so their sign-off
-  configurations double every tool's time-out.
+  configurations double every tool's time-out. Release 1.4's, whose released configuration keeps the default, took
+  37.7 s with six sign-off runs side by side.
 
 The [release notes](doc/release_notes.rst) list every release's changes and known weaknesses in full.
 
@@ -126,16 +128,19 @@ rules, `signoff run --early` and the equivalence of the placed netlist; the same
 design and bench at 6.00 ns, its flow through placement, layout rules, early check and equivalence) and for the
 compact derivative (its lock, design and bench, flow through placement, layout rules, early check, placed
 equivalence, bank-depth assertion and erase check); and the proofs and checks that need no layout (the mutant
-proofs, the spare reach and the proof of the `reg_irq` order), each with its self-test. CI passed in 1,040 s (17 min) on a clean clone of commit 1cca1cc, beside a sign-off
-run of the derivative. Before release 1.5, `make test` also rebuilt every released layout to GDS with its own
+proofs, the spare reach and the proof of the `reg_irq` order), each with its self-test. CI passed in 1,066 s (18 min) on a clean clone of the release commit 5f5e9d3, beside
+the release run, and in 1,040 s on commit 1cca1cc. Before release 1.5, `make test` also rebuilt every released layout to GDS with its own
 checks and took 24 to 27 minutes.
 
 Everything that needs a routed layout is in `make signoff`, which CI cannot afford: from a clean checkout it rebuilds
 release 1.1, the ECO on it, the spares on that, the metal-only change on those, the 6.00 ns grade and the compact
 derivative to GDS, with their views and own checks and the self-tests of each, and then runs the whole sign-off of
 `signoff/pka.toml`, `signoff/pka_eco.toml`, `signoff/pka_spare.toml`, `signoff/pka_metal.toml`,
-`signoff/pka_167.toml` and `signoff/pka_compact.toml`, side by side at two threads each. Run 23 records its time on a clean checkout of the release commit. Release
-1.5's release run (run 20), with five configurations one after another on 8 threads, took 153 minutes.
+`signoff/pka_167.toml` and `signoff/pka_compact.toml`, side by side at two threads each. In the release run of commit 5f5e9d3 (run 23) it took 126 minutes (34 to build,
+92 for the sign-off runs) and ended with `SIGNOFF PASS` for all six, and `signoff run signoff/pka_compact.toml
+--release` passed too. Release 1.5's release run, with five configurations one after another on 8 threads, took
+153 minutes. Side by side the benches run slower: release 1.4's twelve runs took 37.7 s of their 40 s in run 23,
+so on a slower machine run `make signoff SIGNOFF_PARALLEL=3`.
 
 `build/` is a scratch folder and is never committed. The tool-specific files are in `tools/`, the layout scripts in
 `flow/`, the constraints in `constraints/`, and the runs table and run records in `runs/`.
