@@ -2,6 +2,11 @@
 include = ["signoff/pka.limits.toml", "signoff/$grid.toml", "signoff/pka_eco_removed.toml"]
 design = "eco/design.json"
 
+# The design gives the twelve bench runs 40 s together. In the release run of commit 5f5e9d3 (run 23), with the six
+# sign-off runs side by side, release 1.2's took 25.7 s, and release 1.4's took 37.7 s. Every tool's time-out is doubled, so
+# that a loaded or slower machine does not stop the bench, and no run is shortened.
+patience = 2
+
 # The chip grid's feed points: -D grid=power_sources_half takes TopMetal2 straps at half the assumed density.
 [vars]
 grid = "power_sources"
