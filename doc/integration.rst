@@ -417,7 +417,9 @@ Views
 You build the views of the block with ``make views``, which writes them
 from the routed layout into ``build/views``. The run works on its own copy
 of the routed database, so a later layout run cannot change views that are
-being written, and it takes about 20 s.
+being written, and it takes about 20 s. Releases 1.2 to 1.6 write the same files in the same way, each by its own
+target into its own folder (``make compact-views`` into ``build/compact/views`` for release 1.6); the Honeyeater-PKA
+build guide, section Hand-off views, lists every release's target and folder.
 
 .. list-table::
    :header-rows: 1

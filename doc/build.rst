@@ -1,0 +1,304 @@
+Honeyeater-PKA build guide
+==========================
+
+This guide tells you how to rebuild and sign off every release of Honeyeater-PKA from a clean checkout: what you
+need, what the landing test and the whole sign-off run and how long they take, which make targets there are, and where
+each release's hand-off views are written. The integration notes describe the views themselves and what changed in
+each release; the release notes list each release's changes and known weaknesses.
+
+What you need
+-------------
+
+You need the ``signoff`` command, which is the project's sign-off, and the synthesis, layout, simulation and
+equivalence tools that the Tools guide in ``tools/`` lists with their versions and steps. The open tools are
+Verilator, OpenROAD with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick for the pictures, and
+Python 3 with NumPy. The kit is IHP SG13G2 under ``$PDK_ROOT``. Every result is rebuilt from the committed files into
+``build/``, which is a scratch folder and is never committed.
+
+Run every command from the project's root. ``THREADS`` (default 4) sets the threads of each layout step.
+
+The landing test
+----------------
+
+``make test`` is the landing test, and CI runs it through ``.ci/run``. That script installs the Debian packages that
+the test uses, runs with an empty ``HOME``, checks that every tool is on the machine, empties the build folder and then
+runs ``make test THREADS=8``. It runs:
+
+* the model's self-test and its vector check;
+* sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL;
+* release 1.1's flow through detailed placement, with the layout rules and their self-test, ``signoff run --early``
+  and the equivalence of the placed netlist with the RTL;
+* the same for the 6.00 ns grade (its lock, design and bench at 6.00 ns, its flow through placement, layout rules,
+  early check and placed equivalence);
+* the same for the compact derivative (its lock, design and bench, flow through placement, layout rules, early
+  check, placed equivalence, the bank-depth assertion's self-test, and the erase check with its self-test);
+* the proofs and checks that need no layout: the mutant proofs, the spare reach and the proof of the order of
+  ``reg_irq`` and ``reg_ack``, each with its self-test.
+
+CI times on a clean clone with an empty ``HOME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Commit
+     - Seconds
+     - Beside
+   * - 1cca1cc
+     - 1,040
+     - sign-off runs of the compact derivative
+   * - 5f5e9d3
+     - 1,066
+     - the release run of release 1.6 (run 23)
+   * - 2eb1d66
+     - 1,056
+     - the build steps of its release run (run 24)
+
+Before release 1.5, ``make test`` also rebuilt every released layout to GDS with its own checks and took 24 to 27
+minutes; that work is now in ``make signoff``.
+
+The whole sign-off
+------------------
+
+Everything that needs a routed layout is in ``make signoff``, which CI cannot afford. From a clean checkout it
+rebuilds release 1.1, the ECO on it (release 1.2), the spares on that (release 1.3), the metal-only change on those
+(release 1.4), the 6.00 ns grade (release 1.5) and the compact derivative (release 1.6) to GDS, with their views, own
+checks and the self-tests of each. It then runs the six sign-off configurations side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 24 28
+
+   * - Configuration
+     - Release
+     - Layout
+     - Log and report
+   * - ``signoff/pka.toml``
+     - 1.1
+     - ``build/layout``
+     - ``build/signoff/full``
+   * - ``signoff/pka_eco.toml``
+     - 1.2
+     - ``build/eco/layout``
+     - ``build/signoff/eco``
+   * - ``signoff/pka_spare.toml``
+     - 1.3
+     - ``build/spare/layout``
+     - ``build/signoff/spare``
+   * - ``signoff/pka_metal.toml``
+     - 1.4
+     - ``build/metal/layout``
+     - ``build/signoff/metal``
+   * - ``signoff/pka_167.toml``
+     - 1.5
+     - ``build/g167/layout``
+     - ``build/signoff/grade``
+   * - ``signoff/pka_compact.toml``
+     - 1.6
+     - ``build/compact/layout``
+     - ``build/signoff/compact``
+
+Each run writes its log to ``build/signoff/NAME.log`` and its report to ``build/signoff/NAME/report.json``, and its
+last line is its verdict. ``make signoff`` fails unless all six end in ``SIGNOFF PASS``. Release 1.0 (commit e84c2f8)
+is not rebuilt by this checkout; it builds from its own commit.
+
+Two settings share the machine out among the sign-off runs: ``SIGNOFF_PARALLEL`` (default 6) runs that many side by
+side, and ``SIGNOFF_RUN_THREADS`` (default 2) gives each run that many threads. Side by side the bench runs slower,
+since its twelve runs share the machine with the other configurations' benches. The design gives the twelve bench runs
+40 s together, and every configuration doubles sign-off's time-outs (``patience = 2``), so each bench may take up to
+80 s. Six side by side stays the default because in the release run of commit 2eb1d66 (run 24) every configuration's
+bench took less than half of that: the slowest, release 1.5's, took 39.2 s (49 %), and release 1.4's 38.4 s. The
+margin is thin and grows thinner with the load, so on a machine slower than the 15 cores and 47 GB that made run 24, or
+with other work beside it, run ``make signoff SIGNOFF_PARALLEL=3``. The whole sign-off then takes longer.
+
+.. list-table:: Release runs of ``make signoff``
+   :header-rows: 1
+   :widths: 10 12 26 12 12 28
+
+   * - Run
+     - Commit
+     - Settings
+     - Build, minutes
+     - Sign-off, minutes
+     - Result
+   * - 20
+     - 383fcc6
+     - five configurations one after another at 8 threads
+     - \-
+     - \-
+     - 153 minutes in all; ``SIGNOFF PASS`` for all five
+   * - 23
+     - 5f5e9d3
+     - ``THREADS=8``, six side by side at 2 threads
+     - 34
+     - 92
+     - ``SIGNOFF PASS`` for all six; longest bench 39.3 s (release 1.6)
+   * - 24
+     - 2eb1d66
+     - the defaults: ``THREADS=4``, six side by side at 2 threads
+     - 34
+     - 93
+     - ``SIGNOFF PASS`` for all six in 127 minutes; longest bench 39.2 s of 80 s (release 1.5)
+
+The run records in ``runs/`` give each configuration's minutes, bench seconds and the routed DEFs' checksums.
+
+Make targets
+------------
+
+Release 1.1 is built by the plain targets, and each later release by the same targets under its own prefix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Release
+     - Prefix
+     - Build folder
+     - Sign-off configuration
+   * - 1.1
+     - (none)
+     - ``build/synth``, ``build/layout``, ``build/views``
+     - ``signoff/pka.toml``
+   * - 1.2
+     - ``eco-``
+     - ``build/eco``
+     - ``signoff/pka_eco.toml``
+   * - 1.3
+     - ``spare-``
+     - ``build/spare``
+     - ``signoff/pka_spare.toml``
+   * - 1.4
+     - ``metal-``
+     - ``build/metal``
+     - ``signoff/pka_metal.toml``
+   * - 1.5
+     - ``grade-``
+     - ``build/g167``
+     - ``signoff/pka_167.toml``
+   * - 1.6
+     - ``compact-``
+     - ``build/compact``
+     - ``signoff/pka_compact.toml``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - What it does
+   * - ``make test``
+     - The landing test (above)
+   * - ``make signoff``
+     - Clean rebuild and whole sign-off of releases 1.1 to 1.6 (above)
+   * - ``make model``, ``make vectors-check``
+     - The reference model's self-test and the check of the committed vectors against it
+   * - ``make front``
+     - Sign-off's lock, design, bench, coverage and mutant checks on the RTL
+   * - ``make synth``
+     - Gate netlist, ``build/synth/pka.v``
+   * - ``make floorplan``, ``make place``, ``make cts``, ``make global-route``, ``make route``
+     - Layout stages; ``make place`` ends with ``build/layout/placed.def``
+   * - ``make gds``
+     - Routed layout and its stream, ``build/layout/final.gds``
+   * - ``make check-layout``
+     - The placed layout held to the floorplan and scan targets (outline, pins, SRAM places, utilization, scan)
+   * - ``make early``
+     - ``signoff run --early`` on the placed database
+   * - ``make equivalence``
+     - Placed or routed netlist against the RTL
+   * - ``make views``
+     - Hand-off views and their checks (below)
+   * - ``make own-checks``
+     - Scan shift, four-state reset, bank and clock-gate traces, clock report, TopMetal2, erase, masks, ports
+   * - ``make record-report``
+     - Path, clock-tree, power and congestion excerpts of the last sign-off run
+   * - ``make PREFIX-signoff``
+     - One release's layout, views and whole sign-off (``make grade-signoff``, ``make compact-signoff``, ...)
+   * - ``make PREFIX-picture``
+     - The release's layout picture in ``doc/``
+   * - ``make metal-formal``
+     - Proof of the order of ``reg_irq`` and ``reg_ack``
+   * - ``make mutant-proofs``, ``make spare-reach``
+     - Proofs on the surviving mutants, and the reach of every spare
+   * - ``make grade-sram-paths``, ``make compact-sram-paths``
+     - SRAM path reports of releases 1.5 and 1.6
+   * - ``make compact-masks-check``, ``make compact-erase-check``
+     - The bank mask checker on both SRAM macros, and the erase check of the 64-word banks
+
+Every check that the project writes has a self-test target (``-selftest``) that plants a fault and expects the check
+to fail. The Tools guide in ``tools/`` maps each step to the files that run it.
+
+Hand-off views
+--------------
+
+Each release's views are written from its routed layout by its ``views`` target, and checked in new sessions by the
+same target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 24 26
+
+   * - Release
+     - Commit
+     - Target
+     - Folder
+     - Outline
+   * - 1.1
+     - 934b941
+     - ``make views``
+     - ``build/views``
+     - 1,802.40 x 1,126.44 um
+   * - 1.2
+     - 10f7131
+     - ``make eco-views``
+     - ``build/eco/views``
+     - as release 1.1
+   * - 1.3
+     - ca981e5
+     - ``make spare-views``
+     - ``build/spare/views``
+     - as release 1.1
+   * - 1.4
+     - e3dfe63
+     - ``make metal-views``
+     - ``build/metal/views``
+     - as release 1.1
+   * - 1.5
+     - 383fcc6
+     - ``make grade-views``
+     - ``build/g167/views``
+     - as release 1.1
+   * - 1.6
+     - 5f5e9d3
+     - ``make compact-views``
+     - ``build/compact/views``
+     - 1,675.20 x 1,047.06 um
+
+Every folder holds the same files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - File
+   * - GDS, with the cell and SRAM layouts merged in
+     - ``pka.gds``
+   * - LEF abstract
+     - ``pka.lef``
+   * - Gate netlist, without filler cells
+     - ``pka.v``
+   * - SPEF, slow and fast corners
+     - ``pka_slow.spef``, ``pka_fast.spef``
+   * - Liberty, ``func`` mode
+     - ``pka_func_slow.lib``, ``pka_func_fast.lib``
+   * - Liberty, ``shift`` mode
+     - ``pka_shift_slow.lib``, ``pka_shift_fast.lib``
+   * - SDC, ``func`` and ``shift`` modes
+     - ``pka_func.sdc``, ``pka_shift.sdc``
+
+The folder also holds the working files of the views and their checks (``final.odb``, ``*_model.sdc``,
+``*.figures``, ``check/`` and the logs), which are not views. The release 1.5 views use the grade's constraints
+(``constraints/pka_167_func.sdc`` for ``func``). Release 1.6's netlist and GDS hold both SRAM macros, the 256x64 and
+the 64x64, so your merge and LVS need the views of both. The integration notes, section Views, describe how each view
+is made and checked.
