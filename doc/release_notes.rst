@@ -12,6 +12,23 @@ and figures.
 A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
 integrate a release, read its section and the known weaknesses of the releases below it.
 
+Sign-off time-outs after release 1.6
+------------------------------------
+
+Commit 2eb1d66 changes no design. It gives the sign-off configurations of releases 1.1 to 1.4 the setting that those
+of releases 1.5 and 1.6 already had, ``patience = 2``, which doubles every tool's time-out in sign-off, so that the
+bench's twelve runs have 80 s against the design's 40 s. Side by side in run 23 release 1.4's bench had taken 37.7 s of
+its 40 s, so a loaded or slower machine could have ended ``make signoff`` on a time-out with nothing wrong in the
+design. No bench run, check, goal or limit changed.
+
+In its release run (run 24), a clean checkout of 2eb1d66 ran ``make signoff`` at the default settings to
+``SIGNOFF PASS`` for all six configurations in 127 minutes, with every routed DEF byte-equal to the release commits'
+(runs 20 and 22). The slowest bench, release 1.5's, took 39.2 s, under half of its 80 s, so ``make signoff`` keeps
+six runs side by side. This closes release 1.6's weakness that release 1.4's configuration kept the default
+time-outs. What remains: the margin to half of the time-out was 0.8 s on this 15-core machine; on a slower one run
+``make signoff SIGNOFF_PARALLEL=3``. The build guide lists every make target, the run times and each release's
+hand-off views.
+
 Release 1.6
 -----------
 

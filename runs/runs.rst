@@ -223,14 +223,25 @@ Runs
      - as run 21
      - 0
      - as run 22
+   * - 24 release run, doubled time-outs
+     - 2eb1d66
+     - clean checkout, make signoff at the default settings with every configuration's time-outs doubled (PASS for
+       all six, 127 min; slowest bench 39.2 s of 80 s)
+     - +1.331 (1.6), +0.537 (1.4)
+     - 0
+     - +0.059 (1.4)
+     - as runs 15, 19 and 21
+     - 0
+     - routed DEFs byte-equal to runs 20 and 22
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
-constraints. Figures of runs 04 to 22 are sign-off's, worst over every mode
+constraints. Figures of runs 04 to 24 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
 of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``,
 of run 13 for ``signoff/pka_spare.toml``, of run 15 for
 ``signoff/pka_metal.toml``, of run 19 for ``signoff/pka_167.toml`` and of
 run 22 for ``signoff/pka_compact.toml``, which sign-off compares on later
 runs. Runs 17 to 20 are recorded in ``runs/17-release-1.5-grade.rst``, and
-runs 21 to 23 in ``runs/21-release-1.6-compact.rst``.
+runs 21 to 23 in ``runs/21-release-1.6-compact.rst``. Run 24 is recorded in
+``runs/24-signoff-timeouts.rst``.
