@@ -1,10 +1,11 @@
 Honeyeater-PKA build guide
 ==========================
 
-This guide tells you how to rebuild and sign off every release of Honeyeater-PKA from a clean checkout: what you
-need, what the landing test and the whole sign-off run and how long they take, which make targets there are, and where
-each release's hand-off views are written. The integration notes describe the views themselves and what changed in
-each release; the release notes list each release's changes and known weaknesses.
+Every release of Honeyeater-PKA from 1.1 to 1.6 is rebuilt from this checkout by make, from the committed RTL,
+constraints, layout scripts and settings, and signed off by the ``signoff`` command. Release 1.1 is the base layout,
+releases 1.2 to 1.4 are changes made on it one after another, release 1.5 is a speed grade and release 1.6 a compact
+derivative, each with a layout of its own. The integration notes describe the views and what changed in each
+release, and the release notes list each release's changes and known weaknesses.
 
 What you need
 -------------
@@ -44,9 +45,6 @@ CI times on a clean clone with an empty ``HOME``:
    * - Commit
      - Seconds
      - Beside
-   * - 1cca1cc
-     - 1,040
-     - sign-off runs of the compact derivative
    * - 5f5e9d3
      - 1,066
      - the release run of release 1.6 (run 23)
@@ -129,7 +127,7 @@ with other work beside it, run ``make signoff SIGNOFF_PARALLEL=3``. The whole si
      - 153 minutes in all; ``SIGNOFF PASS`` for all five
    * - 23
      - 5f5e9d3
-     - ``THREADS=8``, six side by side at 2 threads
+     - six side by side at 2 threads
      - 34
      - 92
      - ``SIGNOFF PASS`` for all six; longest bench 39.3 s (release 1.6)
@@ -145,7 +143,9 @@ The run records in ``runs/`` give each configuration's minutes, bench seconds an
 Make targets
 ------------
 
-Release 1.1 is built by the plain targets, and each later release by the same targets under its own prefix:
+Release 1.1 is built by the plain targets, and each later release by targets of the same names under its own
+prefix, where the step applies. Releases 1.2 to 1.4 are changes on the layout before them, so they have no floorplan or
+placement targets of their own and are built by ``-layout`` and ``-gds``.
 
 .. list-table::
    :header-rows: 1
@@ -205,13 +205,13 @@ Release 1.1 is built by the plain targets, and each later release by the same ta
    * - ``make early``
      - ``signoff run --early`` on the placed database
    * - ``make equivalence``
-     - Placed or routed netlist against the RTL
+     - The placed netlist against the RTL (the synthesized netlist before placement)
    * - ``make views``
      - Hand-off views and their checks (below)
    * - ``make own-checks``
      - Scan shift, four-state reset, bank and clock-gate traces, clock report, TopMetal2, erase, masks, ports
    * - ``make record-report``
-     - Path, clock-tree, power and congestion excerpts of the last sign-off run
+     - Path, clock-tree, power and congestion excerpts of a sign-off run (release 1.1's by default)
    * - ``make PREFIX-signoff``
      - One release's layout, views and whole sign-off (``make grade-signoff``, ``make compact-signoff``, ...)
    * - ``make PREFIX-picture``
@@ -225,8 +225,11 @@ Release 1.1 is built by the plain targets, and each later release by the same ta
    * - ``make compact-masks-check``, ``make compact-erase-check``
      - The bank mask checker on both SRAM macros, and the erase check of the 64-word banks
 
-Every check that the project writes has a self-test target (``-selftest``) that plants a fault and expects the check
-to fail. The Tools guide in ``tools/`` maps each step to the files that run it.
+Most checks that the project writes have a self-test target (``-selftest``, or ``compact-mask-mutants`` for the
+mask checker) that plants a fault and expects the check to fail. The proof of the ``reg_irq`` order plants its faults
+within ``make metal-formal``. The checks that compare a generated file with its committed copy (the frozen lists and
+the power sources), the spare distances of releases 1.4 to 1.6, whose script ``make spare-distance-selftest`` tests,
+the ``reg_irq`` netlist runs and the SRAM path reports have no self-test of their own. The Tools guide in ``tools/`` maps each step to the files that run it.
 
 Hand-off views
 --------------

@@ -25,8 +25,8 @@ In its release run (run 24), a clean checkout of 2eb1d66 ran ``make signoff`` at
 ``SIGNOFF PASS`` for all six configurations in 127 minutes, with every routed DEF byte-equal to the release commits'
 (runs 20 and 22). The slowest bench, release 1.5's, took 39.2 s, under half of its 80 s, so ``make signoff`` keeps
 six runs side by side. This closes release 1.6's weakness that release 1.4's configuration kept the default
-time-outs. What remains: the margin to half of the time-out was 0.8 s on this 15-core machine; on a slower one run
-``make signoff SIGNOFF_PARALLEL=3``. The build guide lists every make target, the run times and each release's
+time-outs. The margin to half of the time-out was 0.8 s on this 15-core machine, so on a slower one run ``make
+signoff SIGNOFF_PARALLEL=3``. The build guide lists every make target, the run times and each release's
 hand-off views.
 
 Release 1.6

@@ -59,10 +59,10 @@ ended in ``SIGNOFF PASS``, with the record check passing:
      - 48 %
 
 The bench seconds are sign-off's ``rtl_simulation_s``, the twelve runs' time together. Every bench took less than half
-of its time-out, so ``make signoff`` keeps six runs side by side as its default. The margin is thin: release 1.5's
-bench took 39.2 s, 0.8 s under half of its time-out, and the bench time rises with the load: release 1.4's took
-36.6 s when only the six configurations' bench checks ran side by side (``--only bench`` on 2eb1d66, before this run),
-and 38.4 s here beside the other checks. On a machine slower than this one (15 cores, 47 GB) run ``make signoff
+of its time-out, so ``make signoff`` keeps six runs side by side as its default. The margin is thin. Release 1.5's
+bench took 39.2 s, 0.8 s under half of its time-out, and the bench time rises with the load. Release 1.4's took
+36.6 s in a trial before this run, in which only the six configurations' bench checks ran side by side (``signoff run
+--only bench`` on the files of 2eb1d66), and 38.4 s here beside the other checks. On a machine slower than this one (15 cores, 47 GB) run ``make signoff
 SIGNOFF_PARALLEL=3``.
 
 The routed DEFs had the MD5s of runs 20 and 22:

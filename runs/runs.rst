@@ -227,9 +227,9 @@ Runs
      - 2eb1d66
      - clean checkout, make signoff at the default settings with every configuration's time-outs doubled (PASS for
        all six, 127 min; slowest bench 39.2 s of 80 s)
-     - +1.331 (1.6), +0.537 (1.4)
+     - +0.537 (1.4), +0.466 (1.5), +1.331 (1.6)
      - 0
-     - +0.059 (1.4)
+     - +0.059 (1.4), +0.058 (1.5), +0.066 (1.6)
      - as runs 15, 19 and 21
      - 0
      - routed DEFs byte-equal to runs 20 and 22
@@ -242,6 +242,7 @@ of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``,
 of run 13 for ``signoff/pka_spare.toml``, of run 15 for
 ``signoff/pka_metal.toml``, of run 19 for ``signoff/pka_167.toml`` and of
 run 22 for ``signoff/pka_compact.toml``, which sign-off compares on later
-runs. Runs 17 to 20 are recorded in ``runs/17-release-1.5-grade.rst``, and
-runs 21 to 23 in ``runs/21-release-1.6-compact.rst``. Run 24 is recorded in
-``runs/24-signoff-timeouts.rst``.
+runs. Runs 17 to 20 are recorded in the run record Release 1.5, the 6.00 ns
+speed grade of release 1.4, runs 21 to 23 in Release 1.6, the compact
+derivative of release 1.4, and run 24 in Release run with doubled sign-off
+time-outs.

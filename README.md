@@ -20,7 +20,7 @@ The picture is release 1.6's routed layout, drawn by `make compact-picture` (run
 
 Every figure below is from run 24, the release run of commit 2eb1d66: from a clean checkout, `make signoff` rebuilt
 every layout, with routed DEFs byte-equal to those of the release commits, signed off all six configurations and ran
-the own checks that give the leads, scan, erase, `reg_irq` and spare figures. Every limit is the specification's; the
+the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare figures. Every limit is the specification's; the
 [release notes](doc/release_notes.rst) give earlier releases' figures.
 
 | Target | Limit | Release 1.4, commit e3dfe63, run 24 | Release 1.5, commit 383fcc6, run 24 | Release 1.6, commit 5f5e9d3, run 24 |
@@ -33,7 +33,7 @@ the own checks that give the leads, scan, erase, `reg_irq` and spare figures. Ev
 | Result | bit-exact against the model | 48 of 48 cases | 48 of 48, RTL and both netlists | 48 of 48, RTL and both netlists |
 | Erased operands and window after a run | read 0, every SRAM write masked | holds | holds | holds, all 768 words erased |
 | Standard cells after synthesis | at most 60,000 | 24,734 | 25,442 | 24,710 |
-| Utilization | 56% | 57.1% | 56.8% | 56.0% |
+| Utilization | 56% at sizing | 57.1% with the spares | 56.8% with the spares | 56.0% with the spares |
 | Outline | 1.6:1, frozen | 1,802.40 x 1,126.44 um | the same | 1,675.20 x 1,047.06 um |
 | Pins | 132 on the south edge | 132 | 132, places frozen | 132, order frozen, 0.48 um step |
 | Scan | full scan, eight chains | 4,263 flops | 4,263 flops | 4,255 flops |
@@ -53,8 +53,9 @@ the own checks that give the leads, scan, erase, `reg_irq` and spare figures. Ev
 
 Closed: release 1.0 (e84c2f8, the engine at 7.30 ns), 1.1 (934b941, clock gating), 1.2 (10f7131, a 256-cycle scrub
 by ECO), 1.3 (ca981e5, 675 spare cells), 1.4 (e3dfe63, `reg_irq` order by a metal-only change), 1.5 (383fcc6, the 6.00
-ns grade) and 1.6 (5f5e9d3, the compact derivative). Commit 2eb1d66 gives every sign-off configuration twice sign-off's
-time-outs, since side by side the benches took up to 39 s of their 40 s; no design changed.
+ns grade) and 1.6 (5f5e9d3, the compact derivative). Commit 2eb1d66 gives the sign-off configurations of releases 1.1
+to 1.4 the doubled time-outs that those of 1.5 and 1.6 already had, because in run 23 release 1.4's bench took 37.7 s
+of its 40 s. No design changed.
 
 Open, each in full in the [release notes](doc/release_notes.rst):
 
