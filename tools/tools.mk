@@ -27,3 +27,4 @@ include tools/compact.mk
 include tools/compact_bench.mk
 include tools/compact_erase.mk
 include tools/clock_slew.mk
+include tools/fill.mk
