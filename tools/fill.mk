@@ -31,7 +31,7 @@ FILL_TABLES = $(foreach variant,plain filled,$(foreach mode,func shift,$(foreach
 	$(FILL_DIR)/timing_$(variant)_$(mode)_$(corner).tsv)))
 FILL_DENSITY = $(foreach variant,plain filled,$(foreach window,800 200,$(FILL_DIR)/density_$(variant)_$(window).csv))
 
-.PHONY: fill fill-selftest fill-decks fill-run fill-selftest-run fill-decks-run \
+.PHONY: fill fill-selftest fill-decks fill-run fill-selftest-run fill-decks-run metal-fill-picture \
 	metal-fill grade-fill compact-fill metal-fill-selftest grade-fill-selftest compact-fill-selftest \
 	metal-fill-decks grade-fill-decks compact-fill-decks
 
@@ -82,6 +82,13 @@ compact-fill-decks: compact-fill
 	$(MAKE) --no-print-directory $(FILL_COMPACT_VARS) fill-decks-run
 
 fill-run: $(FILL_VIEWS)/pka_filled.gds $(FILL_DIR)/fill_report.rst
+
+# Picture of release 1.4's Metal2 and Metal3 wires and fill, 60 x 40 um of logic between the SRAMs
+metal-fill-picture: metal-fill
+	$(FILL_PYTHON) scripts/fill_picture.py build/fill/metal/pka_filled.gds build/fill/metal/layout_fill_full.png \
+		--area 790 250 850 290
+	magick build/fill/metal/layout_fill_full.png -colors 32 PNG8:doc/layout_fill.png
+	@echo "fill picture: doc/layout_fill.png, $$(stat -c %s doc/layout_fill.png) bytes"
 
 # Copy the routed layout, so that the fill stage never opens the released one
 $(FILL_DIR)/routed.odb: $(FILL_LAYOUT)/final.odb
