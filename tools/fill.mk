@@ -6,6 +6,8 @@
 #   metal-fill, grade-fill, compact-fill                      fill, density, filled stream view, timing with fill
 #   metal-fill-selftest, grade-fill-selftest, ...             planted faults that the timing comparison must find
 #   metal-fill-decks, grade-fill-decks, compact-fill-decks    sign-off's drc and lvs, with density, on the filled stream
+#   metal-fill-picture                                        doc/layout_fill.png
+#   fill-all                                                  all of the above
 
 , := ,
 FILL_NAME ?= metal
@@ -31,7 +33,7 @@ FILL_TABLES = $(foreach variant,plain filled,$(foreach mode,func shift,$(foreach
 	$(FILL_DIR)/timing_$(variant)_$(mode)_$(corner).tsv)))
 FILL_DENSITY = $(foreach variant,plain filled,$(foreach window,800 200,$(FILL_DIR)/density_$(variant)_$(window).csv))
 
-.PHONY: fill fill-selftest fill-decks fill-run fill-selftest-run fill-decks-run metal-fill-picture \
+.PHONY: fill-all fill fill-selftest fill-decks fill-run fill-selftest-run fill-decks-run metal-fill-picture \
 	metal-fill grade-fill compact-fill metal-fill-selftest grade-fill-selftest compact-fill-selftest \
 	metal-fill-decks grade-fill-decks compact-fill-decks
 
@@ -47,6 +49,9 @@ FILL_GRADE_VARS := FILL_NAME=grade FILL_LABEL="release 1.5" FILL_LAYOUT=$(GRADE_
 FILL_COMPACT_VARS := FILL_NAME=compact FILL_LABEL="release 1.6" FILL_LAYOUT=$(COMPACT_LAYOUT) \
 	FILL_VIEWS=$(COMPACT_VIEWS) FILL_RELEASE_CONFIG=$(COMPACT_CONFIG) FILL_CONFIG=signoff/pka_compact_fill.toml \
 	FILL_KEEPOUT_NETS= LAYOUT_DERIVATIVE=compact/settings.tcl
+
+# Everything of the fill for the three releases; make -j3 fill-all takes them side by side
+fill-all: fill fill-selftest fill-decks metal-fill-picture
 
 fill: metal-fill grade-fill compact-fill
 
