@@ -38,19 +38,20 @@ if {[llength [$block getFills]] > 0} {
 # Draw the fill over the die
 density_fill -rules $fill_rules
 
-# Fill Metal2 to Metal4 again at the kit's own limits
-# With the flow's rules alone (shapes of 2 x 5 um, 1.0 um from wires and 1.2 um apart) Metal2 stays under the kit's
-# 25 % in some 800 um windows of every release (16.1 % at the least, in release 1.6), and Metal3 and Metal4 in some
-# of release 1.5 or 1.6, since the wires in the logic between the SRAMs leave few gaps that wide. The rules in
-# flow/fill_kit_limits.json add shapes on those three layers from 5 um down to the kit's least width of 1.0 um,
-# 0.42 um from wires and from other fill: the least width and spacings of the kit's SG13G2 Layout Rules, section
-# Metal(n):filler (MFil.a1, MFil.a2, MFil.b, MFil.c). They go into the gaps that the first pass left.
-# FILL_FLOW_RULES_ONLY=1 leaves this pass out.
+# Fill Metal1 to Metal5 again at the kit's own limits
+# The flow's rules alone (shapes of 2 x 5 um, 1.0 um from wires and 1.2 um apart) leave Metal2 under the kit's 25 %
+# in some 800 um windows of every release (16.1 % at the least, in release 1.6) and Metal3 and Metal4 in some of
+# release 1.5 or 1.6, since the wires in the logic between the SRAMs leave few gaps that wide. They leave Metal1 at
+# about 27.5 % and Metal5 at 32.6 % to 34.1 % over the block, under the kit's global 35 %, since they put almost no
+# Metal1 fill between the cells. The rules in flow/fill_kit_limits.json add shapes on Metal1 to Metal5 from 5 um down
+# to the kit's least width of 1.0 um, 0.42 um from wires and from other fill: the least width and spacings of the
+# kit's SG13G2 Layout Rules, section Metal(n):filler (MFil.a1, MFil.a2, MFil.b, MFil.c). They go into the gaps that
+# the first pass left. FILL_FLOW_RULES_ONLY=1 leaves this pass out.
 set kit_limit_rules [file join [file dirname [info script]] fill_kit_limits.json]
 if {![info exists ::env(FILL_FLOW_RULES_ONLY)] || !$::env(FILL_FLOW_RULES_ONLY)} {
     set first [llength [$block getFills]]
     density_fill -rules $kit_limit_rules
-    puts "fill: [expr {[llength [$block getFills]] - $first}] shapes added on Metal2 to Metal4 at the kit's limits"
+    puts "fill: [expr {[llength [$block getFills]] - $first}] shapes added on Metal1 to Metal5 at the kit's limits"
 }
 
 # Count the shapes by layer, and take off the layers that the block leaves to the chip
