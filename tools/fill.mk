@@ -38,10 +38,10 @@ FILL_DENSITY = $(foreach variant,plain filled,$(foreach window,800 200,$(FILL_DI
 	metal-fill-decks grade-fill-decks compact-fill-decks
 
 # Each release's settings
-# In release 1.4, net10980 from the scan input of chain 2 to its gate (scan_in_gate_2) has a slew of 0.446 ns of the
-# 0.50 ns limit without fill, and 0.5005 ns with fill at the kit's limits at the slow corner. With the fill kept 1.0 um
-# from its wires it has 0.455 ns.
-FILL_METAL_VARS := FILL_KEEPOUT_NETS=net10980
+# Release 1.4 keeps the fill 1.0 um from two nets whose slew goes over the 0.50 ns limit at the slow corner with fill
+# at the kit's limits: net10980, from the scan input of chain 2 to its gate scan_in_gate_2, at 0.446 ns without fill
+# and 0.511 ns with it, and net10864 into load_slew10215, at 0.368 ns and 0.505 ns, which runs beside it.
+FILL_METAL_VARS := FILL_KEEPOUT_NETS="net10980 net10864"
 FILL_GRADE_VARS := FILL_NAME=grade FILL_LABEL="release 1.5" FILL_LAYOUT=$(GRADE_LAYOUT) FILL_VIEWS=$(GRADE_VIEWS) \
 	FILL_RELEASE_CONFIG=$(GRADE_CONFIG) FILL_CONFIG=signoff/pka_167_fill.toml \
 	FILL_FUNC_SDC=constraints/pka_167_func.sdc FILL_LEAD="0.75 0.10" FILL_KEEPOUT_NETS= \
