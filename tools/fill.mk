@@ -86,7 +86,7 @@ grade-fill-decks: grade-fill
 compact-fill-decks: compact-fill
 	$(MAKE) --no-print-directory $(FILL_COMPACT_VARS) fill-decks-run
 
-fill-run: $(FILL_VIEWS)/pka_filled.gds $(FILL_DIR)/fill_report.rst
+fill-run: $(FILL_VIEWS)/pka_filled.gds $(FILL_DIR)/fill_report.rst $(FILL_DIR)/net_caps.rst
 
 # Picture of release 1.4's Metal2 and Metal3 wires and fill, 60 x 40 um of logic between the SRAMs
 metal-fill-picture: metal-fill
@@ -141,6 +141,11 @@ $(FILL_SPEFS) $(FILL_DIR)/grounded.def &: $(FILL_LAYOUT)/final.def $(FILL_DIR)/f
 		|| { tail -n 20 $(FILL_DIR)/parasitics_filled.log; exit 1; }
 	@grep -h "^fill parasitics: .*\(tied\|no fill\)" $(FILL_DIR)/parasitics_plain.log $(FILL_DIR)/parasitics_filled.log
 
+# Ground and coupling capacitance of named nets in both extractions, which must show the fill
+$(FILL_DIR)/net_caps.rst: $(FILL_DIR)/plain.spef $(FILL_DIR)/filled.spef scripts/fill_nets.py
+	$(FILL_PYTHON) scripts/fill_nets.py $(FILL_DIR)/plain.spef $(FILL_DIR)/filled.spef --out $@.new
+	@mv $@.new $@
+
 # Time both modes at both corners, without and with fill, a session each
 $(FILL_TABLES) &: $(FILL_SPEFS) $(FILL_FUNC_SDC) $(FILL_SHIFT_SDC) flow/fill_timing.tcl $(FILL_SETTINGS)
 	@rm -f $(FILL_TABLES)
@@ -185,7 +190,8 @@ $(FILL_DIR)/fill_report.rst: $(FILL_TABLES) $(FILL_DENSITY) $(FILL_DIR)/signoff-
 	@mv $@.new $@
 
 # A negative slack, a lead outside its window and a timing 10 ps from sign-off's, each planted in a copy of the
-# inputs, must each fail the comparison
+# inputs, must each fail the comparison, and the extraction without fill given as the filled one must fail the net
+# table
 FILL_FAULT = $(FILL_DIR)/selftest
 
 define fill_must_fail
@@ -213,6 +219,12 @@ fill-selftest-run: $(FILL_DIR)/fill_report.rst
 		report["figures"]["hold_slack_func_fast_1p32V_m40C_ns"] += 0.010; json.dump(report, open(sys.argv[2], "w"))' \
 		$(FILL_DIR)/signoff-plain/report.json $(FILL_FAULT)/reference.json
 	$(call fill_must_fail,residual,$(FILL_DIR),$(FILL_FAULT)/reference.json,func fast hold slack without fill is)
+	@status=0; $(FILL_PYTHON) scripts/fill_nets.py $(FILL_DIR)/plain.spef $(FILL_DIR)/plain.spef \
+		--out $(FILL_FAULT)/unseen.rst > $(FILL_FAULT)/unseen.log 2>&1 || status=$$?; \
+	grep "FAIL" $(FILL_FAULT)/unseen.log; \
+	if [ $$status -eq 1 ] && grep -q "the fill adds no capacitance" $(FILL_FAULT)/unseen.log; then \
+		echo "fill-selftest: an extraction that does not see the fill was found"; \
+	else echo "fill-selftest: FAIL, the extraction without fill passed as filled (exit $$status)"; exit 1; fi
 	@echo "fill-selftest: $(FILL_LABEL): every planted fault was found"
 
 # Sign-off's decks on the filled stream: drc with the kit's density rules, and lvs
