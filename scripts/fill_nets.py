@@ -12,7 +12,7 @@ import argparse
 import re
 import sys
 
-SRAM_DATA_PIN = re.compile(r"/u_macro:A_D(IN|OUT)\[\d+\]$")
+SRAM_DATA_PIN = re.compile(r"u_macro:A_D(IN|OUT)\[\d+\]$")
 QUOTIENT_OUTPUT = re.compile(r"^u_quotient/q_digit\\\[\d+\\\]\\\$_DFF_P_:Q$")
 
 
