@@ -233,6 +233,17 @@ Runs
      - as runs 15, 19 and 21
      - 0
      - routed DEFs byte-equal to runs 20 and 22
+   * - 25 release run, release 1.7 metal fill
+     - 82ef73c
+     - clean checkout, make signoff at the default settings (PASS for all six, 123 min; slowest bench 42.1 s of
+       80 s), then make -k -j3 fill-all (43 min)
+     - with fill: +0.395 (1.4), +0.466 (1.5), +1.330 (1.6)
+     - 0
+     - with fill: +0.0606 (1.4), +0.0595 (1.5), +0.0648 (1.6)
+     - as runs 15, 19 and 21
+     - released layouts as run 24; filled streams: lvs clean, drc fails only AFil.g and TM2.c, which the chip
+       must meet
+     - as runs 20 and 22, with 389,977 (1.4), 395,532 (1.5) and 347,984 (1.6) fill shapes
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
@@ -244,5 +255,8 @@ of run 13 for ``signoff/pka_spare.toml``, of run 15 for
 run 22 for ``signoff/pka_compact.toml``, which sign-off compares on later
 runs. Runs 17 to 20 are recorded in the run record Release 1.5, the 6.00 ns
 speed grade of release 1.4, runs 21 to 23 in Release 1.6, the compact
-derivative of release 1.4, and run 24 in Release run with doubled sign-off
-time-outs.
+derivative of release 1.4, run 24 in Release run with doubled sign-off
+time-outs, and run 25 in Release 1.7, metal fill of releases 1.4, 1.5 and
+1.6. Run 25's slack figures with fill are the fill stage's timing, which
+equals sign-off's timing checks on each layout's model with its fill tied
+to ``VSS``.
