@@ -4,8 +4,9 @@ Honeyeater-PKA build guide
 Every release of Honeyeater-PKA from 1.1 to 1.6 is rebuilt from this checkout by make, from the committed RTL,
 constraints, layout scripts and settings, and signed off by the ``signoff`` command. Release 1.1 is the base layout,
 releases 1.2 to 1.4 are changes made on it one after another, release 1.5 is a speed grade and release 1.6 a compact
-derivative, each with a layout of its own. The integration notes describe the views and what changed in each
-release, and the release notes list each release's changes and known weaknesses.
+derivative, each with a layout of its own. Release 1.7 adds a filled stream to releases 1.4, 1.5 and 1.6, drawn on
+copies of their routed layouts, with their timing with that fill. The integration notes describe the views and what
+changed in each release, and the release notes list each release's changes and known weaknesses.
 
 What you need
 -------------
@@ -51,6 +52,9 @@ CI times on a clean clone with an empty ``HOME``:
    * - 2eb1d66
      - 1,056
      - the build steps of its release run (run 24)
+   * - 82ef73c
+     - 1,014
+     - the build steps of its release run (run 25) and three deck runs
 
 Before release 1.5, ``make test`` also rebuilt every released layout to GDS with its own checks and took 24 to 27
 minutes; that work is now in ``make signoff``.
@@ -104,10 +108,12 @@ Two settings share the machine out among the sign-off runs: ``SIGNOFF_PARALLEL``
 side, and ``SIGNOFF_RUN_THREADS`` (default 2) gives each run that many threads. Side by side the bench runs slower,
 since its twelve runs share the machine with the other configurations' benches. The design gives the twelve bench runs
 40 s together, and every configuration doubles sign-off's time-outs (``patience = 2``), so each bench may take up to
-80 s. Six side by side stays the default because in the release run of commit 2eb1d66 (run 24) every configuration's
-bench took less than half of that: the slowest, release 1.5's, took 39.2 s (49 %), and release 1.4's 38.4 s. The
-margin is thin and grows thinner with the load, so on a machine slower than the 15 cores and 47 GB that made run 24, or
-with other work beside it, run ``make signoff SIGNOFF_PARALLEL=3``. The whole sign-off then takes longer.
+80 s. Six side by side became the default because in the release run of commit 2eb1d66 (run 24) every configuration's
+bench took less than half of that: the slowest, release 1.5's, took 39.2 s (49 %). In the release run of commit
+82ef73c (run 25), on the same 15 cores and 47 GB, release 1.6's bench took 42.1 s (53 %) and release 1.4's 39.9 s, so
+the default no longer keeps every bench under half of its time-out. Every bench passed well inside its 80 s, and the
+default stays at six until a whole sign-off at three side by side has been timed. Run ``make signoff
+SIGNOFF_PARALLEL=3`` for the wider margin, which takes longer.
 
 .. list-table:: Release runs of ``make signoff``
    :header-rows: 1
@@ -137,8 +143,37 @@ with other work beside it, run ``make signoff SIGNOFF_PARALLEL=3``. The whole si
      - 34
      - 93
      - ``SIGNOFF PASS`` for all six in 127 minutes; longest bench 39.2 s of 80 s (release 1.5)
+   * - 25
+     - 82ef73c
+     - the defaults: ``THREADS=4``, six side by side at 2 threads
+     - 34
+     - 89
+     - ``SIGNOFF PASS`` for all six in 123 minutes; longest bench 42.1 s of 80 s (release 1.6)
 
 The run records in ``runs/`` give each configuration's minutes, bench seconds and the routed DEFs' checksums.
+
+Metal fill
+----------
+
+``make -k -j3 fill-all`` runs every fill target of releases 1.4, 1.5 and 1.6, side by side, once their routed
+layouts exist (after ``make signoff``, or after ``make metal-gds grade-gds compact-gds``). For each release it:
+
+* copies the routed database, draws the fill on the copy (the layout tool under ``tools/fill_stage.tcl``, with
+  ``flow/fill.tcl``) and writes the filled stream into the release's views folder as ``pka_filled.gds``;
+* measures the density of each layer without and with fill in 800 um and 200 um windows;
+* extracts the layout without fill and a model of it with every fill shape tied to ``VSS``, times both in both modes
+  at both corners, runs sign-off's timing checks on the layout and on the model, and the project's clock-slew check on
+  both extractions, and compares them in ``build/fill/RELEASE/fill_report.rst``, with the capacitance of named nets in
+  ``net_caps.rst`` (RELEASE is ``metal``, ``grade`` or ``compact``);
+* plants four faults that the comparison and the net table must find (``fill-selftest``);
+* runs sign-off's drc, with the kit's density rules, and lvs on the filled stream into
+  ``build/fill/RELEASE/signoff-decks`` (``fill-decks``).
+
+It also draws ``doc/layout_fill.png`` from release 1.4's filled stream. In run 25 it took 43 minutes after ``make
+signoff``, most of it in the three deck runs side by side (22 to 26 minutes). Each deck run ends in ``SIGNOFF FAIL``
+on the global minimums of Activ and TopMetal2 (AFil.g and TM2.c), which the block leaves to the chip, so ``make
+fill-all`` exits with an error by design, and ``-k`` lets the other targets finish. Every other check of the fill
+targets must pass.
 
 Make targets
 ------------
@@ -224,6 +259,13 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
      - SRAM path reports of releases 1.5 and 1.6
    * - ``make compact-masks-check``, ``make compact-erase-check``
      - The bank mask checker on both SRAM macros, and the erase check of the 64-word banks
+   * - ``make metal-fill``, ``make grade-fill``, ``make compact-fill``
+     - Fill, filled stream view, density, timing with fill and its comparison of one release (section Metal fill)
+   * - ``make PREFIX-fill-selftest``, ``make PREFIX-fill-decks``
+     - The fill comparison's planted faults, and sign-off's drc and lvs on the filled stream (PREFIX ``metal``,
+       ``grade`` or ``compact``)
+   * - ``make fill-all``, ``make fill``, ``make fill-selftest``, ``make fill-decks``
+     - The same for all three releases, and ``make metal-fill-picture`` draws ``doc/layout_fill.png``
 
 Most checks that the project writes have a self-test target (``-selftest``, or ``compact-mask-mutants`` for the
 mask checker) that plants a fault and expects the check to fail. The proof of the ``reg_irq`` order plants its faults
@@ -299,6 +341,10 @@ Every folder holds the same files:
      - ``pka_shift_slow.lib``, ``pka_shift_fast.lib``
    * - SDC, ``func`` and ``shift`` modes
      - ``pka_func.sdc``, ``pka_shift.sdc``
+
+The views folders of releases 1.4, 1.5 and 1.6 also hold ``pka_filled.gds``, the stream with the block's metal fill
+in its top cell, which ``make metal-fill``, ``make grade-fill`` and ``make compact-fill`` write (release 1.7; the
+integration notes, section Metal density and fill).
 
 The folder also holds the working files of the views and their checks (``final.odb``, ``*_model.sdc``,
 ``*.figures``, ``check/`` and the logs), which are not views. The release 1.5 views use the grade's constraints

@@ -11,6 +11,16 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.7
+-----------
+
+Release 1.7 adds one view to releases 1.4, 1.5 and 1.6: a stream with the block's metal fill, ``pka_filled.gds``,
+written into each release's views folder by ``make metal-fill``, ``make grade-fill`` and ``make compact-fill``. The
+layouts, the netlists, the abstracts, the SPEF and Liberty views and the SDC do not change, and neither does the
+slot. The block's timing has been computed with this fill in place, and every mode and corner keeps positive slack.
+The section Metal density and fill says how to use the filled stream, what your fill must still add over the block,
+and the timing with fill.
+
 Release 1.6
 -----------
 
@@ -456,6 +466,10 @@ build guide, section Hand-off views, lists every release's target and folder.
      - ``pka_func.sdc``, ``pka_shift.sdc``
      - Copies of ``constraints/pka_func.sdc`` and
        ``constraints/pka_shift.sdc``
+   * - Filled GDS (releases 1.4, 1.5 and 1.6)
+     - ``pka_filled.gds``
+     - ``pka.gds`` with the block's metal fill in its top cell, written by ``make metal-fill``, ``make grade-fill``
+       and ``make compact-fill`` (section Metal density and fill)
 
 The third constraint file, ``constraints/pka_flow.sdc``, is read only inside
 the layout flow and is not meant for your chip timing.
@@ -766,92 +780,164 @@ one.
 Metal density and fill
 ----------------------
 
-The block carries no metal fill, and sign-off does not judge density. The
-fill over the block is therefore part of your chip fill. The density of each
-layer over the block, measured from the GDS of the layout of run 09, is as
-follows. The windows are 800 x 800 um, the kit's density window, stepped by
-400 um from the south-west corner of the block, with one more row and column
-flush with the north and east edges (8 windows). Windows of 200 um stepped by
-100 um (198 windows) show how the density varies inside the block.
+Releases 1.4, 1.5 and 1.6 each come with a filled stream, ``pka_filled.gds``, which the fill targets write into their
+views folders (release 1.7, run 25). It is the released ``pka.gds`` with metal fill added in the top cell ``pka`` on
+Metal1 to Metal5 and TopMetal1, on each layer's filler datatype (22). The fill is floating, and nothing is drawn on
+TopMetal2. The block's timing has been computed with this fill in place (below), so take the filled stream if you can.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 20 20 30
+   :widths: 22 26 26 26
+
+   * - Release
+     - 1.4
+     - 1.5
+     - 1.6
+   * - Filled stream
+     - ``build/metal/views/pka_filled.gds``
+     - ``build/g167/views/pka_filled.gds``
+     - ``build/compact/views/pka_filled.gds``
+   * - Written by
+     - ``make metal-fill``
+     - ``make grade-fill``
+     - ``make compact-fill``
+
+If you take the filled stream:
+
+* Keep your fill out of the block's outline on Metal1 to TopMetal1, with an exclusion over the outline. The block's
+  own fill is the fill that was timed. The LEF abstract already blocks these layers over the whole block.
+* Fill TopMetal2 over the block as your grid and chip need. The block holds none, and the kit's global TopMetal2
+  minimum of 25 % (TM2.c) counts the block's area.
+* Add the front-end fill that your chip needs. The block draws no Activ or GatPoly fill, and its Activ covers
+  32.6 % (release 1.4), 32.6 % (1.5) and 33.3 % (1.6) of its area, under the kit's global 35 % (AFil.g), so your
+  chip must make up 49,047 um\ :sup:`2`, 48,720 um\ :sup:`2` and 30,161 um\ :sup:`2` of Activ elsewhere (figures of
+  the kit's density deck on the filled streams).
+
+If you fill the block yourself from ``pka.gds`` instead, your fill is not the one that was timed: keep it at least as
+far from the block's wires as this fill is, 0.42 um on Metal1 to Metal5 and 4.9 um on TopMetal1, and no denser, and
+your timing must allow for it. Work from the merged GDS, since the abstract blocks every layer over the block, and
+reach at least 25 % on Metal1 to Metal5 in every 800 um window. Without fill the block's 800 um windows hold 10.80 to
+21.55 % on Metal2 to Metal5.
+
+How the fill is drawn
+~~~~~~~~~~~~~~~~~~~~~
+
+The fill stage works on a copy of the release's routed database and changes nothing that was released. It runs the
+layout tool's density fill twice:
+
+1. With the installed flow's IHP fill rules: shapes of 2 x 5 um on Metal1 to Metal5, 1.2 um apart and 1.0 um from
+   wires, and of 5 x 10 um on TopMetal1, 3.0 um apart and 4.9 um from wires. TopMetal2 fill is removed.
+2. With the kit's least width and spacings (SG13G2 Layout Rules, section Metal(n):filler: shapes of 1 to 5 um, 0.42 um
+   from wires and from other fill) on Metal1 to Metal5, into the gaps that the first pass left. The first pass alone
+   left Metal2 under 25 % in some 800 um windows of every release, and every layer from Metal1 to Metal5 under the
+   kit's global 35 %.
+
+In release 1.4 the fill keeps 1.0 um from two nets near the scan inputs (``net10980`` and ``net10864``), whose slew
+would otherwise pass the 0.50 ns limit at the slow corner. The run record Release 1.7, metal fill of releases 1.4,
+1.5 and 1.6 gives the shapes of each layer and how the settings were found.
+
+Density
+~~~~~~~
+
+The density of each layer over the block, without and with the fill, in the kit's 800 x 800 um windows stepped by
+400 um (with one more row and column flush with the north and east edges), measured by ``scripts/metal_density.py``
+on the drawing, filler and slit layers, run 25:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 29 29 30
 
    * - Layer
-     - Block
-     - 800 um windows
-     - 200 um windows
-     - Kit's rule
+     - Release 1.4, block (windows)
+     - Release 1.5, block (windows)
+     - Release 1.6, block (windows)
    * - Metal1
-     - 27.00 %
-     - 27.01 to 30.28 %
-     - 11.24 to 34.41 %
-     - 35 to 60 % over the chip (M1.j, M1.k), 25 to 75 % in any 800 um
-       window (MFil.h, MFil.k)
+     - 27.24 (27.25 to 30.72) to 45.42 (43.33 to 45.51)
+     - 27.17 (27.26 to 30.44) to 45.50 (43.47 to 45.51)
+     - 27.17 (25.94 to 31.08) to 45.36 (42.84 to 46.45)
    * - Metal2
-     - 14.46 %
-     - 13.75 to 14.82 %
-     - 0.37 to 25.54 %
-     - as Metal1 (Mn.j, Mn.k, MFil.h, MFil.k)
+     - 14.59 (13.88 to 15.08) to 36.81 (32.86 to 37.39)
+     - 14.49 (13.85 to 14.82) to 36.95 (33.32 to 37.58)
+     - 13.23 (10.80 to 14.98) to 35.69 (32.12 to 36.28)
    * - Metal3
-     - 18.60 %
-     - 18.56 to 20.39 %
-     - 0.26 to 32.71 %
-     - as Metal1
+     - 18.89 (18.62 to 21.15) to 37.27 (33.31 to 37.77)
+     - 18.45 (18.36 to 20.16) to 37.16 (33.13 to 37.85)
+     - 17.65 (15.32 to 21.55) to 35.49 (30.49 to 35.87)
    * - Metal4
-     - 17.28 %
-     - 16.48 to 18.93 %
-     - 0.37 to 31.13 %
-     - as Metal1
+     - 17.47 (16.50 to 19.45) to 43.16 (38.22 to 45.16)
+     - 17.28 (16.41 to 18.60) to 43.40 (39.36 to 44.89)
+     - 15.07 (11.21 to 18.50) to 42.82 (38.41 to 43.88)
    * - Metal5
-     - 14.90 %
-     - 14.63 to 17.32 %
-     - 0.81 to 27.36 %
-     - as Metal1
+     - 15.17 (14.64 to 17.98) to 46.60 (41.61 to 48.04)
+     - 14.98 (14.59 to 17.47) to 46.73 (42.27 to 48.15)
+     - 13.22 (11.14 to 16.83) to 44.61 (39.41 to 45.29)
    * - TopMetal1
-     - 10.29 %
-     - 10.40 to 10.78 %
-     - 9.63 to 12.00 %
-     - 25 to 70 % over the chip (TM1.c, TM1.d)
+     - 10.29 (10.40 to 10.78) to 40.12 (40.09 to 40.59)
+     - 10.29 (10.40 to 10.78) to 40.23 (40.09 to 40.80)
+     - 10.36 (10.40 to 10.78) to 40.08 (40.06 to 40.80)
    * - TopMetal2
-     - 0 %
-     - 0 %
-     - 0 %
-     - 25 to 70 % over the chip (TM2.c, TM2.d)
+     - 0
+     - 0
+     - 0
 
-The figures are given by the following commands, which read the drawing,
-filler and slit layers as the kit's density deck does and take the outline
-from the extent of the top cell:
+Every layer that the block fills lies within the kit's limits with fill: 25 to 75 % in every 800 um window on Metal1
+to Metal5 (MFil.h, MFil.k), 35 to 60 % over the block on Metal1 to Metal5 (M1.j, Mn.j, M1.k, Mn.k) and 25 to 70 % on
+TopMetal1 (TM1.c, TM1.d). In 200 um windows, which no rule judges, Metal2 to Metal5 range from 27.0 to 55.6 % with fill,
+against 0.26 to 33.2 % without. The run record gives the figures of the 200 um windows.
 
-.. code-block:: sh
+Each filled stream was held to sign-off's decks in run 25. The stream holds every wire and cell of the routed
+database, lvs passes, and drc with the kit's 862 rules, its extra and density rules among them, finds no marker of any
+spacing, width or enclosure rule, nor of the two fill rules that the deck checks. It fails only the global minimum of Activ (AFil.g, 32.6 to 33.3 % of 35 %) and of
+TopMetal2 (TM2.c, 0 % of 25 %), which the deck measures over the block as if it were the chip, on layers that the
+block leaves to you. They are the two items of your fill in the list above.
 
-   make metal-density
+Timing with fill
+~~~~~~~~~~~~~~~~
 
-The script only reports figures and judges no limit. On the GDS of run 05,
-the kit's density deck (``run_drc.py --density_only``) gave the same figures
-as the script for the whole block to the 0.01 % shown, and an Activ density
-of 32.43 % against the kit's minimum of 35 % over the chip (AFil.g). The deck
-was not run on the GDS of runs 07 and 09. The lowest 200 um windows
-lie along the west and east edges between the SRAMs, where the rows hold
-filler cells only.
+Fill adds capacitance to the block's wires that neither the delivered SPEF nor the Liberty models contain. The
+block's timing with its fill was computed with the sign-off constraints, derates and uncertainty, in both modes at
+both corners, with every fill shape tied to ``VSS`` in the extraction, which gives each wire the most capacitance
+that the fill can add. The fill adds about 10 % to the block's wire capacitance (359.5 to 394.7 pF in release 1.4
+before the corners' scaling). Without fill the same timing gives sign-off's figures (run 24) to 0.1 ps, and
+sign-off's own timing checks passed on a model of each layout with its fill tied to ``VSS``.
 
-Your fill must do the following over the block:
+.. list-table:: Sign-off without fill (run 24) and with fill (run 25)
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-* Work from the merged GDS, where it sees the block's drawn shapes. The LEF
-  abstract blocks every layer from Metal1 to TopMetal1 over the whole block,
-  so a fill step that reads the abstract leaves the block empty.
-* Raise Metal2 to Metal5 to at least 25 % in every 800 um window that
-  overlaps the block. The block alone gives 13.8 to 20.4 % in its own
-  windows.
-* Add Metal1, TopMetal1 and TopMetal2 over the block as your chip needs to
-  reach the kit's minimum over the whole chip.
+   * - Figure
+     - Release 1.4 at 7.30 ns
+     - Release 1.5 at 6.00 ns
+     - Release 1.6 at 7.30 ns
+   * - Worst setup slack, slow corner
+     - +0.5368, +0.3952 ns
+     - +0.4662, +0.4663 ns
+     - +1.3314, +1.3299 ns
+   * - Worst hold slack, fast corner
+     - +0.0593, +0.0606 ns
+     - +0.0580, +0.0595 ns
+     - +0.0655, +0.0648 ns
+   * - SRAM clock lead with fill, slow corner (target)
+     - 0.2822 to 0.3808 ns (0.30 +- 0.10)
+     - 0.7495 to 0.8107 ns (0.75 +- 0.10)
+     - 0.3124 to 0.3597 ns (0.30 +- 0.10)
+   * - Worst data slew with fill, slow corner (at most 0.50 ns)
+     - 0.471 ns
+     - 0.479 ns
+     - 0.463 ns
 
-Fill adds capacitance to the block's wires that neither the delivered SPEF
-nor the Liberty models contain. No run with fill has been made, so the
-effect on the block's timing is not known. The margins that fill can use
-are the sign-off slacks of run 09, +1.372 ns of setup at the slow corner and
-+0.059 ns of hold at the fast corner.
+Setup and hold slack stays positive in both modes at both corners, the SRAM clock leads stay in their windows, and
+no pin passes a slew, capacitance or fanout limit. The slacks with fill are the margins left to your chip. Two
+things that the delivered views do not hold:
+
+* The SPEF and Liberty views are written without fill. With fill the ``clk`` tree reaches the flops 0.06 to 0.13 ns
+  later on the mean at the slow corner and 0.02 to 0.05 ns later at the fast one, so the models' arcs through the
+  tree come about that much later with the block's fill in place. Sign-off's clock check, which holds the registers
+  on port paths near the mean arrival, passed with fill.
+* The timing with fill holds for this fill only.
+
+The run record gives the change by path group, the ten paths that change most, the clock skew and the capacitance of
+named nets.
 
 Clocks and port budgets
 -----------------------
@@ -1031,7 +1117,8 @@ The following is not part of the hand-off, and you must plan for it:
 * The kit's SRAM timing views are for 1.08 V and 125 C, 1.20 V and 25 C, and
   1.32 V and -55 C only. The block's fast corner is 1.32 V and -40 C, where
   the -55 C view stands in, as the section Timing models says.
-* The block has no metal fill (see the section Metal density and fill), and
-  its timing with fill has not been computed.
+* Releases 1.1 to 1.3 have no filled stream, and their timing with fill has not been computed. The filled streams
+  of releases 1.4 to 1.6 hold no TopMetal2, Activ or GatPoly fill (section Metal density and fill), and their SPEF
+  and Liberty views hold no fill.
 * The power figure leaves out glitch power, and the IR drop rests on the
   assumed chip grid.

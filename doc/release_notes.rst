@@ -12,6 +12,88 @@ and figures.
 A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
 integrate a release, read its section and the known weaknesses of the releases below it.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 82ef73c. It changes no layout, netlist or constraint. It draws metal fill on copies of the
+routed layouts of releases 1.4, 1.5 and 1.6, hands each filled stream over as an added view, ``pka_filled.gds``, and
+times each layout with its fill against sign-off. Run 25, its release run, made every figure here, and the run record
+Release 1.7, metal fill of releases 1.4, 1.5 and 1.6 gives them all.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+You can take ``pka_filled.gds`` in place of ``pka.gds`` for releases 1.4, 1.5 and 1.6 and keep your own fill off the
+block on Metal1 to TopMetal1, since the block's fill is the one that was timed. You still fill TopMetal2 over the
+block, and your chip must make up the Activ that the block lacks for the kit's global 35 %. Every other view is as before. The
+integration notes, section Metal density and fill, give the figures and what your fill must do.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+``make metal-fill``, ``make grade-fill`` and ``make compact-fill`` copy each routed database and run the layout
+tool's density fill on the copy twice: with the installed flow's IHP fill rules, read in place, and then on Metal1 to
+Metal5 with the kit's least width and spacings (shapes of 1 x 1 to 5 x 2 um, 0.42 um from wires and fill), since the
+flow's rules alone left Metal2 under 25 % in some 800 um windows and every layer from Metal1 to Metal5 under the kit's
+global 35 %. TopMetal2 fill
+is removed. In release 1.4 the fill keeps 1.0 um from two nets near the scan inputs, whose slew would otherwise pass
+the specification's 0.50 ns at the slow corner. With fill, Metal1 to Metal5 lie at 35.49 to 46.73 % over each block
+and 30.49 to 48.15 % in every 800 um window, and TopMetal1 at 40.08 to 40.23 %.
+
+The timing with fill ties every fill shape to ``VSS`` in the extraction, the largest load that the fill can add, and
+reads what sign-off's timing reads. Without fill it gives sign-off's figures to 0.1 ps. ``make fill-selftest`` plants a
+negative slack, an SRAM lead outside its window, a 10 ps residual and an extraction that misses the fill, and run 25
+found each in all three releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (without fill, with fill)
+     - Release 1.4
+     - Release 1.5
+     - Release 1.6
+   * - Worst setup slack, slow corner
+     - +0.537, +0.395 ns
+     - +0.466, +0.466 ns
+     - +1.331, +1.330 ns
+   * - Worst hold slack, fast corner
+     - +0.0593, +0.0606 ns
+     - +0.0580, +0.0595 ns
+     - +0.0655, +0.0648 ns
+   * - SRAM clock leads, slow corner
+     - 0.2956 to 0.3694, 0.2822 to 0.3808 ns
+     - 0.7246 to 0.7890, 0.7495 to 0.8107 ns
+     - 0.3119 to 0.3623, 0.3124 to 0.3597 ns
+   * - Wire capacitance, as extracted
+     - 359.5, 394.7 pF
+     - 337.0, 373.1 pF
+     - 325.8, 360.6 pF
+
+Sign-off's decks on each filled stream (run 25): lvs passes, and drc, with the kit's extra and density rules, finds no
+marker but the global minimum of Activ (32.6 to 33.3 % of 35 %) and of TopMetal2 (0 % of 25 %), which the block leaves
+to the chip. Sign-off's verdict on the filled streams is therefore ``SIGNOFF FAIL`` on those two rules. That is not a
+block failure, and the released sign-off of each layout is unchanged.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The grounded-fill extraction gives each wire the most capacitance that the fill can add, which is not a bound on
+  every slack, since a later capture clock can gain a path more than its data loses. Setup and hold were timed with
+  this model only, and no floating-fill extraction was made.
+* The delivered SPEF and Liberty views hold no fill, so arcs through the clock tree come about 0.06 to 0.13 ns later
+  on the mean with the fill than the models give at the slow corner.
+* The data slew with fill comes within 21 ps (release 1.5) and 29 ps (release 1.4) of the 0.50 ns limit. Release
+  1.4's keep-out names two nets of its own layout and serves no other layout.
+* The fill stage's own timing has no typical corner, which only sign-off's checks on the grounded-fill models timed.
+  No crosstalk, power or IR drop was computed with fill. Releases 1.1 to 1.3 have no filled stream.
+* In the release run, with ``make signoff``'s default of six runs side by side, release 1.6's bench took 42.1 s,
+  over half of its 80 s time-out, which the default was meant to keep. It passed, and the default is unchanged until
+  a whole sign-off at three side by side has been timed.
+* The kit's deck checks two of the fill's own rules, MFil.a2 and MFil.c. The least fill width and spacing (MFil.a1
+  1.00 um, MFil.b 0.42 um in the kit's Layout Rules) hold by the settings of the fill passes and are not checked by a
+  deck, and the rule values that the deck reads still give 2.0 um and 0.6 um for them.
+
 Sign-off time-outs after release 1.6
 ------------------------------------
 

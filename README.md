@@ -38,11 +38,12 @@ the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare 
 | Pins | 132 on the south edge | 132 | 132, places frozen | 132, order frozen, 0.48 um step |
 | Scan | full scan, eight chains | 4,263 flops | 4,263 flops | 4,255 flops |
 | Clock tree | fanout 8, typical slew <= 150 ps | skew 0.215 ns, slew 64 ps | skew 0.145 ns, slew 63 ps | skew 0.148 ns, slew 54 ps |
-| Static IR drop | 1% | 0.057% | 0.052% | 0.053% |
+| Static IR drop | 1%, the block's share of the 3% per rail | 0.057% | 0.052% | 0.053% |
 | Power, 2,048-bit workload | 56.0 mW (1.5: 68.1 mW; 1.6: 45.31 mW) | 45.3 mW | 53.1 mW | 44.2 mW |
 | Workload energy | recorded | 57.36 uJ | 56.99 uJ | 56.00 uJ |
 | Data slew | at most 0.5 ns | 0.446 ns | 0.452 ns | 0.444 ns |
 | Routing, antennas, DRC, LVS | clean | clean | clean | clean |
+| Setup and hold with the block's metal fill (run 25, commit 82ef73c) | slack >= 0, leads in their windows | +0.395 ns, +0.0606 ns | +0.466 ns, +0.0595 ns | +1.330 ns, +0.0648 ns |
 | Coverage, lines and branches | 90% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% with the mask checker | 96.7%, 100% | 96.7%, 100% |
 | Equivalence, routed netlist | equal to its RTL | proved | proved | proved |
@@ -51,11 +52,12 @@ the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare 
 
 ## What is closed and what is open
 
-Closed: release 1.0 (e84c2f8, the engine at 7.30 ns), 1.1 (934b941, clock gating), 1.2 (10f7131, a 256-cycle scrub
-by ECO), 1.3 (ca981e5, 675 spare cells), 1.4 (e3dfe63, `reg_irq` order by a metal-only change), 1.5 (383fcc6, the 6.00
-ns grade) and 1.6 (5f5e9d3, the compact derivative). Commit 2eb1d66 gives the sign-off configurations of releases 1.1
-to 1.4 the doubled time-outs that those of 1.5 and 1.6 already had, because in run 23 release 1.4's bench took 37.7 s
-of its 40 s. No design changed.
+Closed: release 1.0 (e84c2f8, the engine at 7.30 ns), 1.1 (934b941, clock gating), 1.2 (10f7131, a 256-cycle scrub by
+ECO), 1.3 (ca981e5, 675 spare cells), 1.4 (e3dfe63, `reg_irq` order by a metal-only change), 1.5 (383fcc6, the 6.00 ns
+grade), 1.6 (5f5e9d3, the compact derivative) and 1.7 (82ef73c, a filled stream for releases 1.4 to 1.6, with which
+every slack stays positive and every SRAM lead in its window). Commit 2eb1d66 gives the sign-off
+configurations of releases 1.1 to 1.4 the doubled time-outs that those of 1.5 and 1.6 already had, because in run 23
+release 1.4's bench took 37.7 s of its 40 s. No design changed.
 
 Open, each in full in the [release notes](doc/release_notes.rst):
 
@@ -63,12 +65,15 @@ Open, each in full in the [release notes](doc/release_notes.rst):
   margin and on a proof with modelled synchronizers. Three mutants that weaken one bank's mask survive the testbench.
 - Four spares are used; the reach of every other spare rests on a timing check into RC lines. The scrub writes each
   bank's current mask about 200 times a run, which a power analysis could average.
-- No metal fill, DRC density rules unchecked, the SRAMs are the kit's black boxes, and no typical-corner model.
+- The filled streams leave TopMetal2 and the front-end fill to the chip, which must make up the block's Activ for the
+  kit's global 35 %. The timing with fill ties the fill to `VSS`, no floating-fill extraction was made, and the SPEF
+  and Liberty views hold no fill. The SRAMs are the kit's black boxes, and there is no typical-corner model.
 - Release 1.5 assumes the SRAMs cycle at 6.00 ns at the slow corner, which the kit's Liberty does not state.
 - Release 1.6's 0.48 um pin step is measured by no check, sign-off's frozen check compares only the pin order, and
   its P-row gap carries 334 nets on 382 tracks.
-- The benches run slower side by side: in run 24 release 1.5's took 39.2 s, just under half of the doubled 80 s
-  time-out. On a slower machine run `make signoff SIGNOFF_PARALLEL=3`.
+- The benches run slower side by side: in run 25 release 1.6's took 42.1 s, over half of the doubled 80 s time-out,
+  which `make signoff`'s default of six side by side was meant to keep. No run at three has been timed yet, so the
+  default stays. For the wider margin run `make signoff SIGNOFF_PARALLEL=3`.
 
 ## Building and testing
 
@@ -77,7 +82,8 @@ lists with their versions and steps: the installed synthesis, layout, simulation
 OpenROAD with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick and Python 3 with NumPy.
 
     make test       # the landing test that CI runs (about 18 minutes)
-    make signoff    # clean rebuild and whole sign-off of releases 1.1 to 1.6 (127 minutes in run 24)
+    make signoff    # clean rebuild and whole sign-off of releases 1.1 to 1.6 (123 minutes in run 25)
+    make -k -j3 fill-all   # after it: fill, filled streams, timing with fill and decks of releases 1.4 to 1.6
 
 The [build guide](doc/build.rst) lists every make target, what the landing test and `make signoff` run and how long
 they take, and where each release's hand-off views are written (`make views` to `make compact-views`). The
