@@ -54,7 +54,7 @@ CI times on a clean clone with an empty ``HOME``:
      - the build steps of its release run (run 24)
    * - 82ef73c
      - 1,014
-     - the build steps of its release run (run 25) and three deck runs
+     - the build steps of its release run (run 25) and three development deck runs
 
 Before release 1.5, ``make test`` also rebuilt every released layout to GDS with its own checks and took 24 to 27
 minutes; that work is now in ``make signoff``.
@@ -110,7 +110,7 @@ since its twelve runs share the machine with the other configurations' benches. 
 40 s together, and every configuration doubles sign-off's time-outs (``patience = 2``), so each bench may take up to
 80 s. Six side by side became the default because in the release run of commit 2eb1d66 (run 24) every configuration's
 bench took less than half of that: the slowest, release 1.5's, took 39.2 s (49 %). In the release run of commit
-82ef73c (run 25), on the same 15 cores and 47 GB, release 1.6's bench took 42.1 s (53 %) and release 1.4's 39.9 s, so
+82ef73c (run 25), on the same 15 cores and 47 GB, release 1.6's bench took 42.05 s (53 %) and release 1.4's 39.9 s, so
 the default no longer keeps every bench under half of its time-out. Every bench passed well inside its 80 s, and the
 default stays at six until a whole sign-off at three side by side has been timed. Run ``make signoff
 SIGNOFF_PARALLEL=3`` for the wider margin, which takes longer.
@@ -146,9 +146,9 @@ SIGNOFF_PARALLEL=3`` for the wider margin, which takes longer.
    * - 25
      - 82ef73c
      - the defaults: ``THREADS=4``, six side by side at 2 threads
-     - 34
-     - 89
-     - ``SIGNOFF PASS`` for all six in 123 minutes; longest bench 42.1 s of 80 s (release 1.6)
+     - 33
+     - 90
+     - ``SIGNOFF PASS`` for all six in 123 minutes; longest bench 42.05 s of 80 s (release 1.6)
 
 The run records in ``runs/`` give each configuration's minutes, bench seconds and the routed DEFs' checksums.
 

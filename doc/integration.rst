@@ -809,7 +809,7 @@ If you take the filled stream:
 * Fill TopMetal2 over the block as your grid and chip need. The block holds none, and the kit's global TopMetal2
   minimum of 25 % (TM2.c) counts the block's area.
 * Add the front-end fill that your chip needs. The block draws no Activ or GatPoly fill, and its Activ covers
-  32.6 % (release 1.4), 32.6 % (1.5) and 33.3 % (1.6) of its area, under the kit's global 35 % (AFil.g), so your
+  32.58 % (release 1.4), 32.60 % (1.5) and 33.28 % (1.6) of its area, under the kit's global 35 % (AFil.g), so your
   chip must make up 49,047 um\ :sup:`2`, 48,720 um\ :sup:`2` and 30,161 um\ :sup:`2` of Activ elsewhere (figures of
   the kit's density deck on the filled streams).
 
@@ -828,13 +828,13 @@ layout tool's density fill twice:
 1. With the installed flow's IHP fill rules: shapes of 2 x 5 um on Metal1 to Metal5, 1.2 um apart and 1.0 um from
    wires, and of 5 x 10 um on TopMetal1, 3.0 um apart and 4.9 um from wires. TopMetal2 fill is removed.
 2. With the kit's least width and spacings (SG13G2 Layout Rules, section Metal(n):filler: shapes of 1 to 5 um, 0.42 um
-   from wires and from other fill) on Metal1 to Metal5, into the gaps that the first pass left. The first pass alone
-   left Metal2 under 25 % in some 800 um windows of every release, and every layer from Metal1 to Metal5 under the
-   kit's global 35 %.
+   from wires and from other fill) on Metal1 to Metal5, into the gaps that the first pass left. In development runs
+   the first pass alone left Metal2 under 25 % in some 800 um windows of every release, and every layer from Metal1
+   to Metal5 under the kit's global 35 %.
 
 In release 1.4 the fill keeps 1.0 um from two nets near the scan inputs (``net10980`` and ``net10864``), whose slew
-would otherwise pass the 0.50 ns limit at the slow corner. The run record Release 1.7, metal fill of releases 1.4,
-1.5 and 1.6 gives the shapes of each layer and how the settings were found.
+passed the 0.50 ns limit at the slow corner without the keep-out in a development run. The run record Release 1.7,
+metal fill of releases 1.4, 1.5 and 1.6 gives the shapes of each layer and how the settings were found.
 
 Density
 ~~~~~~~
@@ -848,33 +848,33 @@ on the drawing, filler and slit layers, run 25:
    :widths: 12 29 29 30
 
    * - Layer
-     - Release 1.4, block (windows)
-     - Release 1.5, block (windows)
-     - Release 1.6, block (windows)
+     - Release 1.4, block (windows), without / with fill
+     - Release 1.5, block (windows), without / with fill
+     - Release 1.6, block (windows), without / with fill
    * - Metal1
-     - 27.24 (27.25 to 30.72) to 45.42 (43.33 to 45.51)
-     - 27.17 (27.26 to 30.44) to 45.50 (43.47 to 45.51)
-     - 27.17 (25.94 to 31.08) to 45.36 (42.84 to 46.45)
+     - 27.24 (27.25 to 30.72) / 45.42 (43.33 to 45.51)
+     - 27.17 (27.26 to 30.44) / 45.50 (43.47 to 45.51)
+     - 27.17 (25.94 to 31.08) / 45.36 (42.84 to 46.45)
    * - Metal2
-     - 14.59 (13.88 to 15.08) to 36.81 (32.86 to 37.39)
-     - 14.49 (13.85 to 14.82) to 36.95 (33.32 to 37.58)
-     - 13.23 (10.80 to 14.98) to 35.69 (32.12 to 36.28)
+     - 14.59 (13.88 to 15.08) / 36.81 (32.86 to 37.39)
+     - 14.49 (13.85 to 14.82) / 36.95 (33.32 to 37.58)
+     - 13.23 (10.80 to 14.98) / 35.69 (32.12 to 36.28)
    * - Metal3
-     - 18.89 (18.62 to 21.15) to 37.27 (33.31 to 37.77)
-     - 18.45 (18.36 to 20.16) to 37.16 (33.13 to 37.85)
-     - 17.65 (15.32 to 21.55) to 35.49 (30.49 to 35.87)
+     - 18.89 (18.62 to 21.15) / 37.27 (33.31 to 37.77)
+     - 18.45 (18.36 to 20.16) / 37.16 (33.13 to 37.85)
+     - 17.65 (15.32 to 21.55) / 35.49 (30.49 to 35.87)
    * - Metal4
-     - 17.47 (16.50 to 19.45) to 43.16 (38.22 to 45.16)
-     - 17.28 (16.41 to 18.60) to 43.40 (39.36 to 44.89)
-     - 15.07 (11.21 to 18.50) to 42.82 (38.41 to 43.88)
+     - 17.47 (16.50 to 19.45) / 43.16 (38.22 to 45.16)
+     - 17.28 (16.41 to 18.60) / 43.40 (39.36 to 44.89)
+     - 15.07 (11.21 to 18.50) / 42.82 (38.41 to 43.88)
    * - Metal5
-     - 15.17 (14.64 to 17.98) to 46.60 (41.61 to 48.04)
-     - 14.98 (14.59 to 17.47) to 46.73 (42.27 to 48.15)
-     - 13.22 (11.14 to 16.83) to 44.61 (39.41 to 45.29)
+     - 15.17 (14.64 to 17.98) / 46.60 (41.61 to 48.04)
+     - 14.98 (14.59 to 17.47) / 46.73 (42.27 to 48.15)
+     - 13.22 (11.14 to 16.83) / 44.61 (39.41 to 45.29)
    * - TopMetal1
-     - 10.29 (10.40 to 10.78) to 40.12 (40.09 to 40.59)
-     - 10.29 (10.40 to 10.78) to 40.23 (40.09 to 40.80)
-     - 10.36 (10.40 to 10.78) to 40.08 (40.06 to 40.80)
+     - 10.29 (10.40 to 10.78) / 40.12 (40.09 to 40.59)
+     - 10.29 (10.40 to 10.78) / 40.23 (40.09 to 40.80)
+     - 10.36 (10.40 to 10.78) / 40.08 (40.06 to 40.80)
    * - TopMetal2
      - 0
      - 0
@@ -883,13 +883,13 @@ on the drawing, filler and slit layers, run 25:
 Every layer that the block fills lies within the kit's limits with fill: 25 to 75 % in every 800 um window on Metal1
 to Metal5 (MFil.h, MFil.k), 35 to 60 % over the block on Metal1 to Metal5 (M1.j, Mn.j, M1.k, Mn.k) and 25 to 70 % on
 TopMetal1 (TM1.c, TM1.d). In 200 um windows, which no rule judges, Metal2 to Metal5 range from 27.0 to 55.6 % with fill,
-against 0.26 to 33.2 % without. The run record gives the figures of the 200 um windows.
+against 0.26 to 33.15 % without. The run record gives the figures of the 200 um windows.
 
 Each filled stream was held to sign-off's decks in run 25. The stream holds every wire and cell of the routed
 database, lvs passes, and drc with the kit's 862 rules, its extra and density rules among them, finds no marker of any
-spacing, width or enclosure rule, nor of the two fill rules that the deck checks. It fails only the global minimum of Activ (AFil.g, 32.6 to 33.3 % of 35 %) and of
-TopMetal2 (TM2.c, 0 % of 25 %), which the deck measures over the block as if it were the chip, on layers that the
-block leaves to you. They are the two items of your fill in the list above.
+spacing, width or enclosure rule, nor of the two fill rules that the deck checks. It fails only the global minimum of
+Activ (AFil.g, 32.58 to 33.28 % of 35 %) and of TopMetal2 (TM2.c, 0 % of 25 %), which the deck measures over the block
+as if it were the chip, on layers that the block leaves to you. They are the two items of your fill in the list above.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -898,10 +898,11 @@ Fill adds capacitance to the block's wires that neither the delivered SPEF nor t
 block's timing with its fill was computed with the sign-off constraints, derates and uncertainty, in both modes at
 both corners, with every fill shape tied to ``VSS`` in the extraction, which gives each wire the most capacitance
 that the fill can add. The fill adds about 10 % to the block's wire capacitance (359.5 to 394.7 pF in release 1.4
-before the corners' scaling). Without fill the same timing gives sign-off's figures (run 24) to 0.1 ps, and
+before the corners' scaling). Without fill the same timing gives sign-off's figures (run 25, equal to run 24's) to
+0.1 ps, and
 sign-off's own timing checks passed on a model of each layout with its fill tied to ``VSS``.
 
-.. list-table:: Sign-off without fill (run 24) and with fill (run 25)
+.. list-table:: Sign-off without fill and with fill (run 25)
    :header-rows: 1
    :widths: 28 24 24 24
 

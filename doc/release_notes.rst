@@ -25,20 +25,20 @@ What changes for you
 
 You can take ``pka_filled.gds`` in place of ``pka.gds`` for releases 1.4, 1.5 and 1.6 and keep your own fill off the
 block on Metal1 to TopMetal1, since the block's fill is the one that was timed. You still fill TopMetal2 over the
-block, and your chip must make up the Activ that the block lacks for the kit's global 35 %. Every other view is as before. The
-integration notes, section Metal density and fill, give the figures and what your fill must do.
+block, and your chip must make up the Activ that the block lacks for the kit's global 35 %. Every other view is as
+before. The integration notes, section Metal density and fill, give the figures and what your fill must do.
 
 How it was made
 ~~~~~~~~~~~~~~~
 
-``make metal-fill``, ``make grade-fill`` and ``make compact-fill`` copy each routed database and run the layout
-tool's density fill on the copy twice: with the installed flow's IHP fill rules, read in place, and then on Metal1 to
-Metal5 with the kit's least width and spacings (shapes of 1 x 1 to 5 x 2 um, 0.42 um from wires and fill), since the
-flow's rules alone left Metal2 under 25 % in some 800 um windows and every layer from Metal1 to Metal5 under the kit's
-global 35 %. TopMetal2 fill
-is removed. In release 1.4 the fill keeps 1.0 um from two nets near the scan inputs, whose slew would otherwise pass
-the specification's 0.50 ns at the slow corner. With fill, Metal1 to Metal5 lie at 35.49 to 46.73 % over each block
-and 30.49 to 48.15 % in every 800 um window, and TopMetal1 at 40.08 to 40.23 %.
+``make metal-fill``, ``make grade-fill`` and ``make compact-fill`` copy each routed database and run the layout tool's
+density fill on the copy twice: with the installed flow's IHP fill rules, read in place, and then on Metal1 to Metal5
+with the kit's least width and spacings (shapes of 1 x 1 to 5 x 2 um, 0.42 um from wires and fill), since the flow's
+rules alone left Metal2 under 25 % in some 800 um windows and every layer from Metal1 to Metal5 under the kit's global
+35 % in development runs. TopMetal2 fill is removed. In release 1.4 the fill keeps 1.0 um from two nets near the scan
+inputs, whose slew passed the specification's 0.50 ns at the slow corner without the keep-out in a development run.
+With fill, Metal1 to Metal5 lie at 35.49 to 46.73 % over each block and 30.49 to 48.15 % in every 800 um window, and
+TopMetal1 at 40.08 to 40.23 %.
 
 The timing with fill ties every fill shape to ``VSS`` in the extraction, the largest load that the fill can add, and
 reads what sign-off's timing reads. Without fill it gives sign-off's figures to 0.1 ps. ``make fill-selftest`` plants a
@@ -71,9 +71,11 @@ found each in all three releases.
      - 325.8, 360.6 pF
 
 Sign-off's decks on each filled stream (run 25): lvs passes, and drc, with the kit's extra and density rules, finds no
-marker but the global minimum of Activ (32.6 to 33.3 % of 35 %) and of TopMetal2 (0 % of 25 %), which the block leaves
+marker but the global minimum of Activ (32.58 to 33.28 % of 35 %) and of TopMetal2 (0 % of 25 %), which the block leaves
 to the chip. Sign-off's verdict on the filled streams is therefore ``SIGNOFF FAIL`` on those two rules. That is not a
-block failure, and the released sign-off of each layout is unchanged.
+block failure, and the released sign-off of each layout is unchanged. This closes release 1.1's weakness that the
+block carries no metal fill and its density rules were not checked, for releases 1.4, 1.5 and 1.6. It stays open
+for releases 1.1 to 1.3.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -87,7 +89,7 @@ Known weaknesses
   1.4's keep-out names two nets of its own layout and serves no other layout.
 * The fill stage's own timing has no typical corner, which only sign-off's checks on the grounded-fill models timed.
   No crosstalk, power or IR drop was computed with fill. Releases 1.1 to 1.3 have no filled stream.
-* In the release run, with ``make signoff``'s default of six runs side by side, release 1.6's bench took 42.1 s,
+* In the release run, with ``make signoff``'s default of six runs side by side, release 1.6's bench took 42.05 s,
   over half of its 80 s time-out, which the default was meant to keep. It passed, and the default is unchanged until
   a whole sign-off at three side by side has been timed.
 * The kit's deck checks two of the fill's own rules, MFil.a2 and MFil.c. The least fill width and spacing (MFil.a1

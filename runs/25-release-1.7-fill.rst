@@ -227,7 +227,7 @@ The script fails when the fill adds no capacitance, as it does when given the ex
 Timing with fill
 ----------------
 
-``flow/fill_timing.tcl`` times each layout in openroad, one session for each mode, corner and extraction, with the
+``flow/fill_timing.tcl`` times each layout in OpenROAD, one session for each mode, corner and extraction, with the
 inputs of sign-off's timing check: the corner's Liberty alone, the DEF, the corner's SPEF, sign-off's SDC procedures
 and the mode's sign-off SDC with its derates and uncertainty, clocks propagated. Sign-off's own timing checks
 (``signoff run ... --only timing``) ran on each released layout and, through the configurations
@@ -428,12 +428,11 @@ mode in a session of its own, and passed on all. Its worst clock pin at the slow
 0.198 ns with it in release 1.4, 0.183 and 0.217 ns in release 1.5, and 0.181 and 0.187 ns in release 1.6, against
 the 0.50 ns limit.
 
-Release 1.4's keep-out: without it, the fill at the kit's limits put ``scan_in_gate_2/A`` at 0.511 ns and
-``load_slew10215/A`` at 0.505 ns at the slow corner (0.446 and 0.368 ns without fill), and ``input10980/X`` and
-``load_slew10864/X``, which drive the two nets, at 0.509 and 0.505 ns. With it ``scan_in_gate_2/A`` is at 0.458 ns and
-``load_slew10215/A`` at 0.411 ns. The
-keep-out is the measured fix within the fill stage. The nets are named in ``tools/fill.mk`` and hold only for release
-1.4's layout.
+Release 1.4's keep-out: in a development run without it, the fill at the kit's limits put ``scan_in_gate_2/A`` at
+0.511 ns and ``load_slew10215/A`` at 0.505 ns at the slow corner (0.446 and 0.368 ns without fill), and
+``input10980/X`` and ``load_slew10864/X``, which drive the two nets, at 0.509 and 0.505 ns. With it, on the extraction
+of the released stage, ``scan_in_gate_2/A`` is at 0.458 ns and ``load_slew10215/A`` at 0.411 ns. The keep-out is the
+measured fix within the fill stage. The nets are named in ``tools/fill.mk`` and hold only for release 1.4's layout.
 
 Decks on the filled streams
 ---------------------------
@@ -470,9 +469,9 @@ checks (MFil.a2 and MFil.c), and failed on two density rules only, each once, ov
 
 Every other density rule passed: Metal1 to Metal5 between 35 and 60 % over the block and between 25 and 75 % in every
 800 um window, TopMetal1 between 25 and 70 %, GatPoly's global minimum, and Activ's in every 800 um window. Both
-failing rules are on layers that the block leaves to the chip (TopMetal2, and Activ fill), and the deck measures
-them over the block as if it were the chip. They are not block failures, and sign-off's verdict on each filled stream stays ``SIGNOFF FAIL``
-for that reason, since sign-off's deck waivers serve the sky130 kits only.
+failing rules are on layers that the block leaves to the chip (TopMetal2, and Activ fill), and the deck measures them
+over the block as if it were the chip. They are not block failures, and sign-off's verdict on each filled stream stays
+``SIGNOFF FAIL`` for that reason, since sign-off's deck waivers serve the sky130 kits only.
 
 What the chip must add
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -498,7 +497,7 @@ Release run
 A clean clone of 82ef73c beside the locked files, with an empty ``HOME``, ran ``make signoff`` at the default settings
 (``THREADS`` 4, six sign-off runs side by side at two threads each) and then ``make -k -j3 fill-all``.
 
-``make signoff`` took 7,358 s (123 minutes), about 34 minutes of build and 89 of sign-off. Every run ended in
+``make signoff`` took 7,358 s (123 minutes), about 33 minutes of build and 90 of sign-off. Every run ended in
 ``SIGNOFF PASS``, the record check passing, and every routed DEF had the MD5 of runs 20, 22 and 24 (55c28b17…,
 98911da1…, 39a41c1a…, 769e6e17…, 90872b0d… and 3f834135…). The worst setup and hold slacks equal ``runs/signoff.csv``
 to every digit that it holds.
@@ -529,14 +528,14 @@ to every digit that it holds.
      - 50 %
    * - ``signoff/pka_compact.toml``
      - 86
-     - 42.1
+     - 42.05
      - 53 %
    * - ``signoff/pka_167.toml``
      - 89
      - 38.3
      - 48 %
 
-Release 1.6's bench took 42.1 s, over half of its time-out, which ``make signoff``'s default of six runs side by side
+Release 1.6's bench took 42.05 s, over half of its time-out, which ``make signoff``'s default of six runs side by side
 was meant to keep (run 24's record). It passed well inside its 80 s. The default stays at six until a whole sign-off
 at three side by side has been timed, and this is listed as open.
 
@@ -547,7 +546,12 @@ density tables and fill lists of the run equal those of the development run on t
 were written from, and the filled streams hold the same layout (the files differ only in their time stamps). The
 picture ``doc/layout_fill.png`` has the committed one's pixels.
 
-CI passed on a clean clone of 82ef73c with an empty ``HOME`` in 1,014 s, during the build steps of this run.
+CI passed on a clean clone of 82ef73c with an empty ``HOME`` in 1,014 s, during the build steps of this run and
+beside three development deck runs on the filled streams.
+
+Three earlier starts of this release run, on commits 152cc0b, 10fc9fc and a93b694, were stopped in their build steps
+after 21, 2 and 1 minutes, because the fill stage, its keep-out or its net table changed after them. Run 25 is the
+fourth start, on 82ef73c.
 
 Not run
 -------

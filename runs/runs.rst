@@ -235,7 +235,7 @@ Runs
      - routed DEFs byte-equal to runs 20 and 22
    * - 25 release run, release 1.7 metal fill
      - 82ef73c
-     - clean checkout, make signoff at the default settings (PASS for all six, 123 min; slowest bench 42.1 s of
+     - clean checkout, make signoff at the default settings (PASS for all six, 123 min; slowest bench 42.05 s of
        80 s), then make -k -j3 fill-all (43 min)
      - with fill: +0.395 (1.4), +0.466 (1.5), +1.330 (1.6)
      - 0

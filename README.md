@@ -20,8 +20,10 @@ The picture is release 1.6's routed layout, drawn by `make compact-picture` (run
 
 Every figure below is from run 24, the release run of commit 2eb1d66: from a clean checkout, `make signoff` rebuilt
 every layout, with routed DEFs byte-equal to those of the release commits, signed off all six configurations and ran
-the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare figures. Every limit is the specification's; the
-[release notes](doc/release_notes.rst) give earlier releases' figures.
+the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare figures. Run 25, the release run of
+release 1.7 (commit 82ef73c), rebuilt the same routed DEFs with the same sign-off slacks, and the row with the block's
+metal fill is its own. Every limit is the specification's, and the [release notes](doc/release_notes.rst) give earlier
+releases' figures.
 
 | Target | Limit | Release 1.4, commit e3dfe63, run 24 | Release 1.5, commit 383fcc6, run 24 | Release 1.6, commit 5f5e9d3, run 24 |
 |---|---|---|---|---|
@@ -43,7 +45,7 @@ the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare 
 | Workload energy | recorded | 57.36 uJ | 56.99 uJ | 56.00 uJ |
 | Data slew | at most 0.5 ns | 0.446 ns | 0.452 ns | 0.444 ns |
 | Routing, antennas, DRC, LVS | clean | clean | clean | clean |
-| Setup and hold with the block's metal fill (run 25, commit 82ef73c) | slack >= 0, leads in their windows | +0.395 ns, +0.0606 ns | +0.466 ns, +0.0595 ns | +1.330 ns, +0.0648 ns |
+| Setup and hold with the block's metal fill (run 25, commit 82ef73c) | slack >= 0 | +0.395 ns, +0.0606 ns | +0.466 ns, +0.0595 ns | +1.330 ns, +0.0648 ns |
 | Coverage, lines and branches | 90% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% with the mask checker | 96.7%, 100% | 96.7%, 100% |
 | Equivalence, routed netlist | equal to its RTL | proved | proved | proved |
@@ -71,7 +73,7 @@ Open, each in full in the [release notes](doc/release_notes.rst):
 - Release 1.5 assumes the SRAMs cycle at 6.00 ns at the slow corner, which the kit's Liberty does not state.
 - Release 1.6's 0.48 um pin step is measured by no check, sign-off's frozen check compares only the pin order, and
   its P-row gap carries 334 nets on 382 tracks.
-- The benches run slower side by side: in run 25 release 1.6's took 42.1 s, over half of the doubled 80 s time-out,
+- The benches run slower side by side: in run 25 release 1.6's took 42.05 s, over half of the doubled 80 s time-out,
   which `make signoff`'s default of six side by side was meant to keep. No run at three has been timed yet, so the
   default stays. For the wider margin run `make signoff SIGNOFF_PARALLEL=3`.
 
