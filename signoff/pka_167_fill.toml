@@ -5,6 +5,8 @@
 #   metal fill of its fill stage added in the top cell.
 # - timing (--only timing -D layout=...): the layout is a model of release 1.5's with every fill shape a special wire
 #   of VSS, so that the extraction sees the fill.
+# - power and ir (--only power,ir): the layout is release 1.5's routed DEF, or a model of it with the fill tied to VSS or
+#   to VDD. The rail that carries the fill is in pieces, so each model's drop is read on the other rail alone.
 include = ["signoff/pka_167.limits.toml", "signoff/$grid.toml"]
 design = "grade/design.json"
 
@@ -23,6 +25,9 @@ gds = "build/fill/grade/pka_filled.gds"
 # The kit's density rules are read after fill
 [decks]
 density = true
+
+[power]
+mode = "func"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
