@@ -28,3 +28,4 @@ include tools/compact_bench.mk
 include tools/compact_erase.mk
 include tools/clock_slew.mk
 include tools/fill.mk
+include tools/fill_views.mk
