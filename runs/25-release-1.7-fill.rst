@@ -25,9 +25,10 @@ the copy in two passes of the layout tool's density fill (``flow/fill.tcl``):
 2. The project's ``flow/fill_kit_limits.json`` on Metal1 to Metal5: shapes from 5 x 2 um down to 1 x 1 um, 0.42 um
    from wires and from other fill. These are the least width and spacings and the largest width of the kit's SG13G2
    Layout Rules (Rev. 0.4), section Metal(n):filler (MFil.a1 1.00 um, MFil.b and MFil.c 0.42 um, MFil.a2 5.00 um).
-   The shapes go into the gaps that the first pass left. The rule values that the kit's KLayout deck reads still give
-   2.0 um for MFil.a1 and 0.6 um for MFil.b, where the Layout Rules' revision history sets MFil.b to 0.42 um. The
-   deck checks neither rule.
+   The shapes go into the gaps that the first pass left. The kit's rule values file still gives 2.0 um for MFil.a1
+   and 0.6 um for MFil.b, where the Layout Rules' revision history sets MFil.b to 0.42 um. This record first said
+   that the deck checks neither rule. That was wrong (corrected in run 26): no deck reads those two values, and
+   sign-off's extra rules check MFil.a1 at 1.00 um and MFil.b at 0.42 um.
 
 In release 1.4 the fill then keeps 1.0 um, the flow's own spacing, from the wires of two nets, and from them on the
 layers above and below: ``net10980``, from the scan input of chain 2 to its gate ``scan_in_gate_2``, and ``net10864``
@@ -443,8 +444,10 @@ rules, and lvs on each filled stream against the release's routed DEF, each into
 
 Each run found every wire and cell of the routed DEF in the stream and ran the kit's 862 KLayout rules, the extra
 rules and the density rules among them. lvs passed on all three: no open, short, port or
-device fault. drc found no marker of any spacing, width or enclosure rule, nor of the two fill rules that the deck
-checks (MFil.a2 and MFil.c), and failed on two density rules only, each once, over the whole block:
+device fault. drc found no marker of any spacing, width or enclosure rule, nor of any fill rule, and failed on two
+density rules only, each once, over the whole block. This record first named only the rule tables' fill rules
+(MFil.a2, MFil.c, TM1Fil.a1 and TM1Fil.c). The extra rules check MFil.a1, MFil.b, MFil.d, TM1Fil.a, TM1Fil.b and
+TM1Fil.d too, and the density rules MFil.h and MFil.k (run 26's record lists them all).
 
 .. list-table::
    :header-rows: 1
@@ -566,5 +569,5 @@ Not run
 * Fill on the front-end layers (Activ, GatPoly) and on TopMetal2, which the block leaves to the chip.
 * Filled streams of releases 1.1 to 1.3.
 * ``signoff run --release`` on the fill configurations, which serve partial runs only.
-* The fill's least width and spacing (MFil.a1, MFil.b), which no deck checks. They hold by the settings of the two
-  fill passes.
+* The fill's least width and spacing (MFil.a1, MFil.b) were listed here as checked by no deck. Run 26 found them in
+  sign-off's extra rules, with no marker on any filled stream of run 25.

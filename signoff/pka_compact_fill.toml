@@ -1,6 +1,6 @@
 # Honeyeater-PKA release 1.6's filled stream, held to sign-off's decks with the kit's density rules
 #
-# This configuration serves two partial runs, and every other check of release 1.6 is made by signoff/pka_compact.toml:
+# This configuration serves three partial runs, and every other check of release 1.6 is made by signoff/pka_compact.toml:
 # - drc and lvs (--only drc,lvs): the layout is release 1.6's routed DEF, and the stream is release 1.6's with the
 #   metal fill of its fill stage added in the top cell.
 # - timing (--only timing -D layout=...): the layout is a model of release 1.6's with every fill shape a special wire
