@@ -5,7 +5,8 @@ Every release of Honeyeater-PKA from 1.1 to 1.6 is rebuilt from this checkout by
 constraints, layout scripts and settings, and signed off by the ``signoff`` command. Release 1.1 is the base layout,
 releases 1.2 to 1.4 are changes made on it one after another, release 1.5 is a speed grade and release 1.6 a compact
 derivative, each with a layout of its own. Release 1.7 adds a filled stream to releases 1.4, 1.5 and 1.6, drawn on
-copies of their routed layouts, with their timing with that fill. The integration notes describe the views and what
+copies of their routed layouts, with their timing with that fill, and release 1.8 adds the timing views, power and IR
+drop that go with the filled streams. The integration notes describe the views and what
 changed in each release, and the release notes list each release's changes and known weaknesses.
 
 What you need
@@ -104,16 +105,16 @@ Each run writes its log to ``build/signoff/NAME.log`` and its report to ``build/
 last line is its verdict. ``make signoff`` fails unless all six end in ``SIGNOFF PASS``. Release 1.0 (commit e84c2f8)
 is not rebuilt by this checkout; it builds from its own commit.
 
-Two settings share the machine out among the sign-off runs: ``SIGNOFF_PARALLEL`` (default 6) runs that many side by
+Two settings share the machine out among the sign-off runs: ``SIGNOFF_PARALLEL`` (default 3) runs that many side by
 side, and ``SIGNOFF_RUN_THREADS`` (default 2) gives each run that many threads. Side by side the bench runs slower,
 since its twelve runs share the machine with the other configurations' benches. The design gives the twelve bench runs
 40 s together, and every configuration doubles sign-off's time-outs (``patience = 2``), so each bench may take up to
-80 s. Six side by side became the default because in the release run of commit 2eb1d66 (run 24) every configuration's
-bench took less than half of that: the slowest, release 1.5's, took 39.2 s (49 %). In the release run of commit
-82ef73c (run 25), on the same 15 cores and 47 GB, release 1.6's bench took 42.05 s (53 %) and release 1.4's 39.9 s, so
-the default no longer keeps every bench under half of its time-out. Every bench passed well inside its 80 s, and the
-default stays at six until a whole sign-off at three side by side has been timed. Run ``make signoff
-SIGNOFF_PARALLEL=3`` for the wider margin, which takes longer.
+80 s. The default is the widest width at which the slowest bench stayed under half of that in the release runs. Six
+side by side kept it in run 24, where release 1.5's took 39.2 s (49 %), but not in run 25 (commit 82ef73c), where
+release 1.6's took 42.05 s (53 %). With three side by side in run 26, on the same 15 cores and 47 GB, the slowest,
+release 1.5's, took 38.45 s (48 %), and ``make signoff`` took 182 minutes against 123 with six. The margin to half of
+the time-out stays small at three, because the bench time falls little with the load. ``make signoff
+SIGNOFF_PARALLEL=6`` is faster and passed in every run, with less margin.
 
 .. list-table:: Release runs of ``make signoff``
    :header-rows: 1
@@ -149,6 +150,12 @@ SIGNOFF_PARALLEL=3`` for the wider margin, which takes longer.
      - 33
      - 90
      - ``SIGNOFF PASS`` for all six in 123 minutes; longest bench 42.05 s of 80 s (release 1.6)
+   * - 26
+     - e577134
+     - ``THREADS=4``, three side by side at 2 threads (``SIGNOFF_PARALLEL=3``)
+     - 33
+     - 149
+     - ``SIGNOFF PASS`` for all six in 182 minutes; longest bench 38.45 s of 80 s (release 1.5)
 
 The run records in ``runs/`` give each configuration's minutes, bench seconds and the routed DEFs' checksums.
 
@@ -167,10 +174,18 @@ layouts exist (after ``make signoff``, or after ``make metal-gds grade-gds compa
   ``net_caps.rst`` (RELEASE is ``metal``, ``grade`` or ``compact``);
 * plants four faults that the comparison and the net table must find (``fill-selftest``);
 * runs sign-off's drc, with the kit's density rules, and lvs on the filled stream into
-  ``build/fill/RELEASE/signoff-decks`` (``fill-decks``).
+  ``build/fill/RELEASE/signoff-decks`` (``fill-decks``);
+* measures the distance of the fill to the outline on each layer into ``fill_outline.rst``;
+* runs sign-off's power and ir checks on the layout without fill and on models of it with the fill tied to ``VSS``
+  and to ``VDD``, and compares them in ``power_report.rst`` (``fill-power``);
+* writes the timing models and SPEF with fill (``pka_filled_*.lib``, ``pka_filled_*.spef``) into the views folder
+  and checks them, with logs in ``build/fill/RELEASE/views`` (``fill-views``).
 
-It also draws ``doc/layout_fill.png`` from release 1.4's filled stream. In run 25 it took 43 minutes after ``make
-signoff``, most of it in the three deck runs side by side (22 to 26 minutes). Each deck run ends in ``SIGNOFF FAIL``
+It also draws ``doc/layout_fill.png`` from release 1.4's filled stream. In run 26 it took 43 minutes after ``make
+signoff``, most of it in the three deck runs side by side (15 to 16 minutes). Each power target runs three sign-off
+partial runs one after another (4 to 5 minutes each), and each views target about 100 s. Each power run on a model
+of the fill ends in ``SIGNOFF FAIL`` on the rail that carries the fill, by design, and ``scripts/fill_power.py``
+judges the rest. Each deck run ends in ``SIGNOFF FAIL``
 on the global minimums of Activ and TopMetal2 (AFil.g and TM2.c), which the block leaves to the chip, so ``make
 fill-all`` exits with an error by design, and ``-k`` lets the other targets finish. Every other check of the fill
 targets must pass.
@@ -260,12 +275,19 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
    * - ``make compact-masks-check``, ``make compact-erase-check``
      - The bank mask checker on both SRAM macros, and the erase check of the 64-word banks
    * - ``make metal-fill``, ``make grade-fill``, ``make compact-fill``
-     - Fill, filled stream view, density, timing with fill and its comparison of one release (section Metal fill)
+     - Fill, filled stream view, density, the fill's distance to the outline, timing with fill and its comparison of
+       one release (section Metal fill)
    * - ``make PREFIX-fill-selftest``, ``make PREFIX-fill-decks``
-     - The fill comparison's planted faults, and sign-off's drc and lvs on the filled stream (PREFIX ``metal``,
-       ``grade`` or ``compact``)
-   * - ``make fill-all``, ``make fill``, ``make fill-selftest``, ``make fill-decks``
-     - The same for all three releases, and ``make metal-fill-picture`` draws ``doc/layout_fill.png``
+     - The fill comparison's and the outline measurement's planted faults, and sign-off's drc and lvs on the filled
+       stream (PREFIX ``metal``, ``grade`` or ``compact``)
+   * - ``make PREFIX-fill-power``
+     - Power and IR drop with fill by sign-off's power and ir checks, with three planted faults
+   * - ``make PREFIX-fill-views``
+     - Timing models and SPEF with fill in the views folder, and their checks
+   * - ``make fill-all``, ``make fill``, ``make fill-selftest``, ``make fill-decks``, ``make fill-power``,
+       ``make fill-views``, ``make fill-views-selftest``
+     - The same for all three releases, the planted faults of the views with fill (release 1.4), and ``make
+       metal-fill-picture`` draws ``doc/layout_fill.png``
 
 Most checks that the project writes have a self-test target (``-selftest``, or ``compact-mask-mutants`` for the
 mask checker) that plants a fault and expects the check to fail. The proof of the ``reg_irq`` order plants its faults
@@ -344,7 +366,10 @@ Every folder holds the same files:
 
 The views folders of releases 1.4, 1.5 and 1.6 also hold ``pka_filled.gds``, the stream with the block's metal fill
 in its top cell, which ``make metal-fill``, ``make grade-fill`` and ``make compact-fill`` write (release 1.7; the
-integration notes, section Metal density and fill).
+integration notes, section Metal density and fill), and the views that go with it (release 1.8), which ``make
+metal-fill-views``, ``make grade-fill-views`` and ``make compact-fill-views`` write: ``pka_filled_slow.spef``,
+``pka_filled_fast.spef`` and ``pka_filled_MODE_CORNER.lib`` for both modes and corners. The netlist, abstract and
+SDC serve both streams.
 
 The folder also holds the working files of the views and their checks (``final.odb``, ``*_model.sdc``,
 ``*.figures``, ``check/`` and the logs), which are not views. The release 1.5 views use the grade's constraints

@@ -11,6 +11,17 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.8
+-----------
+
+Release 1.8 adds the views that go with the filled streams of releases 1.4, 1.5 and 1.6: timing models of both modes
+at both corners and the SPEF of both corners, each computed with the block's fill, under names that begin with
+``pka_filled_``, beside ``pka_filled.gds`` in each views folder. Time the filled stream with them (section Views). The
+fill, the layouts and every view of release 1.7 stay as they were. The section Metal density and fill now also gives
+three things. It lists the kit's fill rules that sign-off checks on the filled streams. It gives the fill's distance
+to the outline, so you can route up to the outline as the abstract allows. It gives the power and IR drop with fill,
+which stay under their goals.
+
 Release 1.7
 -----------
 
@@ -470,6 +481,22 @@ build guide, section Hand-off views, lists every release's target and folder.
      - ``pka_filled.gds``
      - ``pka.gds`` with the block's metal fill in its top cell, written by ``make metal-fill``, ``make grade-fill``
        and ``make compact-fill`` (section Metal density and fill)
+   * - Liberty with fill, ``func`` and ``shift`` modes (releases 1.4, 1.5 and 1.6)
+     - ``pka_filled_func_slow.lib``, ``pka_filled_func_fast.lib``, ``pka_filled_shift_slow.lib``,
+       ``pka_filled_shift_fast.lib``
+     - Timing models of the filled layout, written as the models without fill are, from the SPEF with fill, by
+       ``make metal-fill-views``, ``make grade-fill-views`` and ``make compact-fill-views``
+   * - SPEF with fill, slow and fast corners (releases 1.4, 1.5 and 1.6)
+     - ``pka_filled_slow.spef``, ``pka_filled_fast.spef``
+     - The fill stage's extraction of the filled layout, with every fill shape tied to ``VSS``
+
+Releases 1.4, 1.5 and 1.6 therefore hold two sets of views in their views folders. Time ``pka_filled.gds`` with the
+``pka_filled_*`` models and SPEF, and ``pka.gds`` with the models and SPEF without ``filled`` in their names. The
+netlist, the abstract and the SDC serve both sets. The fill adds no instance, and ``pka.v`` is the same. The
+abstract already blocks Metal1 to TopMetal1 over the whole outline, all the fill lies inside it, and no pin changes.
+The fill changes no port, clock or constraint, and the models with fill are written from the same model constraints
+as those without. The library names hold ``filled`` too (``pka_filled_func_slow``), while the cell is ``pka`` in both
+sets. Load one set at a time.
 
 The third constraint file, ``constraints/pka_flow.sdc``, is read only inside
 the layout flow and is not meant for your chip timing.
@@ -577,9 +604,35 @@ the clock pin.
 The following is not checked. No chip-level layout has yet been routed to
 the abstract or joined its supply pins from TopMetal2. The models are
 compared with the layout at the constraints' loads and zero input slew only.
-The SPEF files are checked only in their headers, and there is no model or
-SPEF of the typical corner. The GDS labels one TopMetal1 strap of each
+The SPEF files without fill are checked only in their headers, except that
+releases 1.4 to 1.6's are also read by the checks of the views with fill
+(below). There is no model or SPEF of the typical corner. The GDS labels one TopMetal1 strap of each
 supply, so the net of every other strap is taken from the abstract.
+
+Views with fill
+~~~~~~~~~~~~~~~
+
+The SPEF with fill is the fill stage's own extraction, made with the kit's rules in the same extractor as sign-off's
+timing, on a model of the layout in which every fill shape is a wire of ``VSS``. It is the extraction on which the
+section Timing with fill was computed. Its divider is ``|`` (``*DIVIDER |``), because the layout's names hold the
+slash of the flattened modules, while the SPEF without fill uses ``/``. Each model with fill is written in a session
+for one mode and one corner, from the released database, the mode's model constraints and that SPEF. The make
+targets check them as follows:
+
+* Each SPEF with fill gives parasitics to every net of ``pka.v`` that has a load. It leaves out the same nets as the
+  SPEF without fill, which are the outputs of unused spare cells and, in release 1.6, ``net2259``, a buffer output
+  with no load and no wire. It holds more capacitance than the same extraction without fill.
+* Each model passes the model check of the section Checks, within 5 ps at every port of the filled layout's figures.
+* The same port figures, taken again from the routed DEF and the SPEF with fill in the timer that sign-off uses,
+  agree with the figures of the model's session within 5 ps.
+* The abstract passes the abstract check against ``pka_filled.gds``.
+
+The two sets differ by more than the fill. The SPEF without fill comes from the layout tool's own extraction, and
+the SPEF with fill from the extractor of sign-off's timing. A development run before run 26 compared them on release
+1.4 at the slow corner in the ``func`` mode. Without fill, the two extractions differ at a port figure by up to 101 ps
+(the hold of ``rng_data[11]``, 0.318 ns on the layout tool's extraction and 0.419 ns on sign-off's) and by 5.6 ps at
+the median port. The fill then moves the figures by up to 87 ps (the late arrival of ``rng_ready``) and by 15 ps at
+the median. A difference between the two sets therefore does not show what the fill alone adds.
 
 Outline and pins
 ----------------
@@ -783,7 +836,9 @@ Metal density and fill
 Releases 1.4, 1.5 and 1.6 each come with a filled stream, ``pka_filled.gds``, which the fill targets write into their
 views folders (release 1.7, run 25). It is the released ``pka.gds`` with metal fill added in the top cell ``pka`` on
 Metal1 to Metal5 and TopMetal1, on each layer's filler datatype (22). The fill is floating, and nothing is drawn on
-TopMetal2. The block's timing has been computed with this fill in place (below), so take the filled stream if you can.
+TopMetal2. The block's timing has been computed with this fill in place (below), so take the filled stream if you can,
+and time it with the views that hold the fill (section Views): ``pka_filled_*.lib`` and ``pka_filled_*.spef`` beside
+``pka_filled.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -806,6 +861,9 @@ If you take the filled stream:
 
 * Keep your fill out of the block's outline on Metal1 to TopMetal1, with an exclusion over the outline. The block's
   own fill is the fill that was timed. The LEF abstract already blocks these layers over the whole block.
+* Route up to the outline as the abstract allows. The block's fill lies at least 7.20 um inside the outline on every
+  layer (section Fill rules and the outline), so a wire of yours at the layer's least spacing from the outline keeps
+  more than the 0.42 um (3.00 um on TopMetal1) that the kit asks between fill and wires.
 * Fill TopMetal2 over the block as your grid and chip need. The block holds none, and the kit's global TopMetal2
   minimum of 25 % (TM2.c) counts the block's area.
 * Add the front-end fill that your chip needs. The block draws no Activ or GatPoly fill, and its Activ covers
@@ -885,11 +943,78 @@ to Metal5 (MFil.h, MFil.k), 35 to 60 % over the block on Metal1 to Metal5 (M1.j,
 TopMetal1 (TM1.c, TM1.d). In 200 um windows, which no rule judges, Metal2 to Metal5 range from 27.0 to 55.6 % with fill,
 against 0.26 to 33.15 % without. The run record gives the figures of the 200 um windows.
 
-Each filled stream was held to sign-off's decks in run 25. The stream holds every wire and cell of the routed
-database, lvs passes, and drc with the kit's 862 rules, its extra and density rules among them, finds no marker of any
-spacing, width or enclosure rule, nor of the two fill rules that the deck checks. It fails only the global minimum of
-Activ (AFil.g, 32.58 to 33.28 % of 35 %) and of TopMetal2 (TM2.c, 0 % of 25 %), which the deck measures over the block
-as if it were the chip, on layers that the block leaves to you. They are the two items of your fill in the list above.
+Each filled stream was held to sign-off's decks in run 25, and again in run 26. The stream holds every wire and cell
+of the routed database, lvs passes, and drc with the kit's 862 rules, its extra and density rules among them, finds no
+marker of any spacing, width or enclosure rule, nor of any fill rule (section Fill rules and the outline). It fails
+only the global minimum of Activ (AFil.g, 32.58 to 33.28 % of 35 %) and of TopMetal2 (TM2.c, 0 % of 25 %), which the
+deck measures over the block as if it were the chip, on layers that the block leaves to you. They are the two items
+of your fill in the list above.
+
+Fill rules and the outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drc checks every rule of the kit's SG13G2 Layout Rules, sections Metal(n):filler and TopMetal1:filler, on
+the filled streams. It runs the kit's rule tables, its extra rules and, with density turned on, its density rules,
+and in run 26 it ran each rule below with no marker on any release's filled stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Rule
+     - What it asks
+     - Value
+     - Part of the deck
+   * - MFil.a1
+     - Least Metal(n):filler width
+     - 1.00 um
+     - Extra rules
+   * - MFil.a2
+     - Largest Metal(n):filler width
+     - 5.00 um
+     - Rule table
+   * - MFil.b
+     - Least Metal(n):filler space
+     - 0.42 um
+     - Extra rules
+   * - MFil.c
+     - Least Metal(n):filler space to Metal(n)
+     - 0.42 um
+     - Rule table
+   * - MFil.d
+     - Least Metal(n):filler space to TRANS
+     - 1.00 um
+     - Extra rules (the block draws no TRANS)
+   * - MFil.h, MFil.k
+     - Metal(n) and filler coverage in any 800 x 800 um window
+     - 25 to 75 %
+     - Density rules
+   * - TM1Fil.a
+     - Least TopMetal1:filler width
+     - 5.00 um
+     - Extra rules
+   * - TM1Fil.a1
+     - Largest TopMetal1:filler width
+     - 10.00 um
+     - Rule table
+   * - TM1Fil.b
+     - Least TopMetal1:filler space
+     - 3.00 um
+     - Extra rules
+   * - TM1Fil.c
+     - Least TopMetal1:filler space to TopMetal1
+     - 3.00 um
+     - Rule table
+   * - TM1Fil.d
+     - Least TopMetal1:filler space to TRANS
+     - 4.90 um
+     - Extra rules (the block draws no TRANS)
+
+No deck can see your wires next to the block, so ``make metal-fill`` and the other fill targets also measure each
+fill shape's distance to the outline (``scripts/fill_outline.py``), against MFil.c on Metal1 to Metal5 and TM1Fil.c
+on TopMetal1. The fill stage fills only the core, which lies 7.20 um inside the outline at the west and east edges
+and 7.56 um at the south and north edges, so the least distance is 7.200 um on every layer of every release (run 26).
+The fill was therefore not redrawn, and your wires can come as near the outline as the abstract allows.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -928,17 +1053,66 @@ sign-off's own timing checks passed on a model of each layout with its fill tied
      - 0.463 ns
 
 Setup and hold slack stays positive in both modes at both corners, the SRAM clock leads stay in their windows, and
-no pin passes a slew, capacitance or fanout limit. The slacks with fill are the margins left to your chip. Two
-things that the delivered views do not hold:
-
-* The SPEF and Liberty views are written without fill. With fill the ``clk`` tree reaches the flops 0.06 to 0.13 ns
-  later on the mean at the slow corner and 0.02 to 0.05 ns later at the fast one, so the models' arcs through the
-  tree come about that much later with the block's fill in place. Sign-off's clock check, which holds the registers
-  on port paths near the mean arrival, passed with fill.
-* The timing with fill holds for this fill only.
+no pin passes a slew, capacitance or fanout limit. The slacks with fill are the margins left to your chip. With fill
+the ``clk`` tree reaches the flops 0.06 to 0.13 ns later on the mean at the slow corner and 0.02 to 0.05 ns later at
+the fast one, so arcs through the tree come about that much later. The views with fill (section Views) hold this, and
+the views without fill do not, so time the filled stream with the views with fill. Sign-off's clock check, which
+holds the registers on port paths near the mean arrival, passed with fill. The timing with fill holds for this fill
+only.
 
 The run record gives the change by path group, the ten paths that change most, the clock skew and the capacitance of
 named nets.
+
+Power and IR drop with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill adds capacitance to the wires, so the switching power grows with it. Sign-off's power and ir checks were run
+on each release's layout without fill and on two models of the filled layout, one with the fill tied to ``VSS`` and
+one with it tied to ``VDD``, on the workload of the section Power at the workload and the released supply grid. Both
+models give the same power. A rail that carries the fill is in pieces, which the drop analysis cannot judge, so each
+rail's drop with fill is taken from the model whose fill is on the other rail. Run 26 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (without fill, with fill)
+     - Release 1.4
+     - Release 1.5
+     - Release 1.6
+   * - Switching power
+     - 10.08, 10.74 mW
+     - 12.02, 12.85 mW
+     - 10.02, 10.71 mW
+   * - Internal power
+     - 35.22, 35.22 mW
+     - 41.10, 41.10 mW
+     - 34.21, 34.21 mW
+   * - Leakage power
+     - 0.009, 0.009 mW
+     - 0.009, 0.009 mW
+     - 0.008, 0.008 mW
+   * - Total power (goal)
+     - 45.31, 45.97 mW (56.0 mW)
+     - 53.13, 53.95 mW (68.1 mW)
+     - 44.23, 44.93 mW (45.31 mW)
+   * - Workload energy
+     - 57.36, 58.20 uJ
+     - 56.99, 57.87 uJ
+     - 56.00, 56.88 uJ
+   * - Static drop, ``VDD``
+     - 0.0567, 0.0593 %
+     - 0.0520, 0.0536 %
+     - 0.0529, 0.0548 %
+   * - Static drop, ``VSS``
+     - 0.0434, 0.0455 %
+     - 0.0473, 0.0496 %
+     - 0.0441, 0.0463 %
+
+The fill adds 0.66 to 0.82 mW, almost all of it switching power, and each release stays under its power goal. Release
+1.6's goal is release 1.4's power without fill (45.31 mW). With fill, release 1.6 draws 0.38 mW less than that goal
+and 1.04 mW less than release 1.4 with fill. The drop with fill stays under 0.06 % on both rails, against the block's share of 1 % of the
+specification's 3 % per rail (section IR-drop budget). Budget your supply for the figures with fill.
 
 Clocks and port budgets
 -----------------------
@@ -1119,7 +1293,9 @@ The following is not part of the hand-off, and you must plan for it:
   1.32 V and -55 C only. The block's fast corner is 1.32 V and -40 C, where
   the -55 C view stands in, as the section Timing models says.
 * Releases 1.1 to 1.3 have no filled stream, and their timing with fill has not been computed. The filled streams
-  of releases 1.4 to 1.6 hold no TopMetal2, Activ or GatPoly fill (section Metal density and fill), and their SPEF
-  and Liberty views hold no fill.
+  of releases 1.4 to 1.6 hold no TopMetal2, Activ or GatPoly fill (section Metal density and fill).
+* The views without fill of every release come from the layout tool's own extraction. On release 1.4 their port
+  figures differ from those on sign-off's extractor by up to 101 ps (section Views with fill), and the other releases
+  were not compared. Only the views with fill of releases 1.4 to 1.6 use sign-off's extractor.
 * The power figure leaves out glitch power, and the IR drop rests on the
   assumed chip grid.

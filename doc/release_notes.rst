@@ -12,6 +12,97 @@ and figures.
 A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
 integrate a release, read its section and the known weaknesses of the releases below it.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 31eda3c. It changes no layout, netlist, constraint or fill. It adds the timing views that
+go with the filled streams of releases 1.4, 1.5 and 1.6, measures the fill against the outline and the power and IR
+drop with fill, and corrects what release 1.7 said about the fill rules that sign-off checks. Run 26, its release run,
+made every figure here but the one named as a development run's, and the run record Release 1.8, views, outline, power and rules of the filled streams gives
+them all.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+Each views folder of releases 1.4, 1.5 and 1.6 now holds two sets of timing views. Time ``pka_filled.gds`` with
+``pka_filled_func_slow.lib`` and the other models and SPEF whose names begin with ``pka_filled_``, and ``pka.gds``
+with the views of earlier releases. The netlist, the abstract and the SDC serve both streams. The block's fill lies
+at least 7.20 um inside the outline on every layer, so your wires can come as near the outline as the abstract
+allows. Budget your supply for the power with fill in the table below.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+``make metal-fill-views``, ``make grade-fill-views`` and ``make compact-fill-views`` copy the fill stage's extraction
+with the fill tied to ``VSS``, at both corners, into the views folder, and write each mode's model at each corner in a
+session of its own, from the released database, the model constraints and that extraction, as the models without
+fill are written. Each model passes the project's model check against the filled layout's port figures within 5 ps,
+and those figures agree within 5 ps with the same figures taken again in the timer that sign-off uses. Each SPEF
+with fill annotates every loaded net of the netlist and adds capacitance to the extraction without fill.
+
+The fill targets now measure every fill shape's distance to the outline. The fill stage fills the core alone, which
+lies 7.20 um (west and east) and 7.56 um (south and north) inside the outline, so the least distance is 7.200 um on
+every layer of every release, against 0.42 um (MFil.c) on Metal1 to Metal5 and 3.00 um (TM1Fil.c) on TopMetal1. The
+fill was therefore not drawn again, and the timing with fill and the decks of release 1.7 stand (run 26 ran them
+again with the same results).
+
+Sign-off's power and ir checks ran on each layout without fill and on two models of it with the fill tied to ``VSS``
+and to ``VDD``. Each rail's drop with fill comes from the model whose fill is on the other rail, since a rail that
+carries the fill is in pieces that the drop analysis cannot judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (without fill, with fill)
+     - Release 1.4
+     - Release 1.5
+     - Release 1.6
+   * - Power at the workload (goal)
+     - 45.31, 45.97 mW (56.0 mW)
+     - 53.13, 53.95 mW (68.1 mW)
+     - 44.23, 44.93 mW (45.31 mW)
+   * - Workload energy
+     - 57.36, 58.20 uJ
+     - 56.99, 57.87 uJ
+     - 56.00, 56.88 uJ
+   * - Static drop, ``VDD`` and ``VSS``
+     - 0.0567 and 0.0434, 0.0593 and 0.0455 %
+     - 0.0520 and 0.0473, 0.0536 and 0.0496 %
+     - 0.0529 and 0.0441, 0.0548 and 0.0463 %
+   * - Largest difference of a filled model from the filled layout, ``func`` slow
+     - 2.0 ps
+     - 1.1 ps
+     - 1.4 ps
+
+Release 1.6's goal is release 1.4's power without fill (45.31 mW). With fill, release 1.6 draws 0.38 mW less than
+that goal and 1.04 mW less than release 1.4 with fill. Every drop stays under the block's share of 1 %. This closes release 1.7's weaknesses that the
+delivered SPEF and Liberty views hold no fill and that no power or IR drop was computed with fill.
+
+Release 1.7 listed as a weakness that the kit's deck checks only two of the fill's own rules (MFil.a2 and MFil.c)
+and that the deck reads 2.0 um and 0.6 um for MFil.a1 and MFil.b. Both were wrong, and the item is taken out of its
+list. Sign-off's drc runs the kit's extra rules too, which
+check MFil.a1 at 1.00 um, MFil.b at 0.42 um, MFil.d, and TM1Fil.a, TM1Fil.b and TM1Fil.d, and no deck reads those two
+values of the kit's rule values file. Every rule of the Layout Rules' sections Metal(n):filler and TopMetal1:filler is
+checked by sign-off, and none has a marker on any filled stream. No check of the project's own was written for them.
+
+``make signoff`` now runs three sign-off runs side by side by default. In run 26 its slowest bench, release 1.5's,
+took 38.45 s of its 80 s time-out, where with six release 1.6's had taken 42.05 s in run 25. Three is the widest width
+that kept every bench under half of its time-out in the release runs. ``make signoff`` then takes 182 minutes, against
+123 with six. This closes release 1.7's weakness that the default of six let a bench pass half of its time-out.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The views without fill come from the layout tool's own extraction, and the views with fill from the extractor of
+  sign-off's timing. In a development run on release 1.4 in the ``func`` mode at the slow corner, the two
+  extractions without fill differ at a port figure by up to 101 ps (the hold of ``rng_data[11]``), more than the
+  fill moves one (up to 87 ps). The views without fill of every release are made this way, and they are not changed
+  here. The other releases, modes and corners were not compared.
+* The drop with fill is read from two models, each of which leaves the rail that carries the fill unjudged, and the
+  power comes from the grounded-fill extraction, which gives each wire the most capacitance that the fill can add.
+* The views with fill hold the grounded-fill model's timing, which is not a bound on every slack (release 1.7).
+
 Release 1.7
 -----------
 
@@ -92,9 +183,6 @@ Known weaknesses
 * In the release run, with ``make signoff``'s default of six runs side by side, release 1.6's bench took 42.05 s,
   over half of its 80 s time-out, which the default was meant to keep. It passed, and the default is unchanged until
   a whole sign-off at three side by side has been timed.
-* The kit's deck checks two of the fill's own rules, MFil.a2 and MFil.c. The least fill width and spacing (MFil.a1
-  1.00 um, MFil.b 0.42 um in the kit's Layout Rules) hold by the settings of the fill passes and are not checked by a
-  deck, and the rule values that the deck reads still give 2.0 um and 0.6 um for them.
 
 Sign-off time-outs after release 1.6
 ------------------------------------

@@ -244,6 +244,16 @@ Runs
      - released layouts as run 24; filled streams: lvs clean, drc fails only AFil.g and TM2.c, which the chip
        must meet
      - as runs 20 and 22, with 389,977 (1.4), 395,532 (1.5) and 347,984 (1.6) fill shapes
+   * - 26 release run, release 1.8 views, power and outline of the filled streams
+     - e577134, then 31eda3c
+     - clean checkout, make signoff SIGNOFF_PARALLEL=3 (PASS for all six, 182 min; slowest bench 38.45 s of 80 s),
+       then make -k -j3 fill-all (43 min)
+     - as run 25
+     - 0
+     - as run 25
+     - as runs 15, 19 and 21
+     - as run 25; fill 7.200 um from the outline on every layer
+     - as run 25; with fill 45.97, 53.95 and 44.93 mW
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
@@ -256,7 +266,8 @@ run 22 for ``signoff/pka_compact.toml``, which sign-off compares on later
 runs. Runs 17 to 20 are recorded in the run record Release 1.5, the 6.00 ns
 speed grade of release 1.4, runs 21 to 23 in Release 1.6, the compact
 derivative of release 1.4, run 24 in Release run with doubled sign-off
-time-outs, and run 25 in Release 1.7, metal fill of releases 1.4, 1.5 and
-1.6. Run 25's slack figures with fill are the fill stage's timing, which
+time-outs, run 25 in Release 1.7, metal fill of releases 1.4, 1.5 and
+1.6, and run 26 in Release 1.8, views, outline, power and rules of the
+filled streams. Run 25's slack figures with fill are the fill stage's timing, which
 equals sign-off's timing checks on each layout's model with its fill tied
 to ``VSS``.

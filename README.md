@@ -22,7 +22,8 @@ Every figure below is from run 24, the release run of commit 2eb1d66: from a cle
 every layout, with routed DEFs byte-equal to those of the release commits, signed off all six configurations and ran
 the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare figures. Run 25, the release run of
 release 1.7 (commit 82ef73c), rebuilt the same routed DEFs with the same sign-off slacks, and the row with the block's
-metal fill is its own. Every limit is the specification's, and the [release notes](doc/release_notes.rst) give earlier
+metal fill is its own. Run 26, the release run of release 1.8 (commit 31eda3c), rebuilt them again, byte-equal, and
+the rows of power and views with fill are its own. Every limit is the specification's, and the [release notes](doc/release_notes.rst) give earlier
 releases' figures.
 
 | Target | Limit | Release 1.4, commit e3dfe63, run 24 | Release 1.5, commit 383fcc6, run 24 | Release 1.6, commit 5f5e9d3, run 24 |
@@ -46,6 +47,8 @@ releases' figures.
 | Data slew | at most 0.5 ns | 0.446 ns | 0.452 ns | 0.444 ns |
 | Routing, antennas, DRC, LVS | clean | clean | clean | clean |
 | Setup and hold with the block's metal fill (run 25, commit 82ef73c) | slack >= 0 | +0.395 ns, +0.0606 ns | +0.466 ns, +0.0595 ns | +1.330 ns, +0.0648 ns |
+| Power and static IR drop with the block's metal fill (run 26, commit 31eda3c) | the power goal above, 1% | 45.97 mW, 0.059% | 53.95 mW, 0.054% | 44.93 mW, 0.055% |
+| Hand-off views with fill (run 26) | Liberty and SPEF at both corners | checked, 2.2 ps from the layout at most | checked, 1.3 ps | checked, 1.4 ps |
 | Coverage, lines and branches | 90% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% with the mask checker | 96.7%, 100% | 96.7%, 100% |
 | Equivalence, routed netlist | equal to its RTL | proved | proved | proved |
@@ -56,8 +59,9 @@ releases' figures.
 
 Closed: release 1.0 (e84c2f8, the engine at 7.30 ns), 1.1 (934b941, clock gating), 1.2 (10f7131, a 256-cycle scrub by
 ECO), 1.3 (ca981e5, 675 spare cells), 1.4 (e3dfe63, `reg_irq` order by a metal-only change), 1.5 (383fcc6, the 6.00 ns
-grade), 1.6 (5f5e9d3, the compact derivative) and 1.7 (82ef73c, a filled stream for releases 1.4 to 1.6, with which
-every slack stays positive and every SRAM lead in its window). Commit 2eb1d66 gives the sign-off
+grade), 1.6 (5f5e9d3, the compact derivative), 1.7 (82ef73c, a filled stream for releases 1.4 to 1.6, with which
+every slack stays positive and every SRAM lead in its window) and 1.8 (31eda3c, the Liberty and SPEF views, power and
+IR drop that go with the filled streams, each under its goal, and the fill's distance to the outline). Commit 2eb1d66 gives the sign-off
 configurations of releases 1.1 to 1.4 the doubled time-outs that those of 1.5 and 1.6 already had, because in run 23
 release 1.4's bench took 37.7 s of its 40 s. No design changed.
 
@@ -68,14 +72,15 @@ Open, each in full in the [release notes](doc/release_notes.rst):
 - Four spares are used; the reach of every other spare rests on a timing check into RC lines. The scrub writes each
   bank's current mask about 200 times a run, which a power analysis could average.
 - The filled streams leave TopMetal2 and the front-end fill to the chip, which must make up the block's Activ for the
-  kit's global 35 %. The timing with fill ties the fill to `VSS`, no floating-fill extraction was made, and the SPEF
-  and Liberty views hold no fill. The SRAMs are the kit's black boxes, and there is no typical-corner model.
+  kit's global 35 %. The timing, views and power with fill tie the fill to a rail, and no floating-fill extraction was
+  made. The SRAMs are the kit's black boxes, and there is no typical-corner model.
+- The views without fill come from the layout tool's own extraction, whose port figures on release 1.4 differ from
+  those on sign-off's extractor by up to 101 ps. The views with fill use sign-off's extractor.
 - Release 1.5 assumes the SRAMs cycle at 6.00 ns at the slow corner, which the kit's Liberty does not state.
 - Release 1.6's 0.48 um pin step is measured by no check, sign-off's frozen check compares only the pin order, and
   its P-row gap carries 334 nets on 382 tracks.
-- The benches run slower side by side: in run 25 release 1.6's took 42.05 s, over half of the doubled 80 s time-out,
-  which `make signoff`'s default of six side by side was meant to keep. No run at three has been timed yet, so the
-  default stays. For the wider margin run `make signoff SIGNOFF_PARALLEL=3`.
+- The benches keep little margin to half of their doubled 80 s time-out: at `make signoff`'s default of three side by
+  side, release 1.5's took 38.45 s in run 26 (42.05 s for release 1.6 with six in run 25).
 
 ## Building and testing
 
@@ -84,8 +89,8 @@ lists with their versions and steps: the installed synthesis, layout, simulation
 OpenROAD with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick and Python 3 with NumPy.
 
     make test       # the landing test that CI runs (about 18 minutes)
-    make signoff    # clean rebuild and whole sign-off of releases 1.1 to 1.6 (123 minutes in run 25)
-    make -k -j3 fill-all   # after it: fill, filled streams, timing with fill and decks of releases 1.4 to 1.6
+    make signoff    # clean rebuild and whole sign-off of releases 1.1 to 1.6 (182 minutes in run 26)
+    make -k -j3 fill-all   # after it: fill, filled streams and their views, timing, power and decks with fill
 
 The [build guide](doc/build.rst) lists every make target, what the landing test and `make signoff` run and how long
 they take, and where each release's hand-off views are written (`make views` to `make compact-views`). The
