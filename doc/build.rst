@@ -109,11 +109,12 @@ Two settings share the machine out among the sign-off runs: ``SIGNOFF_PARALLEL``
 side, and ``SIGNOFF_RUN_THREADS`` (default 2) gives each run that many threads. Side by side the bench runs slower,
 since its twelve runs share the machine with the other configurations' benches. The design gives the twelve bench runs
 40 s together, and every configuration doubles sign-off's time-outs (``patience = 2``), so each bench may take up to
-80 s. The default is the widest width at which the slowest bench stayed under half of that in the release runs. Six
+80 s. The default is the widest width, of the two that release runs have timed, at which the slowest bench stayed
+under half of that. Six
 side by side kept it in run 24, where release 1.5's took 39.2 s (49 %), but not in run 25 (commit 82ef73c), where
 release 1.6's took 42.05 s (53 %). With three side by side in run 26, on the same 15 cores and 47 GB, the slowest,
 release 1.5's, took 38.45 s (48 %), and ``make signoff`` took 182 minutes against 123 with six. The margin to half of
-the time-out stays small at three, because the bench time falls little with the load. ``make signoff
+the time-out stays small at three, since release 1.5's bench took 38.3 s with six and 38.45 s with three. ``make signoff
 SIGNOFF_PARALLEL=6`` is faster and passed in every run, with less margin.
 
 .. list-table:: Release runs of ``make signoff``
@@ -182,13 +183,12 @@ layouts exist (after ``make signoff``, or after ``make metal-gds grade-gds compa
   and checks them, with logs in ``build/fill/RELEASE/views`` (``fill-views``).
 
 It also draws ``doc/layout_fill.png`` from release 1.4's filled stream. In run 26 it took 43 minutes after ``make
-signoff``, most of it in the three deck runs side by side (15 to 16 minutes). Each power target runs three sign-off
-partial runs one after another (4 to 5 minutes each), and each views target about 100 s. Each power run on a model
-of the fill ends in ``SIGNOFF FAIL`` on the rail that carries the fill, by design, and ``scripts/fill_power.py``
-judges the rest. Each deck run ends in ``SIGNOFF FAIL``
-on the global minimums of Activ and TopMetal2 (AFil.g and TM2.c), which the block leaves to the chip, so ``make
-fill-all`` exits with an error by design, and ``-k`` lets the other targets finish. Every other check of the fill
-targets must pass.
+signoff``. The three deck runs side by side took 15 to 16 minutes, and the power runs about 16 more after them. Each
+power target runs three sign-off partial runs (4 to 5 minutes each), and each views target about 100 s. Each power run
+on a model of the fill ends in ``SIGNOFF FAIL`` on the rail that carries the fill, by design, and
+``scripts/fill_power.py`` judges the rest. Each deck run ends in ``SIGNOFF FAIL`` on the global minimums of Activ and
+TopMetal2 (AFil.g and TM2.c), which the block leaves to the chip, so ``make fill-all`` exits with an error by design,
+and ``-k`` lets the other targets finish. Every other check of the fill targets must pass.
 
 Make targets
 ------------

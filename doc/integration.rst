@@ -17,10 +17,9 @@ Release 1.8
 Release 1.8 adds the views that go with the filled streams of releases 1.4, 1.5 and 1.6: timing models of both modes
 at both corners and the SPEF of both corners, each computed with the block's fill, under names that begin with
 ``pka_filled_``, beside ``pka_filled.gds`` in each views folder. Time the filled stream with them (section Views). The
-fill, the layouts and every view of release 1.7 stay as they were. The section Metal density and fill now also gives
-three things. It lists the kit's fill rules that sign-off checks on the filled streams. It gives the fill's distance
-to the outline, so you can route up to the outline as the abstract allows. It gives the power and IR drop with fill,
-which stay under their goals.
+fill, the layouts and every view of release 1.7 stay as they were. The block's fill keeps far enough from the outline
+for you to route up to it as the abstract allows, and its power and IR drop with fill stay under their goals (section
+Metal density and fill).
 
 Release 1.7
 -----------
@@ -620,8 +619,8 @@ for one mode and one corner, from the released database, the mode's model constr
 targets check them as follows:
 
 * Each SPEF with fill gives parasitics to every net of ``pka.v`` that has a load. It leaves out the same nets as the
-  SPEF without fill, which are the outputs of unused spare cells and, in release 1.6, ``net2259``, a buffer output
-  with no load and no wire. It holds more capacitance than the same extraction without fill.
+  SPEF without fill, which is none in releases 1.4 and 1.5 and, in release 1.6, ``net2259``, a buffer output with no
+  load and no wire. It holds more capacitance than the same extraction without fill.
 * Each model passes the model check of the section Checks, within 5 ps at every port of the filled layout's figures.
 * The same port figures, taken again from the routed DEF and the SPEF with fill in the timer that sign-off uses,
   agree with the figures of the model's session within 5 ps.
@@ -1110,9 +1109,9 @@ rail's drop with fill is taken from the model whose fill is on the other rail. R
      - 0.0441, 0.0463 %
 
 The fill adds 0.66 to 0.82 mW, almost all of it switching power, and each release stays under its power goal. Release
-1.6's goal is release 1.4's power without fill (45.31 mW). With fill, release 1.6 draws 0.38 mW less than that goal
-and 1.04 mW less than release 1.4 with fill. The drop with fill stays under 0.06 % on both rails, against the block's share of 1 % of the
-specification's 3 % per rail (section IR-drop budget). Budget your supply for the figures with fill.
+1.6's goal is release 1.4's power without fill (45.31 mW). With fill, release 1.6 draws 0.38 mW less than that goal and
+1.04 mW less than release 1.4 with fill. The drop with fill stays under 0.06 % on both rails, against the block's share
+of 1 % of the specification's 3 % per rail (section IR-drop budget). Budget your supply for the figures with fill.
 
 Clocks and port budgets
 -----------------------

@@ -15,11 +15,11 @@ integrate a release, read its section and the known weaknesses of the releases b
 Release 1.8
 -----------
 
-Release 1.8 is commit 31eda3c. It changes no layout, netlist, constraint or fill. It adds the timing views that
-go with the filled streams of releases 1.4, 1.5 and 1.6, measures the fill against the outline and the power and IR
-drop with fill, and corrects what release 1.7 said about the fill rules that sign-off checks. Run 26, its release run,
-made every figure here but the one named as a development run's, and the run record Release 1.8, views, outline, power and rules of the filled streams gives
-them all.
+Release 1.8 is commit 31eda3c. It changes no layout, netlist, constraint or fill. It adds the timing views that go with
+the filled streams of releases 1.4, 1.5 and 1.6, measures the fill against the outline and the power and IR drop with
+fill, and corrects what release 1.7 said about the fill rules that sign-off checks. Run 26, its release run, made every
+figure here except those named as a development run's or as earlier runs'. The run record Release 1.8, views,
+outline, power and rules of the filled streams gives them all.
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
@@ -66,18 +66,23 @@ carries the fill is in pieces that the drop analysis cannot judge.
      - 57.36, 58.20 uJ
      - 56.99, 57.87 uJ
      - 56.00, 56.88 uJ
-   * - Static drop, ``VDD`` and ``VSS``
-     - 0.0567 and 0.0434, 0.0593 and 0.0455 %
-     - 0.0520 and 0.0473, 0.0536 and 0.0496 %
-     - 0.0529 and 0.0441, 0.0548 and 0.0463 %
+   * - Static drop, ``VDD``
+     - 0.0567, 0.0593 %
+     - 0.0520, 0.0536 %
+     - 0.0529, 0.0548 %
+   * - Static drop, ``VSS``
+     - 0.0434, 0.0455 %
+     - 0.0473, 0.0496 %
+     - 0.0441, 0.0463 %
    * - Largest difference of a filled model from the filled layout, ``func`` slow
      - 2.0 ps
      - 1.1 ps
      - 1.4 ps
 
-Release 1.6's goal is release 1.4's power without fill (45.31 mW). With fill, release 1.6 draws 0.38 mW less than
-that goal and 1.04 mW less than release 1.4 with fill. Every drop stays under the block's share of 1 %. This closes release 1.7's weaknesses that the
-delivered SPEF and Liberty views hold no fill and that no power or IR drop was computed with fill.
+Release 1.6's goal is release 1.4's power without fill (45.31 mW). With fill, release 1.6 draws 0.38 mW less than that
+goal and 1.04 mW less than release 1.4 with fill. Every drop stays under the block's share of 1 %. This closes release
+1.7's weaknesses that the delivered SPEF and Liberty views hold no fill and that no power or IR drop was computed with
+fill.
 
 Release 1.7 listed as a weakness that the kit's deck checks only two of the fill's own rules (MFil.a2 and MFil.c)
 and that the deck reads 2.0 um and 0.6 um for MFil.a1 and MFil.b. Both were wrong, and the item is taken out of its
@@ -86,10 +91,11 @@ check MFil.a1 at 1.00 um, MFil.b at 0.42 um, MFil.d, and TM1Fil.a, TM1Fil.b and 
 values of the kit's rule values file. Every rule of the Layout Rules' sections Metal(n):filler and TopMetal1:filler is
 checked by sign-off, and none has a marker on any filled stream. No check of the project's own was written for them.
 
-``make signoff`` now runs three sign-off runs side by side by default. In run 26 its slowest bench, release 1.5's,
-took 38.45 s of its 80 s time-out, where with six release 1.6's had taken 42.05 s in run 25. Three is the widest width
-that kept every bench under half of its time-out in the release runs. ``make signoff`` then takes 182 minutes, against
-123 with six. This closes release 1.7's weakness that the default of six let a bench pass half of its time-out.
+``make signoff`` now runs three sign-off runs side by side by default. In run 26 its slowest bench, release 1.5's, took
+38.45 s of its 80 s time-out, where with six release 1.6's had taken 42.05 s in run 25. Of the two widths that release
+runs have timed, three is the one that kept every bench under half of its time-out. ``make signoff`` then takes 182
+minutes, against 123 with six. This closes release 1.7's weakness that the default of six let a bench pass half of its
+time-out.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

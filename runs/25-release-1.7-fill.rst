@@ -442,12 +442,12 @@ Decks on the filled streams
 rules, and lvs on each filled stream against the release's routed DEF, each into its own folder
 ``build/fill/RELEASE/signoff-decks``.
 
-Each run found every wire and cell of the routed DEF in the stream and ran the kit's 862 KLayout rules, the extra
-rules and the density rules among them. lvs passed on all three: no open, short, port or
-device fault. drc found no marker of any spacing, width or enclosure rule, nor of any fill rule, and failed on two
-density rules only, each once, over the whole block. This record first named only the rule tables' fill rules
-(MFil.a2, MFil.c, TM1Fil.a1 and TM1Fil.c). The extra rules check MFil.a1, MFil.b, MFil.d, TM1Fil.a, TM1Fil.b and
-TM1Fil.d too, and the density rules MFil.h and MFil.k (run 26's record lists them all).
+Each run found every wire and cell of the routed DEF in the stream and ran the kit's 862 KLayout rules, the extra rules
+and the density rules among them. lvs passed on all three: no open, short, port or device fault. drc found no marker of
+any spacing, width or enclosure rule, nor of any fill rule, and failed on two density rules only, each once, over the
+whole block. This record first named only two fill rules of the rule tables (MFil.a2 and MFil.c), which also check
+TM1Fil.a1 and TM1Fil.c. The extra rules check MFil.a1, MFil.b, MFil.d, TM1Fil.a, TM1Fil.b and TM1Fil.d too, and the
+density rules MFil.h and MFil.k (run 26's record lists them all). The two density rules that failed:
 
 .. list-table::
    :header-rows: 1

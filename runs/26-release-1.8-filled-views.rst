@@ -121,10 +121,10 @@ every fill shape of each filled stream against the die box of the routed DEF, in
 
 The least distance is at the west edge on every layer. The layout tool's density fill fills the core alone, which lies
 7.20 um inside the outline at the west and east edges and 7.56 um at the south and north edges (the fill lists give
-7.20, 7.56, 7.20 and 7.68 um at the west, south, east and north edges). Every layer keeps both rules with more than
-4 um to spare, so the fill stage is unchanged and the fill was not drawn again. A planted case with Metal4 fill
-0.20 um and TopMetal1 fill 2.0 um inside its outline fails the measurement on those two layers, and a clean case with
-every layer at its limit passes, in each release's ``fill-selftest``.
+7.20, 7.56, 7.20 and 7.68 um at the west, south, east and north edges, 7.69 um at the north edge of release 1.6). Every
+layer keeps both rules with more than 4 um to spare, so the fill stage is unchanged and the fill was not drawn again. A
+planted case with Metal4 fill 0.20 um and TopMetal1 fill 2.0 um inside its outline fails the measurement on those two
+layers, and a clean case with every layer at its limit passes, in each release's ``fill-selftest``.
 
 Views with fill
 ---------------
@@ -141,9 +141,9 @@ folder:
   ``pka_filled_MODE_CORNER`` and the cell ``pka``;
 * ``pka_filled_MODE_CORNER.figures``, the port figures of the same session.
 
-The netlist, the abstract and the SDC serve both streams. The fill adds no instance (the filled DEFs hold 101,291,
-100,668 and 95,442 components, as the released ones), its shapes lie on Metal1 to TopMetal1 inside the outline, which
-the abstract blocks on those layers, no pin changes, and ``scripts/check_abstract.py`` passes ``pka.lef`` against
+The netlist, the abstract and the SDC serve both streams. The fill adds no instance, and the filled DEFs hold 101,291,
+100,668 and 95,442 components, as the released ones do. The fill lies on Metal1 to TopMetal1 inside the outline, which
+the abstract blocks on those layers. No pin changes, and ``scripts/check_abstract.py`` passes ``pka.lef`` against
 ``pka_filled.gds``. The fill changes no port, clock or constraint.
 
 The checks, each of which passed in every release:
@@ -174,20 +174,21 @@ The checks, each of which passed in every release:
      - 2.5 ps
 
 The annotation check links ``pka.v`` at each corner, reads the SPEF and requires every net with a load to have
-parasitics and the filled file to leave out exactly the nets that the released file leaves out: unused spare-cell
-outputs, and in release 1.6 ``net2259``, a rebuffer output with no load or wire. The layout tool reads the ``|``
+parasitics, and the filled file to leave out exactly the nets that the released file leaves out. The unused spare
+cells' outputs drive no net, and the only net left out is release 1.6's ``net2259``, a rebuffer output with no load or
+wire. The layout tool reads the ``|``
 divider of the fill stage's SPEF with no warning. The model check is ``flow/check_models.tcl``, unchanged, on copies
 of the filled models with only their library line renamed to the name that the check looks for. The same port figures
 are then taken again in OpenROAD from the released DEF and the SPEF with fill (``flow/fill_figures.tcl``), and
 ``scripts/compare_figures.py`` requires them to agree with the router's within 5 ps. The largest difference, 3.5 ps at
 the hold of ``scan_in[2]`` in release 1.4's ``shift`` mode at the slow corner, is closest to that bound.
 
-The released views come from the router's own extraction, the views with fill from OpenROAD's. In a development run
-on release 1.4's ``func`` mode at the slow corner, port figures from OpenROAD's extraction without fill differ from
-the released model's figures by up to 101.4 ps (the hold of ``rng_data[11]``, 0.3178 ns released and 0.4192 ns) and
-by 5.6 ps at the median port. The fill then moves them by up to 87.4 ps (the late arrival of ``rng_ready``) and by
-14.9 ps at the median, so the filled and released models differ by up to 164 ps. The released views were not
-changed, and this is listed as a weakness.
+The released views come from the router's own extraction, the views with fill from OpenROAD's. In a development run on
+release 1.4's ``func`` mode at the slow corner, port figures from OpenROAD's extraction without fill differ from the
+released views' port figures by up to 101.4 ps (the hold of ``rng_data[11]``, 0.3178 ns in the released views and 0.4192
+ns) and by 5.6 ps at the median port. The fill then moves them by up to 87.4 ps (the late arrival of ``rng_ready``) and
+by 14.9 ps at the median, so the filled and released models differ by up to 164 ps. The released views were not changed,
+and this is listed as a weakness.
 
 ``make fill-views-selftest`` plants six faults on release 1.4, and each was found: the released ``func`` slow model
 in place of the filled one (the model check fails at 220 of 224 figures), the released model given to the rename
@@ -246,11 +247,12 @@ the same power.
      - 0.0473, 0.0496 %
      - 0.0441, 0.0463 %
 
-The fill adds 0.66 mW (1.4), 0.83 mW (1.5) and 0.69 mW (1.6), 1.5 to 1.6 % of the total, all of it switching power
-(6.6 to 6.9 % of that part), and internal and leakage power are unchanged. The power without fill equals each
-release's sign-off figure in run 26 to every digit of ``report.json``, and so do the energy and the drop. Release 1.6's goal is release 1.4's power without fill, 45.31 mW; with
-fill it draws 44.93 mW, 0.38 mW under that goal, and 1.04 mW under release 1.4's 45.97 mW with fill. The drop grows by
-3 to 5 % of itself and stays under 0.06 % on each rail, against the block's share of 1 %. No figure misses its goal.
+The fill adds 0.66 mW (1.4), 0.82 mW (1.5) and 0.69 mW (1.6), 1.5 to 1.6 % of the total. Almost all of it is switching
+power, which grows by 6.6 to 6.9 %, while internal power moves by 3 uW at most and leakage not at all. The power without
+fill equals each release's sign-off figure in run 26 to every digit of ``report.json``, and so do the energy and the
+drop. Release 1.6's goal is release 1.4's power without fill (45.31 mW). With fill, release 1.6 draws 44.93 mW, which is
+0.38 mW under that goal and 1.04 mW under release 1.4's 45.97 mW with fill. The drop grows by 3 to 5 % of itself and
+stays under 0.06 % on each rail, against the block's share of 1 %. No figure misses its goal.
 
 Each release's power target plants three faults that the comparison must find: a power 0.01 mW over the goal, a
 ``VDD`` drop of 1.2 %, and the ``VSS`` model given as the ``VDD`` one. Each was found in every release.
@@ -311,14 +313,15 @@ rules, run 25's record and ``make signoff``'s default width), and ran ``make -k 
      - 38.45
      - 48 %
 
-The first three ran side by side, and the last three followed as places came free. While the first three ran,
-development runs of the fill's power checks (one sign-off partial run at a time, at two or four threads) ran beside
-them. Nothing else ran beside the last three.
+The first three ran side by side, and the last three followed as places came free. During the build steps and while
+the first three ran, development runs of the fill's power checks (one sign-off partial run at a time, at two or four
+threads) and of the views with fill ran beside them. Nothing else ran beside the last three.
 
 The slowest bench, release 1.5's, took 38.45 s, under half of its time-out, where with six side by side release 1.6's
 had taken 42.05 s in run 25 and release 1.5's 39.2 s in run 24. Three is therefore the widest width that kept every
-bench under half of its time-out in the release runs, and ``make signoff``'s default is now three, with these figures
-written beside it in the ``Makefile``. The benches gain little from the narrower width (release 1.6's 42.05 s became
+bench under half of its time-out, of the two widths that release runs have timed (six and three), and ``make
+signoff``'s default is now three, with these figures written beside it in the ``Makefile``. Release 1.5's bench hardly
+changed (38.3 s with six in run 25). The benches gain little from the narrower width (release 1.6's 42.05 s became
 37.48 s, release 1.4's 39.9 s became 35.50 s), and ``make signoff`` takes 59 minutes longer.
 
 ``make -k -j3 fill-all`` took 2,575 s (43 minutes) and ended with exit code 2, because each deck run ends in
@@ -326,7 +329,7 @@ written beside it in the ``Makefile``. The benches gain little from the narrower
 outline measurement, the power comparison and the views with fill was found. The deck runs took 15 to 16 minutes side
 by side, each power run 226 to 291 s, and the views of a release 92 to 100 s in all. The models and port figures
 with fill are byte-equal to those of the development runs that the documents were written from, the power reports
-equal theirs but for the title line, and the picture ``doc/layout_fill.png`` has the committed one's pixels.
+are byte-equal too, and the picture ``doc/layout_fill.png`` has the committed one's pixels.
 
 CI passed on a clean clone of 31eda3c with an empty ``HOME`` in 776 s, beside ``make fill-all``.
 

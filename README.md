@@ -61,7 +61,8 @@ Closed: release 1.0 (e84c2f8, the engine at 7.30 ns), 1.1 (934b941, clock gating
 ECO), 1.3 (ca981e5, 675 spare cells), 1.4 (e3dfe63, `reg_irq` order by a metal-only change), 1.5 (383fcc6, the 6.00 ns
 grade), 1.6 (5f5e9d3, the compact derivative), 1.7 (82ef73c, a filled stream for releases 1.4 to 1.6, with which
 every slack stays positive and every SRAM lead in its window) and 1.8 (31eda3c, the Liberty and SPEF views, power and
-IR drop that go with the filled streams, each under its goal, and the fill's distance to the outline). Commit 2eb1d66 gives the sign-off
+IR drop that go with the filled streams, with power and drop under their goals, and the fill's distance to the
+outline). Commit 2eb1d66 gives the sign-off
 configurations of releases 1.1 to 1.4 the doubled time-outs that those of 1.5 and 1.6 already had, because in run 23
 release 1.4's bench took 37.7 s of its 40 s. No design changed.
 
@@ -79,8 +80,8 @@ Open, each in full in the [release notes](doc/release_notes.rst):
 - Release 1.5 assumes the SRAMs cycle at 6.00 ns at the slow corner, which the kit's Liberty does not state.
 - Release 1.6's 0.48 um pin step is measured by no check, sign-off's frozen check compares only the pin order, and
   its P-row gap carries 334 nets on 382 tracks.
-- The benches keep little margin to half of their doubled 80 s time-out: at `make signoff`'s default of three side by
-  side, release 1.5's took 38.45 s in run 26 (42.05 s for release 1.6 with six in run 25).
+- The benches keep little margin to half of their doubled 80 s time-out. At `make signoff`'s default of three side by
+  side, release 1.5's took 38.45 s in run 26, and with six release 1.6's took 42.05 s in run 25.
 
 ## Building and testing
 
