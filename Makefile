@@ -60,9 +60,9 @@ signoff: gds views views-selftest own-checks own-checks-selftest power-sources-c
 # The six sign-off runs are independent, so they run side by side, each with a share of the threads.
 SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) spare:$(SPARE_CONFIG) metal:$(METAL_CONFIG) \
 	grade:$(GRADE_CONFIG) compact:$(COMPACT_CONFIG)
-# Three side by side keep every bench under half of its 80 s time-out. With six, release 1.6's bench took 42.05 s in
-# run 25 (and release 1.5's 39.2 s in run 24). With three, the slowest, release 1.5's, took 38.45 s in run 26, whose
-# make signoff took 182 minutes against 123 with six.
+# Of the two widths timed in release runs, three keeps every bench under half of its 80 s time-out. With six, release
+# 1.6's bench took 42.05 s in run 25. With three, the slowest, release 1.5's, took 38.45 s in run 26, whose make
+# signoff took 182 minutes against 123 with six.
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_RUN_THREADS ?= 2
 
