@@ -1,18 +1,26 @@
-# Parasitics of both corners
+# Router's parasitics of both corners
 
 source [file join [file dirname [info script]] views_settings.tcl]
 set_thread_count $threads
 read_db [file join $views_dir final.odb]
+set spef_dir $views_dir
+if {[info exists ::env(PARASITICS_DIR)]} {
+    set spef_dir [file normalize $::env(PARASITICS_DIR)]
+}
+file mkdir $spef_dir
 
 # Extract the wires once
-set raw [file join $views_dir pka.raw.spef]
+# The views of releases 1.1 to 1.8 took their parasitics from this session. Those of release 1.9 on come from
+# OpenROAD's extraction of the routed DEF (flow/fill_parasitics.tcl), as sign-off's timing does, and the views'
+# self-test gives this file in place of that one, which the check must refuse.
+set raw [file join $spef_dir pka.raw.spef]
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $raw
 
 # Scale the capacitance to each corner
 # Only the unit line carries the factor, as in sign-off's own files, so the values stay as extracted.
 dict for {corner scale} $corner_capacitance {
-    set spef [file join $views_dir pka_$corner.spef]
+    set spef [file join $spef_dir pka_$corner.spef]
     set source [open $raw r]
     set target [open $spef w]
     set scaled 0

@@ -2,6 +2,7 @@
 """Capacitance of the filled parasitics"""
 
 import argparse
+import hashlib
 import re
 import sys
 
@@ -18,6 +19,15 @@ def header(path):
             if match:
                 fields[match.group(1)] = match.group(2)
     return fields
+
+
+def body(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
 
 
 def main():
@@ -52,9 +62,16 @@ def main():
             failures.append(f"{len(apart)} nets lie in only one of {paths[role]} and {paths['filled']}, such as "
                             f"{apart[0]}")
 
+    # Check that the released file is the extraction without fill
+    # Both come from the same extractor, rules and DEF, so only the date of writing may differ, and the views with
+    # and without fill then differ by the fill alone.
+    if body(paths["released"]) != body(paths["plain"]):
+        failures.append(f"{paths['released']} and {paths['plain']} differ beyond their *DATE line")
+    else:
+        print(f"fill views: {paths['released']} equals {paths['plain']} but for its *DATE line")
+
     # Compare the total capacitance
-    # The fill must add to the extraction without it, which the same extractor made from the same layout. The
-    # released file comes from the router's own extraction and is given for comparison.
+    # The fill must add to the extraction without it, which the same extractor made from the same layout.
     totals = {role: sum(net["total"] for net in values.values()) / 1000.0 for role, values in nets.items()}
     print(f"fill views: {len(nets['filled'])} nets, {totals['filled']:.2f} pF with fill, {totals['plain']:.2f} pF "
           f"without it ({100.0 * (totals['filled'] / totals['plain'] - 1.0):+.1f} %), {totals['released']:.2f} pF "

@@ -1,26 +1,26 @@
-# Port figures of the filled layout in OpenROAD
+# Port figures of a routed DEF in OpenROAD
 
 source [file join [file dirname [info script]] views_settings.tcl]
 set_thread_count $threads
-foreach name {VIEWS_MODE VIEWS_CORNER FILL_DEF FILL_SPEF FILL_FIGURES} {
+foreach name {VIEWS_MODE VIEWS_CORNER FIGURES_DEF FIGURES_SPEF FIGURES_OUT} {
     if {![info exists ::env($name)]} {
-        error "fill figures: $name is not set"
+        error "figures: $name is not set"
     }
 }
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 if {$mode ni $view_modes} {
-    error "fill figures: no mode $mode"
+    error "figures: no mode $mode"
 }
 if {![dict exists $corner_capacitance $corner]} {
-    error "fill figures: no corner $corner"
+    error "figures: no corner $corner"
 }
-set def_file [file normalize $::env(FILL_DEF)]
-set spef [file normalize $::env(FILL_SPEF)]
+set def_file [file normalize $::env(FIGURES_DEF)]
+set spef [file normalize $::env(FIGURES_SPEF)]
 set model_sdc [file join $views_dir pka_${mode}_model.sdc]
 foreach input [list $def_file $spef $model_sdc] {
     if {![file exists $input]} {
-        error "fill figures: $input is missing"
+        error "figures: $input is missing"
     }
 }
 
@@ -40,7 +40,7 @@ set_propagated_clock [all_clocks]
 # The layout's names hold the slash of the flattened modules, so the timer must split names at | alone while it reads.
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
 if {$divider ne "|"} {
-    error "fill figures: $spef gives the divider '$divider', and the layout's names hold slashes"
+    error "figures: $spef gives the divider '$divider', and the layout's names hold slashes"
 }
 sta::set_path_divider $divider
 read_spef $spef
@@ -93,9 +93,9 @@ proc port_figures {} {
 
 # Take the figure at every port
 set figures [port_figures]
-set channel [open [file normalize $::env(FILL_FIGURES)] w]
+set channel [open [file normalize $::env(FIGURES_OUT)] w]
 foreach figure $figures {
     puts $channel $figure
 }
 close $channel
-puts "fill figures: $::env(FILL_FIGURES), [llength $figures] port figures of $def_file with $spef"
+puts "figures: $::env(FIGURES_OUT), [llength $figures] port figures of $def_file with $spef"

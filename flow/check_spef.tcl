@@ -1,26 +1,26 @@
 # Parasitic annotation of the released netlist
 
 source [file join [file dirname [info script]] views_settings.tcl]
-foreach name {VIEWS_CORNER FILL_VIEWS_SPEF} {
+foreach name {VIEWS_CORNER VIEWS_SPEF} {
     if {![info exists ::env($name)]} {
-        error "fill views: $name is not set"
+        error "spef: $name is not set"
     }
 }
 set corner $::env(VIEWS_CORNER)
 if {![dict exists $corner_capacitance $corner]} {
-    error "fill views: no corner $corner"
+    error "spef: no corner $corner"
 }
-set spef [file normalize $::env(FILL_VIEWS_SPEF)]
+set spef [file normalize $::env(VIEWS_SPEF)]
 set netlist [file join $views_dir pka.v]
 foreach input [list $netlist $spef] {
     if {![file exists $input]} {
-        error "fill views: $input is missing"
+        error "spef: $input is missing"
     }
 }
 set failures 0
 
 proc fail {message} {
-    puts "fill views: FAIL $message"
+    puts "spef: FAIL $message"
     incr ::failures
 }
 
@@ -48,7 +48,7 @@ read_spef $spef
 with_output_to_variable report {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
-    error "fill views: no count in the annotation report\n$report"
+    error "spef: no count in the annotation report\n$report"
 }
 set listed 0
 set open_pins 0
@@ -80,13 +80,13 @@ if {$partial > 0} {
 }
 foreach entry [lsort $lone_nets] {
     lassign $entry net_name pin
-    puts "fill views: net without load or parasitics: $net_name, driven by $pin"
+    puts "spef: net without load or parasitics: $net_name, driven by $pin"
 }
-puts "fill views: $spef at $corner, $nets nets of $netlist, $unannotated drivers without parasitics,\
+puts "spef: $spef at $corner, $nets nets of $netlist, $unannotated drivers without parasitics,\
     $open_pins of them on no net and [llength $lone_nets] on a net without load"
 
 # Stop on any failure
 if {$failures > 0} {
-    error "fill views: $failures checks failed"
+    error "spef: $failures checks failed"
 }
-puts "fill views: every net of the netlist with a load has parasitics in $spef"
+puts "spef: every net of the netlist with a load has parasitics in $spef"
