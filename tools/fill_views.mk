@@ -23,6 +23,8 @@ FILL_VIEWS_DEF = $(abspath $(FILL_LAYOUT))/final.def
 
 FILL_VIEWS_STAGE = LAYOUT_THREADS=$(FILL_VIEWS_THREADS) laypnr --no-guess -threads $(FILL_VIEWS_THREADS) -exit \
 	tools/fill_views_stage.tcl
+FILL_VIEWS_CHECK_SPEF = VIEWS_STAGE=check_spef LAYOUT_THREADS=$(FILL_VIEWS_THREADS) laypnr --no-guess \
+	-threads $(FILL_VIEWS_THREADS) -exit tools/views_stage.tcl
 
 # Each release's settings, as the fill stage takes them
 FILL_VIEWS_METAL_VARS := FILL_NAME=metal FILL_LABEL="release 1.4" FILL_LAYOUT=$(METAL_LAYOUT) FILL_VIEWS=$(METAL_VIEWS)
@@ -59,7 +61,7 @@ define fill_views_step
 	@echo "fill views: $(FILL_LABEL) $(1) started"
 	@start=$$(date +%s); \
 	if $(2) > $(FILL_VIEWS_WORK)/$(1).log 2>&1; then \
-		grep -E "^(fill views|fill model|fill figures|figures|views|abstract): " $(FILL_VIEWS_WORK)/$(1).log; \
+		grep -E "^(fill views|fill model|figures|spef|views|abstract): " $(FILL_VIEWS_WORK)/$(1).log; \
 		echo "fill views: $(FILL_LABEL) $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
 		grep -E "FAIL" $(FILL_VIEWS_WORK)/$(1).log | head -n 10; tail -n 5 $(FILL_VIEWS_WORK)/$(1).log; rm -f $(3); \
@@ -77,24 +79,25 @@ $(foreach corner,$(FILL_VIEWS_CORNERS),$(eval $(call fill_views_spef_rule,$(corn
 # Compare the nets that two annotation checks found without load or parasitics
 # Arguments: log of the released parasitics, log of the filled ones
 FILL_VIEWS_SAME_NETS = same_nets() { \
-	diff <(grep "^fill views: net without load" "$$1") <(grep "^fill views: net without load" "$$2") \
+	diff <(grep "^spef: net without load" "$$1") <(grep "^spef: net without load" "$$2") \
 	|| { echo "fill views: FAIL $$1 and $$2 leave different nets without parasitics"; return 1; }; \
-	echo "fill views: nets without load or parasitics in both files: $$(grep -c "^fill views: net without load" "$$1")"; \
+	echo "fill views: nets without load or parasitics in both files: $$(grep -c "^spef: net without load" "$$1")"; \
 	}; same_nets
 
 # Check the parasitics of each corner
 # Both the released and the filled file must give parasitics to every net of the released netlist that has a load,
-# and leave out the same nets, and the fill must add capacitance to the same extraction without it.
+# and leave out the same nets. The released file must be the same extraction without fill, to which the fill must add
+# capacitance.
 # spef_CORNER.log is written only when every check has passed.
 define fill_views_spef_check_rule
 $(FILL_VIEWS_WORK)/spef_$(1).log: $(FILL_VIEWS)/pka_filled_$(1).spef $(FILL_VIEWS_SOURCE)/pka_$(1).spef \
-		$(FILL_VIEWS_SOURCE)/pka.v $(FILL_VIEWS_FILL)/plain_$(1).spef flow/check_fill_spef.tcl \
+		$(FILL_VIEWS_SOURCE)/pka.v $(FILL_VIEWS_FILL)/plain_$(1).spef flow/check_spef.tcl \
 		scripts/fill_view_spef.py scripts/fill_nets.py $(FILL_VIEWS_SETTINGS)
 	@rm -f $$@
 	$$(call fill_views_step,annotation_released_$(1),VIEWS_DIR=$(FILL_VIEWS) VIEWS_CORNER=$(1) \
-		FILL_VIEWS_SPEF=$(FILL_VIEWS_SOURCE)/pka_$(1).spef FILL_VIEWS_STAGE=check_fill_spef $(FILL_VIEWS_STAGE))
+		VIEWS_SPEF=$(FILL_VIEWS_SOURCE)/pka_$(1).spef $(FILL_VIEWS_CHECK_SPEF))
 	$$(call fill_views_step,annotation_filled_$(1),VIEWS_DIR=$(FILL_VIEWS) VIEWS_CORNER=$(1) \
-		FILL_VIEWS_SPEF=$(FILL_VIEWS)/pka_filled_$(1).spef FILL_VIEWS_STAGE=check_fill_spef $(FILL_VIEWS_STAGE))
+		VIEWS_SPEF=$(FILL_VIEWS)/pka_filled_$(1).spef $(FILL_VIEWS_CHECK_SPEF))
 	$$(call fill_views_step,annotation_compare_$(1),$$(FILL_VIEWS_SAME_NETS) \
 		$(FILL_VIEWS_WORK)/annotation_released_$(1).log $(FILL_VIEWS_WORK)/annotation_filled_$(1).log)
 	$$(call fill_views_step,capacitance_$(1),$(FILL_VIEWS_PYTHON) scripts/fill_view_spef.py \
@@ -120,11 +123,11 @@ $(foreach mode,$(FILL_VIEWS_MODES),$(foreach corner,$(FILL_VIEWS_CORNERS),\
 # Take the same figures in OpenROAD from the released DEF, as the fill stage's timing does
 define fill_views_openroad_rule
 $(FILL_VIEWS_WORK)/openroad_$(1)_$(2).figures: $(FILL_VIEWS_DEF) $(FILL_VIEWS)/pka_filled_$(2).spef \
-		$(FILL_VIEWS_SOURCE)/pka_$(1)_model.sdc flow/fill_figures.tcl $(FILL_VIEWS_SETTINGS)
+		$(FILL_VIEWS_SOURCE)/pka_$(1)_model.sdc flow/def_figures.tcl $(FILL_VIEWS_SETTINGS)
 	$$(call fill_views_step,openroad_$(1)_$(2),VIEWS_DIR=$(FILL_VIEWS) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
-		FILL_DEF=$(FILL_VIEWS_DEF) FILL_SPEF=$(FILL_VIEWS)/pka_filled_$(2).spef FILL_FIGURES=$$@ \
+		FIGURES_DEF=$(FILL_VIEWS_DEF) FIGURES_SPEF=$(FILL_VIEWS)/pka_filled_$(2).spef FIGURES_OUT=$$@ \
 		LAYOUT_THREADS=$(FILL_VIEWS_THREADS) openroad -no_splash -no_init -threads $(FILL_VIEWS_THREADS) \
-		-exit flow/fill_figures.tcl,$$@)
+		-exit flow/def_figures.tcl,$$@)
 endef
 $(foreach mode,$(FILL_VIEWS_MODES),$(foreach corner,$(FILL_VIEWS_CORNERS),\
 	$(eval $(call fill_views_openroad_rule,$(mode),$(corner)))))
@@ -176,7 +179,7 @@ $(FILL_VIEWS_WORK)/check.log: $(FILL_VIEWS_MODELS) $(FILL_VIEWS_FIGURES) $(FILL_
 	$(call fill_views_step,figures_shift_fast,$(call fill_views_compare,shift,fast))
 	$(call fill_views_step,check_abstract,$(FILL_VIEWS_PYTHON) scripts/check_abstract.py \
 		$(FILL_VIEWS_SOURCE)/pka.lef $(FILL_VIEWS_SOURCE)/pka_filled.gds)
-	@grep -hE "^(fill views|views|figures|abstract): " $(addprefix $(FILL_VIEWS_WORK)/,spef_slow.log spef_fast.log \
+	@grep -hE "^(fill views|views|figures|spef|abstract): " $(addprefix $(FILL_VIEWS_WORK)/,spef_slow.log spef_fast.log \
 		$(foreach mode,$(FILL_VIEWS_MODES),check_models_$(mode).log) \
 		$(foreach mode,$(FILL_VIEWS_MODES),$(foreach corner,$(FILL_VIEWS_CORNERS),figures_$(mode)_$(corner).log)) \
 		check_abstract.log) > $@.new
@@ -213,12 +216,12 @@ fill-views-selftest-run: $(FILL_VIEWS_WORK)/check.log
 	@awk '$$2 == "reg_ack" && !id { id = $$1 } $$1 == "*D_NET" && $$2 == id { skip = 1 } !skip { print } \
 		$$1 == "*END" { skip = 0 }' $(FILL_VIEWS)/pka_filled_slow.spef > $(FILL_VIEWS_FAULT)/no_reg_ack.spef
 	$(call fill_views_must_fail,filled parasitics without the net reg_ack,VIEWS_DIR=$(FILL_VIEWS) VIEWS_CORNER=slow \
-		FILL_VIEWS_SPEF=$(FILL_VIEWS_FAULT)/no_reg_ack.spef FILL_VIEWS_STAGE=check_fill_spef $(FILL_VIEWS_STAGE),\
-		$(FILL_VIEWS_FAULT)/no_reg_ack.log,fill views: FAIL net reg_ack)
+		VIEWS_SPEF=$(FILL_VIEWS_FAULT)/no_reg_ack.spef $(FILL_VIEWS_CHECK_SPEF),\
+		$(FILL_VIEWS_FAULT)/no_reg_ack.log,spef: FAIL net reg_ack)
 	@rm -f $(FILL_VIEWS_FAULT)/no_reg_ack.spef
 
 	@cp $(FILL_VIEWS_WORK)/annotation_filled_slow.log $(FILL_VIEWS_FAULT)/annotation_one_more.log
-	@echo "fill views: net without load or parasitics: reg_ack, driven by planted/Y" \
+	@echo "spef: net without load or parasitics: reg_ack, driven by planted/Y" \
 		>> $(FILL_VIEWS_FAULT)/annotation_one_more.log
 	$(call fill_views_must_fail,filled parasitics that leave out one more net than the released ones,\
 		$(FILL_VIEWS_SAME_NETS) $(FILL_VIEWS_WORK)/annotation_released_slow.log \
@@ -227,6 +230,13 @@ fill-views-selftest-run: $(FILL_VIEWS_WORK)/check.log
 	$(call fill_views_must_fail,the parasitics without fill in place of the filled ones,$(FILL_VIEWS_PYTHON) \
 		scripts/fill_view_spef.py $(FILL_VIEWS_SOURCE)/pka_slow.spef $(FILL_VIEWS_FILL)/plain_slow.spef \
 		$(FILL_VIEWS_FILL)/plain_slow.spef,$(FILL_VIEWS_FAULT)/no_fill.log,the fill adds no capacitance)
+
+	@awk '$$1 == "*D_NET" && !done { $$3 = sprintf("%.6g", $$3 * 1.01); done = 1 } { print }' \
+		$(FILL_VIEWS_SOURCE)/pka_slow.spef > $(FILL_VIEWS_FAULT)/released_changed.spef
+	$(call fill_views_must_fail,released parasitics with one net's capacitance 1 % up,$(FILL_VIEWS_PYTHON) \
+		scripts/fill_view_spef.py $(FILL_VIEWS_FAULT)/released_changed.spef $(FILL_VIEWS_FILL)/plain_slow.spef \
+		$(FILL_VIEWS)/pka_filled_slow.spef,$(FILL_VIEWS_FAULT)/released_changed.log,differ beyond their *DATE line)
+	@rm -f $(FILL_VIEWS_FAULT)/released_changed.spef
 
 	@awk '$$1 == "rng_valid" && $$2 == "clk" && $$3 == "hold" { $$4 = sprintf("%.4f", $$4 + 0.006) } { print }' \
 		$(FILL_VIEWS_WORK)/openroad_func_slow.figures > $(FILL_VIEWS_FAULT)/openroad_func_slow_6ps.figures

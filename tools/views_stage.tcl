@@ -9,6 +9,10 @@ switch $stage {
     timing_model {
         check_run {clocked power_grid placement}
     }
+    check_spef {
+        # This session reads the netlist and the parasitics, with no placement or tree to check.
+        check_run {}
+    }
     check_views {
         # This session reads only the abstract and the parasitics, so no check on a database applies.
         check_run {}
