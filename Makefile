@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/pka.toml
 
-.PHONY: all test model vectors-check front early signoff signoff-runs clean power-sources-check ir-half-grid metal-density gate-placement \
+.PHONY: all test model vectors-check front early signoff signoff-build signoff-runs clean power-sources-check ir-half-grid metal-density gate-placement \
 	eco-frozen-check eco-picture eco-mutant-proofs spare-picture metal-picture metal-masks metal-masks-selftest metal-formal spare-reach spare-reach-selftest \
 	mutant-proofs mutant-proofs-selftest power-groups-selftest
 
@@ -36,7 +36,8 @@ early: build/layout/placed.def
 test: model vectors-check front place check-layout check-layout-selftest early equivalence grade-front grade-place \
 	grade-check-layout grade-early grade-placed-equivalence compact-front compact-place compact-check-layout \
 	compact-early compact-placed-equivalence compact-depth-selftest compact-erase-check compact-erase-check-selftest \
-	mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal
+	mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal pin-plan-placed-check \
+	grade-pin-plan-placed-check compact-pin-plan-placed-check pin-plan-selftest
 
 clean:
 	rm -rf build/*
@@ -44,7 +45,11 @@ clean:
 # every routed layout, its stream, views and own checks and the whole sign-off: release 1.1, the release 1.2 ECO on it,
 # the release 1.3 spare cells on that, the release 1.4 metal-only change on those, the 6.00 ns grade of release 1.4 and
 # the compact derivative of release 1.4
-signoff: gds views views-selftest own-checks own-checks-selftest power-sources-check mutant-proofs eco-gds eco-views \
+signoff: signoff-build
+	@$(MAKE) --no-print-directory signoff-runs
+
+# everything of make signoff before the sign-off runs
+signoff-build: gds views views-selftest own-checks own-checks-selftest power-sources-check mutant-proofs eco-gds eco-views \
 	eco-equivalence eco-frozen-check eco-own-checks eco-own-checks-selftest eco-mutant-proofs eco-bench-selftest \
 	eco-erase-after-run eco-erase-after-run-selftest eco-scrub-mask eco-scrub-mask-selftest eco-mask-mutants spare-gds \
 	spare-views spare-equivalence spare-frozen-check spare-own-checks spare-own-checks-selftest spare-distance \
@@ -54,8 +59,8 @@ signoff: gds views views-selftest own-checks own-checks-selftest power-sources-c
 	grade-own-checks grade-own-checks-selftest grade-lef-check grade-lef-check-selftest grade-bench-selftest \
 	compact-gds compact-views compact-views-selftest compact-equivalence compact-own-checks compact-own-checks-selftest \
 	compact-power-sources-check compact-sram-paths compact-masks-check compact-mask-mutants compact-depth-selftest \
-	compact-erase-check compact-erase-check-selftest
-	@$(MAKE) --no-print-directory signoff-runs
+	compact-erase-check compact-erase-check-selftest pin-plan-check eco-pin-plan-check spare-pin-plan-check \
+	metal-pin-plan-check grade-pin-plan-check compact-pin-plan-check pin-plan-selftest
 
 # The six sign-off runs are independent, so they run side by side, each with a share of the threads.
 SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) spare:$(SPARE_CONFIG) metal:$(METAL_CONFIG) \
@@ -85,6 +90,77 @@ power-sources-check: build/layout/final.def
 	diff -q signoff/power_sources.toml build/power_sources.toml
 	$(PYTHON) scripts/power_sources.py --pitch 200 build/layout/final.def build/power_sources_half.toml
 	diff -q signoff/power_sources_half.toml build/power_sources_half.toml
+
+.PHONY: pin-plan-check eco-pin-plan-check spare-pin-plan-check metal-pin-plan-check grade-pin-plan-check \
+	compact-pin-plan-check pin-plan-placed-check grade-pin-plan-placed-check compact-pin-plan-placed-check \
+	pin-plan-selftest
+
+PIN_PLAN := $(PYTHON) scripts/pin_plan.py
+PIN_PLAN_DIR := build/pins
+
+# hold the ports of each routed layout to the pin plan of its settings
+pin-plan-check: $(LAYOUT_DIR)/final.def
+	$(PIN_PLAN) $(LAYOUT_DIR)/final.def
+
+eco-pin-plan-check: $(ECO_LAYOUT)/final.def
+	$(PIN_PLAN) $(ECO_LAYOUT)/final.def
+
+spare-pin-plan-check: $(SPARE_LAYOUT)/final.def
+	$(PIN_PLAN) $(SPARE_LAYOUT)/final.def
+
+metal-pin-plan-check: $(METAL_LAYOUT)/final.def
+	$(PIN_PLAN) $(METAL_LAYOUT)/final.def
+
+# The grade's and the derivative's layouts have their rules only under their own variables, so a second make
+# brings their DEFs up to date.
+grade-pin-plan-check: $(GRADE_SYNTH)
+	@$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_LAYOUT)/final.def
+	$(PIN_PLAN) $(GRADE_LAYOUT)/final.def --grade grade/settings.tcl
+
+compact-pin-plan-check: $(COMPACT_SYNTH)
+	@$(MAKE) --no-print-directory $(COMPACT_VARS) $(COMPACT_LAYOUT)/final.def
+	$(PIN_PLAN) $(COMPACT_LAYOUT)/final.def --derivative compact/settings.tcl
+
+# the same on the placed layouts
+pin-plan-placed-check: $(LAYOUT_DIR)/placed.def
+	$(PIN_PLAN) $(LAYOUT_DIR)/placed.def
+
+grade-pin-plan-placed-check: $(GRADE_SYNTH)
+	@$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_LAYOUT)/placed.def
+	$(PIN_PLAN) $(GRADE_LAYOUT)/placed.def --grade grade/settings.tcl
+
+compact-pin-plan-placed-check: $(COMPACT_SYNTH)
+	@$(MAKE) --no-print-directory $(COMPACT_VARS) $(COMPACT_LAYOUT)/placed.def
+	$(PIN_PLAN) $(COMPACT_LAYOUT)/placed.def --derivative compact/settings.tcl
+
+# Copy a DEF with one port moved east by a distance in um, and stop unless exactly that port moved
+define pin_plan_plant
+	@mkdir -p $(PIN_PLAN_DIR)
+	@awk -v port='$(2)' -v shift=$(3) '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+		$$1 == "-" && $$2 == port { found = 1 } \
+		found && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 = int($$4 + shift * units + 0.5); found = 0; moved++ } \
+		{ print } END { exit moved != 1 }' $(1) > $(PIN_PLAN_DIR)/$(4).def \
+		|| { echo "pin-plan-selftest: FAIL, $(2) was not moved once in $(1)"; exit 1; }
+	@echo "pin-plan-selftest: $(2) moved $(3) um east in $(PIN_PLAN_DIR)/$(4).def"
+endef
+
+# Run the check on a planted DEF, which must fail on the given step
+define pin_plan_expect
+	@status=0; $(PIN_PLAN) $(PIN_PLAN_DIR)/$(1).def $(2) > $(PIN_PLAN_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep "FAIL" $(PIN_PLAN_DIR)/$(1).log; \
+	if [ $$status -eq 1 ] && grep -q "^pin plan: FAIL steps: .*[:;] $(3)" $(PIN_PLAN_DIR)/$(1).log; then \
+		echo "pin-plan-selftest: the planted step $(3) was found"; \
+	else echo "pin-plan-selftest: FAIL, expected exit 1 on $(3) and got $$status, see $(PIN_PLAN_DIR)/$(1).log"; \
+		exit 1; fi
+endef
+
+# a port moved by one step in the derivative's placed DEF, and one moved by 0.96 um in release 1.1's, must fail
+pin-plan-selftest: $(LAYOUT_DIR)/placed.def $(COMPACT_SYNTH)
+	@$(MAKE) --no-print-directory $(COMPACT_VARS) $(COMPACT_LAYOUT)/placed.def
+	$(call pin_plan_plant,$(COMPACT_LAYOUT)/placed.def,rst_n,0.48,compact_rst_n)
+	$(call pin_plan_expect,compact_rst_n,--derivative compact/settings.tcl,rst_n 0.96 um after clk)
+	$(call pin_plan_plant,$(LAYOUT_DIR)/placed.def,scan_mode,0.96,release_scan_mode)
+	$(call pin_plan_expect,release_scan_mode,,scan_mode 1.92 um after scan_en)
 
 # check the committed list of cells that the ECO removed against the ECO layout's own
 eco-frozen-check: build/eco/layout/final.def
