@@ -254,6 +254,16 @@ Runs
      - as runs 15, 19 and 21
      - as run 25; fill 7.200 um from the outline on every layer
      - as run 25; with fill 45.97, 53.95 and 44.93 mW
+   * - 27 release run, release 1.9 views from sign-off's extraction and pin plan check
+     - b6121e1, then c3651b3
+     - clean checkout, make signoff (PASS for all six, 124 min; slowest bench 22.01 s of 80 s), then make
+       signoff-build (23 min) and make -k -j3 fill-all (36 min)
+     - as run 25
+     - 0
+     - as run 25
+     - as runs 15, 19 and 21
+     - as run 26; every pin as planned
+     - as run 26
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
@@ -267,7 +277,8 @@ runs. Runs 17 to 20 are recorded in the run record Release 1.5, the 6.00 ns
 speed grade of release 1.4, runs 21 to 23 in Release 1.6, the compact
 derivative of release 1.4, run 24 in Release run with doubled sign-off
 time-outs, run 25 in Release 1.7, metal fill of releases 1.4, 1.5 and
-1.6, and run 26 in Release 1.8, views, outline, power and rules of the
-filled streams. Run 25's slack figures with fill are the fill stage's timing, which
+1.6, run 26 in Release 1.8, views, outline, power and rules of the
+filled streams, and run 27 in Release 1.9, hand-off views from sign-off's
+extraction. Run 25's slack figures with fill are the fill stage's timing, which
 equals sign-off's timing checks on each layout's model with its fill tied
 to ``VSS``.
