@@ -6,17 +6,18 @@ constraints, layout scripts and settings, and signed off by the ``signoff`` comm
 releases 1.2 to 1.4 are changes made on it one after another, release 1.5 is a speed grade and release 1.6 a compact
 derivative, each with a layout of its own. Release 1.7 adds a filled stream to releases 1.4, 1.5 and 1.6, drawn on
 copies of their routed layouts, with their timing with that fill, and release 1.8 adds the timing views, power and IR
-drop that go with the filled streams. The integration notes describe the views and what
-changed in each release, and the release notes list each release's changes and known weaknesses.
+drop that go with the filled streams. Release 1.9 writes every release's SPEF and models without fill from the
+extraction that sign-off's timing makes and holds every layout's pins to the pin plan. The integration notes describe
+the views and what changed in each release, and the release notes list each release's changes and known weaknesses.
 
 What you need
 -------------
 
-You need the ``signoff`` command, which is the project's sign-off, and the synthesis, layout, simulation and
-equivalence tools that the Tools guide in ``tools/`` lists with their versions and steps. The open tools are
-Verilator, OpenROAD with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick for the pictures, and
-Python 3 with NumPy. The kit is IHP SG13G2 under ``$PDK_ROOT``. Every result is rebuilt from the committed files into
-``build/``, which is a scratch folder and is never committed.
+You need the ``signoff`` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence
+tools that the Tools guide in ``tools/`` lists with their versions and steps. The open tools are Verilator, OpenROAD
+with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick for the pictures, Tcl's ``tclsh`` for the
+pin plan check, and Python 3 with NumPy. The kit is IHP SG13G2 under ``$PDK_ROOT``. Every result is rebuilt from the
+committed files into ``build/``, which is a scratch folder and is never committed.
 
 Run every command from the project's root. ``THREADS`` (default 4) sets the threads of each layout step.
 
@@ -36,7 +37,8 @@ runs ``make test THREADS=8``. It runs:
 * the same for the compact derivative (its lock, design and bench, flow through placement, layout rules, early
   check, placed equivalence, the bank-depth assertion's self-test, and the erase check with its self-test);
 * the proofs and checks that need no layout: the mutant proofs, the spare reach and the proof of the order of
-  ``reg_irq`` and ``reg_ack``, each with its self-test.
+  ``reg_irq`` and ``reg_ack``, each with its self-test;
+* the pin plan check on the placed DEFs of release 1.1, the grade and the derivative, with its self-test.
 
 CI times on a clean clone with an empty ``HOME``:
 
@@ -56,6 +58,12 @@ CI times on a clean clone with an empty ``HOME``:
    * - 82ef73c
      - 1,014
      - the build steps of its release run (run 25) and three development deck runs
+   * - c3651b3
+     - 649
+     - the build steps of run 27 and development view runs
+   * - 8f33d90
+     - 563
+     - ``make fill-all`` of run 27
 
 Before release 1.5, ``make test`` also rebuilt every released layout to GDS with its own checks and took 24 to 27
 minutes; that work is now in ``make signoff``.
@@ -66,7 +74,8 @@ The whole sign-off
 Everything that needs a routed layout is in ``make signoff``, which CI cannot afford. From a clean checkout it
 rebuilds release 1.1, the ECO on it (release 1.2), the spares on that (release 1.3), the metal-only change on those
 (release 1.4), the 6.00 ns grade (release 1.5) and the compact derivative (release 1.6) to GDS, with their views, own
-checks and the self-tests of each. It then runs the six sign-off configurations side by side:
+checks and the self-tests of each, and the pin plan check on each routed DEF. ``make signoff-build`` runs all of
+this alone. ``make signoff`` then runs the six sign-off configurations side by side:
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +123,8 @@ under half of that. Six
 side by side kept it in run 24, where release 1.5's took 39.2 s (49 %), but not in run 25 (commit 82ef73c), where
 release 1.6's took 42.05 s (53 %). With three side by side in run 26, on the same 15 cores and 47 GB, the slowest,
 release 1.5's, took 38.45 s (48 %), and ``make signoff`` took 182 minutes against 123 with six. The margin to half of
-the time-out stays small at three, since release 1.5's bench took 38.3 s with six and 38.45 s with three. ``make signoff
+the time-out stays small at three, since release 1.5's bench took 38.3 s with six and 38.45 s with three, although
+in run 27 at three the slowest, release 1.6's, took 22.01 s, and ``make signoff`` 124 minutes. ``make signoff
 SIGNOFF_PARALLEL=6`` is faster and passed in every run, with less margin.
 
 .. list-table:: Release runs of ``make signoff``
@@ -157,6 +167,12 @@ SIGNOFF_PARALLEL=6`` is faster and passed in every run, with less margin.
      - 33
      - 149
      - ``SIGNOFF PASS`` for all six in 182 minutes; longest bench 38.45 s of 80 s (release 1.5)
+   * - 27
+     - b6121e1
+     - the defaults: ``THREADS=4``, three side by side at 2 threads
+     - 22
+     - 102
+     - ``SIGNOFF PASS`` for all six in 124 minutes; longest bench 22.01 s of 80 s (release 1.6)
 
 The run records in ``runs/`` give each configuration's minutes, bench seconds and the routed DEFs' checksums.
 
@@ -183,8 +199,9 @@ layouts exist (after ``make signoff``, or after ``make metal-gds grade-gds compa
   and checks them, with logs in ``build/fill/RELEASE/views`` (``fill-views``).
 
 It also draws ``doc/layout_fill.png`` from release 1.4's filled stream. In run 26 it took 43 minutes after ``make
-signoff``. The three deck runs side by side took 15 to 16 minutes, and the power runs about 16 more after them. Each
-power target runs three sign-off partial runs (4 to 5 minutes each), and each views target about 100 s. Each power run
+signoff``, and in run 27 36 minutes after ``make signoff-build``. The three deck runs side by side took 13 to 18
+minutes in run 27, and the power runs followed as places came free. Each power target runs three sign-off partial
+runs (3 to 5 minutes each), and each views target about 100 s. Each power run
 on a model of the fill ends in ``SIGNOFF FAIL`` on the rail that carries the fill, by design, and
 ``scripts/fill_power.py`` judges the rest. Each deck run ends in ``SIGNOFF FAIL`` on the global minimums of Activ and
 TopMetal2 (AFil.g and TM2.c), which the block leaves to the chip, so ``make fill-all`` exits with an error by design,
@@ -252,6 +269,11 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
      - Routed layout and its stream, ``build/layout/final.gds``
    * - ``make check-layout``
      - The placed layout held to the floorplan and scan targets (outline, pins, SRAM places, utilization, scan)
+   * - ``make pin-plan-check``, ``make PREFIX-pin-plan-check``, ``make pin-plan-placed-check``
+     - The routed DEF (or the placed one) held to the pin plan of its settings, and ``make pin-plan-selftest``, two
+       ports moved by one step
+   * - ``make signoff-build``
+     - Everything of ``make signoff`` but the six sign-off runs
    * - ``make early``
      - ``signoff run --early`` on the placed database
    * - ``make equivalence``
@@ -341,6 +363,10 @@ same target:
      - ``build/compact/views``
      - 1,675.20 x 1,047.06 um
 
+The commit is where each release was first built. Build a release's views from this checkout (release 1.9 or later),
+whose SPEF and models come from the extraction that sign-off's timing makes. A release's own commit still writes them
+from the layout tool's extraction.
+
 Every folder holds the same files:
 
 .. list-table::
@@ -355,7 +381,7 @@ Every folder holds the same files:
      - ``pka.lef``
    * - Gate netlist, without filler cells
      - ``pka.v``
-   * - SPEF, slow and fast corners
+   * - SPEF, slow and fast corners, from the routed DEF in OpenROAD
      - ``pka_slow.spef``, ``pka_fast.spef``
    * - Liberty, ``func`` mode
      - ``pka_func_slow.lib``, ``pka_func_fast.lib``
@@ -371,8 +397,9 @@ metal-fill-views``, ``make grade-fill-views`` and ``make compact-fill-views`` wr
 ``pka_filled_fast.spef`` and ``pka_filled_MODE_CORNER.lib`` for both modes and corners. The netlist, abstract and
 SDC serve both streams.
 
-The folder also holds the working files of the views and their checks (``final.odb``, ``*_model.sdc``,
-``*.figures``, ``check/`` and the logs), which are not views. The release 1.5 views use the grade's constraints
+The folder also holds the working files of the views and their checks (``final.odb``, ``final.def``,
+``*_model.sdc``, ``*.figures``, ``check/`` with the models' figures and OpenROAD's, ``selftest/`` and the logs), which
+are not views. The release 1.5 views use the grade's constraints
 (``constraints/pka_167_func.sdc`` for ``func``). Release 1.6's netlist and GDS hold both SRAM macros, the 256x64 and
 the 64x64, so your merge and LVS need the views of both. The integration notes, section Views, describe how each view
 is made and checked.

@@ -11,6 +11,18 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.9
+-----------
+
+Release 1.9 changes the SPEF and the four Liberty models without fill of every release, 1.1 to 1.6. The SPEF is now the
+extraction that sign-off's timing makes, from the routed DEF with the kit's rules, and the models are written from it.
+The models of earlier releases came from the layout tool's own extraction. In run 27 the port figures of release 1.4's
+old models lay up to 101 ps from those of sign-off's extraction, and 59 to 82 hold figures of each mode and corner were
+optimistic by more than 5 ps, so take the new views and time the block again (section Views). The netlist, the abstract,
+the streams, the SDC and the views with fill are byte-equal to release 1.8's (the filled streams but for the dates in
+their records), and no layout changes. The pin places of every release are now held to the pin plan by a check of their
+own (section Outline and pins).
+
 Release 1.8
 -----------
 
@@ -434,12 +446,11 @@ interface guide gives.
 Views
 -----
 
-You build the views of the block with ``make views``, which writes them
-from the routed layout into ``build/views``. The run works on its own copy
-of the routed database, so a later layout run cannot change views that are
-being written, and it takes about 20 s. Releases 1.2 to 1.6 write the same files in the same way, each by its own
-target into its own folder (``make compact-views`` into ``build/compact/views`` for release 1.6); the Honeyeater-PKA
-build guide, section Hand-off views, lists every release's target and folder.
+You build the views of the block with ``make views``, which writes them from the routed layout into ``build/views``. The
+run works on its own copy of the routed database and DEF, so a later layout run cannot change views that are being
+written, and it takes about a minute and a half with its checks. Releases 1.2 to 1.6 write the same files in the same
+way, each by its own target into its own folder (``make compact-views`` into ``build/compact/views`` for release 1.6);
+the Honeyeater-PKA build guide, section Hand-off views, lists every release's target and folder.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +474,8 @@ build guide, section Hand-off views, lists every release's target and folder.
      - As for ``func``, with the ``shift`` constraints
    * - SPEF, slow and fast corners
      - ``pka_slow.spef``, ``pka_fast.spef``
-     - Extracted from the routed database
+     - Extracted in OpenROAD from the routed DEF with the kit's rules, the extraction that sign-off's timing makes
+       (release 1.9 on; earlier releases took the layout tool's own extraction)
    * - Gate netlist
      - ``pka.v``
      - Copy of the routed netlist ``build/layout/final.v``, without filler
@@ -519,11 +531,14 @@ Each mode and corner is written in a session that loads that corner alone,
 so that no delay of the other corner can reach its model. The slow corner is
 1.08 V and 125 C, and the fast corner is 1.32 V and -40 C, where the SRAM's
 -55 C view stands in because it has no view at -40 C. The wires are
-extracted with the kit's rules, and, as in sign-off, the capacitance is
+extracted in OpenROAD from the routed DEF with the kit's rules, as sign-off's timing extracts them, and, as in
+sign-off, the capacitance is
 taken 12% above the extracted value at the slow corner (max RC) and 12%
 below at the fast corner (min RC), while the resistance is kept. The factor
 is written only in the unit line of each SPEF (``*C_UNIT 1.12 PF`` and
-``*C_UNIT 0.88 PF``), so your reader must apply the unit.
+``*C_UNIT 0.88 PF``), so your reader must apply the unit once. In run 27 each released SPEF of every release equals
+the parasitics of sign-off's own run at the same corner but for its date line. The divider is ``|`` (``*DIVIDER
+|``), because the layout's names hold the slash of the flattened modules.
 
 The models are written from copies of the mode's constraints that
 ``flow/model_sdc.py`` makes by dropping ``set_driving_cell`` and every
@@ -558,21 +573,30 @@ fails if any of the following does not hold:
   where it has none. Every clock-to-output must be smaller at the fast
   corner than at the slow one.
 * Each SPEF must name the design and carry its corner's capacitance unit.
+* Each SPEF, read with the netlist at its corner, must give parasitics to every net of ``pka.v`` that has a load.
+  The check counts the drivers that it finds without parasitics and gives the reason. In releases 1.3 to 1.6 these
+  are the spare cells' outputs, which drive no net (675, 671, 645 and 630), and in release 1.6 also ``net2259``, a
+  buffer output with no load and no wire. Releases 1.1 and 1.2 have none.
+* The same port figures, taken again in OpenROAD from the routed DEF and the released SPEF with the mode's model
+  constraints, must match each model's figures within 5 ps. This compares each model with sign-off's timer on
+  sign-off's extraction, in OpenROAD reading the DEF rather than the layout tool's database.
 
-The 5 ps tolerance covers the interpolation in the models' slew tables,
-which left at most 2.2 ps on the layout of run 07, at the setup of
-``reg_req``, and which the models of run 09 also meet. It is a tenth of the hold uncertainty of the constraints, while a
-model of the wrong corner misses by 59 ps or more at every port.
+The 5 ps tolerance covers the interpolation in the models' slew tables, which left at most 2.2 ps on the layout of run
+07, at the setup of ``reg_req``, and which the models of run 09 also meet. In run 27 every model of every release lies
+within 2.2 ps of the layout's figures and within 3.2 ps of OpenROAD's. The tolerance is a tenth of the hold uncertainty
+of the constraints, while a model of the wrong corner misses by 59 ps or more at every port.
 
 ``make views-selftest`` shows that the checks find each of these faults: a
 fast model that holds the slow figures, a ``shift`` model that holds the
 ``func`` figures, one layout figure moved by 6 ps (while a move of 4 ps
 passes), an abstract without ``reg_ack``, an abstract without the gate area
-of ``rng_valid``, an abstract with ``reg_ack`` moved by 0.48 um, and an SDC
-without ``set_driving_cell`` offered as the source of a model.
+of ``rng_valid``, an abstract with ``reg_ack`` moved by 0.48 um, an SDC
+without ``set_driving_cell`` offered as the source of a model, a SPEF without the net ``reg_ack``, and the
+layout tool's own extraction, which the views of releases 1.1 to 1.8 took, given to OpenROAD in place of the
+released SPEF, on which the port figures lie up to 100.7 ps from release 1.1's models in run 27.
 
 The clock-to-output of the two handshake outputs, from ``make views`` on
-the layout of run 09, is as follows (ns):
+release 1.1 in run 27, is as follows (ns):
 
 .. list-table::
    :header-rows: 1
@@ -586,16 +610,16 @@ the layout of run 09, is as follows (ns):
      - Fast, early
    * - ``reg_ack``
      - ``pclk``
-     - 1.274
-     - 0.534
-     - 1.150
-     - 0.482
+     - 1.276
+     - 0.540
+     - 1.151
+     - 0.487
    * - ``rng_ready``
      - ``clk``
-     - 2.588
-     - 1.012
-     - 2.312
-     - 0.907
+     - 2.640
+     - 1.062
+     - 2.359
+     - 0.952
 
 The figures are taken at the load of the constraints and with no slew at
 the clock pin.
@@ -603,9 +627,7 @@ the clock pin.
 The following is not checked. No chip-level layout has yet been routed to
 the abstract or joined its supply pins from TopMetal2. The models are
 compared with the layout at the constraints' loads and zero input slew only.
-The SPEF files without fill are checked only in their headers, except that
-releases 1.4 to 1.6's are also read by the checks of the views with fill
-(below). There is no model or SPEF of the typical corner. The GDS labels one TopMetal1 strap of each
+There is no model or SPEF of the typical corner. The GDS labels one TopMetal1 strap of each
 supply, so the net of every other strap is taken from the abstract.
 
 Views with fill
@@ -613,25 +635,109 @@ Views with fill
 
 The SPEF with fill is the fill stage's own extraction, made with the kit's rules in the same extractor as sign-off's
 timing, on a model of the layout in which every fill shape is a wire of ``VSS``. It is the extraction on which the
-section Timing with fill was computed. Its divider is ``|`` (``*DIVIDER |``), because the layout's names hold the
-slash of the flattened modules, while the SPEF without fill uses ``/``. Each model with fill is written in a session
-for one mode and one corner, from the released database, the mode's model constraints and that SPEF. The make
-targets check them as follows:
+section Timing with fill was computed. Its divider is ``|``, as in the SPEF without fill. Each model with fill is
+written in a session for one mode and one corner, from the released database, the mode's model constraints and that
+SPEF. The make targets check them as follows:
 
 * Each SPEF with fill gives parasitics to every net of ``pka.v`` that has a load. It leaves out the same nets as the
   SPEF without fill, which is none in releases 1.4 and 1.5 and, in release 1.6, ``net2259``, a buffer output with no
-  load and no wire. It holds more capacitance than the same extraction without fill.
+  load and no wire. It holds more capacitance than the same extraction without fill, and the released SPEF without
+  fill must equal that extraction but for its date line.
 * Each model passes the model check of the section Checks, within 5 ps at every port of the filled layout's figures.
 * The same port figures, taken again from the routed DEF and the SPEF with fill in the timer that sign-off uses,
   agree with the figures of the model's session within 5 ps.
 * The abstract passes the abstract check against ``pka_filled.gds``.
 
-The two sets differ by more than the fill. The SPEF without fill comes from the layout tool's own extraction, and
-the SPEF with fill from the extractor of sign-off's timing. A development run before run 26 compared them on release
-1.4 at the slow corner in the ``func`` mode. Without fill, the two extractions differ at a port figure by up to 101 ps
-(the hold of ``rng_data[11]``, 0.318 ns on the layout tool's extraction and 0.419 ns on sign-off's) and by 5.6 ps at
-the median port. The fill then moves the figures by up to 87 ps (the late arrival of ``rng_ready``) and by 15 ps at
-the median. A difference between the two sets therefore does not show what the fill alone adds.
+From release 1.9 on, both sets come from the same extraction of the same DEF, one with the fill and one without, so
+they differ by the fill alone. The table gives how far the fill moves the port figures of the models' sessions in
+run 27, the largest and the median move over every port figure of each mode and corner.
+
+.. list-table:: Port figures moved by the fill (run 27)
+   :header-rows: 1
+   :widths: 16 10 10 12 36 16
+
+   * - Release
+     - Mode
+     - Corner
+     - Largest (ps)
+     - Where (without fill, with fill)
+     - Median (ps)
+   * - 1.4
+     - ``func``
+     - slow
+     - 87.5
+     - ``rng_ready`` late on ``clk`` (2.647, 2.734 ns)
+     - 14.9
+   * - 1.4
+     - ``func``
+     - fast
+     - 33.3
+     - ``rst_n`` setup on ``clk`` (7.622, 7.655 ns)
+     - 4.5
+   * - 1.4
+     - ``shift``
+     - slow
+     - 152.1
+     - ``scan_out[1]`` late on ``clk`` (3.003, 3.155 ns)
+     - 18.9
+   * - 1.4
+     - ``shift``
+     - fast
+     - 57.3
+     - ``scan_out[1]`` late on ``clk`` (1.228, 1.286 ns)
+     - 6.1
+   * - 1.5
+     - ``func``
+     - slow
+     - 126.6
+     - ``prst_n`` setup on ``clk`` (2.908, 3.035 ns)
+     - 12.8
+   * - 1.5
+     - ``func``
+     - fast
+     - 45.9
+     - ``prst_n`` setup on ``clk`` (2.253, 2.299 ns)
+     - 4.1
+   * - 1.5
+     - ``shift``
+     - slow
+     - 180.0
+     - ``scan_out[1]`` late on ``clk`` (3.112, 3.292 ns)
+     - 15.5
+   * - 1.5
+     - ``shift``
+     - fast
+     - 65.9
+     - ``scan_out[6]`` late on ``clk`` (1.272, 1.338 ns)
+     - 4.9
+   * - 1.6
+     - ``func``
+     - slow
+     - 89.9
+     - ``rng_ready`` late on ``clk`` (2.738, 2.828 ns)
+     - 9.8
+   * - 1.6
+     - ``func``
+     - fast
+     - 34.4
+     - ``rng_ready`` late on ``clk`` (1.146, 1.180 ns)
+     - 3.2
+   * - 1.6
+     - ``shift``
+     - slow
+     - 153.1
+     - ``scan_out[6]`` late on ``clk`` (3.333, 3.486 ns)
+     - 11.1
+   * - 1.6
+     - ``shift``
+     - fast
+     - 51.1
+     - ``scan_out[6]`` late on ``clk`` (1.369, 1.421 ns)
+     - 3.6
+
+The largest moves are at the late clock-to-output of the scan outputs in the ``shift`` mode at the slow corner.
+There the models without fill are optimistic for your setup check, so time the filled stream with the views with
+fill.
 
 Outline and pins
 ----------------
@@ -658,6 +764,13 @@ groups:
 
 Within a group the ports are in the order listed, and a bus is in bit order
 from bit 0. The whole row is 138 slots long, about 132.5 um.
+
+Release 1.6 places the same row at a step of 0.48 um, so that it fits the
+shorter foot of its smaller outline, and pins on one layer stand 0.96 um apart there. ``make signoff`` holds every
+release's routed DEF to this plan with ``scripts/pin_plan.py``, which reads the plan from the layout settings and
+checks the order, one pin shape per port on the south edge, the layer of each slot, every centre-to-centre step, the
+place of the first slot on the foot and the pin size. ``make test`` runs the same check on the placed DEFs of
+releases 1.1, 1.5 and 1.6. A port moved by one step fails it.
 
 Power
 -----
@@ -1293,8 +1406,8 @@ The following is not part of the hand-off, and you must plan for it:
   the -55 C view stands in, as the section Timing models says.
 * Releases 1.1 to 1.3 have no filled stream, and their timing with fill has not been computed. The filled streams
   of releases 1.4 to 1.6 hold no TopMetal2, Activ or GatPoly fill (section Metal density and fill).
-* The views without fill of every release come from the layout tool's own extraction. On release 1.4 their port
-  figures differ from those on sign-off's extractor by up to 101 ps (section Views with fill), and the other releases
-  were not compared. Only the views with fill of releases 1.4 to 1.6 use sign-off's extractor.
+* The views of releases 1.1 to 1.8 without fill came from the layout tool's own extraction, whose port figures lay
+  up to 101 ps from sign-off's (release notes, Release 1.9). Views taken from those releases' commits are still
+  made that way.
 * The power figure leaves out glitch power, and the IR drop rests on the
   assumed chip grid.

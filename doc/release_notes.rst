@@ -12,6 +12,205 @@ and figures.
 A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
 integrate a release, read its section and the known weaknesses of the releases below it.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit c3651b3. It changes no RTL, constraint, layout, fill, limit or sign-off configuration. It writes
+the SPEF and the Liberty models without fill of every release, 1.1 to 1.6, from the extraction that sign-off's timing
+makes, and it adds a check of the pin plan on every routed layout. Run 27, its release run, made every figure here.
+The run record Release 1.9, hand-off views from sign-off's extraction gives them all.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+Take ``pka_slow.spef``, ``pka_fast.spef`` and the four models ``pka_MODE_CORNER.lib`` of your release anew and time the
+block again. Every other view of each views folder is byte-equal to release 1.8's: the netlist, the abstract,
+``pka.gds``, the SDC of both modes and, in releases 1.4 to 1.6, the views with fill and the filled stream, but for the
+dates in its records. The old models were optimistic at many ports, most of them hold figures, so a chip that met hold
+at the block's inputs, or setup at its outputs, against them may now show misses there. The new SPEF names its divider
+``|``, which your reader must take from the header.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The views recipe, which every release's views target shares, now copies the routed DEF and extracts it in OpenROAD with
+the kit's rules, as sign-off's timing does, and each corner's SPEF carries its capacitance factor in its unit line
+alone. The models are written from it as before, one session per mode and corner. In run 27 each new SPEF equals the
+parasitics of that release's sign-off run at the same corner but for its date line. The layout tool's own extraction,
+from which the earlier views came, gave about a sixth of the wire resistance of sign-off's extraction on release 1.4
+(median per net) and more coupling capacitance, so its delays were mostly shorter, and an input's earliest arrival that
+meets hold came out earlier than sign-off's.
+
+The views' checks now also require each SPEF to give parasitics to every loaded net of the netlist, and each model's
+port figures to match the same figures taken in OpenROAD from the routed DEF and the SPEF within 5 ps. A SPEF without
+the net ``reg_ack`` fails the first, and the layout tool's extraction, given in place of the new SPEF, fails the second.
+The views with fill now require the released SPEF to equal the fill stage's extraction without fill but for its date
+line, so the two sets differ by the fill alone (the integration notes, section Views with fill). The SRAM path reports
+of releases 1.5 and 1.6 (``make grade-sram-paths``, ``make compact-sram-paths``) read the released SPEF too, so their
+figures now come from sign-off's extraction. In run 27 release 1.6's K bank, for example, reads an input hold slack of
++0.256 ns at the slow corner, against +0.236 ns on release 1.8's views in the same run.
+
+The table compares the models of releases 1.4 to 1.6 with the port figures that OpenROAD takes from the routed DEF on
+the new SPEF, before (the models of release 1.8) and after (the models of release 1.9). A figure is an input's latest
+arrival that meets setup, its earliest arrival that meets hold, or an output's latest or earliest clock-to-output. A
+model is optimistic where it lets your check pass that sign-off's timing fails: a later setup or earlier hold figure at
+an input, an earlier late or later early figure at an output. The seventh column counts the figures that were optimistic
+by more than 5 ps for setup and for hold.
+
+.. list-table:: Models against OpenROAD's figures on the new SPEF (run 27)
+   :header-rows: 1
+   :widths: 9 7 6 9 33 8 12 8 8
+
+   * - Release
+     - Mode
+     - Corner
+     - Before, largest (ps)
+     - Where, model against OpenROAD (ns), and side
+     - Before, median (ps)
+     - Before, optimistic by over 5 ps (setup, hold)
+     - After, largest (ps)
+     - After, median (ps)
+   * - 1.4
+     - ``func``
+     - slow
+     - 101.4
+     - ``rng_data[11]`` hold on ``clk``, 0.318 against 0.419, optimistic for hold
+     - 5.5
+     - 12, 59 of 224
+     - 1.9
+     - 0.1
+   * - 1.4
+     - ``func``
+     - fast
+     - 76.8
+     - ``rng_data[11]`` hold on ``clk``, 0.165 against 0.242, optimistic for hold
+     - 9.5
+     - 35, 74 of 224
+     - 2.2
+     - 0.2
+   * - 1.4
+     - ``shift``
+     - slow
+     - 101.4
+     - ``rng_data[11]`` hold on ``clk``, 0.318 against 0.419, optimistic for hold
+     - 6.0
+     - 19, 67 of 252
+     - 3.2
+     - 0.1
+   * - 1.4
+     - ``shift``
+     - fast
+     - 78.6
+     - ``scan_out[6]`` late on ``clk``, 1.203 against 1.282, optimistic for setup
+     - 10.3
+     - 43, 82 of 252
+     - 2.2
+     - 0.2
+   * - 1.5
+     - ``func``
+     - slow
+     - 55.4
+     - ``rng_data[19]`` hold on ``clk``, 1.007 against 1.063, optimistic for hold
+     - 7.5
+     - 27, 65 of 224
+     - 1.1
+     - 0.1
+   * - 1.5
+     - ``func``
+     - fast
+     - 57.1
+     - ``rng_ready`` late on ``clk``, 1.019 against 1.076, optimistic for setup
+     - 10.5
+     - 35, 75 of 224
+     - 1.2
+     - 0.2
+   * - 1.5
+     - ``shift``
+     - slow
+     - 65.1
+     - ``scan_in[5]`` hold on ``clk``, 0.699 against 0.764, optimistic for hold
+     - 7.9
+     - 34, 73 of 252
+     - 1.6
+     - 0.1
+   * - 1.5
+     - ``shift``
+     - fast
+     - 72.5
+     - ``scan_out[6]`` late on ``clk``, 1.199 against 1.272, optimistic for setup
+     - 11.1
+     - 42, 83 of 252
+     - 1.2
+     - 0.3
+   * - 1.6
+     - ``func``
+     - slow
+     - 94.8
+     - ``rng_valid`` setup on ``clk``, 6.737 against 6.832, pessimistic for setup
+     - 3.7
+     - 6, 33 of 224
+     - 1.6
+     - 0.2
+   * - 1.6
+     - ``func``
+     - fast
+     - 81.8
+     - ``rng_ready`` late on ``clk``, 1.064 against 1.146, optimistic for setup
+     - 8.2
+     - 34, 74 of 224
+     - 0.7
+     - 0.1
+   * - 1.6
+     - ``shift``
+     - slow
+     - 94.8
+     - ``rng_valid`` setup on ``clk``, 39.438 against 39.532, pessimistic for setup
+     - 4.2
+     - 13, 42 of 252
+     - 2.2
+     - 0.2
+   * - 1.6
+     - ``shift``
+     - fast
+     - 81.7
+     - ``rng_ready`` late on ``clk``, 1.064 against 1.146, optimistic for setup
+     - 8.8
+     - 41, 82 of 252
+     - 1.1
+     - 0.2
+
+Releases 1.1 to 1.3 differ in the same way as release 1.4, since they share its layout but for the later changes:
+
+* Release 1.1: up to 100.6 ps before (the hold of ``rng_data[11]`` on ``clk``, ``func`` slow, optimistic), medians of
+  5.5 to 10.3 ps, and 11 to 43 setup and 61 to 83 hold figures optimistic by over 5 ps; up to 3.2 ps after.
+* Release 1.2: up to 101.4 ps before (the same figure), medians of 5.6 to 10.3 ps, and 12 to 43 setup and 61 to 83
+  hold figures optimistic by over 5 ps; up to 3.2 ps after.
+* Release 1.3: up to 101.4 ps before (the same figure), medians of 5.6 to 10.3 ps, and 12 to 43 setup and 61 to 83
+  hold figures optimistic by over 5 ps; up to 3.2 ps after.
+
+After the change no figure of any release, mode or corner lies more than 3.2 ps from OpenROAD's, and none is
+optimistic by more than 5 ps.
+
+Apart from sign-off's frozen check, which compares the pins of releases 1.2 to 1.5 with those of the release before
+and only the order of release 1.6's with release 1.4's, no check held the pins of a release to the plan beyond their
+side and layers, nor release 1.6's 0.48 um step.
+``scripts/pin_plan.py`` now holds each routed DEF, and in the landing test each placed DEF, to the pin plan of its
+settings: the order of the port groups with one empty slot between them, one shape per port on the south edge, the
+layer of each slot, the centre-to-centre step (0.96 um, or 0.48 um in release 1.6), the first slot's place on the
+foot between the bottom-row SRAMs and the pin size. Every release passes it in run 27, and a port moved by one step
+fails. This closes release 1.6's weakness that no check measured its pin step.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The layout flow's timing after detailed routing, and the ECO scripts' timing, still read the layout tool's own
+  extraction, which closure used. Sign-off's timing judges every layout afresh on its own extraction.
+* The pin plan check builds its slots from the ports that a DEF holds, so it fails on the steps around a missing
+  port without naming it. The placed layout check and the abstract check of the views count the 132 ports.
+* Views built from the commits of earlier releases still come from the layout tool's extraction.
+
+This closes release 1.8's weakness that the views without fill came from the layout tool's own extraction.
+
 Release 1.8
 -----------
 

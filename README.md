@@ -23,8 +23,9 @@ every layout, with routed DEFs byte-equal to those of the release commits, signe
 the own checks that give the SRAM clock leads, scan, erase, `reg_irq` and spare figures. Run 25, the release run of
 release 1.7 (commit 82ef73c), rebuilt the same routed DEFs with the same sign-off slacks, and the row with the block's
 metal fill is its own. Run 26, the release run of release 1.8 (commit 31eda3c), rebuilt them again, byte-equal, and
-the rows of power and views with fill are its own. Every limit is the specification's, and the [release notes](doc/release_notes.rst) give earlier
-releases' figures.
+the rows of power and views with fill are its own. Run 27, the release run of release 1.9 (commit c3651b3), rebuilt
+them again, byte-equal, and the rows of pins and hand-off views are its own. Every limit is the specification's, and
+the [release notes](doc/release_notes.rst) give earlier releases' figures.
 
 | Target | Limit | Release 1.4, commit e3dfe63, run 24 | Release 1.5, commit 383fcc6, run 24 | Release 1.6, commit 5f5e9d3, run 24 |
 |---|---|---|---|---|
@@ -38,7 +39,7 @@ releases' figures.
 | Standard cells after synthesis | at most 60,000 | 24,734 | 25,442 | 24,710 |
 | Utilization | 56% at sizing | 57.1% with the spares | 56.8% with the spares | 56.0% with the spares |
 | Outline | 1.6:1, frozen | 1,802.40 x 1,126.44 um | the same | 1,675.20 x 1,047.06 um |
-| Pins | 132 on the south edge | 132 | 132, places frozen | 132, order frozen, 0.48 um step |
+| Pins (plan check, run 27) | 132 on the south edge | 132, as planned | 132, places frozen, as planned | 132, order frozen, 0.48 um step, as planned |
 | Scan | full scan, eight chains | 4,263 flops | 4,263 flops | 4,255 flops |
 | Clock tree | fanout 8, typical slew <= 150 ps | skew 0.215 ns, slew 64 ps | skew 0.145 ns, slew 63 ps | skew 0.148 ns, slew 54 ps |
 | Static IR drop | 1%, the block's share of the 3% per rail | 0.057% | 0.052% | 0.053% |
@@ -52,7 +53,7 @@ releases' figures.
 | Coverage, lines and branches | 90% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% with the mask checker | 96.7%, 100% | 96.7%, 100% |
 | Equivalence, routed netlist | equal to its RTL | proved | proved | proved |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at both corners | all, checked | all, checked | all, checked |
+| Hand-off views (run 27) | GDS, LEF, netlist, SPEF, Liberty at both corners | all, SPEF from sign-off's extraction, models 3.2 ps from its timer at most | the same, 1.6 ps | the same, 2.2 ps |
 | Spares | control 400 um, datapath 200 um | 671 left, 375 um, 190 um | 645, 382 um, 185 um | 630, within both |
 
 ## What is closed and what is open
@@ -62,7 +63,8 @@ ECO), 1.3 (ca981e5, 675 spare cells), 1.4 (e3dfe63, `reg_irq` order by a metal-o
 grade), 1.6 (5f5e9d3, the compact derivative), 1.7 (82ef73c, a filled stream for releases 1.4 to 1.6, with which
 every slack stays positive and every SRAM lead in its window) and 1.8 (31eda3c, the Liberty and SPEF views, power and
 IR drop that go with the filled streams, with power and drop under their goals, and the fill's distance to the
-outline). Commit 2eb1d66 gives the sign-off
+outline) and 1.9 (c3651b3, the SPEF and models without fill of every release from sign-off's extraction, and a check
+of every layout's pin plan). Commit 2eb1d66 gives the sign-off
 configurations of releases 1.1 to 1.4 the doubled time-outs that those of 1.5 and 1.6 already had, because in run 23
 release 1.4's bench took 37.7 s of its 40 s. No design changed.
 
@@ -75,21 +77,23 @@ Open, each in full in the [release notes](doc/release_notes.rst):
 - The filled streams leave TopMetal2 and the front-end fill to the chip, which must make up the block's Activ for the
   kit's global 35 %. The timing, views and power with fill tie the fill to a rail, and no floating-fill extraction was
   made. The SRAMs are the kit's black boxes, and there is no typical-corner model.
-- The views without fill come from the layout tool's own extraction, whose port figures on release 1.4 differ from
-  those on sign-off's extractor by up to 101 ps. The views with fill use sign-off's extractor.
+- The layout flow's timing after detailed routing and the ECO scripts' timing read the layout tool's own extraction,
+  whose port figures on release 1.4 lay up to 101 ps from sign-off's. Sign-off and, from release 1.9 on, every
+  hand-off view use sign-off's extraction.
 - Release 1.5 assumes the SRAMs cycle at 6.00 ns at the slow corner, which the kit's Liberty does not state.
-- Release 1.6's 0.48 um pin step is measured by no check, sign-off's frozen check compares only the pin order, and
-  its P-row gap carries 334 nets on 382 tracks.
-- The benches keep little margin to half of their doubled 80 s time-out. At `make signoff`'s default of three side by
-  side, release 1.5's took 38.45 s in run 26, and with six release 1.6's took 42.05 s in run 25.
+- Sign-off's frozen check compares only release 1.6's pin order (the project's pin plan check holds its 0.48 um step),
+  and its P-row gap carries 334 nets on 382 tracks.
+- The benches keep little margin to half of their doubled 80 s time-out on some runs. At `make signoff`'s default of
+  three side by side, release 1.5's took 38.45 s in run 26 and the slowest 22.01 s in run 27, and with six release
+  1.6's took 42.05 s in run 25.
 
 ## Building and testing
 
 You need the `signoff` command, which is the project's sign-off, and the tools that the [Tools guide](tools/README.rst)
 lists with their versions and steps: the installed synthesis, layout, simulation and equivalence tools, and Verilator,
-OpenROAD with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick and Python 3 with NumPy.
+OpenROAD with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick, Tcl and Python 3 with NumPy.
 
-    make test       # the landing test that CI runs (about 18 minutes)
+    make test       # the landing test that CI runs (about 11 minutes)
     make signoff    # clean rebuild and whole sign-off of releases 1.1 to 1.6 (182 minutes in run 26)
     make -k -j3 fill-all   # after it: fill, filled streams and their views, timing, power and decks with fill
 
