@@ -1372,12 +1372,12 @@ What the firmware needs
 
 Two obligations of the firmware affect how you connect the block.
 
-The random-number port must deliver words from a source with full entropy.
-The engine takes 12 words during every multiplication and 12 after every
-reset or abort. If the source stalls, a run waits and ``RNG_WAIT`` is set,
-and after a reset the block stays not ready. The firmware can still read
-``STATUS`` and write ``ABORT``, because the register port never waits for the
-random source. The run lengths of the specification hold only while
+The random-number port must deliver words from a source with full entropy. The
+engine takes 12 words for every pass, 12·(2·``EXPLEN`` + 2) a run, and 12
+after every reset or abort. If the source stalls, a run waits and ``RNG_WAIT``
+is set, and after a reset the block stays not ready. The firmware can still
+read ``STATUS`` and write ``ABORT``, because the register port never waits for
+the random source. The run lengths of the specification hold only while
 ``rng_valid`` stays high.
 
 ``reg_irq`` is a level on ``pclk``, driven from a register. It stays high

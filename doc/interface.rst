@@ -251,15 +251,17 @@ writes to them are ignored. An address outside the map is acknowledged, reads
      - Cause of the most recent refusal or abort
 
 ``reg_irq`` is driven from a ``pclk`` register that follows ``DONE`` and
-``IRQ_EN`` through a synchronizer, so it rises a few ``pclk`` cycles after
-both are set. A write that leaves ``DONE`` or ``IRQ_EN`` at 0 (a ``STATUS``
-write with bit 1 set, an accepted ``CTRL`` write with bit 2 clear, or an
-accepted ``START``) brings ``reg_irq`` low no later than the ``pclk`` edge at
-which ``reg_ack`` rises for that write. If a run ends in the same ``clk``
-cycle as that write or later, ``DONE`` is set again, and with ``IRQ_EN`` at 1
-``reg_irq`` may be high at the acknowledge or rise again soon after. A
-refused write leaves ``reg_irq`` as it was. Releases 1.3 and earlier let
-``reg_irq`` fall up to two ``pclk`` cycles after that acknowledge.
+``IRQ_EN`` through a synchronizer. It rises on the third ``pclk`` edge after
+the ``clk`` edge that follows the setting of the later of the two bits, or on
+the fourth if its synchronizer resolves late. A write that leaves ``DONE`` or
+``IRQ_EN`` at 0 (a ``STATUS`` write with bit 1 set, an accepted ``CTRL`` write
+with bit 2 clear, or an accepted ``START``) brings ``reg_irq`` low no later
+than the ``pclk`` edge at which ``reg_ack`` rises for that write. If a run
+ends in the same ``clk`` cycle as that write or later, ``DONE`` is set again,
+and with ``IRQ_EN`` at 1 ``reg_irq`` may be high at the acknowledge or rise
+again soon after. A refused write leaves ``reg_irq`` as it was. Releases 1.3
+and earlier let ``reg_irq`` fall up to two ``pclk`` cycles after that
+acknowledge.
 
 Operand window
 --------------
@@ -391,11 +393,12 @@ Random-number port
 ------------------
 
 Every word written to an SRAM is masked with its bank's 64-bit mask, and the
-masks are drawn anew from the random-number port. The engine draws six new
-masks (12 words) during every multiplication, and it draws every bank's mask
+masks are drawn anew from the random-number port. The engine draws 12 words
+for every pass, 12·(2·``EXPLEN`` + 2) a run, and it draws every bank's mask
 after a reset or abort. A word is taken at each ``clk`` edge at which
-``rng_valid`` and ``rng_ready`` are both high. ``rng_data`` must come from a
-source with full entropy.
+``rng_valid`` and ``rng_ready`` are both high. ``rng_valid`` may fall at any
+edge, whether or not a word was taken. ``rng_data`` must come from a source
+with full entropy.
 
 If a multiplication ends before its masks are complete, the engine stops at
 the boundary and ``RNG_WAIT`` is set until the words arrive. The wait
@@ -511,11 +514,13 @@ a second effect on one register.
      - Outcome
    * - ``START`` and ``ABORT`` in one ``CTRL`` write
      - ``ABORT`` wins and ``START`` is ignored.
-   * - ``ABORT`` executed in the ``clk`` cycle in which a run ends
-     - The run has ended, so ``DONE`` is set, and the abort then sets
+   * - ``ABORT`` executed at the end of a run
+     - An ``ABORT`` that the register block executes one ``clk`` edge before
+       ``BUSY`` falls wins over the end of the run and leaves ``DONE`` at 0.
+       One executed at that edge or later leaves ``DONE`` at 1. The abort sets
        ``ERROR`` with code 4 and erases the result. Because you cannot choose
-       that cycle from ``pclk``, an ``ABORT`` written near the end of a run
-       can leave ``DONE`` either 0 or 1, and in both cases ``BUSY`` is 0,
+       the edge from ``pclk``, an ``ABORT`` written near the end of a run can
+       leave ``DONE`` either 0 or 1, and in both cases ``BUSY`` is 0,
        ``READY`` falls and the result is lost.
    * - Write of 1 to ``DONE`` in the ``clk`` cycle in which a run ends
      - Setting wins, so ``DONE`` is 1 afterwards and the interrupt is not

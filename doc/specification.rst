@@ -211,14 +211,14 @@ Mascaramento de Dados). Each bank keeps its current and next mask in its own
 broadcasts them with a bank select, so no 64-bit mask bus crosses the
 floorplan.
 
-The six next masks, 12 random words, are filled during each multiplication.
-A pass follows every multiplication. It copies the product from the P banks
-into its ladder bank and re-encodes every live word of every bank from the
-old mask to the new one by an XOR with old ⊕ new, so the plain value never
-sits in a register on that path. The live words are R\ :sub:`0`, R\ :sub:`1`,
-M and M~, and the exponent, which is read whole in every pass. The sequencer
-takes the current exponent word during that read, so no ladder step makes an
-extra access. The new masks then become current.
+The six next masks, 12 random words, are filled during each multiplication. A
+pass follows every multiplication of steps 1 and 2. It copies the product from
+the P banks into its ladder bank and re-encodes every live word of every bank
+from the old mask to the new one by an XOR with old ⊕ new, so the plain value
+never sits in a register on that path. The live words are R\ :sub:`0`,
+R\ :sub:`1`, M and M~, and the exponent, which is read whole in every pass.
+The sequencer takes the current exponent word during that read, so no ladder
+step makes an extra access. The new masks then become current.
 
 R\ :sup:`2` mod M and x are live only until step 1 ends. The pass after the
 first product of step 1 re-encodes R\ :sup:`2` as well, which makes it the
@@ -244,8 +244,10 @@ and the window staging register is cleared as well.
 After the engine reset is released, and in the cycle after an accepted abort, the sequencer spends 16 cycles letting
 the pipeline empty while the mask unit draws 12 new random words. It then waits until all 12 have come, commits them as
 every bank's current mask in that cycle, and spends the next 256 cycles writing the bank's current mask, which is zero
-under that mask, to every address of all six banks in parallel. ``eng_ready`` rises at the end of the 273rd cycle if the
-random words came in time. A late random word delays the commit, the erase and ``READY`` alike.
+under that mask, to every address of all six banks in parallel. Counted from edge B, the edge at which the engine
+leaves reset or the edge after the one at which the register block executes the ``ABORT``, ``eng_ready`` rises at edge
+max(B + 273, W + 258), where W is the edge that takes the twelfth random word after B. ``READY`` is ``eng_ready``
+itself, so a ``STATUS`` read executed at the next edge shows it.
 An abort clears ``eng_busy`` at the next edge, and the sequencer presents no request of the run after that edge. Writes
 still in the datapath reach only the P banks and X during the 16 cycles, and the erase then overwrites them. The commit
 restarts the mask draw, so the masks of the first pass are drawn during the erase.
@@ -280,9 +282,10 @@ skipped, with no access in that cycle.
 The scrub's first cycle follows the cycle of step 5's last write, and its first write comes later still, because the
 lowest addresses of both banks are live, so no bank sees two requests in one cycle. No mask is committed during the
 scrub, and the mask unit goes on drawing the next masks. ``BUSY`` stays 1, so every access that a run refuses is
-refused during the scrub too, and an abort or a reset during it leads to the erase as in any other state. An abort in
-the scrub's last cycle takes priority over the end of the run, so ``DONE`` stays 0. The access sequence of the scrub depends only on w, and the run grows by 256 cycles whatever the
-operands. The L and P banks are not scrubbed, because the window cannot read them.
+refused during the scrub too, and an abort or a reset during it leads to the erase as in any other state. An ``ABORT``
+that the register block executes one edge before ``BUSY`` falls wins over the end of the run and leaves ``DONE`` at 0.
+One executed at that edge or later leaves ``DONE`` at 1. The access sequence of the scrub depends only on w, and the
+run grows by 256 cycles whatever the operands. The L and P banks are not scrubbed, because the window cannot read them.
 
 Ladder regularity
 -----------------
@@ -934,11 +937,11 @@ generator produces. Timing closes at the slow corner (1.08 V, 125 °C) with
 5 % OCV, and hold closes at the fast corner as well. The uncertainty is
 0.22 ns for setup and 50 ps for hold.
 
-The two clocks have no phase relation. Three levels cross between them (the
-request, its acknowledge and the interrupt), each through a two-flop
-synchronizer (``pka_sync``). The address, data and read data that go with
-them are held in registers until the synchronized level allows them to be
-taken. Each reset pin is released through a reset synchronizer
+The two clocks have no phase relation. Three levels cross between them, the
+request and the interrupt through two-flop synchronizers and the acknowledge
+through a three-flop one (``pka_sync``). The address, data and read data that
+go with them are held in registers until the synchronized level allows them to
+be taken. Each reset pin is released through a reset synchronizer
 (``pka_reset_sync``) in its own domain, and a synchronized copy of it is used
 in the other domain as a synchronous clear.
 
