@@ -4,6 +4,9 @@ module irq_harness #(
     parameter bit CHECK_ORDER = 1'b1,
     parameter bit CHECK_REFUSED = 1'b1,
     parameter bit CHECK_REACH = 1'b0,
+    parameter bit CHECK_DONE = 1'b0,
+    parameter bit END_PORT = 1'b0,
+    parameter bit ENGINE_RUNS = 1'b0,
     parameter int RST_CLK_EDGES = 11,
     parameter int RST_PCLK_EDGES = 4,
     parameter int PRST_CLK_EDGES = 6,
@@ -19,6 +22,7 @@ module irq_harness #(
     input  logic [12:0] wdata_next,
     input  logic        engine_busy_next,
     input  logic        engine_done_next,
+    input  logic        engine_end_next,
     input  logic        engine_ready_next,
     input  logic        engine_rng_wait_next,
     input  logic        window_ack_next,
@@ -68,6 +72,7 @@ module irq_harness #(
     logic [63:0] win_wdata;
     logic        eng_busy;
     logic        eng_done;
+    logic        eng_end;
     logic        eng_ready;
     logic        eng_rng_wait;
     logic        win_ack;
@@ -170,7 +175,8 @@ module irq_harness #(
     end
 
     // Drive the engine from free clk flops
-    // No engine behaviour is assumed, so eng_done, eng_busy and win_ack may change at any clk edge.
+    // Unless ENGINE_RUNS is set, no engine behaviour is assumed, so eng_done, eng_end, eng_busy and win_ack may change
+    // at any clk edge.
     always_ff @(posedge clk) begin
         eng_busy <= engine_busy_next;
         eng_done <= engine_done_next;
@@ -202,35 +208,95 @@ module irq_harness #(
         .regs_irq     (regs_irq)
     );
 
-    pka_regs u_regs (
-        .clk          (clk),
-        .rst_clk_n    (rst_clk_n),
-        .prst_n       (prst_n),
-        .scan_en      (1'b0),
-        .port_request (port_request),
-        .port_write   (port_write),
-        .port_address (port_address),
-        .port_wdata   (port_wdata),
-        .regs_ack     (regs_ack),
-        .regs_rdata   (regs_rdata),
-        .regs_irq     (regs_irq),
-        .eng_start    (eng_start),
-        .eng_abort    (eng_abort),
-        .cfg_words    (cfg_words),
-        .cfg_explen   (cfg_explen),
-        .cfg_mprime   (cfg_mprime),
-        .win_req      (win_req),
-        .win_write    (win_write),
-        .win_operand  (win_operand),
-        .win_word     (win_word),
-        .win_wdata    (win_wdata),
-        .eng_busy     (eng_busy),
-        .eng_done     (eng_done),
-        .eng_ready    (eng_ready),
-        .eng_rng_wait (eng_rng_wait),
-        .win_ack      (win_ack),
-        .win_rdata    (win_rdata)
-    );
+    // Connect eng_end where the registers have it
+    // Release 1.4's registers have no eng_end port, so they get the instance without it and eng_end stays low.
+    if (END_PORT) begin : g_regs
+        always_ff @(posedge clk) begin
+            eng_end <= engine_end_next;
+        end
+
+        // Keep eng_end and eng_done in the order of a run, where asked
+        // The sequencer raises eng_end while busy, at most once after each eng_start and never with it, and eng_done
+        // only in the cycle after eng_end. The refused rule needs this on the mended registers, because a free eng_end
+        // could set DONE while it is already 1, and the eng_done that follows would pull regs_irq low for a cycle.
+        if (ENGINE_RUNS) begin : g_runs
+            logic running = 1'b0;
+            logic ended = 1'b0;
+
+            always_ff @(posedge clk) begin
+                running <= (running && !eng_end) || eng_start;
+                ended <= eng_end;
+            end
+
+            always_comb begin
+                assume (!eng_end || (running && eng_busy && !eng_start));
+                assume (!eng_done || ended);
+            end
+        end
+
+        pka_regs u_regs (
+            .clk          (clk),
+            .rst_clk_n    (rst_clk_n),
+            .prst_n       (prst_n),
+            .scan_en      (1'b0),
+            .port_request (port_request),
+            .port_write   (port_write),
+            .port_address (port_address),
+            .port_wdata   (port_wdata),
+            .regs_ack     (regs_ack),
+            .regs_rdata   (regs_rdata),
+            .regs_irq     (regs_irq),
+            .eng_start    (eng_start),
+            .eng_abort    (eng_abort),
+            .cfg_words    (cfg_words),
+            .cfg_explen   (cfg_explen),
+            .cfg_mprime   (cfg_mprime),
+            .win_req      (win_req),
+            .win_write    (win_write),
+            .win_operand  (win_operand),
+            .win_word     (win_word),
+            .win_wdata    (win_wdata),
+            .eng_busy     (eng_busy),
+            .eng_done     (eng_done),
+            .eng_end      (eng_end),
+            .eng_ready    (eng_ready),
+            .eng_rng_wait (eng_rng_wait),
+            .win_ack      (win_ack),
+            .win_rdata    (win_rdata)
+        );
+    end else begin : g_regs
+        assign eng_end = 1'b0;
+
+        pka_regs u_regs (
+            .clk          (clk),
+            .rst_clk_n    (rst_clk_n),
+            .prst_n       (prst_n),
+            .scan_en      (1'b0),
+            .port_request (port_request),
+            .port_write   (port_write),
+            .port_address (port_address),
+            .port_wdata   (port_wdata),
+            .regs_ack     (regs_ack),
+            .regs_rdata   (regs_rdata),
+            .regs_irq     (regs_irq),
+            .eng_start    (eng_start),
+            .eng_abort    (eng_abort),
+            .cfg_words    (cfg_words),
+            .cfg_explen   (cfg_explen),
+            .cfg_mprime   (cfg_mprime),
+            .win_req      (win_req),
+            .win_write    (win_write),
+            .win_operand  (win_operand),
+            .win_word     (win_word),
+            .win_wdata    (win_wdata),
+            .eng_busy     (eng_busy),
+            .eng_done     (eng_done),
+            .eng_ready    (eng_ready),
+            .eng_rng_wait (eng_rng_wait),
+            .win_ack      (win_ack),
+            .win_rdata    (win_rdata)
+        );
+    end
 
     // Observer
     // It samples in the idle step before each gclk edge, where the state is that after the last edge and before
@@ -253,9 +319,9 @@ module irq_harness #(
     logic holding_load;
 
     assign taken = port_request && !port_request_seen;
-    assign executed = clk_enable && rst_n_next && u_regs.executing && u_regs.sampled_write;
-    assign clearing = u_regs.accepted_write && ((u_regs.is_status && u_regs.sampled_wdata[1])
-                      || (u_regs.is_ctrl && !u_regs.sampled_wdata[2]) || u_regs.start_accepted);
+    assign executed = clk_enable && rst_n_next && g_regs.u_regs.executing && g_regs.u_regs.sampled_write;
+    assign clearing = g_regs.u_regs.accepted_write && ((g_regs.u_regs.is_status && g_regs.u_regs.sampled_wdata[1])
+                      || (g_regs.u_regs.is_ctrl && !g_regs.u_regs.sampled_wdata[2]) || g_regs.u_regs.start_accepted);
     assign in_reset = !rst_n || !prst_n;
     assign holding_load = pclk_enable && u_port.accept;
 
@@ -275,7 +341,7 @@ module irq_harness #(
         end else begin
             irq_fell <= irq_fell || (reg_irq_seen && !reg_irq);
             reset_during <= reset_during || in_reset;
-            if (cleared && u_regs.done && u_regs.irq_en) begin
+            if (cleared && g_regs.u_regs.done && g_regs.u_regs.irq_en) begin
                 rearmed <= 1'b1;
             end
         end
@@ -286,7 +352,7 @@ module irq_harness #(
         // Keep the outcome of the latest execution of the write
         if (executed) begin
             cleared <= clearing;
-            refused <= u_regs.refused;
+            refused <= g_regs.u_regs.refused;
             rearmed <= 1'b0;
         end
     end
@@ -307,8 +373,33 @@ module irq_harness #(
     // Check that pka_regs samples the holding registers a whole clk cycle or more after they were loaded. They
     // cross without a synchronizer, so the model gives them no late resolution and relies on this instead.
     always_comb begin
-        if (clk_enable && u_regs.sample_enable) begin
+        if (clk_enable && g_regs.u_regs.sample_enable) begin
             holding_stable: assert (!(holding_moved || holding_load));
+        end
+    end
+
+    // Check DONE after each clk edge out of reset
+    // A write of 1 to STATUS bit 1 accepted at an edge without eng_end must leave DONE at 0, and an edge with eng_end
+    // must leave it at 1. Release 1.4's registers have no eng_end and set DONE from eng_done, so their tasks leave
+    // CHECK_DONE off.
+    if (CHECK_DONE && !END_PORT) begin : g_done_needs_end
+        $error("CHECK_DONE needs the registers with eng_end (END_PORT=1)");
+    end
+
+    logic done_due = 1'b0;
+    logic done_expected = 1'b0;
+    logic done_write;
+
+    assign done_write = g_regs.u_regs.accepted_write && g_regs.u_regs.is_status && g_regs.u_regs.sampled_wdata[1];
+
+    always_ff @(posedge gclk) begin
+        done_due <= clk_enable && rst_n_next && rst_clk_n && (eng_end || done_write);
+        done_expected <= eng_end;
+    end
+
+    always_comb begin
+        if (CHECK_DONE && done_due) begin
+            done_follows_end: assert (g_regs.u_regs.done == done_expected);
         end
     end
 

@@ -12,24 +12,25 @@ results=$out/results.txt
 passed=0
 failed=0
 
-# Check that both RTL copies are built
-for file in build/metal/rtl/pka_port.sv build/metal/rtl/pka_regs.sv build/eco/rtl/pka_port.sv build/eco/rtl/pka_regs.sv; do
+# Check that the three RTL copies are built
+for file in build/metal/rtl/pka_port.sv build/metal/rtl/pka_regs.sv build/eco/rtl/pka_port.sv \
+    build/eco/rtl/pka_regs.sv build/done/rtl/pka_port.sv build/done/rtl/pka_regs.sv; do
     if [ ! -f "$file" ]; then
-        echo "irq: FAIL, $file is missing (make metal-rtl eco-rtl)"
+        echo "irq: FAIL, $file is missing (make metal-rtl eco-rtl done-rtl)"
         exit 1
     fi
 done
 
-# Write a copy of release 1.4's registers with one line changed
+# Write a copy of release 1.4's registers, or of those given, with one line changed
 plant() {
-    local name=$1 script=$2
+    local name=$1 script=$2 source=${3:-build/metal/rtl/pka_regs.sv}
     local target=$out/planted/$name/pka_regs.sv
     local changed
     mkdir -p "$out/planted/$name"
-    sed "$script" build/metal/rtl/pka_regs.sv > "$target"
-    changed=$(diff build/metal/rtl/pka_regs.sv "$target" | grep -c '^>' || true)
+    sed "$script" "$source" > "$target"
+    changed=$(diff "$source" "$target" | grep -c '^>' || true)
     if [ "$changed" -ne 1 ]; then
-        echo "irq: FAIL, planted fault $name changed $changed lines of pka_regs.sv, expected 1"
+        echo "irq: FAIL, planted fault $name changed $changed lines of $source, expected 1"
         exit 1
     fi
     echo "irq: planted fault $name written to $target"
@@ -40,6 +41,13 @@ plant refused '/^        if (eng_done) begin$/,/^        end$/ s/^        end el
 
 # Planted fault: the holding registers are sampled on the raw request, without its synchronizer
 plant holding 's/^    assign sample_enable = state == IDLE \&\& request_live;$/    assign sample_enable = state == IDLE \&\& port_request;/'
+
+# Planted fault: release 1.10's registers set DONE from eng_done again
+plant done 's/^        if (eng_end) begin$/        if (eng_done) begin/' build/done/rtl/pka_regs.sv
+
+# Planted fault: the refused START of the first fault, on release 1.10's registers
+plant done_refused '/if (eng_end) begin$/,/^        end$/ s/if (start_accepted)/if (executing \&\& start_write)/' \
+    build/done/rtl/pka_regs.sv
 
 # Run one task and check its status and, for a counterexample, the assertion it broke
 check() {
@@ -78,10 +86,21 @@ check metal_refused PASS
 # Reach the acknowledge edge at which reg_irq falls, so the proof is not vacuous
 check metal_reach FAIL irq_falls_at_ack
 
+# Prove the rule and the DONE rule on release 1.10's mended registers, and reach the acknowledge edge there too
+check done_order PASS
+check done_refused PASS
+check done_rule PASS
+check done_reach FAIL irq_falls_at_ack
+
 # Release 1.3 must break the order, and each planted fault its own check
 check release13 FAIL irq_order
 check planted_refused FAIL refused_irq
 check planted_holding FAIL holding_stable
+check planted_done FAIL done_follows_end
+
+# The run order that the mended refused proof assumes must still let a refused START clear DONE. This task proves
+# rather than runs bmc, because an accepted START needs all five operands written first, far beyond a depth of 100.
+check planted_done_refused FAIL refused_irq
 
 echo "irq: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
