@@ -29,3 +29,4 @@ include tools/compact_erase.mk
 include tools/clock_slew.mk
 include tools/fill.mk
 include tools/fill_views.mk
+include tools/done.mk
