@@ -31,20 +31,21 @@ early: build/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j $(THREADS) --out build/signoff/early
 
 # the landing test: model, front-end sign-off on the RTL, the flow through placement with its early check and the
-# equivalence of the placed netlist, for release 1.1, the 6.00 ns grade and the compact derivative, and the checks that
-# need no layout
+# equivalence of the placed netlist, for release 1.1, the 6.00 ns grade and the compact derivative, the front-end
+# sign-off and bench checks of the release 1.10 mend, and the checks that need no layout
 test: model vectors-check front place check-layout check-layout-selftest early equivalence grade-front grade-place \
 	grade-check-layout grade-early grade-placed-equivalence compact-front compact-place compact-check-layout \
 	compact-early compact-placed-equivalence compact-depth-selftest compact-erase-check compact-erase-check-selftest \
 	mutant-proofs mutant-proofs-selftest spare-reach spare-reach-selftest metal-formal pin-plan-placed-check \
-	grade-pin-plan-placed-check compact-pin-plan-placed-check pin-plan-selftest
+	grade-pin-plan-placed-check compact-pin-plan-placed-check pin-plan-selftest done-front done-bench-selftest \
+	done-run-end done-mutants
 
 clean:
 	rm -rf build/*
 
 # every routed layout, its stream, views and own checks and the whole sign-off: release 1.1, the release 1.2 ECO on it,
-# the release 1.3 spare cells on that, the release 1.4 metal-only change on those, the 6.00 ns grade of release 1.4 and
-# the compact derivative of release 1.4
+# the release 1.3 spare cells on that, the release 1.4 metal-only change on those, the 6.00 ns grade of release 1.4,
+# the compact derivative of release 1.4 and the release 1.10 metal-only mend on each of the last three
 signoff: signoff-build
 	@$(MAKE) --no-print-directory signoff-runs
 
@@ -60,11 +61,16 @@ signoff-build: gds views views-selftest own-checks own-checks-selftest power-sou
 	compact-gds compact-views compact-views-selftest compact-equivalence compact-own-checks compact-own-checks-selftest \
 	compact-power-sources-check compact-sram-paths compact-masks-check compact-mask-mutants compact-depth-selftest \
 	compact-erase-check compact-erase-check-selftest pin-plan-check eco-pin-plan-check spare-pin-plan-check \
-	metal-pin-plan-check grade-pin-plan-check compact-pin-plan-check pin-plan-selftest
+	metal-pin-plan-check grade-pin-plan-check compact-pin-plan-check pin-plan-selftest done-gds done-grade-gds \
+	done-compact-gds done-views done-grade-views done-compact-views done-equivalence done-grade-equivalence \
+	done-compact-equivalence done-own-checks done-grade-own-checks done-compact-own-checks done-own-checks-selftest \
+	done-pin-plan-check done-grade-pin-plan-check done-compact-pin-plan-check done-masks done-grade-masks \
+	done-compact-masks done-bench-selftest done-run-end done-mutants done-netlist-run-end
 
-# The six sign-off runs are independent, so they run side by side, each with a share of the threads.
+# The nine sign-off runs are independent, so they run side by side, each with a share of the threads.
 SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_CONFIG) spare:$(SPARE_CONFIG) metal:$(METAL_CONFIG) \
-	grade:$(GRADE_CONFIG) compact:$(COMPACT_CONFIG)
+	grade:$(GRADE_CONFIG) compact:$(COMPACT_CONFIG) done:$(DONE_CONFIG) done-grade:$(DONE_GRADE_CONFIG) \
+	done-compact:$(DONE_COMPACT_CONFIG)
 # Of the two widths timed in release runs, three keeps every bench under half of its 80 s time-out. With six, release
 # 1.6's bench took 42.05 s in run 25. With three, the slowest, release 1.5's, took 38.45 s in run 26, whose make
 # signoff took 182 minutes against 123 with six.
@@ -250,8 +256,9 @@ eco-mutant-proofs: eco-rtl
 	bash tests/formal/run.sh eco
 
 # prove that reg_irq falls by the acknowledge of the write that clears it, with synchronizers that resolve early or
-# late; release 1.3's RTL and two planted faults must fail
-metal-formal: metal-rtl eco-rtl
+# late, on releases 1.4 and 1.10, and that release 1.10 sets DONE from eng_end; release 1.3's RTL and five planted
+# faults must fail
+metal-formal: metal-rtl eco-rtl done-rtl
 	bash tests/formal/irq/run.sh
 
 # the same miters must give a counterexample on planted mutants that reach an output
