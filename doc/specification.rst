@@ -655,7 +655,9 @@ at edge 1 and falls at edge 1 + C, with
 
 The terms are, in order, the two products of step 1 with their passes, the ladder, step 3, step 4, step 5 and the
 scrub. Release 1.1 has no scrub, and its runs are 256 cycles shorter. A bit of the exponent costs
-2(1 + sN + K + P) cycles whatever its value. Any wait for random words adds its own cycles before a pass.
+2(1 + sN + K + P) cycles whatever its value. Any wait for random words adds its own cycles before a pass. ``DONE``
+rises at edge 1 + C in release 1.10 and at edge 2 + C in releases 1.4 to 1.6 (section Release 1.10 mend of DONE at the
+end of a run).
 
 .. list-table:: Run lengths from edge 0 to the fall of ``BUSY`` (RTL simulation of the vector cases)
    :header-rows: 1
@@ -2299,3 +2301,153 @@ Targets of release 1.6
 
 A target missed after three different attempts, each with its cause taken from the reports, is listed as pending
 with its best figure and cause, and the release goes on.
+
+
+Release 1.10 mend of DONE at the end of a run
+---------------------------------------------
+
+In releases 1.4 to 1.6 the sequencer clears ``eng_busy`` and pulses its registered ``eng_done`` on the same edge, and
+``pka_regs`` sets ``DONE`` from ``eng_done`` one edge later, while ``STATUS`` shows ``eng_busy`` directly. A
+``STATUS`` read executed at edge 2 + C of the section Run length therefore shows ``BUSY`` and ``DONE`` both at 0, and
+a write of 1 to ``DONE`` executed at that edge is lost, because the late setting wins. Firmware that polls until
+``BUSY`` is 0 and judges the run from the same read takes a completed run for a refused or aborted one. Release 1.10
+mends this by a metal-only change on the routed layouts of releases 1.4, 1.5 and 1.6. Each change uses one spare
+buffer and one spare mux of the section Spare cells, and adds, removes, moves and resizes no cell.
+
+Rule
+~~~~
+
+``DONE`` rises at the edge at which ``BUSY`` falls, edge 1 + C. Every ``STATUS`` read executed after that edge shows
+``BUSY`` at 0 and ``DONE`` at 1 until ``DONE`` is cleared, and a write of 1 to ``DONE`` executed after that edge
+clears it. A write of 1 to ``DONE`` executed at that edge or earlier loses to the run's end. An ``ABORT`` that the
+register block executes one edge before ``BUSY`` falls still wins and leaves ``DONE`` at 0. ``BUSY`` still falls at
+edge 1 + C, and ``reg_irq`` rises and falls at the same edges as in release 1.4. No other register bit is set from an
+engine pulse, so no other bit has the fault.
+
+.. list-table:: Accesses at the end of a run, case 0 of the vectors with ``rng_valid`` high and ``ERROR`` clear
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Edge of the access
+     - ``STATUS`` read
+     - ``DONE`` after a write of 1 to ``DONE``
+   * - C
+     - 0x00000011
+     - 1
+   * - 1 + C
+     - 0x00000011
+     - 1
+   * - 2 + C
+     - 0x00000012 (releases 1.4 to 1.6: 0x00000010)
+     - 0 (releases 1.4 to 1.6: 1)
+   * - 3 + C
+     - 0x00000012
+     - 0
+
+RTL change
+~~~~~~~~~~
+
+The change is a third patch in ``eco/``, ``done_rtl.patch``, which the build applies after the two of release 1.4,
+and for release 1.6 after the derivative's patch as well. It changes three things.
+
+* ``pka_sequencer`` drives ``eng_end``, high in the scrub's last cycle unless ``eng_abort`` is high in it. This is the
+  D input of the ``eng_done`` flop, which stays and now pulses in the cycle after the run's end.
+* ``pka_regs`` sets ``DONE`` from ``eng_end``, so on the edge at which ``eng_busy`` falls. A write that clears
+  ``DONE`` still loses to it on that edge.
+* ``pka_regs`` holds ``regs_irq`` low while ``eng_done`` is high. ``DONE`` is set one edge earlier than in release
+  1.4, and without this term ``regs_irq`` would rise one edge earlier too. With it, ``regs_irq`` rises two edges
+  after ``BUSY`` falls, as in release 1.4. Release 1.4 has ``regs_irq`` low in that cycle as well, because the
+  ``START`` of the run cleared ``DONE``, so no fall changes.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The D net of ``eng_done`` is ``eng_end`` in the netlist, so the change takes it from there. A spare buffer near the
+flop drives it to the ``a21o_1`` that forms the next value of ``DONE``, whose ``B1`` leaves ``eng_done``. A spare mux
+passes the old D net of ``regs_irq`` to its D pin only while ``eng_done`` is low. Its ``A1`` stays tied low, so it
+serves as an AND gate with an inverted select. ``eng_done`` keeps its scan path. Each spare is the free one of its
+kind nearest to the cell that it serves whose output pin no wire covers, because the router finds no access to a pin
+under another net's Metal2 (``scripts/spare_choice.py``). On release 1.4 the nearest mux, ``spare_44_mux_0`` 73 um
+from ``regs_irq``, is covered. Distances are Manhattan, between cell origins.
+
+.. list-table:: Cells of the change
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - Buffer
+     - Mux
+     - ``eng_done`` still drives
+   * - 1.4
+     - ``spare_10_buffer_0``, 112 um from ``eng_done``, 128 um from ``u_regs/_1471_``
+     - ``spare_03_mux_0``, 224 um from ``regs_irq``, 166 um from ``eng_done``
+     - ``hold13496`` on the scan path
+   * - 1.5
+     - ``spare_09_buffer_0``, 98 um from ``eng_done``, 161 um from ``u_regs/_1504_``
+     - ``spare_03_mux_0``, 124 um from ``regs_irq``, 193 um from ``eng_done``
+     - ``SCD`` of ``u_regs/fresh[4]``
+   * - 1.6
+     - ``spare_02_buffer_0``, 115 um from ``eng_done``, 150 um from ``u_regs/_1449_``
+     - ``spare_03_mux_0``, 91 um from ``regs_irq``, 270 um from ``eng_done``
+     - ``SCD`` of ``u_sequencer/eng_busy``
+
+.. list-table:: Nets of the change
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Change
+   * - D net of ``eng_done`` (1.4: ``u_sequencer/eco__0878__Y``, 1.5: ``u_sequencer/_0447_``, 1.6:
+       ``u_sequencer/_0546_``)
+     - Gains the buffer's ``A``
+   * - ``u_sequencer/eng_end`` (new)
+     - The buffer's ``X`` to ``B1`` of the ``a21o_1`` of the next ``DONE``
+   * - ``_1615_``, the ``Q`` of ``eng_done``
+     - Loses that ``B1``, gains the mux's ``S``
+   * - Old D net of ``regs_irq`` (1.4: ``u_regs/irq_d``, 1.5: ``u_regs/_0759_``, 1.6: ``u_regs/_0730_``)
+     - Loses D of ``regs_irq``, gains the mux's ``A0``
+   * - ``u_regs/irq_held`` (new)
+     - The mux's ``X`` to D of ``regs_irq``
+   * - Tie nets (1.4: ``spare_10_low_1``, ``spare_03_low_1``; 1.5: ``spare_09_low_3``, ``spare_03_low_1``; 1.6:
+       ``spare_02_low_3``, ``spare_03_low_0``, ``spare_03_low_1``)
+     - Lose the buffer's ``A`` and the mux's ``S`` and ``A0``
+
+These 7 nets on releases 1.4 and 1.5, and 8 on release 1.6, are routed again, and every other wire is held, as in
+release 1.4's change. No repair step runs.
+
+Targets of release 1.10
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three changes has its own sign-off configuration with the limits, modes, power goal and feed points of
+the release it changes. It keeps that release's ports, pins, pin order, outline, placement, base layers and clock
+tree, with no exception.
+
+.. list-table:: Targets of the metal-only mend
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Function
+     - The bench's ``run_end`` test, which checks the table above and which sign-off runs after the erase test,
+       fails on the RTL of releases 1.4 and 1.6 and passes on the mended RTL, at both ``LANES`` values, and on each
+       final netlist. The released tests pass, the interrupt test with the write of 1 to ``DONE`` at edge 2 + C now
+       expected to clear it.
+   * - Equivalence
+     - Each final netlist equal to its mended RTL, in sign-off and by ``make`` equivalence
+   * - Cells added, removed, moved or resized
+     - None
+   * - Base layers
+     - Unchanged, and the stream layers that differ from the release's are metal and via layers only
+   * - Nets rerouted
+     - Exactly the nets above: 7, 7 and 8
+   * - Setup and hold slack
+     - Not negative in both modes at both corners
+   * - Workload power
+     - At most the release's goal: 56.0 mW, 68.1 mW and 45.31 mW
+   * - Static IR drop
+     - At most 1 % (the block's share)
+   * - Scan, spares
+     - Every chain shifts as before, and the spares left keep the distance targets of their release
+   * - DRC, LVS and antennas
+     - Clean
