@@ -1,13 +1,15 @@
 Honeyeater-PKA build guide
 ==========================
 
-Every release of Honeyeater-PKA from 1.1 to 1.6 is rebuilt from this checkout by make, from the committed RTL,
+Every release of Honeyeater-PKA from 1.1 to 1.10 is rebuilt from this checkout by make, from the committed RTL,
 constraints, layout scripts and settings, and signed off by the ``signoff`` command. Release 1.1 is the base layout,
 releases 1.2 to 1.4 are changes made on it one after another, release 1.5 is a speed grade and release 1.6 a compact
 derivative, each with a layout of its own. Release 1.7 adds a filled stream to releases 1.4, 1.5 and 1.6, drawn on
 copies of their routed layouts, with their timing with that fill, and release 1.8 adds the timing views, power and IR
 drop that go with the filled streams. Release 1.9 writes every release's SPEF and models without fill from the
-extraction that sign-off's timing makes and holds every layout's pins to the pin plan. The integration notes describe
+extraction that sign-off's timing makes and holds every layout's pins to the pin plan. Release 1.10 sets ``DONE`` on
+the edge at which ``BUSY`` falls, by a metal-only change on each of the layouts of releases 1.4, 1.5 and 1.6. The
+integration notes describe
 the views and what changed in each release, and the release notes list each release's changes and known weaknesses.
 
 What you need
@@ -38,7 +40,10 @@ runs ``make test THREADS=8``. It runs:
   check, placed equivalence, the bank-depth assertion's self-test, and the erase check with its self-test);
 * the proofs and checks that need no layout: the mutant proofs, the spare reach and the proof of the order of
   ``reg_irq`` and ``reg_ack``, each with its self-test;
-* the pin plan check on the placed DEFs of release 1.1, the grade and the derivative, with its self-test.
+* the pin plan check on the placed DEFs of release 1.1, the grade and the derivative, with its self-test;
+* release 1.10's lock, design and bench checks of its three configurations, the ``run_end`` test on the RTL of
+  releases 1.4 and 1.6 (which must fail) and on the mended RTL of all three, at both ``LANES`` values, the
+  interrupt and erase tests on the mended RTL, and the mutants of the mended lines.
 
 CI times on a clean clone with an empty ``HOME``:
 
@@ -64,6 +69,9 @@ CI times on a clean clone with an empty ``HOME``:
    * - 8f33d90
      - 563
      - ``make fill-all`` of run 27
+   * - e181920
+     - 1,462
+     - the build steps of run 28, with release 1.10's checks in the test
 
 Before release 1.5, ``make test`` also rebuilt every released layout to GDS with its own checks and took 24 to 27
 minutes; that work is now in ``make signoff``.
@@ -73,9 +81,10 @@ The whole sign-off
 
 Everything that needs a routed layout is in ``make signoff``, which CI cannot afford. From a clean checkout it
 rebuilds release 1.1, the ECO on it (release 1.2), the spares on that (release 1.3), the metal-only change on those
-(release 1.4), the 6.00 ns grade (release 1.5) and the compact derivative (release 1.6) to GDS, with their views, own
-checks and the self-tests of each, and the pin plan check on each routed DEF. ``make signoff-build`` runs all of
-this alone. ``make signoff`` then runs the six sign-off configurations side by side:
+(release 1.4), the 6.00 ns grade (release 1.5), the compact derivative (release 1.6) and the metal-only mend of
+release 1.10 on each of the last three to GDS, with their views, own checks and the self-tests of each, and the pin
+plan check on each routed DEF. ``make signoff-build`` runs all of this alone. ``make signoff`` then runs the nine
+sign-off configurations side by side:
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +118,21 @@ this alone. ``make signoff`` then runs the six sign-off configurations side by s
      - 1.6
      - ``build/compact/layout``
      - ``build/signoff/compact``
+   * - ``signoff/pka_done.toml``
+     - 1.10 on 1.4
+     - ``build/done/layout``
+     - ``build/signoff/done``
+   * - ``signoff/pka_167_done.toml``
+     - 1.10 on 1.5
+     - ``build/done_g167/layout``
+     - ``build/signoff/done-grade``
+   * - ``signoff/pka_compact_done.toml``
+     - 1.10 on 1.6
+     - ``build/done_compact/layout``
+     - ``build/signoff/done-compact``
 
 Each run writes its log to ``build/signoff/NAME.log`` and its report to ``build/signoff/NAME/report.json``, and its
-last line is its verdict. ``make signoff`` fails unless all six end in ``SIGNOFF PASS``. Release 1.0 (commit e84c2f8)
+last line is its verdict. ``make signoff`` fails unless all nine end in ``SIGNOFF PASS``. Release 1.0 (commit e84c2f8)
 is not rebuilt by this checkout; it builds from its own commit.
 
 Two settings share the machine out among the sign-off runs: ``SIGNOFF_PARALLEL`` (default 3) runs that many side by
@@ -173,8 +194,16 @@ SIGNOFF_PARALLEL=6`` is faster and passed in every run, with less margin.
      - 22
      - 102
      - ``SIGNOFF PASS`` for all six in 124 minutes; longest bench 22.01 s of 80 s (release 1.6)
+   * - 28
+     - e181920
+     - ``make signoff-build``, then release 1.10's three configurations side by side at 4 threads
+     - 69
+     - 54
+     - ``SIGNOFF PASS`` for the three; the six of releases 1.1 to 1.6 not run, with their routed DEFs byte-equal
 
-The run records in ``runs/`` give each configuration's minutes, bench seconds and the routed DEFs' checksums.
+``make signoff`` with release 1.10's nine configurations has not been run whole. Run 28 ran its build and the three
+new sign-off runs. The run records in ``runs/`` give each configuration's minutes, bench seconds and the routed DEFs'
+checksums.
 
 Metal fill
 ----------
@@ -210,9 +239,9 @@ and ``-k`` lets the other targets finish. Every other check of the fill targets 
 Make targets
 ------------
 
-Release 1.1 is built by the plain targets, and each later release by targets of the same names under its own
-prefix, where the step applies. Releases 1.2 to 1.4 are changes on the layout before them, so they have no floorplan or
-placement targets of their own and are built by ``-layout`` and ``-gds``.
+Release 1.1 is built by the plain targets, and each later release by targets of the same names under its own prefix,
+where the step applies. Releases 1.2 to 1.4 and the three of release 1.10 are changes on the layout before them, so
+they have no floorplan or placement targets of their own and are built by ``-layout`` and ``-gds``.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +275,18 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
      - ``compact-``
      - ``build/compact``
      - ``signoff/pka_compact.toml``
+   * - 1.10 on 1.4
+     - ``done-``
+     - ``build/done``
+     - ``signoff/pka_done.toml``
+   * - 1.10 on 1.5
+     - ``done-grade-``
+     - ``build/done_g167``
+     - ``signoff/pka_167_done.toml``
+   * - 1.10 on 1.6
+     - ``done-compact-``
+     - ``build/done_compact``
+     - ``signoff/pka_compact_done.toml``
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +297,7 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
    * - ``make test``
      - The landing test (above)
    * - ``make signoff``
-     - Clean rebuild and whole sign-off of releases 1.1 to 1.6 (above)
+     - Clean rebuild and whole sign-off of releases 1.1 to 1.6 and of release 1.10's three mends (above)
    * - ``make model``, ``make vectors-check``
      - The reference model's self-test and the check of the committed vectors against it
    * - ``make front``
@@ -273,7 +314,7 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
      - The routed DEF (or the placed one) held to the pin plan of its settings, and ``make pin-plan-selftest``, two
        ports moved by one step
    * - ``make signoff-build``
-     - Everything of ``make signoff`` but the six sign-off runs
+     - Everything of ``make signoff`` but the nine sign-off runs
    * - ``make early``
      - ``signoff run --early`` on the placed database
    * - ``make equivalence``
@@ -289,7 +330,15 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
    * - ``make PREFIX-picture``
      - The release's layout picture in ``doc/``
    * - ``make metal-formal``
-     - Proof of the order of ``reg_irq`` and ``reg_ack``
+     - Proof of the order of ``reg_irq`` and ``reg_ack`` on releases 1.4 and 1.10, and of release 1.10's ``DONE`` rule
+   * - ``make done-front``
+     - Sign-off's lock, design and bench checks of release 1.10's three configurations
+   * - ``make done-bench-selftest``, ``make done-run-end``, ``make done-mutants``, ``make done-netlist-run-end``
+     - The ``run_end`` test on the RTL of releases 1.4 and 1.6, where it must fail at F+1, on the mended RTL of
+       release 1.10 at both ``LANES`` values with the interrupt and erase tests, on the mutants of the mended lines,
+       and on the three routed netlists
+   * - ``make done-masks``, ``make done-grade-masks``, ``make done-compact-masks``
+     - The stream layers that differ from the release's, which must be metal and via layers only
    * - ``make mutant-proofs``, ``make spare-reach``
      - Proofs on the surviving mutants, and the reach of every spare
    * - ``make grade-sram-paths``, ``make compact-sram-paths``
@@ -311,11 +360,12 @@ placement targets of their own and are built by ``-layout`` and ``-gds``.
      - The same for all three releases, the planted faults of the views with fill (release 1.4), and ``make
        metal-fill-picture`` draws ``doc/layout_fill.png``
 
-Most checks that the project writes have a self-test target (``-selftest``, or ``compact-mask-mutants`` for the
-mask checker) that plants a fault and expects the check to fail. The proof of the ``reg_irq`` order plants its faults
+Most checks that the project writes have a self-test target (``-selftest``, or ``compact-mask-mutants`` for the mask
+checker) that plants a fault and expects the check to fail. The proof of the ``reg_irq`` order plants its faults
 within ``make metal-formal``. The checks that compare a generated file with its committed copy (the frozen lists and
 the power sources), the spare distances of releases 1.4 to 1.6, whose script ``make spare-distance-selftest`` tests,
-the ``reg_irq`` netlist runs and the SRAM path reports have no self-test of their own. The Tools guide in ``tools/`` maps each step to the files that run it.
+the ``reg_irq`` netlist runs and the SRAM path reports have no self-test of their own. The Tools guide in ``tools/``
+maps each step to the files that run it.
 
 Hand-off views
 --------------
@@ -362,6 +412,21 @@ same target:
      - ``make compact-views``
      - ``build/compact/views``
      - 1,675.20 x 1,047.06 um
+   * - 1.10 on 1.4
+     - e181920
+     - ``make done-views``
+     - ``build/done/views``
+     - as release 1.1
+   * - 1.10 on 1.5
+     - e181920
+     - ``make done-grade-views``
+     - ``build/done_g167/views``
+     - as release 1.1
+   * - 1.10 on 1.6
+     - e181920
+     - ``make done-compact-views``
+     - ``build/done_compact/views``
+     - as release 1.6
 
 The commit is where each release was first built. Build a release's views from this checkout (release 1.9 or later),
 whose SPEF and models come from the extraction that sign-off's timing makes. A release's own commit still writes them
@@ -390,12 +455,12 @@ Every folder holds the same files:
    * - SDC, ``func`` and ``shift`` modes
      - ``pka_func.sdc``, ``pka_shift.sdc``
 
-The views folders of releases 1.4, 1.5 and 1.6 also hold ``pka_filled.gds``, the stream with the block's metal fill
-in its top cell, which ``make metal-fill``, ``make grade-fill`` and ``make compact-fill`` write (release 1.7; the
-integration notes, section Metal density and fill), and the views that go with it (release 1.8), which ``make
-metal-fill-views``, ``make grade-fill-views`` and ``make compact-fill-views`` write: ``pka_filled_slow.spef``,
-``pka_filled_fast.spef`` and ``pka_filled_MODE_CORNER.lib`` for both modes and corners. The netlist, abstract and
-SDC serve both streams.
+The views folders of releases 1.4, 1.5 and 1.6, but not those of release 1.10, also hold ``pka_filled.gds``, the
+stream with the block's metal fill in its top cell, which ``make metal-fill``, ``make grade-fill`` and ``make
+compact-fill`` write (release 1.7; the integration notes, section Metal density and fill), and the views that go with
+it (release 1.8), which ``make metal-fill-views``, ``make grade-fill-views`` and ``make compact-fill-views`` write:
+``pka_filled_slow.spef``, ``pka_filled_fast.spef`` and ``pka_filled_MODE_CORNER.lib`` for both modes and corners. The
+netlist, abstract and SDC serve both streams.
 
 The folder also holds the working files of the views and their checks (``final.odb``, ``final.def``,
 ``*_model.sdc``, ``*.figures``, ``check/`` with the models' figures and OpenROAD's, ``selftest/`` and the logs), which

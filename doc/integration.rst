@@ -11,6 +11,37 @@ nothing on TopMetal2, which is left to your chip grid.
 The ports and registers are described in the Honeyeater-PKA interface, and
 the engine, its clocks and its resets in the Honeyeater-PKA specification.
 
+Release 1.10
+------------
+
+Release 1.10 mends releases 1.4, 1.5 and 1.6 so that ``DONE`` is set on the ``clk`` edge at which ``BUSY`` falls
+(Honeyeater-PKA specification, section Release 1.10 mend of DONE at the end of a run). In those releases a ``STATUS``
+read one edge later shows both at 0, and a write of 1 to ``DONE`` at that edge is lost. Firmware that waits for
+``DONE`` or for ``reg_irq`` sees no change. The mend is a metal-only change on each routed layout, so each takes the
+slot, outline, pins and SDC of the release that it changes, and ``reg_irq`` keeps that release's edges. Take the
+netlist, the stream, the SPEF and the models anew from the views folder of the mend:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Mend of
+     - Target and folder
+     - Abstract and SDC
+   * - Release 1.4
+     - ``make done-views``, ``build/done/views``
+     - Byte-equal to release 1.4's
+   * - Release 1.5
+     - ``make done-grade-views``, ``build/done_g167/views``
+     - SDC byte-equal to release 1.5's, and the abstract too but for the order of its pins (``VDD`` and ``VSS``
+       first), which a LEF reader ignores
+   * - Release 1.6
+     - ``make done-compact-views``, ``build/done_compact/views``
+     - As for release 1.5, against release 1.6's
+
+Release 1.10 has no filled stream and no views with fill. The filled streams of releases 1.4 to 1.6 do not hold the
+mend's wires, so do not use them with release 1.10.
+
 Release 1.9
 -----------
 
@@ -446,11 +477,12 @@ interface guide gives.
 Views
 -----
 
-You build the views of the block with ``make views``, which writes them from the routed layout into ``build/views``. The
-run works on its own copy of the routed database and DEF, so a later layout run cannot change views that are being
-written, and it takes about a minute and a half with its checks. Releases 1.2 to 1.6 write the same files in the same
-way, each by its own target into its own folder (``make compact-views`` into ``build/compact/views`` for release 1.6);
-the Honeyeater-PKA build guide, section Hand-off views, lists every release's target and folder.
+You build the views of the block with ``make views``, which writes them from the routed layout into ``build/views``.
+The run works on its own copy of the routed database and DEF, so a later layout run cannot change views that are being
+written, and it takes about a minute and a half with its checks. Releases 1.2 to 1.6 and release 1.10's three mends
+write the same files in the same way, each by its own target into its own folder (``make compact-views`` into
+``build/compact/views`` for release 1.6); the Honeyeater-PKA build guide, section Hand-off views, lists every
+release's target and folder.
 
 .. list-table::
    :header-rows: 1
@@ -1404,8 +1436,9 @@ The following is not part of the hand-off, and you must plan for it:
 * The kit's SRAM timing views are for 1.08 V and 125 C, 1.20 V and 25 C, and
   1.32 V and -55 C only. The block's fast corner is 1.32 V and -40 C, where
   the -55 C view stands in, as the section Timing models says.
-* Releases 1.1 to 1.3 have no filled stream, and their timing with fill has not been computed. The filled streams
-  of releases 1.4 to 1.6 hold no TopMetal2, Activ or GatPoly fill (section Metal density and fill).
+* Releases 1.1 to 1.3 and release 1.10 have no filled stream, and their timing with fill has not been computed.
+  The filled streams of releases 1.4 to 1.6 hold no TopMetal2, Activ or GatPoly fill (section Metal density and
+  fill).
 * The views of releases 1.1 to 1.8 without fill came from the layout tool's own extraction, whose port figures lay
   up to 101 ps from sign-off's (release notes, Release 1.9). Views taken from those releases' commits are still
   made that way.

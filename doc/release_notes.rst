@@ -12,6 +12,161 @@ and figures.
 A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
 integrate a release, read its section and the known weaknesses of the releases below it.
 
+Release 1.10
+------------
+
+Release 1.10 is commit e181920. It mends releases 1.4, 1.5 and 1.6 so that ``DONE`` is set on the ``clk`` edge at
+which ``BUSY`` falls, by a metal-only change on each of their routed layouts, and it states by edges what the
+documents left loose at the end of a run, at ``READY`` and at the random-number port. Run 28, its release run, made
+every figure here, and the run record Release 1.10, DONE on the edge at which BUSY falls, gives them all.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.4 to 1.6 the sequencer clears ``eng_busy`` and pulses a registered ``eng_done`` on the same edge, and
+the register block sets ``DONE`` from it one edge later. A ``STATUS`` read executed one edge after ``BUSY`` falls
+therefore returns ``BUSY`` 0 and ``DONE`` 0 (0x00000010 with ``READY`` set), and a write of 1 to ``DONE`` executed at
+that edge is lost, because the late setting wins. Firmware that polls ``STATUS`` until ``BUSY`` is 0 and judges the
+run from that read takes a completed run for a refused or aborted one. Firmware that waits for ``DONE`` or
+``reg_irq``, as the interface guide's steps say, is not affected.
+
+Release 1.10 sets ``DONE`` on the edge at which ``BUSY`` falls, so every ``STATUS`` read after that edge shows
+``DONE`` at 1 until you clear it, and a write of 1 to ``DONE`` after that edge clears it. ``BUSY`` still falls at edge
+1 + C, an ``ABORT`` executed one edge before still leaves ``DONE`` at 0, a write of 1 to ``DONE`` executed at that edge
+still loses, and ``reg_irq`` rises and falls at the same edges as before. The specification's section Release 1.10 mend
+of DONE at the end of a run gives the rule and a table of the accesses around the fall of ``BUSY``.
+
+Each mend takes the slot, outline, pins and SDC of the release that it changes. Take the netlist, the stream, the SPEF
+and the models anew (the integration notes, section Release 1.10). The models' port figures lie within 4.1 ps of the
+release's own. Release 1.10 has no filled stream.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+A third RTL patch, ``eco/done_rtl.patch``, makes the sequencer drive ``eng_end``, high in the scrub's last cycle unless
+an abort arrives in it, which is the D value of the ``eng_done`` flop. The register block sets ``DONE`` from it and
+holds ``regs_irq`` low while ``eng_done`` is high, which keeps ``regs_irq`` on release 1.4's edges. In each layout the
+change takes ``eng_end`` from the flop's D net through a spare buffer to the gate that forms the next ``DONE``, and
+gates the D input of ``regs_irq`` with a spare mux. No cell is added, removed, moved or resized. The base layers,
+placement and clock tree are frozen, and 7 nets (releases 1.4 and 1.5) or 8 (release 1.6) are rerouted with every
+other wire held. Only Metal2 to Metal5 and Via1 to Via4 differ in the streams.
+
+.. figure:: layout_done.png
+
+   The region of the mend on release 1.4 (``make done-picture``, run 28), 243 um wide and 214 um high. The spare
+   buffer of cluster 10 (upper left) takes ``eng_end`` to the register block, and the spare mux of cluster 03
+   (left of centre) gates ``regs_irq``, whose flop lies at the lower right.
+
+.. list-table:: Figures of release 1.10, run 28
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Figure
+     - Limit
+     - Mend of 1.4
+     - Mend of 1.5
+     - Mend of 1.6
+   * - Sign-off
+     - ``SIGNOFF PASS``
+     - ``signoff/pka_done.toml``, PASS
+     - ``signoff/pka_167_done.toml``, PASS
+     - ``signoff/pka_compact_done.toml``, PASS
+   * - Setup, every mode and corner
+     - Slack >= 0
+     - +0.532 ns at 7.30 ns (release 1.4: +0.537 ns)
+     - +0.467 ns at 6.00 ns (+0.466 ns)
+     - +1.331 ns at 7.30 ns (+1.331 ns)
+   * - Hold, every mode and corner
+     - Slack >= 0
+     - +0.059 ns
+     - +0.058 ns
+     - +0.066 ns
+   * - Workload power
+     - The release's goal
+     - 45.31 mW of 56.0
+     - 53.13 mW of 68.1
+     - 44.23 mW of 45.31
+   * - Static IR drop
+     - 1 %
+     - 0.057 %
+     - 0.052 %
+     - 0.053 %
+   * - Cells added, removed, moved or resized
+     - None
+     - None
+     - None
+     - None
+   * - Nets rerouted
+     - Exactly as planned
+     - 7
+     - 7
+     - 8
+   * - Stream layers that differ from the release's
+     - Metal and via layers
+     - Metal2 to Metal5, Via1 to Via4
+     - The same
+     - The same
+   * - Spares left, farthest control and datapath cell
+     - 400 um and 200 um
+     - 669, 375 um, 190 um
+     - 643, 382 um, 185 um
+     - 628, 366 um, 173 um
+   * - Equivalence of the final netlist with the mended RTL
+     - Proved
+     - Proved, in sign-off and by ``make done-equivalence``
+     - Proved
+     - Proved
+   * - Models against OpenROAD's figures on the released SPEF
+     - 5 ps
+     - 3.2 ps
+     - 1.5 ps
+     - 2.2 ps
+   * - DRC, LVS, antennas and routing
+     - Clean
+     - Clean
+     - Clean
+     - Clean
+   * - Coverage, lines and branches; mutants, all and control
+     - 90 %; 85 % and 70 %
+     - 99.7 %, 99.2 %; 96.7 %, 100 %
+     - The same
+     - 99.7 %, 99.2 %; 96.7 %, 100 %
+
+A new bench test, ``run_end``, executes a ``STATUS`` read and, in other runs, a write of 1 to ``DONE`` at each edge from
+one before to two after the fall of ``BUSY``, over three ``pclk`` phases, and checks the values of the specification's
+table and the edges of ``reg_irq``. It is release 1.10's bench patch, ``eco/done_bench.patch``, on release 1.4's
+bench, and the erase test runs it at its end, so sign-off's bench runs it on every mend. It fails on the RTL of
+releases 1.4 and 1.6 at exactly one edge after the fall of ``BUSY``, and passes on the mended RTL of all three, on
+release 1.4's mended RTL built with two lanes and on the three routed netlists. The interrupt test of release 1.4's
+bench patch expected the old behaviour at that edge, and now expects the write to clear ``DONE``. Eight mutants of the
+mended lines each fail ``run_end``, the interrupt test or the erase test. The proof of the order of ``reg_irq`` and
+``reg_ack`` runs on release 1.10's register block too, with a property that ``DONE`` is set on every edge of
+``eng_end`` and cleared by an accepted write of 1 on any other.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Release 1.10's layouts have no filled stream, no views with fill and no timing or power with fill. The filled
+  streams of releases 1.4 to 1.6 do not hold the mend's wires.
+* The proof that a refused write leaves ``reg_irq`` as it was assumes, on release 1.10's register block alone, the
+  engine's run order: ``eng_end`` only while ``eng_busy`` is high and at most once after each start, and ``eng_done``
+  only in the cycle after ``eng_end``. These follow from the sequencer's RTL and were not proved. With both left free,
+  a pulse of ``eng_done`` while ``DONE`` is already set pulls ``regs_irq`` low for a cycle, which the sequencer cannot
+  produce because a start clears ``DONE``.
+* The ``run_end`` test at two lanes covers case 0 at 7.30 ns on release 1.4's mended RTL alone, and its run length
+  comes from the reference model, which the vector file checks at four lanes only. At 6.00 ns the test reaches its
+  edges by stretching one high phase of ``clk``, and at 7.30 ns an access aimed at edge C lands only when its
+  ``pclk`` edge lies 0.1 to 0.3 ns after a ``clk`` edge, which holds exactly in the simulator alone.
+* The ``reg_irq`` rise check that ``run_end`` shares with the interrupt test resolves the rise to two or three
+  ``clk`` edges at one phase, so the test relies on its three phases.
+* The planted fault of the new ``DONE`` property covers the setting from ``eng_end``. The half in which an accepted
+  write clears ``DONE`` failed once on a planted fault outside the proof's script and is not in it.
+* Run 28 ran the sign-off of the three mends alone. The six configurations of releases 1.1 to 1.6 were not signed
+  off again, because no input of theirs changed, and their routed DEFs, rebuilt in the same run, are byte-equal to
+  those of runs 20 to 27.
+* Each bench's twelve runs took 38.2 to 48.8 s of simulation by the sum of their simulators' wall times, with the
+  three sign-off runs side by side at four threads each, above half of the 80 s time-out for two of them.
+
 Release 1.9
 -----------
 

@@ -264,6 +264,16 @@ Runs
      - as runs 15, 19 and 21
      - as run 26; every pin as planned
      - as run 26
+   * - 28 release run, release 1.10 DONE on the edge at which BUSY falls, metal-only on releases 1.4, 1.5 and 1.6
+     - e181920
+     - clean checkout, make signoff-build (69 min), then the three mends' sign-off side by side at 4 threads (PASS
+       for all three, 51 to 54 min)
+     - +0.532 (1.4), +0.467 (1.5), +1.331 (1.6)
+     - 0
+     - +0.059 (1.4), +0.058 (1.5), +0.066 (1.6)
+     - 0 routing, 7, 7 and 8 nets rerouted
+     - clean
+     - as runs 15, 19 and 21, no cell changed; 45.31, 53.13 and 44.23 mW
 
 Synthesis figures are report_checks at the slow corner with ideal clocks.
 Placement figures are the slow corner with ideal clocks and the ``func``
@@ -271,14 +281,15 @@ constraints. Figures of runs 04 to 24 are sign-off's, worst over every mode
 and corner, on extracted parasitics. ``runs/signoff.csv`` holds the figures
 of run 09 for ``signoff/pka.toml``, of run 11 for ``signoff/pka_eco.toml``,
 of run 13 for ``signoff/pka_spare.toml``, of run 15 for
-``signoff/pka_metal.toml``, of run 19 for ``signoff/pka_167.toml`` and of
-run 22 for ``signoff/pka_compact.toml``, which sign-off compares on later
-runs. Runs 17 to 20 are recorded in the run record Release 1.5, the 6.00 ns
-speed grade of release 1.4, runs 21 to 23 in Release 1.6, the compact
-derivative of release 1.4, run 24 in Release run with doubled sign-off
-time-outs, run 25 in Release 1.7, metal fill of releases 1.4, 1.5 and
-1.6, run 26 in Release 1.8, views, outline, power and rules of the
-filled streams, and run 27 in Release 1.9, hand-off views from sign-off's
-extraction. Run 25's slack figures with fill are the fill stage's timing, which
-equals sign-off's timing checks on each layout's model with its fill tied
-to ``VSS``.
+``signoff/pka_metal.toml``, of run 19 for ``signoff/pka_167.toml``, of run
+22 for ``signoff/pka_compact.toml`` and of run 28 for the three
+configurations of release 1.10, which sign-off compares on later runs. Runs
+17 to 20 are recorded in the run record Release 1.5, the 6.00 ns speed grade
+of release 1.4, runs 21 to 23 in Release 1.6, the compact derivative of
+release 1.4, run 24 in Release run with doubled sign-off time-outs, run 25
+in Release 1.7, metal fill of releases 1.4, 1.5 and 1.6, run 26 in Release
+1.8, views, outline, power and rules of the filled streams, run 27 in
+Release 1.9, hand-off views from sign-off's extraction, and run 28 in
+Release 1.10, DONE on the edge at which BUSY falls. Run 25's slack figures
+with fill are the fill stage's timing, which equals sign-off's timing checks
+on each layout's model with its fill tied to ``VSS``.

@@ -27,6 +27,20 @@ pka_167,setup_slack_ns,0.466206
 pka_167,synth_cells,25442
 pka_167,timed_endpoints,18611
 pka_167,wire_length_um,2.08808e+06
+pka_167_done,bench_bit_cycles,9648
+pka_167_done,cell_area_um2,569324
+pka_167_done,core_area_um2,1.98704e+06
+pka_167_done,die_area_um2,2.0303e+06
+pka_167_done,excepted_endpoints,320
+pka_167_done,exceptions,16
+pka_167_done,hold_slack_ns,0.058143
+pka_167_done,max_delays_ns,33.3
+pka_167_done,period_ns,6
+pka_167_done,power_mw,53.1313
+pka_167_done,setup_slack_ns,0.466971
+pka_167_done,synth_cells,24824
+pka_167_done,timed_endpoints,18611
+pka_167_done,wire_length_um,2.08849e+06
 pka_compact,bench_bit_cycles,9648
 pka_compact,cell_area_um2,571202
 pka_compact,core_area_um2,1.71385e+06
@@ -41,6 +55,34 @@ pka_compact,setup_slack_ns,1.33144
 pka_compact,synth_cells,24710
 pka_compact,timed_endpoints,18555
 pka_compact,wire_length_um,2.06667e+06
+pka_compact_done,bench_bit_cycles,9648
+pka_compact_done,cell_area_um2,571202
+pka_compact_done,core_area_um2,1.71385e+06
+pka_compact_done,die_area_um2,1.75403e+06
+pka_compact_done,excepted_endpoints,320
+pka_compact_done,exceptions,16
+pka_compact_done,hold_slack_ns,0.065511
+pka_compact_done,max_delays_ns,27.3
+pka_compact_done,period_ns,7.3
+pka_compact_done,power_mw,44.2346
+pka_compact_done,setup_slack_ns,1.33141
+pka_compact_done,synth_cells,24722
+pka_compact_done,timed_endpoints,18555
+pka_compact_done,wire_length_um,2.06724e+06
+pka_done,bench_bit_cycles,9648
+pka_done,cell_area_um2,574702
+pka_done,core_area_um2,1.98704e+06
+pka_done,die_area_um2,2.0303e+06
+pka_done,excepted_endpoints,320
+pka_done,exceptions,16
+pka_done,hold_slack_ns,0.059298
+pka_done,max_delays_ns,27.3
+pka_done,period_ns,7.3
+pka_done,power_mw,45.3084
+pka_done,setup_slack_ns,0.531825
+pka_done,synth_cells,24747
+pka_done,timed_endpoints,18611
+pka_done,wire_length_um,2.18086e+06
 pka_eco,bench_bit_cycles,9648
 pka_eco,cell_area_um2,562537
 pka_eco,core_area_um2,1.98704e+06

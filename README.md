@@ -10,7 +10,10 @@ cells. The engine runs on `clk` and the register port on `pclk` at 50 MHz.
 Release 1.4 runs the engine at 7.30 ns (137 MHz) with six 256x64 SRAMs. Release 1.5 is its speed grade at 6.00 ns
 (166.7 MHz), with the same RTL, outline, pins and SRAM places, so it fits the same slot. Release 1.6 is a compact
 derivative of release 1.4 for a cost-reduced chip: four banks use the 64x64 SRAM, so its die is 13.6 % smaller, with
-release 1.4's function, ports and cycles at 7.30 ns, in a slot of its own.
+release 1.4's function, ports and cycles at 7.30 ns, in a slot of its own. Release 1.10 mends all three so that `DONE`
+is set on the `clk` edge at which `BUSY` falls, where they set it one edge later and a `STATUS` read at that edge saw
+both at 0. Each mend is a metal-only change on the release's routed layout, in its slot and with its pins, timing
+targets and `reg_irq` edges.
 
 ![Routed layout of release 1.6 with the two 256x64 and four 64x64 SRAMs and the standard cells between them](doc/layout_compact.png)
 
@@ -56,6 +59,25 @@ the [release notes](doc/release_notes.rst) give earlier releases' figures.
 | Hand-off views (run 27) | GDS, LEF, netlist, SPEF, Liberty at both corners | all, SPEF from sign-off's extraction, models 3.2 ps from its timer at most | the same, 1.6 ps | the same, 2.2 ps |
 | Spares | control 400 um, datapath 200 um | 671 left, 375 um, 190 um | 645, 382 um, 185 um | 630, within both |
 
+### Release 1.10
+
+Every figure below is from run 28, the release run of release 1.10 (commit e181920): a clean checkout ran `make
+signoff-build`, which rebuilt every layout with the six earlier routed DEFs byte-equal to runs 20 to 27, and then
+signed off the three mends side by side.
+
+| Target | Limit | Mend of release 1.4 | Mend of release 1.5 | Mend of release 1.6 |
+|---|---|---|---|---|
+| `STATUS` at the end of a run | `DONE` 1 from the edge at which `BUSY` falls, a later `DONE` write clears it | holds, bench on RTL and netlist | holds, bench on RTL and netlist | holds, bench on RTL and netlist |
+| `reg_irq`, `BUSY`, run length | as in the release | as release 1.4, bench and proof | as release 1.5, bench | as release 1.6, bench |
+| Sign-off | `SIGNOFF PASS` | pass | pass | pass |
+| Setup, hold, every mode and corner | slack >= 0 | +0.532 ns, +0.059 ns | +0.467 ns at 6.00 ns, +0.058 ns | +1.331 ns, +0.066 ns |
+| Power, static IR drop | the release's goal, 1% | 45.31 mW, 0.057% | 53.13 mW, 0.052% | 44.23 mW, 0.053% |
+| Cells added, removed, moved or resized | none | none | none | none |
+| Nets rerouted | as planned | 7 | 7 | 8 |
+| Spares | control 400 um, datapath 200 um | 669 left, 375 um, 190 um | 643, 382 um, 185 um | 628, within both |
+| Equivalence, routed netlist | equal to its RTL | proved | proved | proved |
+| Routing, antennas, DRC, LVS | clean | clean | clean | clean |
+
 ## What is closed and what is open
 
 Closed: release 1.0 (e84c2f8, the engine at 7.30 ns), 1.1 (934b941, clock gating), 1.2 (10f7131, a 256-cycle scrub by
@@ -63,12 +85,17 @@ ECO), 1.3 (ca981e5, 675 spare cells), 1.4 (e3dfe63, `reg_irq` order by a metal-o
 grade), 1.6 (5f5e9d3, the compact derivative), 1.7 (82ef73c, a filled stream for releases 1.4 to 1.6, with which
 every slack stays positive and every SRAM lead in its window) and 1.8 (31eda3c, the Liberty and SPEF views, power and
 IR drop that go with the filled streams, with power and drop under their goals, and the fill's distance to the
-outline) and 1.9 (c3651b3, the SPEF and models without fill of every release from sign-off's extraction, and a check
-of every layout's pin plan). Commit 2eb1d66 gives the sign-off
+outline), 1.9 (c3651b3, the SPEF and models without fill of every release from sign-off's extraction, and a check
+of every layout's pin plan) and 1.10 (e181920, `DONE` set on the edge at which `BUSY` falls, by a metal-only change on
+each of releases 1.4, 1.5 and 1.6). Commit 2eb1d66 gives the sign-off
 configurations of releases 1.1 to 1.4 the doubled time-outs that those of 1.5 and 1.6 already had, because in run 23
 release 1.4's bench took 37.7 s of its 40 s. No design changed.
 
 Open, each in full in the [release notes](doc/release_notes.rst):
+
+- Release 1.10's three layouts have no filled stream and no views, timing or power with fill. The proof that a refused
+  write leaves `reg_irq` as it was assumes the engine's run order on release 1.10's register block, and the
+  `run_end` test at two lanes covers one case at 7.30 ns.
 
 - The simulator never resolves a synchronizer late, so the order of `reg_irq` and `reg_ack` rests on one edge of bench
   margin and on a proof with modelled synchronizers. Three mutants that weaken one bank's mask survive the testbench.
@@ -85,7 +112,8 @@ Open, each in full in the [release notes](doc/release_notes.rst):
   and its P-row gap carries 334 nets on 382 tracks.
 - The benches keep little margin to half of their doubled 80 s time-out on some runs. At `make signoff`'s default of
   three side by side, release 1.5's took 38.45 s in run 26 and the slowest 22.01 s in run 27, and with six release
-  1.6's took 42.05 s in run 25.
+  1.6's took 42.05 s in run 25. In run 28 the mends' benches took 38.2 to 48.8 s, summed over their runs' simulator
+  wall times, three side by side at four threads.
 
 ## Building and testing
 
@@ -93,8 +121,8 @@ You need the `signoff` command, which is the project's sign-off, and the tools t
 lists with their versions and steps: the installed synthesis, layout, simulation and equivalence tools, and Verilator,
 OpenROAD with its timer, KLayout's Python module, SBY with Yosys and Z3, ImageMagick, Tcl and Python 3 with NumPy.
 
-    make test       # the landing test that CI runs (about 11 minutes)
-    make signoff    # clean rebuild and whole sign-off of releases 1.1 to 1.6 (182 minutes in run 26)
+    make test       # the landing test that CI runs (about 25 minutes)
+    make signoff    # clean rebuild and whole sign-off of releases 1.1 to 1.6 and 1.10's three mends
     make -k -j3 fill-all   # after it: fill, filled streams and their views, timing, power and decks with fill
 
 The [build guide](doc/build.rst) lists every make target, what the landing test and `make signoff` run and how long
