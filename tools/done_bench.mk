@@ -14,11 +14,16 @@ done_run = log=$(DONE_CHECKS_DIR)/$(1).log; \
 
 .PHONY: done-bench-selftest done-run-end done-mutants done-netlist-run-end
 
-# Two-lane copies of release 1.4's RTL and of its mend, for the run_end test alone
+# Two-lane copies of the RTL of releases 1.4 and 1.6 and of their mends, for the run_end test alone
 DONE_LANES2_DIR := $(DONE_CHECKS_DIR)/lanes2
 DONE_LANES2_RTL := $(patsubst $(DONE_DIR)/rtl/%,$(DONE_LANES2_DIR)/done/rtl/%,$(DONE_RTL))
 METAL_LANES2_RTL := $(patsubst $(METAL_DIR)/rtl/%,$(DONE_LANES2_DIR)/metal/rtl/%,$(METAL_RTL))
+DONE_COMPACT_LANES2_RTL := \
+	$(patsubst $(DONE_COMPACT_DIR)/rtl/%,$(DONE_LANES2_DIR)/done_compact/rtl/%,$(DONE_COMPACT_RTL))
+COMPACT_LANES2_RTL := $(patsubst $(COMPACT_DIR)/rtl/%,$(DONE_LANES2_DIR)/compact/rtl/%,$(COMPACT_RTL))
 DONE_LANES2_FILES := $(CHECKS_MODELS) $(DONE_LANES2_RTL) tb/pka_port_monitor.sv $(DONE_BENCH)
+DONE_COMPACT_LANES2_FILES := $(COMPACT_MODELS) $(DONE_COMPACT_LANES2_RTL) tb/pka_port_monitor.sv $(DONE_BENCH)
+DONE_GRADE_LANES2_FILES := $(CHECKS_MODELS) $(DONE_LANES2_RTL) tb/pka_port_monitor.sv $(DONE_GRADE_BENCH)
 DONE_LANES2_CYCLES := $(DONE_LANES2_DIR)/model_cycles.txt
 DONE_VECTORS := tests/cases/modexp.hex
 
@@ -44,6 +49,12 @@ $(DONE_LANES2_RTL) &: $(DONE_RTL)
 $(METAL_LANES2_RTL) &: $(METAL_RTL)
 	$(call lanes2_copy,$(METAL_DIR)/rtl,$(DONE_LANES2_DIR)/metal/rtl)
 
+$(DONE_COMPACT_LANES2_RTL) &: $(DONE_COMPACT_RTL)
+	$(call lanes2_copy,$(DONE_COMPACT_DIR)/rtl,$(DONE_LANES2_DIR)/done_compact/rtl)
+
+$(COMPACT_LANES2_RTL) &: $(COMPACT_RTL)
+	$(call lanes2_copy,$(COMPACT_DIR)/rtl,$(DONE_LANES2_DIR)/compact/rtl)
+
 # Count case 0 at two lanes with the model, once it gives every count of the vector file at four lanes
 # The vector file's counts are for four lanes, so the run_end test takes this count through +model_cycles.
 $(DONE_LANES2_CYCLES): model/pka_model.py $(DONE_VECTORS)
@@ -61,11 +72,12 @@ $(DONE_LANES2_CYCLES): model/pka_model.py $(DONE_VECTORS)
 			else open(sys.argv[2], "w").write(f"{two}\n")' $(DONE_VECTORS) $@
 
 # The run_end test must fail releases 1.4 and 1.6 at F+1 alone, where STATUS reads DONE 0 and a W1C of DONE is lost.
-# Release 1.4 at two lanes must miss exactly as at four.
+# Both releases at two lanes must miss exactly as release 1.4 does at four.
 DONE_SELFTEST_READ := run_end: STATUS read at F+1 returned 00000010, expected 00000012
 DONE_SELFTEST_WRITE := run_end: DONE write at F+1 left STATUS 00000012, expected DONE 0 and BUSY low
 
-done-bench-selftest: $(METAL_RTL) $(COMPACT_RTL) $(METAL_LANES2_RTL) $(DONE_LANES2_CYCLES) $(DONE_BENCH)
+done-bench-selftest: $(METAL_RTL) $(COMPACT_RTL) $(METAL_LANES2_RTL) $(COMPACT_LANES2_RTL) $(DONE_LANES2_CYCLES) \
+		$(DONE_BENCH)
 	@mkdir -p $(DONE_CHECKS_DIR)/selftest
 	@$(CHECKS_SIM) --threads 2 $(CHECKS_MODELS) $(METAL_RTL) tb/pka_port_monitor.sv $(DONE_BENCH) --top pka_tb \
 		+test=run_end +seed=1 +period_ns=7.3 > $(DONE_CHECKS_DIR)/selftest/release_1.4.log 2>&1 || true
@@ -74,7 +86,10 @@ done-bench-selftest: $(METAL_RTL) $(COMPACT_RTL) $(METAL_LANES2_RTL) $(DONE_LANE
 	@$(CHECKS_SIM) --threads 2 $(CHECKS_MODELS) $(METAL_LANES2_RTL) tb/pka_port_monitor.sv $(DONE_BENCH) --top pka_tb \
 		+test=run_end +seed=1 +period_ns=7.3 +model_cycles=$$(cat $(DONE_LANES2_CYCLES)) \
 		> $(DONE_CHECKS_DIR)/selftest/release_1.4_lanes2.log 2>&1 || true
-	@failed=""; for release in 1.4 1.6 1.4_lanes2; do \
+	@$(CHECKS_SIM) --threads 2 $(COMPACT_MODELS) $(COMPACT_LANES2_RTL) tb/pka_port_monitor.sv $(DONE_BENCH) --top pka_tb \
+		+test=run_end +seed=1 +period_ns=7.3 +model_cycles=$$(cat $(DONE_LANES2_CYCLES)) \
+		> $(DONE_CHECKS_DIR)/selftest/release_1.6_lanes2.log 2>&1 || true
+	@failed=""; for release in 1.4 1.6 1.4_lanes2 1.6_lanes2; do \
 		log=$(DONE_CHECKS_DIR)/selftest/release_$$release.log; \
 		grep -m 2 "^MISS" $$log | cut -c 1-240; tail -n 1 $$log; \
 		others=$$(grep "^MISS" $$log | grep -vc "run_end: [A-Za-z ]* at F+1[ :]"); \
@@ -84,20 +99,23 @@ done-bench-selftest: $(METAL_RTL) $(COMPACT_RTL) $(METAL_LANES2_RTL) $(DONE_LANE
 		else failed="$$failed $$release"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "done-bench-selftest: FAIL, release$$failed did not fail at F+1 alone"; exit 1; fi; \
-	for release in 1.4 1.4_lanes2; do \
+	for release in 1.4 1.4_lanes2 1.6_lanes2; do \
 		sed -n "s/^MISS at [^:]*: //p" $(DONE_CHECKS_DIR)/selftest/release_$$release.log \
 			> $(DONE_CHECKS_DIR)/selftest/release_$$release.misses; \
 	done; \
-	if ! diff $(DONE_CHECKS_DIR)/selftest/release_1.4.misses $(DONE_CHECKS_DIR)/selftest/release_1.4_lanes2.misses; then \
-		echo "done-bench-selftest: FAIL, release 1.4 misses otherwise at two lanes than at four"; exit 1; fi; \
-	echo "done-bench-selftest: pass, release 1.4 at two lanes gives the $$(wc -l < \
-		$(DONE_CHECKS_DIR)/selftest/release_1.4.misses) misses it gives at four"
+	for release in 1.4_lanes2 1.6_lanes2; do \
+		if ! diff $(DONE_CHECKS_DIR)/selftest/release_1.4.misses $(DONE_CHECKS_DIR)/selftest/release_$$release.misses; \
+		then echo "done-bench-selftest: FAIL, release $${release%_lanes2} misses otherwise at two lanes"; exit 1; fi; \
+	done; \
+	echo "done-bench-selftest: pass, releases 1.4 and 1.6 at two lanes give the $$(wc -l < \
+		$(DONE_CHECKS_DIR)/selftest/release_1.4.misses) misses that release 1.4 gives at four"
 
 # The run_end, irq and erase tests must pass on the mended RTL: release 1.4's with its bench at 7.3 ns and irq also
 # at 9.1 ns, release 1.5's bench at the grade's 6.00 ns, and the derivative's with the 64-word macro's model.
-# Release 1.4's mend at two lanes runs run_end alone, since the other tests check the vector file's counts.
-done-run-end: $(DONE_RTL) $(DONE_COMPACT_RTL) $(DONE_LANES2_RTL) $(DONE_LANES2_CYCLES) $(DONE_BENCH) \
-		$(DONE_GRADE_BENCH)
+# The mends of releases 1.4 and 1.6 at two lanes run run_end alone, since the other tests check the vector file's
+# counts.
+done-run-end: $(DONE_RTL) $(DONE_COMPACT_RTL) $(DONE_LANES2_RTL) $(DONE_COMPACT_LANES2_RTL) $(DONE_LANES2_CYCLES) \
+		$(DONE_BENCH) $(DONE_GRADE_BENCH)
 	@mkdir -p $(DONE_CHECKS_DIR)/run-end
 	@failed=""; \
 	$(call done_run,run-end/rtl_run_end_7.3,$(DONE_RTL_FILES),+test=run_end +period_ns=7.3) \
@@ -112,8 +130,12 @@ done-run-end: $(DONE_RTL) $(DONE_COMPACT_RTL) $(DONE_LANES2_RTL) $(DONE_LANES2_C
 	$(call done_run,run-end/compact_run_end_7.3,$(DONE_COMPACT_FILES),+test=run_end +period_ns=7.3) \
 	$(call done_run,run-end/compact_irq_7.3,$(DONE_COMPACT_FILES),+test=irq +period_ns=7.3) \
 	$(call done_run,run-end/compact_erase_7.3,$(DONE_COMPACT_FILES),+test=erase +period_ns=7.3) \
+	$(call done_run,run-end/grade_lanes2_run_end_6.0,$(DONE_GRADE_LANES2_FILES),\
+		+test=run_end +period_ns=6.0 +model_cycles=$$(cat $(DONE_LANES2_CYCLES))) \
+	$(call done_run,run-end/compact_lanes2_run_end_7.3,$(DONE_COMPACT_LANES2_FILES),\
+		+test=run_end +period_ns=7.3 +model_cycles=$$(cat $(DONE_LANES2_CYCLES))) \
 	if [ -n "$$failed" ]; then echo "done-run-end: FAIL:$$failed"; exit 1; fi; \
-	echo "done-run-end: pass, 11 runs on the mended RTL of releases 1.4, 1.5 and 1.6, with release 1.4's also at two lanes"
+	echo "done-run-end: pass, 13 runs on the mended RTL of releases 1.4, 1.5 and 1.6, run_end also at two lanes"
 
 # Each mutant of the mended lines must fail the test named after its colon, at 7.3 ns
 DONE_MUTANTS := late_done:run_end clear_wins:run_end end_early:run_end irq_hold_on_end:run_end irq_no_hold:irq \
