@@ -253,16 +253,17 @@ writes to them are ignored. An address outside the map is acknowledged, reads
 ``reg_irq`` is driven from a ``pclk`` register that follows ``DONE`` and
 ``IRQ_EN`` through a synchronizer. It rises on the third ``pclk`` edge after
 the ``clk`` edge that follows the setting of the later of the two bits, or on
-the fourth if its synchronizer resolves late. At the end of a run, that
-``clk`` edge is the second after the fall of ``BUSY``, as in release 1.4. A
-write that leaves ``DONE`` or ``IRQ_EN`` at 0 (a ``STATUS`` write with bit 1
-set, an accepted ``CTRL`` write with bit 2 clear, or an accepted ``START``)
-brings ``reg_irq`` low no later than the ``pclk`` edge at which ``reg_ack``
-rises for that write. If a run ends in the same ``clk`` cycle as that write or
-later, ``DONE`` is set again, and with ``IRQ_EN`` at 1 ``reg_irq`` may be high
-at the acknowledge or rise again soon after. A refused write leaves
-``reg_irq`` as it was. Releases 1.3 and earlier let ``reg_irq`` fall up to two
-``pclk`` cycles after that acknowledge.
+the fourth if its synchronizer resolves late. When a run's end sets ``DONE``,
+the count starts instead at the second ``clk`` edge after the fall of
+``BUSY``, as in release 1.4, since ``DONE`` is then set on the edge of the
+fall. A write that leaves ``DONE`` or ``IRQ_EN`` at 0 (a ``STATUS`` write with
+bit 1 set, an accepted ``CTRL`` write with bit 2 clear, or an accepted
+``START``) brings ``reg_irq`` low no later than the ``pclk`` edge at which
+``reg_ack`` rises for that write. If a run ends in the same ``clk`` cycle as
+that write or later, ``DONE`` is set again, and with ``IRQ_EN`` at 1
+``reg_irq`` may be high at the acknowledge or rise again soon after. A refused
+write leaves ``reg_irq`` as it was. Releases 1.3 and earlier let ``reg_irq``
+fall up to two ``pclk`` cycles after that acknowledge.
 
 Operand window
 --------------
@@ -528,7 +529,7 @@ a second effect on one register.
        ``BUSY`` falls, or earlier, loses to the run's end, so ``DONE`` is 1
        afterwards and the interrupt is not lost. One executed at a later edge
        clears ``DONE``. ``DONE`` was already 0 during the run, since the start
-       cleared it. In releases 1.4 to 1.6 the run's end also wins over a write
+       cleared it. In releases 1.1 to 1.6 the run's end also wins over a write
        executed one edge after ``BUSY`` falls.
    * - ``START`` executed in the ``clk`` cycle in which a run ends
      - Refused. The code is ``BUSY``, or ``STALE`` if ``BUSY`` has already

@@ -4,10 +4,10 @@ Honeyeater-PKA release notes
 Honeyeater-PKA is delivered as one flat hard macro ``pka`` in IHP SG13G2, with six 256x64 SRAMs, an outline of
 1,802.40 x 1,126.44 um and 132 pins on the south edge. Releases 1.1 to 1.5 fit the same slot of the chip. Release 1.1
 is the base layout, and releases 1.2, 1.3 and 1.4 are changes made on it one after another, each with every earlier
-wire held. Release 1.5 implements release 1.4 again at a shorter engine period. Release 1.6 is a compact derivative
-of release 1.4 with four 64x64 SRAMs, on a smaller outline of its own. Each release still builds from its own
-commit, and every figure below names the run that measured it. The runs table in ``runs/`` gives every run's commit
-and figures.
+wire held. Release 1.5 implements release 1.4 again at a shorter engine period. Release 1.6 is a compact derivative of
+release 1.4 with four 64x64 SRAMs, on a smaller outline of its own. Release 1.10 mends releases 1.4, 1.5 and 1.6 by a
+metal-only change on each, in their slots. Each release still builds from its own commit, and every figure below names
+the run that measured it. The runs table in ``runs/`` gives every run's commit and figures.
 
 A later release keeps every known weakness of the releases before it unless its section says it is closed. If you
 integrate a release, read its section and the known weaknesses of the releases below it.
@@ -18,12 +18,13 @@ Release 1.10
 Release 1.10 is commit e181920. It mends releases 1.4, 1.5 and 1.6 so that ``DONE`` is set on the ``clk`` edge at
 which ``BUSY`` falls, by a metal-only change on each of their routed layouts, and it states by edges what the
 documents left loose at the end of a run, at ``READY`` and at the random-number port. Run 28, its release run, made
-every figure here, and the run record Release 1.10, DONE on the edge at which BUSY falls, gives them all.
+every figure here but the picture, which was drawn from the same routed DEF before it, and the run record Release
+1.10, DONE on the edge at which BUSY falls, gives them all.
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
 
-In releases 1.4 to 1.6 the sequencer clears ``eng_busy`` and pulses a registered ``eng_done`` on the same edge, and
+In releases 1.1 to 1.6 the sequencer clears ``eng_busy`` and pulses a registered ``eng_done`` on the same edge, and
 the register block sets ``DONE`` from it one edge later. A ``STATUS`` read executed one edge after ``BUSY`` falls
 therefore returns ``BUSY`` 0 and ``DONE`` 0 (0x00000010 with ``READY`` set), and a write of 1 to ``DONE`` executed at
 that edge is lost, because the late setting wins. Firmware that polls ``STATUS`` until ``BUSY`` is 0 and judges the
@@ -33,7 +34,9 @@ run from that read takes a completed run for a refused or aborted one. Firmware 
 Release 1.10 sets ``DONE`` on the edge at which ``BUSY`` falls, so every ``STATUS`` read after that edge shows
 ``DONE`` at 1 until you clear it, and a write of 1 to ``DONE`` after that edge clears it. ``BUSY`` still falls at edge
 1 + C, an ``ABORT`` executed one edge before still leaves ``DONE`` at 0, a write of 1 to ``DONE`` executed at that edge
-still loses, and ``reg_irq`` rises and falls at the same edges as before. The specification's section Release 1.10 mend
+still loses, and ``reg_irq`` rises and falls at the same edges as before. The one difference is the mend itself: after
+a write of 1 to ``DONE`` executed one edge after the fall of ``BUSY``, ``DONE`` stays 0 and ``reg_irq`` does not rise
+for that run. The specification's section Release 1.10 mend
 of DONE at the end of a run gives the rule and a table of the accesses around the fall of ``BUSY``.
 
 Each mend takes the slot, outline, pins and SDC of the release that it changes. Take the netlist, the stream, the SPEF
@@ -53,7 +56,8 @@ other wire held. Only Metal2 to Metal5 and Via1 to Via4 differ in the streams.
 
 .. figure:: layout_done.png
 
-   The region of the mend on release 1.4 (``make done-picture``, run 28), 243 um wide and 214 um high. The spare
+   The region of the mend on release 1.4 (``make done-picture`` on the routed DEF that run 28 rebuilt byte-equal),
+   243 um wide and 214 um high. The spare
    buffer of cluster 10 (upper left) takes ``eng_end`` to the register block, and the spare mux of cluster 03
    (left of centre) gates ``regs_irq``, whose flop lies at the lower right.
 
@@ -132,16 +136,17 @@ other wire held. Only Metal2 to Metal5 and Via1 to Via4 differ in the streams.
      - The same
      - 99.7 %, 99.2 %; 96.7 %, 100 %
 
-A new bench test, ``run_end``, executes a ``STATUS`` read and, in other runs, a write of 1 to ``DONE`` at each edge from
-one before to two after the fall of ``BUSY``, over three ``pclk`` phases, and checks the values of the specification's
-table and the edges of ``reg_irq``. It is release 1.10's bench patch, ``eco/done_bench.patch``, on release 1.4's
-bench, and the erase test runs it at its end, so sign-off's bench runs it on every mend. It fails on the RTL of
-releases 1.4 and 1.6 at exactly one edge after the fall of ``BUSY``, and passes on the mended RTL of all three, on
-release 1.4's mended RTL built with two lanes and on the three routed netlists. The interrupt test of release 1.4's
-bench patch expected the old behaviour at that edge, and now expects the write to clear ``DONE``. Eight mutants of the
-mended lines each fail ``run_end``, the interrupt test or the erase test. The proof of the order of ``reg_irq`` and
-``reg_ack`` runs on release 1.10's register block too, with a property that ``DONE`` is set on every edge of
-``eng_end`` and cleared by an accepted write of 1 on any other.
+A new bench test, ``run_end``, executes a ``STATUS`` read and, in other runs, a write of 1 to ``DONE`` at each edge
+from one before to two after the fall of ``BUSY``, over three ``pclk`` phases, and checks the values of the
+specification's table and the edges of ``reg_irq``. It is release 1.10's bench patch, ``eco/done_bench.patch``, on
+release 1.4's bench, and the erase test runs it at its end, so sign-off's bench runs it on every mend. It fails on the
+RTL of releases 1.4 and 1.6 at exactly one edge after the fall of ``BUSY``, and passes on the mended RTL of all three
+and on the three routed netlists. Release 1.4's mended RTL was also built with two lanes in run 28. The commit after
+it adds the mends of releases 1.5 and 1.6 and the self-test of release 1.6 at two lanes, which passed in development
+and CI. The interrupt test of release 1.4's bench patch expected the old behaviour at that edge, and now expects the
+write to clear ``DONE``. Eight mutants of the mended lines each fail ``run_end``, the interrupt test or the erase
+test. The proof of the order of ``reg_irq`` and ``reg_ack`` runs on release 1.10's register block too, with a property
+that ``DONE`` is set on every edge of ``eng_end`` and cleared by an accepted write of 1 on any other.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -153,10 +158,12 @@ Known weaknesses
   only in the cycle after ``eng_end``. These follow from the sequencer's RTL and were not proved. With both left free,
   a pulse of ``eng_done`` while ``DONE`` is already set pulls ``regs_irq`` low for a cycle, which the sequencer cannot
   produce because a start clears ``DONE``.
-* The ``run_end`` test at two lanes covers case 0 at 7.30 ns on release 1.4's mended RTL alone, and its run length
-  comes from the reference model, which the vector file checks at four lanes only. At 6.00 ns the test reaches its
-  edges by stretching one high phase of ``clk``, and at 7.30 ns an access aimed at edge C lands only when its
-  ``pclk`` edge lies 0.1 to 0.3 ns after a ``clk`` edge, which holds exactly in the simulator alone.
+* The ``run_end`` test at two lanes covers case 0 and one seed, and its run length comes from the reference model,
+  which the vector file checks at four lanes only. At 6.00 ns the test reaches its edges by stretching one high phase
+  of ``clk``, and at 7.30 ns an access aimed at the edge at which ``BUSY`` falls lands only when its ``pclk`` edge
+  lies 0.09 to 0.29 ns after a ``clk`` edge, which holds exactly in the simulator alone.
+* Releases 1.1 to 1.3 set ``DONE`` one edge late as well and are not mended. Release 1.4 replaces them in their
+  slot.
 * The ``reg_irq`` rise check that ``run_end`` shares with the interrupt test resolves the rise to two or three
   ``clk`` edges at one phase, so the test relies on its three phases.
 * The planted fault of the new ``DONE`` property covers the setting from ``eng_end``. The half in which an accepted

@@ -656,7 +656,7 @@ at edge 1 and falls at edge 1 + C, with
 The terms are, in order, the two products of step 1 with their passes, the ladder, step 3, step 4, step 5 and the
 scrub. Release 1.1 has no scrub, and its runs are 256 cycles shorter. A bit of the exponent costs
 2(1 + sN + K + P) cycles whatever its value. Any wait for random words adds its own cycles before a pass. ``DONE``
-rises at edge 1 + C in release 1.10 and at edge 2 + C in releases 1.4 to 1.6 (section Release 1.10 mend of DONE at the
+rises at edge 1 + C in release 1.10 and at edge 2 + C in releases 1.1 to 1.6 (section Release 1.10 mend of DONE at the
 end of a run).
 
 .. list-table:: Run lengths from edge 0 to the fall of ``BUSY`` (RTL simulation of the vector cases)
@@ -2306,13 +2306,14 @@ with its best figure and cause, and the release goes on.
 Release 1.10 mend of DONE at the end of a run
 ---------------------------------------------
 
-In releases 1.4 to 1.6 the sequencer clears ``eng_busy`` and pulses its registered ``eng_done`` on the same edge, and
+In releases 1.1 to 1.6 the sequencer clears ``eng_busy`` and pulses its registered ``eng_done`` on the same edge, and
 ``pka_regs`` sets ``DONE`` from ``eng_done`` one edge later, while ``STATUS`` shows ``eng_busy`` directly. A
 ``STATUS`` read executed at edge 2 + C of the section Run length therefore shows ``BUSY`` and ``DONE`` both at 0, and
 a write of 1 to ``DONE`` executed at that edge is lost, because the late setting wins. Firmware that polls until
 ``BUSY`` is 0 and judges the run from the same read takes a completed run for a refused or aborted one. Release 1.10
 mends this by a metal-only change on the routed layouts of releases 1.4, 1.5 and 1.6. Each change uses one spare
-buffer and one spare mux of the section Spare cells, and adds, removes, moves and resizes no cell.
+buffer and one spare mux of the section Spare cells, and adds, removes, moves and resizes no cell. Releases 1.1 to
+1.3 are not mended, since release 1.4 replaces them in their slot.
 
 Rule
 ~~~~
@@ -2321,8 +2322,9 @@ Rule
 ``BUSY`` at 0 and ``DONE`` at 1 until ``DONE`` is cleared, and a write of 1 to ``DONE`` executed after that edge
 clears it. A write of 1 to ``DONE`` executed at that edge or earlier loses to the run's end. An ``ABORT`` that the
 register block executes one edge before ``BUSY`` falls still wins and leaves ``DONE`` at 0. ``BUSY`` still falls at
-edge 1 + C, and ``reg_irq`` rises and falls at the same edges as in release 1.4. No other register bit is set from an
-engine pulse, so no other bit has the fault.
+edge 1 + C, and ``reg_irq`` rises and falls at the same edges as in release 1.4, except after a write of 1 to
+``DONE`` executed at edge 2 + C, which now clears ``DONE``, so ``reg_irq`` does not rise for that run. No other register
+bit is set from an engine pulse, so no other bit has the fault.
 
 .. list-table:: Accesses at the end of a run, case 0 of the vectors with ``rng_valid`` high and ``ERROR`` clear
    :header-rows: 1
@@ -2338,8 +2340,8 @@ engine pulse, so no other bit has the fault.
      - 0x00000011
      - 1
    * - 2 + C
-     - 0x00000012 (releases 1.4 to 1.6: 0x00000010)
-     - 0 (releases 1.4 to 1.6: 1)
+     - 0x00000012 (releases 1.1 to 1.6: 0x00000010)
+     - 0 (releases 1.1 to 1.6: 1)
    * - 3 + C
      - 0x00000012
      - 0

@@ -29,7 +29,7 @@ edges 4883 and 4885, expected at 4886``). The layouts already hold ``eng_end`` a
 change needs a spare buffer to carry it to the register block and a spare mux to gate ``regs_irq``.
 
 ``scripts/spare_choice.py`` picks each spare. The first layouts took the nearest free spare of each kind, and the
-router stopped on releases 1.4 and 1.5 with ``DRT-0073`` (no access point for the mux's output, ``spare_44_mux_0`` on
+router stopped on releases 1.4 and 1.5 because it found no access point for the mux's output (``spare_44_mux_0`` on
 release 1.4 and ``spare_42_mux_0`` on release 1.5), since another net's Metal2 ran over each pin. The script now takes
 the nearest free spare whose output pin no Metal1 or Metal2 wire or Via1 of another net covers:
 
@@ -91,6 +91,22 @@ Results
      - 38.2 s
      - 44.4 s
 
+Lines of each sign-off log:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 1005 s
+   PASS  slack        36 of 36 items passed, 1668 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS pka_done: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS pka_167_done: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS pka_compact_done: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record check had no figures to compare on these first runs, whose ``--record`` wrote them. The goals include no
+cell added, removed, moved or resized and the rerouted nets' count.
+
 Sign-off's frozen check found no change to ports, pins, pin order, outline, placement, base layers or clock tree, and
 the equivalence and RTL checks proved every register of each final netlist. ``make done-masks`` and its two companions
 found only Metal2 to Metal5 and Via1 to Via4 changed in each stream. The abstract and both SDC files equal those of the
@@ -124,8 +140,8 @@ check of the released bench changed.
      - Releases 1.4, 1.6 and 1.4 at two lanes fail at F+1 alone, with the same nine misses at both lane counts
    * - ``make done-run-end``
      - 11 runs pass: ``run_end``, interrupt and erase on the mended RTL of releases 1.4 (interrupt also at 9.1 ns),
-       1.5 at 6.00 ns and 1.6, and ``run_end`` on release 1.4's mended RTL at two lanes (C = 1,706 from the model,
-       whose counts at four lanes equal all 48 of the vector file)
+       1.5 at 6.00 ns and 1.6, and ``run_end`` on release 1.4's mended RTL at two lanes (1,450 model cycles for case
+       0 from the model, whose counts at four lanes equal all 48 of the vector file)
    * - ``make done-mutants``
      - Eight mutants of the mended lines killed (four by ``run_end``, one by the interrupt test, three by erase)
    * - ``make done-netlist-run-end``
@@ -146,7 +162,7 @@ A clean clone of e181920, with an empty ``HOME``, ran ``make signoff-build`` in 
 target passing. It rebuilt the six earlier layouts with their routed DEFs byte-equal to runs 20 to 27 (55c28b17…,
 98911da1…, 39a41c1a…, 769e6e17…, 90872b0d…, 3f834135…) and the three mends with the MD5s above, equal to the
 development runs. The three sign-off runs then ran side by side at four threads each with ``--record``, which wrote
-their rows in ``runs/signoff.csv``, and took 3,043 to 3,261 s. CI ran on e181920 beside the build steps and passed in
+their rows in ``runs/signoff.csv``, and took 3,082 to 3,261 s. CI ran on e181920 beside the build steps and passed in
 1,462 s.
 
 Not run
@@ -155,4 +171,7 @@ Not run
 * The sign-off of releases 1.1 to 1.6, whose inputs did not change, and ``make signoff`` whole with nine
   configurations.
 * Metal fill of the three mends, and their timing, views and power with fill.
-* ``run_end`` at two lanes on the grade and the derivative, and at other cases and seeds in the release run.
+* ``run_end`` at two lanes on the mends of releases 1.5 and 1.6, and the self-test on release 1.6 at two lanes. The
+  commit after the release run adds them to ``make done-run-end`` and ``make done-bench-selftest``, where they passed
+  in development and in CI, with the same nine misses on release 1.6 as on release 1.4.
+* ``run_end`` at other cases and seeds.

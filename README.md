@@ -95,7 +95,7 @@ Open, each in full in the [release notes](doc/release_notes.rst):
 
 - Release 1.10's three layouts have no filled stream and no views, timing or power with fill. The proof that a refused
   write leaves `reg_irq` as it was assumes the engine's run order on release 1.10's register block, and the
-  `run_end` test at two lanes covers one case at 7.30 ns.
+  `run_end` test at two lanes covers one case. Releases 1.1 to 1.3 set `DONE` one edge late too and are not mended.
 
 - The simulator never resolves a synchronizer late, so the order of `reg_irq` and `reg_ack` rests on one edge of bench
   margin and on a proof with modelled synchronizers. Three mutants that weaken one bank's mask survive the testbench.
