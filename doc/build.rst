@@ -72,6 +72,9 @@ CI times on a clean clone with an empty ``HOME``:
    * - e181920
      - 1,462
      - the build steps of run 28, with release 1.10's checks in the test
+   * - 02d6e33
+     - 1,481
+     - nothing else, with the two-lane runs on releases 1.5 and 1.6
 
 Before release 1.5, ``make test`` also rebuilt every released layout to GDS with its own checks and took 24 to 27
 minutes; that work is now in ``make signoff``.
